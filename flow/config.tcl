@@ -100,8 +100,9 @@ set region_fill 0.56
 set region_limit 0.60
 
 # STATIC DROP
-# Each instance draws the assumed power: 150 mW per 34,000 standard cells, and per SRAM the
-# typical Liberty energy of an access (half reads, half writes) at 82.5% of 120 MHz cycles.
+# Each instance draws the assumed power: 150 mW per 34,000 standard cells (tie cells, which
+# do not switch, excepted), and per SRAM the typical Liberty energy of an access (half reads,
+# half writes) at 82.5% of 120 MHz cycles.
 proc clock_energy_pj {when} {
   global sram_libs
   set stream [open $sram_libs(typ)]
@@ -126,7 +127,7 @@ proc static_drop {block stem} {
     if {[$master getName] eq $sram_master} {
       set mw $sram_mw
       set sram_total [expr {$sram_total + $mw}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && ![string match sg13g2_tie* [$master getName]]} {
       set mw $cell_mw_per_cell
       set cell_total [expr {$cell_total + $mw}]
     } else {
@@ -157,4 +158,10 @@ proc static_drop {block stem} {
     close $stream
     set ::drop($net_name) [list [expr {1e3 * $worst}] [expr {100.0 * $worst / $supply_volts}] $where]
   }
+  set text [format "power_mw cells %.1f srams %.1f total %.1f\n" {*}$::supply_mw]
+  foreach net_name {VDD VSS} {
+    lassign $::drop($net_name) drop_mv drop_pct where
+    append text [format "drop %s %.2f mV %.3f %% at %s\n" $net_name $drop_mv $drop_pct $where]
+  }
+  return $text
 }

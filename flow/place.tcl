@@ -13,6 +13,7 @@ if {$have_sdc} {
 source $rc_script
 set_routing_layers -signal [join $signal_layers -]
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -54,15 +55,40 @@ foreach row {north south} {
 set band_lo $macro_top(south)
 set band_hi $macro_bottom(north)
 
+# CELLS THAT REPAIR MAY NOT USE
+# The clock gates belong to their wrappers, and sighold is a bus keeper.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
 # TIES
-# One tie cell for every eight loads, the cells' fanout limit; a tie net with thousands of
-# loads would stall timing repair, and one tie a load (20,000 here) costs 5% of the cells' area.
-foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
-  repair_tie_fanout -separation 2.0 -max_fanout 8 $tie
+# Synthesis gives one tie cell of each kind per module. Their loads (mostly the reset pins of
+# registers without a reset: the kit's flops all have one) are set aside for global placement
+# and tied again after it by one tie cell for each group of at most eight neighbouring loads,
+# the cells' fanout limit. A net that also reaches a port keeps its tie cell.
+set tie_ports {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+foreach {tie_master tie_port} $tie_ports { set tie_loads($tie_master) {} }
+set ties_removed 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $tie_ports $master_name]} continue
+  set net [[$inst findITerm [dict get $tie_ports $master_name]] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  foreach load [$net getITerms] {
+    if {[$load getInst] eq $inst} continue
+    lappend tie_loads($master_name) $load
+    $load disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ties_removed
 }
+puts "place: $ties_removed tie cells removed; [llength $tie_loads(sg13g2_tiehi)] high and\
+  [llength $tie_loads(sg13g2_tielo)] low loads set aside"
 
 # REGION OF EACH INSTANCE
-# Bank b's channel: north channel b/4 for b mod 4 in {0, 1}, else south channel b/4.
+# The plan's regions: north channel k (banks 4k and 4k+1), south channel k (banks 4k+2 and
+# 4k+3, crossbar group k, out lanes 4k to 4k+3), the north-west corner (trackers and packers
+# of inputs 0 to 3), the band (read sides, in one column for each channel pair) and the
+# control island at the band's east end.
 proc bank_channel {bank} {
   set k [expr {$bank / 4}]
   return [expr {$bank % 4 < 2 ? "north_$k" : "south_$k"}]
@@ -73,45 +99,43 @@ proc region_of {name} {
     return [bank_channel $bank]
   }
   if {[regexp {^g_slice\[(\d+)\]\.u_slice\.g_input\[\d+\]\.u_read\.} $name -> bank]} {
-    return mouth_[bank_channel $bank]
+    return band_[expr {$bank / 4}]
   }
   if {[regexp {^g_slice\[(\d+)\]\.u_slice\.} $name -> bank]} {
     return [bank_channel $bank]
   }
   if {[regexp {^g_xbar\[(\d+)\]\.} $name -> group]} {
-    return crossbar_$group
+    return south_$group
   }
   if {[regexp {^g_out\[(\d+)\]\.} $name -> output]} {
-    return outputs_[expr {$output / 4}]
+    return south_[expr {$output / 4}]
   }
   return control
 }
 set region_names {corner control}
 for {set k 0} {$k < 4} {incr k} {
-  lappend region_names north_$k south_$k mouth_north_$k mouth_south_$k crossbar_$k outputs_$k
+  lappend region_names north_$k south_$k band_$k
 }
 foreach region $region_names {
   set members($region) {}
   set area($region) 0
 }
-# A tie cell goes with its load.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
-  set name [plain_name [$inst getName]]
-  if {[string match sg13g2_tie* [$master getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach load [$net getITerms] {
-        if {[$load getInst] ne $inst} { set name [plain_name [[$load getInst] getName]] }
-      }
-    }
-  }
-  set region [region_of $name]
+  set region [region_of [plain_name [$inst getName]]]
   set intended($inst) $region
   lappend members($region) $inst
   incr area($region) [expr {[$master getWidth] * [$master getHeight]}]
+}
+# The tie cells to come count for the region of their loads, one for every eight.
+foreach {tie_master tie_port} $tie_ports {
+  set tie_area [expr {[[$db findMaster $tie_master] getWidth] * [[$db findMaster $tie_master] getHeight]}]
+  foreach region $region_names { set tie_count($region) 0 }
+  foreach load $tie_loads($tie_master) { incr tie_count([region_of [plain_name [[$load getInst] getName]]]) }
+  foreach region $region_names {
+    incr area($region) [expr {(($tie_count($region) + 7) / 8) * $tie_area}]
+  }
 }
 
 # ROW CAPACITY
@@ -136,13 +160,10 @@ proc row_capacity {boxes} {
 }
 
 # REGION BOXES
-# Boxes follow the plan. The channels' sub-boxes (crossbar, outputs) and the control island
-# are sized from their cells' area at the fill target. A channel that its cells would fill
-# beyond a fill spills into the band at its mouth: a north channel by a box below it, a
-# south channel by moving its crossbar group into the band and, if that is not enough, by a
-# box above it. The band is cut into one column a channel, between the channels' middles;
-# the spills take the column's outer end and the read sides (the mouth) the rest of it. The
-# spills' fill is the lowest at which the mouths are no fuller.
+# The channels run between the macros' pin edges over the macros' height; the corner lies
+# west of the north row, above the keep-out; the control island takes the band's east end,
+# as wide as its cells need at the plan's fill; the rest of the band is cut into one column
+# for each channel pair, between the south channels' middles, less the keep-out.
 proc minus_keepout {box} {
   global keepout_box
   lassign $box x0 y0 x1 y1
@@ -154,225 +175,53 @@ proc minus_keepout {box} {
   if {$x1 > $kx1} { lappend pieces [list $kx1 [expr {max($y0, $ky0)}] $x1 [expr {min($y1, $ky1)}]] }
   return $pieces
 }
-# The fill target is the plan's, or the whole core's average fill if that is higher.
-set total_area 0
-foreach region $region_names { set total_area [expr {$total_area + $area($region)}] }
-set total_rows 0
-foreach row [$block getRows] {
-  set r [$row getBBox]
-  incr total_rows [expr {[$r dx] * [$r dy]}]
-}
-set fill_target [expr {max($region_fill, double($total_area) / $total_rows)}]
-set base_fill $fill_target
-puts [format "place: cells fill %.1f%% of the rows; regions are sized for %.1f%%" \
-  [expr {100.0 * $total_area / $total_rows}] [expr {100 * $fill_target}]]
-set row_dbu [expr {round($row_height * $dbu)}]
-proc rows_height {cell_area width} {
-  global base_fill row_dbu
-  return [expr {int(ceil($cell_area / $base_fill / $width / $row_dbu)) * $row_dbu}]
-}
-proc spill_rows {row_area width} {
-  global row_dbu
-  return [expr {int(ceil($row_area / $width / $row_dbu)) * $row_dbu}]
-}
-proc missing_area {region boxes} {
-  global area fill_target
-  return [expr {max(0.0, $area($region) / $fill_target - [row_capacity $boxes])}]
-}
 set boxes(corner) [list [list $xc0 [lindex $keepout_box 3] $macro_west(north) $yc1]]
 set band_h [expr {$band_hi - $band_lo}]
-set control_w [expr {int(ceil($area(control) / $fill_target / $band_h / 480.0)) * 480}]
+set control_w [expr {int(ceil($area(control) / $region_fill / $band_h / 480.0)) * 480}]
 set control_x0 [expr {$xc1 - $control_w}]
 set boxes(control) [list [list $control_x0 $band_lo $xc1 $band_hi]]
-
-# band columns
-foreach row {north south} {
-  set centres {}
-  foreach channel $channels($row) { lappend centres [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}] }
-  set columns($row) {}
-  for {set k 0} {$k < 4} {incr k} {
-    set cx0 [expr {$k == 0 ? $xc0 : ([lindex $centres [expr {$k - 1}]] + [lindex $centres $k]) / 2 / 480 * 480}]
-    set cx1 [expr {$k == 3 ? $control_x0 : ([lindex $centres $k] + [lindex $centres [expr {$k + 1}]]) / 2 / 480 * 480}]
-    lappend columns($row) [list $cx0 $cx1]
-  }
+set centres {}
+foreach channel $channels(south) { lappend centres [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}] }
+for {set k 0} {$k < 4} {incr k} {
+  lassign [lindex $channels(north) $k] x0 x1
+  set boxes(north_$k) [list [list $x0 $macro_bottom(north) $x1 $yc1]]
+  lassign [lindex $channels(south) $k] x0 x1
+  set boxes(south_$k) [list [list $x0 $yc0 $x1 $macro_top(south)]]
+  set cx0 [expr {$k == 0 ? $xc0 : ([lindex $centres [expr {$k - 1}]] + [lindex $centres $k]) / 2 / 480 * 480}]
+  set cx1 [expr {$k == 3 ? $control_x0 : ([lindex $centres $k] + [lindex $centres [expr {$k + 1}]]) / 2 / 480 * 480}]
+  set boxes(band_$k) [minus_keepout [list $cx0 $band_lo $cx1 $band_hi]]
 }
 
-# channels, spills and mouths for one fill
-# Returns the fullest mouth's fill; the spills are sized for the given fill.
-set band_rows {}
-foreach r $row_list {
-  if {[lindex $r 1] >= $band_lo && [lindex $r 3] <= $band_hi} { lappend band_rows $r }
-}
-proc band_capacity {boxes} {
-  global row_list band_rows
-  set saved $row_list
-  set row_list $band_rows
-  set capacity [row_capacity $boxes]
-  set row_list $saved
-  return $capacity
-}
-proc lay_out_band {fill} {
-  global fill_target channels columns boxes spill area macro_bottom macro_top yc0 yc1 band_lo band_hi row_dbu
-  set fill_target $fill
-  for {set k 0} {$k < 4} {incr k} {
-    lassign [lindex $channels(north) $k] x0 x1
-    lassign [lindex $columns(north) $k] cx0 cx1
-    set boxes(north_$k) [list [list $x0 $macro_bottom(north) $x1 $yc1]]
-    set spill(north_$k) [spill_rows [missing_area north_$k $boxes(north_$k)] [expr {$cx1 - $cx0}]]
-    if {$spill(north_$k) > 0} {
-      lappend boxes(north_$k) {*}[minus_keepout [list $cx0 [expr {$band_hi - $spill(north_$k)}] $cx1 $band_hi]]
-    }
-    lassign [lindex $channels(south) $k] x0 x1
-    lassign [lindex $columns(south) $k] cx0 cx1
-    set width [expr {$x1 - $x0}]
-    set crossbar_h [rows_height $area(crossbar_$k) $width]
-    set outputs_h [rows_height $area(outputs_$k) $width]
-    set boxes(outputs_$k) [list [list $x0 $yc0 $x1 [expr {$yc0 + $outputs_h}]]]
-    set middle [list [list $x0 [expr {$yc0 + $outputs_h}] $x1 [expr {$macro_top(south) - $crossbar_h}]]]
-    set spill(south_$k) 0
-    if {[missing_area south_$k $middle] == 0} {
-      set boxes(crossbar_$k) [list [list $x0 [expr {$macro_top(south) - $crossbar_h}] $x1 $macro_top(south)]]
-      set boxes(south_$k) $middle
-    } else {
-      set crossbar_h [rows_height $area(crossbar_$k) [expr {$cx1 - $cx0}]]
-      set boxes(crossbar_$k) [minus_keepout [list $cx0 $band_lo $cx1 [expr {$band_lo + $crossbar_h}]]]
-      set boxes(south_$k) [list [list $x0 [expr {$yc0 + $outputs_h}] $x1 $macro_top(south)]]
-      set extra [spill_rows [missing_area south_$k $boxes(south_$k)] [expr {$cx1 - $cx0}]]
-      if {$extra > 0} {
-        set y0 [expr {$band_lo + $crossbar_h}]
-        lappend boxes(south_$k) {*}[minus_keepout [list $cx0 $y0 $cx1 [expr {$y0 + $extra}]]]
-      }
-      set spill(south_$k) [expr {$crossbar_h + $extra}]
-    }
-  }
-  # mouths: the rest of each column; the band splits between north and south where the
-  # fuller mouth is least full
-  set best 1e9
-  for {set middle [expr {$band_lo + 10 * $row_dbu}]} {$middle <= $band_hi - 10 * $row_dbu} {incr middle [expr {2 * $row_dbu}]} {
-    set worst 0.0
-    set layout {}
-    for {set k 0} {$k < 4} {incr k} {
-      lassign [lindex $columns(north) $k] cx0 cx1
-      lappend layout mouth_north_$k [list $cx0 $middle $cx1 [expr {$band_hi - $spill(north_$k)}]]
-      lassign [lindex $columns(south) $k] cx0 cx1
-      lappend layout mouth_south_$k [list $cx0 [expr {$band_lo + $spill(south_$k)}] $cx1 $middle]
-    }
-    foreach {region box} $layout {
-      if {[lindex $box 3] - [lindex $box 1] < 10 * $row_dbu} {
-        set worst 1e9
-        break
-      }
-      set capacity [band_capacity [minus_keepout $box]]
-      set worst [expr {$capacity > 0 ? max($worst, double($area($region)) / $capacity) : 1e9}]
-    }
-    if {$worst < $best} {
-      set best $worst
-      set best_layout $layout
-      set ::band_middle $middle
-    }
-  }
-  if {$best < 1e9} {
-    foreach {region box} $best_layout { set boxes($region) [minus_keepout $box] }
-  }
-  return $best
-}
-
-# The lowest fill at which the mouths are no fuller than the channels, to 1%.
-set low $fill_target
-set high 0.9
-if {[lay_out_band $low] > $low + 0.01} {
-  while {$high - $low > 0.005} {
-    set mid [expr {($low + $high) / 2}]
-    if {[lay_out_band $mid] > $mid + 0.01} { set low $mid } else { set high $mid }
-  }
-  set mouth_fill [lay_out_band $high]
-  if {$mouth_fill > 0.9} {
-    error [format "place: the band holds the read sides at %.0f%% at best" [expr {100 * $mouth_fill}]]
-  }
-}
-puts [format "place: channels and mouths sized for %.1f%%" [expr {100 * $fill_target}]]
-puts "place: band from [expr {$band_lo / 1e3}] to [expr {$band_hi / 1e3}] um, split at [expr {$band_middle / 1e3}] um"
-foreach name [lsort [array names spill]] {
-  puts "place: $name spills [expr {$spill($name) / 1e3}] um into the band"
-}
-
-# FENCES
-# Exclusive regions: each unit stays in its part of the plan. Cells added later join the
-# fence they land in. A region whose cells fill more than 90% of its rows cannot be
-# legalized; it is left unfenced, so that its cells spread beyond it, and reported.
-set fenced {}
+# GUIDE BOXES
+# The plan's regions guide the placement without fences. Exclusive fences sized at the
+# average fill left no rows for the buffers that repair adds (legalization failed with
+# DPL-0017, and the back end moved cells up to 2.5 mm to leave them), so the units are placed
+# by their connections to their pins and macros, at one target density over the core. The
+# boxes give the region table: the cells that lie in each box, their density, and how many
+# of the cells that the plan gives the region lie outside it.
 set planned [open $build_dir/reports/regions_planned.txt w]
 foreach region $region_names {
   set capacity [row_capacity $boxes($region)]
   set fill [expr {$capacity > 0 ? double($area($region)) / $capacity : 1e9}]
   puts $planned [format "%-16s cells %6d area %10.0f um2 rows %10.0f um2 fill %6.1f%%" $region \
     [llength $members($region)] [expr {$area($region) / 1e6}] [expr {$capacity / 1e6}] [expr {100 * $fill}]]
-  if {$fill > 0.9} {
-    puts "WARNING: place: $region needs [format %.0f [expr {100 * $fill}]]% of its rows; it stays unfenced"
-  } else {
-    lappend fenced $region
-  }
 }
+set total_area 0
+foreach region $region_names { set total_area [expr {$total_area + $area($region)}] }
+set total_rows [row_capacity [list [list $xc0 $yc0 $xc1 $yc1]]]
+puts $planned [format "all cells fill %.1f%% of the rows" [expr {100.0 * $total_area / $total_rows}]]
 close $planned
 puts [read [open $build_dir/reports/regions_planned.txt]]
-set planned_names $region_names
-set region_names $fenced
-foreach region $region_names {
-  set db_region [odb::dbRegion_create $block $region]
-  foreach box $boxes($region) {
-    odb::dbBox_create $db_region {*}$box
-  }
-  set group [odb::dbGroup_create $db_region $region]
-  foreach inst $members($region) {
-    $group addInst $inst
-  }
-}
 
-# The fence whose box is nearest; the fences leave no free rows, so a new cell outside
-# every box (beside a pin or over a macro) joins the nearest one.
-proc region_at {x y} {
-  global region_names boxes
-  set nearest ""
-  set best 1e18
-  foreach region $region_names {
-    foreach box $boxes($region) {
-      lassign $box x0 y0 x1 y1
-      set dx [expr {max(0, max($x0 - $x, $x - $x1))}]
-      set dy [expr {max(0, max($y0 - $y, $y - $y1))}]
-      set distance [expr {double($dx) * $dx + double($dy) * $dy}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $region
-      }
-    }
-  }
-  return $nearest
-}
-proc join_fences {} {
-  global block
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} continue
-    set box [$inst getBBox]
-    set region [region_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$region ne ""} {
-      [$block findGroup $region] addInst $inst
-      incr joined
-    }
-  }
-  return $joined
-}
-
-# region table before placement
-# Each cell counts for the region that the plan gives it; a cell that repair added counts for
-# the fence it joined.
+# REGION TABLE
+# Each cell is listed with the region that the plan gives it; a cell that placement added
+# (tie, port, repair and tree buffers) with none.
 proc write_region_table {file} {
-  global block region_names planned_names boxes intended
+  global block region_names boxes intended
   set stream [open $file w]
   puts $stream "region\tbox\tx0\ty0\tx1\ty1"
-  foreach region $planned_names {
-    set kind [expr {$region in $region_names ? "region" : "unfenced"}]
-    foreach box $boxes($region) { puts $stream "$kind\t$region\t[join $box \t]" }
+  foreach region $region_names {
+    foreach box $boxes($region) { puts $stream "guide\t$region\t[join $box \t]" }
   }
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -396,8 +245,7 @@ proc write_region_table {file} {
     if {[info exists intended($inst)]} {
       set region $intended($inst)
     } else {
-      set group [$inst getGroup]
-      set region [expr {$group eq "NULL" ? "-" : [$group getName]}]
+      set region -
     }
     set box [$inst getBBox]
     puts $stream "cell\t$region\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
@@ -405,16 +253,87 @@ proc write_region_table {file} {
   close $stream
 }
 
+# NETS OF MORE THAN 1,000 LOADS
+# The clock, the core reset and the scan enable get their trees later. Resizing any cell on
+# such a net makes repair re-estimate the whole net (it stalled for over 15 minutes at 130,000
+# cells), and the placer's timing mode repairs them too. Their loads are set aside while the
+# placer and the first repair run, and joined again before each database is written.
+proc set_aside_big_nets {} {
+  global block set_aside
+  set set_aside {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] <= 1000} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lappend set_aside [list $iterm $net]
+      $iterm disconnect
+      incr loads
+    }
+    puts "place: [plain_name [$net getName]]: $loads loads set aside"
+  }
+}
+proc join_big_nets {} {
+  global set_aside
+  foreach pair $set_aside {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  set set_aside {}
+}
+
+# TIES AGAIN
+# Loads are grouped by 40 um squares, and within a square in order of x by eights; each group
+# gets a tie cell at its centre, in the region of its first load.
+proc tie_again {} {
+  global block db tie_ports tie_loads intended
+  set made 0
+  foreach {tie_master tie_port} $tie_ports {
+    set master [$db findMaster $tie_master]
+    set squares [dict create]
+    foreach load $tie_loads($tie_master) {
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend squares "[expr {$x / 40000}],[expr {$y / 40000}]" [list $x $y $load]
+    }
+    dict for {square entries} $squares {
+      set entries [lsort -integer -index 0 $entries]
+      for {set first 0} {$first < [llength $entries]} {incr first 8} {
+        set group [lrange $entries $first [expr {$first + 7}]]
+        set name "tie_[string range $tie_master 8 end]_$made"
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$inst findITerm $tie_port] connect $net
+        set sx 0
+        set sy 0
+        foreach entry $group {
+          lassign $entry x y load
+          $load connect $net
+          incr sx $x
+          incr sy $y
+        }
+        set n [llength $group]
+        $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+        $inst setPlacementStatus PLACED
+        set intended($inst) [region_of [plain_name [[[lindex $group 0 2] getInst] getName]]]
+        incr made
+      }
+    }
+  }
+  return $made
+}
+
 # GLOBAL PLACEMENT
-# The placer counts a placement blockage as fixed area inside every fence, which makes
-# their free area negative and the placement diverge (GPL-0305). The keep-out has no rows,
-# so it is lifted for global placement alone and put back before legalization.
+# At one target density over the core. PNR_GPL_TIMING=1 makes it timing-driven.
 set start [clock seconds]
-odb::dbBlockage_destroy $keepout
-# Timing-driven placement stalled in its first virtual repair at 130,000 cells (over 15
-# minutes without progress), so timing is repaired after it.
-global_placement -density $place_density -pad_left 1 -pad_right 1
-set keepout [odb::dbBlockage_create $block {*}$keepout_box]
+set_aside_big_nets
+set gpl_args [list -density $place_density -pad_left 1 -pad_right 1]
+if {$have_sdc && [setting PNR_GPL_TIMING 0]} { lappend gpl_args -timing_driven }
+if {[setting PNR_GPL_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
+global_placement {*}$gpl_args
+puts "place: [tie_again] tie cells placed"
+join_big_nets
 set time_global [expr {[clock seconds] - $start}]
 write_db $build_dir/place_global.odb
 # CI stops here: the flow's checks in CI need global placement only.
@@ -426,42 +345,35 @@ if {[info exists ::env(PNR_STOP)] && $::env(PNR_STOP) eq "global"} {
 set start [clock seconds]
 estimate_parasitics -placement
 buffer_ports
-# Nets of more than 1,000 loads (clock, scan enable, reset) stall the repair: resizing any
-# cell on them re-estimates the whole net. Their loads are set aside for the repair, so that
-# the nets stay ideal until their trees are built with the clock's.
-set set_aside {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= 1000} continue
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lappend set_aside [list $iterm $net]
-    $iterm disconnect
-    incr loads
-  }
-  puts "place: [plain_name [$net getName]] ideal, $loads loads"
-}
+set_aside_big_nets
 repair_design -verbose
-foreach pair $set_aside {
-  lassign $pair iterm net
-  $iterm connect $net
-}
+join_big_nets
 # Second pass: the set-aside nets, with nothing else left to resize, get their buffer trees;
 # the clock's is left to the tree stage. Repair skips a net held constant by case analysis,
 # so the test controls are free for this pass.
 if {$have_sdc} { unset_case_analysis [get_ports {scan_en test_mode}] }
 repair_design -verbose
 if {$have_sdc} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
-puts "place: [join_fences] new cells joined their fences"
 set time_repair [expr {[clock seconds] - $start}]
 
-# DETAILED PLACEMENT
+# DETAILED PLACEMENT, TIMING REPAIR
 set start [clock seconds]
 # 300 um either way; a wider search stalled for over 20 minutes at 140,000 cells.
 detailed_placement -max_displacement {300 300}
+set time_detail [expr {[clock seconds] - $start}]
+set start [clock seconds]
+if {$have_sdc} {
+  estimate_parasitics -placement
+  puts "place: before timing repair WNS [sta::worst_slack -max] ns, TNS [sta::total_negative_slack -max] ns"
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build_dir/reports/place_setup_path_before.txt
+  if {[setting PNR_REPAIR_TIMING 1]} {
+    repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN 0.05] -repair_tns 100 -verbose
+    detailed_placement -max_displacement {300 300}
+  }
+}
 optimize_mirroring
 check_placement -verbose
-set time_detail [expr {[clock seconds] - $start}]
+set time_timing [expr {[clock seconds] - $start}]
 
 write_db $build_dir/place.odb
 write_region_table $build_dir/reports/regions.tsv
@@ -472,6 +384,7 @@ set report [open $build_dir/reports/place.txt w]
 puts $report "time_global_s $time_global"
 puts $report "time_repair_s $time_repair"
 puts $report "time_detail_s $time_detail"
+puts $report "time_timing_s $time_timing"
 if {$have_sdc} {
   puts $report "wns_ns [sta::worst_slack -max]"
   puts $report "tns_ns [sta::total_negative_slack -max]"
@@ -488,21 +401,20 @@ report_design_area > $build_dir/reports/place_area.txt
 # CONGESTION
 # Global route of every net on the placement; the routes are not kept. Five rip-up rounds:
 # with the default 50 the congested placement held the router for over 30 minutes.
+# The clock net (over 10,000 loads before its tree) saturated the router's edge usage
+# counter (GRT-0228); its loads are set aside for this route.
 route_adjustments
 set start [clock seconds]
+set_aside_big_nets
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 5 \
   -allow_congestion -verbose
+join_big_nets
 set report [open $build_dir/reports/place.txt a]
 puts $report "time_congestion_s [expr {[clock seconds] - $start}]"
 close $report
 
 # STATIC DROP ON THE PLACED CELLS
-static_drop $block $build_dir/reports/place
+set text [static_drop $block $build_dir/reports/place]
 set report [open $build_dir/reports/place.txt a]
-puts $report [format "power_mw cells %.1f srams %.1f total %.1f" {*}$::supply_mw]
-foreach net_name {VDD VSS} {
-  lassign $::drop($net_name) drop_mv drop_pct where
-  puts $report [format "drop %s %.2f mV %.3f %% at %s" $net_name $drop_mv $drop_pct $where]
-}
+puts -nonewline $report $text
 close $report
-puts [read [open $build_dir/reports/place.txt]]

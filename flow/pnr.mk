@@ -9,9 +9,10 @@ PNR_OPENROAD ?= openroad
 PNR_PYTHON ?= python3
 PNR_CONFIG := signoff/shorebird_xpt.toml
 PNR_EARLY_OUT ?= build/out_pnr/early
-PNR_RUNS := runs
+# static drop limit at the assumed power, in percent of the supply (the locked limits' ir_drop_pct)
+PNR_IR_LIMIT := 1.6
 PNR_EXPORT := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
-PNR_COMMON := flow/config.tcl flow/pnr.mk
+PNR_COMMON := flow/config.tcl
 
 # one OpenROAD session per stage, its log beside its database
 define PNR_STAGE
@@ -19,7 +20,7 @@ define PNR_STAGE
 	$(PNR_EXPORT) $(PNR_OPENROAD) -no_init -exit -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 endef
 
-.PHONY: floorplan grid place pin-trial place-check
+.PHONY: floorplan grid place pin-trial place-check place-timing
 
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
@@ -35,24 +36,39 @@ $(PNR_DIR)/grid.odb: flow/grid.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/place.odb: flow/place.tcl $(PNR_COMMON) $(PNR_DIR)/grid.odb $(wildcard $(PNR_SDC))
 	$(call PNR_STAGE,place)
 	$(PNR_PYTHON) scripts/place_picture.py $(PNR_DIR)/reports/regions.tsv $(PNR_DIR)/reports/place.png
+	$(PNR_PYTHON) scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt $(PNR_DIR)/reports/regions.tsv \
+	  $(PNR_DIR)/reports/congestion.png > $(PNR_DIR)/reports/congestion.txt
 	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/reports/regions.tsv --rst $(PNR_DIR)/reports/regions.rst \
 	  || echo "place: a region is over its density limit; see $(PNR_DIR)/reports/regions.rst"
+
+# setup at the slow corner on the placement, in the func and bist modes, one session each
+place-timing: $(PNR_DIR)/place.odb flow/place_timing.tcl
+	for mode in func bist; do \
+	  $(PNR_EXPORT) PNR_MODE=$$mode $(PNR_OPENROAD) -no_init -exit -log $(PNR_DIR)/place_timing_$$mode.log \
+	    flow/place_timing.tcl || exit 1; \
+	done
 
 $(PNR_DIR)/pin_trial.odb: flow/pin_trial.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb
 	$(call PNR_STAGE,pin_trial)
 	$(PNR_OPENROAD) -python -exit scripts/pin_access.py $@ --drc $(PNR_DIR)/reports/pin_trial_drc.rpt \
 	  --report $(PNR_DIR)/reports/pin_access.txt
 
-# Floorplan checks on the placed database, seen to fail on a moved pin, then signoff's
-# early checks of the constraints.
+# Floorplan checks on the grid (53%) and placed databases, seen to fail on a moved pin, the region table, the
+# placed drop, then signoff's early checks of the constraints. Every step runs; the target fails if any failed.
 place-check: $(PNR_DIR)/place.odb
-	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/reports/regions.tsv
-	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/floorplan.odb --utilization 52.5 53.5
-	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/place.odb
-	PNR_MOVE_IN=$(PNR_DIR)/place.odb PNR_MOVE_OUT=$(PNR_DIR)/moved_pin.odb $(PNR_OPENROAD) -no_init -exit scripts/move_pin.tcl
+	failed=""; \
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --utilization 52.5 53.5 \
+	  || failed="$$failed floorplan"; \
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/place.odb || failed="$$failed placed"; \
+	PNR_MOVE_IN=$(PNR_DIR)/place.odb PNR_MOVE_OUT=$(PNR_DIR)/moved_pin.odb \
+	  $(PNR_OPENROAD) -no_init -exit scripts/move_pin.tcl || failed="$$failed moved-pin-input"; \
 	if $(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/moved_pin.odb > $(PNR_DIR)/moved_pin.txt; then \
-	  echo "place-check: the check passed a moved pin"; exit 1; fi
-	grep -q "FAIL pins: .*rx_data\[0\]" $(PNR_DIR)/moved_pin.txt
-	signoff run $(PNR_CONFIG) -j 4 --early $(PNR_DIR)/place.odb --out $(PNR_EARLY_OUT)
+	  failed="$$failed moved-pin-passed"; fi; \
+	grep -q "FAIL pins: .*rx_data\[0\]" $(PNR_DIR)/moved_pin.txt || failed="$$failed moved-pin-unseen"; \
+	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/reports/regions.tsv || failed="$$failed regions"; \
+	awk -v limit=$(PNR_IR_LIMIT) '$$1 == "drop" { seen++; print; if ($$5 > limit) bad++ } \
+	  END { exit (seen != 2 || bad) }' $(PNR_DIR)/reports/place.txt || failed="$$failed drop"; \
+	signoff run $(PNR_CONFIG) -j 4 --early $(PNR_DIR)/place.odb --out $(PNR_EARLY_OUT) || failed="$$failed early"; \
+	if [ -n "$$failed" ]; then echo "place-check: failed:$$failed"; exit 1; fi
 
 .DEFAULT_GOAL := $(PNR_SAVED_GOAL)

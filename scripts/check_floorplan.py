@@ -1,8 +1,3 @@
-"""Checks a floorplanned or placed database against the floorplan plan; exits 1 on any violation.
-
-Run through OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py DATABASE.odb
-"""
-
 import argparse
 import re
 import sys
@@ -331,7 +326,7 @@ class Checker:
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Checks a floorplanned or placed database against the floorplan plan; exits 1 on any violation.')
     parser.add_argument("database")
     parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LOW", "HIGH"),
                         help="accepted utilization in percent")

@@ -1,9 +1,3 @@
-"""Counts the SRAM signal pins that a routed database reaches, and the router's markers at the pin edges.
-
-Run through OpenROAD's Python: openroad -python -exit scripts/pin_access.py ROUTED.odb [--drc FILE]
-Exits 1 when a pin is not reached or a marker lies within 10 um of a macro's pin edge.
-"""
-
 import argparse
 import os
 import re
@@ -67,7 +61,7 @@ def read_markers(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Counts the SRAM signal pins that a routed database reaches, and the router's markers at the pin edges.")
     parser.add_argument("database")
     parser.add_argument("--drc", help="the router's marker file")
     parser.add_argument("--report", help="write the summary here too")

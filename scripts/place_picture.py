@@ -1,5 +1,3 @@
-"""Draws a placement's cells coloured by region, with the macros and the keep-out, as a PNG."""
-
 import argparse
 import struct
 import sys
@@ -43,12 +41,12 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Draws a placement's cells coloured by region, with the macros and the keep-out, as a PNG.")
     parser.add_argument("dump", help="regions.tsv written by flow/place.tcl")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
-    shapes = {"die": [], "keepout": [], "macro": [], "cell": [], "region": [], "unfenced": []}
+    shapes = {"die": [], "keepout": [], "macro": [], "cell": [], "guide": []}
     with open(args.dump) as stream:
         stream.readline()
         for line in stream:
@@ -81,7 +79,7 @@ def main():
         fill(box, MACRO)
     for region, box in shapes["cell"]:
         fill(box, COLOURS.get(kind(region), COLOURS["-"]))
-    for _, box in shapes["region"] + shapes["unfenced"]:
+    for _, box in shapes["guide"]:
         fill(box, EDGE, outline=True)
     write_png(args.png, width, height, pixels)
     print(f"{args.png}: {width} x {height} pixels, {len(shapes['cell'])} cells")

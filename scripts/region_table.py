@@ -1,5 +1,3 @@
-"""Per-region table of cells, cell area, row capacity and density from a placement's region dump."""
-
 import argparse
 import collections
 import sys
@@ -14,7 +12,6 @@ def overlap(a, b):
 
 def read_dump(path):
     regions = collections.defaultdict(list)
-    unfenced = set()
     rows = []
     cells = []
     with open(path) as stream:
@@ -27,10 +24,8 @@ def read_dump(path):
                 raise SystemExit(f"{path}:{number}: {len(fields)} fields, 6 expected")
             kind, name, *box = fields
             box = tuple(int(value) for value in box)
-            if kind in ("region", "unfenced"):
+            if kind == "guide":
                 regions[name].append(box)
-                if kind == "unfenced":
-                    unfenced.add(name)
             elif kind == "row":
                 rows.append(box)
             elif kind == "cell":
@@ -41,66 +36,73 @@ def read_dump(path):
                 raise SystemExit(f"{path}:{number}: unknown line kind {kind}")
     if not regions or not rows or not cells:
         raise SystemExit(f"{path}: no regions, rows or cells")
-    return regions, unfenced, rows, cells
+    return regions, rows, cells
 
 
-def table(regions, unfenced, rows, cells, dbu):
-    """Per region: cells the plan gives it, their area, its rows' area, and its cells placed outside it."""
+def inside(box, boxes):
+    """Whether the centre of a box lies in one of the boxes."""
+    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    return any(b[0] <= centre[0] < b[2] and b[1] <= centre[1] < b[3] for b in boxes)
+
+
+def table(regions, rows, cells, dbu):
+    """Per region: the cells that lie in its boxes and their area, its rows' area, and how many of
+    the cells that the plan gives it lie outside it."""
     count = collections.Counter()
     area = collections.Counter()
+    planned = collections.Counter()
     outside = collections.Counter()
-    for region, box in cells:
+    for intended, box in cells:
         cell_area = (box[2] - box[0]) * (box[3] - box[1])
-        count[region] += 1
-        area[region] += cell_area
-        if region != "-":
-            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-            if not any(b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3] for b in regions[region]):
-                outside[region] += 1
+        where = next((name for name, boxes in regions.items() if inside(box, boxes)), "(elsewhere)")
+        count[where] += 1
+        area[where] += cell_area
+        if intended != "-":
+            planned[intended] += 1
+            if where != intended:
+                outside[intended] += 1
     lines = []
     for name, boxes in regions.items():
         capacity = sum(overlap(box, row) for box in boxes for row in rows)
-        shown = name + (" *" if name in unfenced else "")
-        lines.append((shown, count[name], area[name] / dbu**2, capacity / dbu**2, outside[name]))
+        lines.append((name, planned[name], count[name], area[name] / dbu**2, capacity / dbu**2, outside[name]))
     free_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows) / dbu**2
-    fenced = sum(line[3] for line in lines)
-    lines.append(("(band, free)", count["-"], area["-"] / dbu**2, free_area - fenced, 0))
+    boxed = sum(line[4] for line in lines)
+    lines.append(("(elsewhere)", 0, count["(elsewhere)"], area["(elsewhere)"] / dbu**2, free_area - boxed, 0))
     return lines
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Per-region table of cells, cell area, row capacity and density from a placement's region dump.")
     parser.add_argument("dump", help="regions.tsv written by flow/place.tcl")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--limit", type=float, default=60.0, help="highest density in percent")
     parser.add_argument("--rst", help="write the table as reStructuredText here")
     args = parser.parse_args()
-    regions, unfenced, rows, cells = read_dump(args.dump)
-    lines = table(regions, unfenced, rows, cells, args.dbu)
-    rule = "================= ======= ============= ============= ======== ========"
-    rst = [rule, "region            cells   cell area um2 row area um2  density  outside", rule]
+    regions, rows, cells = read_dump(args.dump)
+    lines = table(regions, rows, cells, args.dbu)
+    rule = "================= ======= ======= ============= ============= ======== ========"
+    rst = [rule, "region            planned placed  cell area um2 row area um2  density  outside", rule]
     worst = 0.0
     failed = []
-    for name, cells, cell_area, capacity, outside in sorted(lines):
+    for name, planned, cells, cell_area, capacity, outside in sorted(lines):
         density = 100.0 * cell_area / capacity if capacity else 0.0
         shown = f"{density:>7.1f}%" if capacity else f"{'-':>8}"
-        rst.append(f"{name:<17} {cells:>7,} {cell_area:>13,.0f} {capacity:>13,.0f} {shown} {outside:>8,}")
-        if name != "(band, free)":
+        rst.append(f"{name:<17} {planned:>7,} {cells:>7,} {cell_area:>13,.0f} {capacity:>13,.0f} {shown} {outside:>8,}")
+        if capacity:
             worst = max(worst, density)
             if density > args.limit:
                 failed.append(f"{name} at {density:.1f}%")
-            if outside and not name.endswith("*"):
-                failed.append(f"{name}: {outside} cells outside their fence")
-    total_cells = sum(line[1] for line in lines)
-    total_area = sum(line[2] for line in lines)
-    total_capacity = sum(line[3] for line in lines)
+    total_cells = sum(line[2] for line in lines)
+    total_area = sum(line[3] for line in lines)
+    total_capacity = sum(line[4] for line in lines)
     rst.append(rule)
-    rst.append(f"{'total':<17} {total_cells:>7,} {total_area:>13,.0f} {total_capacity:>13,.0f} "
+    rst.append(f"{'total':<17} {'':>7} {total_cells:>7,} {total_area:>13,.0f} {total_capacity:>13,.0f} "
                f"{100.0 * total_area / total_capacity:>7.1f}% {'':>8}")
     rst.append(rule)
     text = "\n".join(rst) + "\n"
-    if unfenced:
-        text += "\n* over 90% of its rows, so left unfenced: its cells spread beyond its box.\n"
+    text += ("\nplanned: cells that the plan gives the region; placed: cells whose centre lies in its boxes, "
+             "added cells (ties, buffers) included; density: their area over the rows' area in the boxes; "
+             "outside: planned cells placed elsewhere.\n")
     print(text, end="")
     if args.rst:
         with open(args.rst, "w") as stream:
