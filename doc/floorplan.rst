@@ -5,8 +5,7 @@ The stages are OpenROAD Tcl scripts, one a stage, each writing a database under 
 ``flow/floorplan.tcl`` (``make floorplan``, ``floorplan.odb``), ``flow/grid.tcl`` (``make grid``, ``grid.odb``),
 ``flow/place.tcl`` (``make place``, ``place.odb``) and ``flow/pin_trial.tcl`` (``make pin-trial``,
 ``pin_trial.odb``). ``flow/config.tcl`` holds the paths and settings that they share. ``make place-check`` runs
-the floorplan check, shows it failing on a moved pin, and runs signoff's early checks. Every OpenROAD session
-runs on 4 threads. The power grid is described in ``doc/grid.rst``.
+the checks below. Every OpenROAD session runs on 4 threads. The power grid is described in ``doc/grid.rst``.
 
 Outline
 -------
@@ -72,64 +71,74 @@ The supply taps are in ``doc/grid.rst``.
 Regions
 -------
 
-Placement follows the plan's regions by fences (exclusive regions), chosen over guides with soft blockages: a
-fence holds a unit where the plan puts it whatever the placer's wire-length pull, and its row capacity gives the
-density table directly. Cells are selected by instance path; a tie cell goes with its load.
+The plan's regions are boxes for the region table; they are not fences. Exclusive fences sized at the average fill
+held the cells that the plan gives each region at up to 81% in the north channels and 73% in the south channels on
+the 92,669-cell netlist, the full placement then failed legalization (DPL-0017), and the back end had no rows for
+its clock, repair and hold buffers (``runs/back_fences_legalization.rst``). Cells are given their region by
+instance path; a tie cell goes with its first load.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - box
-     - cells
-   * - ``north_k``
-     - north channel k, between the pin edges, from the macros' south edge to the core's north edge, and its spill
-     - banks 4k, 4k+1: scheduler, BIST compare, SRAM wrapper (read-data register), slice glue; trackers and
-       packers of their inputs (not inputs 0 to 3)
+     - cells that the plan gives it
    * - ``corner``
      - west of the north row, above the keep-out
      - trackers and packers of inputs 0 to 3
+   * - ``north_k``
+     - north channel k, between the pin edges, from the macros' south edge to the core's north edge
+     - banks 4k and 4k+1: scheduler, BIST compare, SRAM wrapper, slice glue; trackers and packers of their inputs
+       (not inputs 0 to 3)
    * - ``south_k``
-     - south channel k between its crossbar and output boxes, and its spill
-     - banks 4k+2, 4k+3, as for ``north_k``
-   * - ``crossbar_k``
-     - the north end of south channel k, or the band at its mouth when the channel is full
-     - crossbar group k
-   * - ``outputs_k``
-     - the south end of south channel k
-     - out lanes 4k to 4k+3
-   * - ``mouth_north_k``, ``mouth_south_k``
-     - the band's column at north (south) channel k, beyond the spills
-     - read sides of the channel's banks
+     - south channel k, between the pin edges, from the core's south edge to the macros' north edge
+     - banks 4k+2 and 4k+3 as for ``north_k``; crossbar group k; out lanes 4k to 4k+3
+   * - ``band_k``
+     - the band's column for channel pair k, between the south channels' middles, less the keep-out
+     - read sides of banks 4k to 4k+3
    * - ``control``
-     - the band's east end, full height
+     - the band's east end, full height, as wide as its cells need at 56%
      - register port, reference timing, BIST controller, reset synchronizers, top-level glue
 
-Sub-boxes (crossbar, outputs, control) are sized from their cells' area at the fill target: 56%, or the average
-fill of all rows if that is higher. The band is cut into one column a channel, between the channels' middles, for
-the north and the south channels apart. A channel that its cells would fill beyond the spill fill takes the outer
-end of its column: a north channel the band's top, a south channel its bottom (its crossbar group first, then the
-rest). The read sides take the rest of their column. The band splits between north and south where the fuller
-mouth is least full, and the spill fill is the lowest, to 0.5%, at which no mouth is fuller than it. Cells that
-repair adds inside a fence join it before legalization. A region whose cells need more than 90% of its rows stays
-unfenced and ``place`` warns. ``scripts/region_table.py`` gives each region's cells, cell area, row area, density
-and cells outside it, and fails above 60%.
+``scripts/region_table.py`` gives for each region the planned cells, the cells whose centre lies in its box (cells
+that placement added included), their area, the rows' area, the density and the planned cells placed elsewhere. It
+fails when a region is over 60%.
 
 Placement
 ---------
 
-``flow/place.tcl`` splits the tie nets (one tie cell beside each load), places globally at a target density of
-60% (the keep-out's blockage is lifted for this step alone: the placer counts it inside every fence and
-diverges), buffers the ports, repairs slew, capacitance and fanout, legalizes and reports. Nets of more than
-1,000 loads (``clk``, the core reset and ``scan_en``) stay ideal through the repair: resizing a cell on such a net
-made the repair re-estimate the whole net, and the repair stalled for over 15 minutes at 130,000 cells. Their
-trees come with the clock tree.
+``flow/place.tcl`` removes the tie cells that synthesis made (one of each kind per module) and sets their loads
+aside. It also sets aside the loads of nets with more than 1,000 of them (``clk``, the core reset and
+``scan_en``), whose trees come later. It places globally at a target density of 60% with cells padded by one site
+each side, in routability mode and without timing mode (timing mode gave a worse start, see
+``runs/placement_unfenced.rst``). It then ties each group of at most eight tie loads within a 40 um square to one
+new tie cell at the group's centre, and joins the set-aside loads again. It buffers the ports and repairs slew,
+capacitance and fanout twice: first with the large nets' loads set aside (resizing a cell on such a net made the
+repair re-estimate the whole net, and it stalled for over 15 minutes at 130,000 cells), then with them back and the
+test controls free of case analysis, which builds the reset and scan-enable trees. It legalizes within 300 um,
+repairs setup timing at the slow corner (margin 0.05 ns) with placement parasitics, and legalizes again. The
+reports are setup at the slow corner with ``constraints/func.sdc``, a global route of every net but the clock (5
+rip-up rounds) for congestion, the static drop on the placed cells, the region table, a picture of the cells by
+region (``scripts/place_picture.py``) and a map of the overflow (``scripts/congestion_map.py``). ``make
+place-timing`` times the placement in the func and bist modes, one OpenROAD session a mode
+(``flow/place_timing.tcl``).
 
-First results
--------------
+Checks
+------
 
-On the synthesized netlist of the full RTL (``make synth``, 98,706 cells, 2,682,677 um2 of standard cells; the plan
-estimated 34,000 cells and 2,510 by 1,795 um):
+``make place-check`` runs ``scripts/check_floorplan.py`` through OpenROAD's Python on the grid database
+(utilization 53% within 0.5 point) and on the placed one (52.5 to 65%). It checks the outline's proportions, the
+utilization as defined above, the keep-out (a blockage and an obstruction on every metal, no row, cell, wire, via
+or pin inside), the macros (turned, on the grid, fixed, inside the core, no overlap, banks in their channels with
+their pin edges facing it), the pins (edge, span of their channel or corner, input and output order), the taps,
+and the signal layers. It then moves ``rx_data[0]`` to the east edge (``scripts/move_pin.tcl``) and requires the
+check to fail on it. Then the region table, the placed static drop against 1.6%, and ``signoff run
+signoff/shorebird_xpt.toml --early build/pnr/place.odb``. Each step runs; the target fails if any failed.
+
+Results
+-------
+
+From the placement of ``runs/placement_unfenced.rst`` (92,669-cell netlist at RAB_DEPTH 3):
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +146,38 @@ estimated 34,000 cells and 2,510 by 1,795 um):
    * - figure
      - value
    * - die
-     - 3,342.72 by 2,388.96 um (width to height 1.3992)
-   * - core
-     - (10.08, 11.34) to (3,332.64, 2,377.62) um
+     - 3,234.24 by 2,313.36 um
    * - utilization at the floorplan
-     - 52.97%
+     - 52.91%
    * - keep-out
-     - x 0 to 668.64 um, y 1,251.18 to 1,852.20 um
+     - x 0 to 647.04 um, y 1,213.38 to 1,795.50 um
    * - channels between pin edges
-     - north 278.10 um, south 444.18 um
+     - north 256.50 um, south 416.82 um
    * - band between the macro rows
-     - 795.8 to 1,591.4 um
+     - y 799.60 to 1,512.00 um
+   * - cells after placement
+     - 117,849: 92,669 from synthesis less 232 tie cells, 3,504 tie cells (one for up to eight loads), 1,068 port
+       buffers, 14,206 repair buffers, 6,540 buffers in the reset and scan-enable trees, 94 net from timing repair
+   * - fill of all rows after placement
+     - 58.9%
+   * - regions over 60%
+     - 7 of 14; control island 65.5%, south channel 1 62.5%, north channels 1 to 3 61.3 to 62.7%
+   * - setup at the slow corner, ideal clocks, placement parasitics
+     - before timing repair WNS -7.173 ns; after it WNS -0.392 ns, TNS -8.96 ns in func and in bist
+   * - global-route overflow (5 rip-up rounds)
+     - 76,126 (Metal4 79% used, 40,199); 67% of the listed overflow over the macros
+   * - static drop on the placed cells, 622.4 mW assumed
+     - VDD 2.253%, VSS 2.320%; limit 1.6%
+   * - run times (4 threads)
+     - global placement 115 s, repair 149 s, legalization 24 s, timing repair 180 s, congestion 267 s
+
+The logic is 2.7 times the plan's estimate, so the cells fill 58.9% of the rows after repair and the plan's region
+table does not hold: the channels would need 73 to 81% for their planned cells. Unfenced, the placer puts the south
+banks' trackers and packers in the band's lower half, between their pins on the north edge and their macros, and the
+south banks' read sides in the south channels beside the crossbar groups.
+
+Open points:
+
+- Region density: seven regions are 0.5 to 5.5 points over 60%.
+- Congestion: the vertical layers carry the band-to-channel traffic; over the macros only Metal5 crosses.
+- Grid: the placed drop is 1.4 times the limit on both rails (``doc/grid.rst``).

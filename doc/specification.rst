@@ -426,8 +426,8 @@ Floorplan
 The slice is a rectangle with its long edges north and south. The 16 macros stand turned in two rows, one along the
 north edge and one along the south edge, with a horizontal band of logic between them. The fuse-bank keep-out cuts
 into the west end of the band. The figures in this section come from the floorplan stage (``make floorplan``, report
-``build/pnr/reports/floorplan.txt``) on the netlist at ``RAB_DEPTH`` 4 of the cell count run
-(``runs/cell_count.rst``).
+``build/pnr/reports/floorplan.txt``) on the synthesized netlist at ``RAB_DEPTH`` 3 (``make synth`` of
+2026-12-20, the run of ``runs/placement_unfenced.rst``).
 
 Outline. Utilization is the standard-cell area over the core area less the macros' footprints and less the part of
 the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist and solves for the height
@@ -441,28 +441,28 @@ rows and tracks share the die's origin.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 98,706
+     - 92,669
    * - standard-cell area
-     - 2,682,677 um2 (27.2 um2 a cell)
+     - 2,428,485 um2 (26.2 um2 a cell)
    * - die, width by height
-     - 3,342.72 by 2,388.96 um (ratio 1.399)
+     - 3,234.24 by 2,313.36 um (ratio 1.398)
    * - core
-     - 3,322.56 by 2,366.28 um, 7,862,107 um2
+     - 3,214.08 by 2,290.68 um, 7,362,429 um2
    * - macro footprints
      - 16 x 191.34 x 784.48 um, 2,401,638 um2
    * - keep-out inside the core
-     - 658.56 by 601.02 um, 395,808 um2
+     - 636.96 by 582.12 um, 370,787 um2
    * - free area
-     - 5,064,661 um2
+     - 4,590,004 um2
    * - utilization
-     - 52.97%
+     - 52.91%
 
-The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.9 times as many
-(``runs/cell_count.rst``), so the outline is larger, and the macros cover 30.5% of the core.
+The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
+(``runs/cell_count.rst``), so the outline is larger, and the macros cover 32.6% of the core.
 ``scripts/check_floorplan.py`` holds the floorplan to a utilization of 52.5% to 53.5%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
-outward to the sites and rows, so it spans x = 0 to 668.64 um and y = 1,251.18 to 1,852.20 um (20.0% of W by 25.2%
+outward to the sites and rows, so it spans x = 0 to 647.04 um and y = 1,213.38 to 1,795.50 um (20.0% of W by 25.2%
 of H). It is a placement blockage and an obstruction on every metal from Metal1 to TopMetal2, because the top level
 routes the fuse wiring through it. It holds no row, no pin and no part of the grid. A row that crosses it keeps only
 its part east of it.
@@ -472,7 +472,7 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-4.8 um east of the keep-out and stands at y = 1,591.38 um, the highest row boundary inside the core. Neighbouring
+4.8 um east of the keep-out and stands at y = 1,515.78 um, the highest row boundary inside the core. Neighbouring
 pairs stand 4.8 um apart, and the channels share the rest of each row's width. The macros are fixed on the site
 grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
 
@@ -482,15 +482,15 @@ grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each 
    * - area
      - extent
    * - north channel, between the pin edges
-     - 278.10 um wide, 784.48 um tall
+     - 256.50 um wide, 784.48 um tall
    * - south channel, between the pin edges
-     - 444.18 um wide, 784.48 um tall
+     - 416.82 um wide, 784.48 um tall
    * - band, between the macro rows' cut rows
-     - y = 799.60 to 1,587.60 um (788.00 um)
+     - y = 799.60 to 1,512.00 um (712.40 um)
    * - band west of the north row, below the keep-out
-     - y = 799.60 to 1,251.18 um (451.58 um)
+     - y = 799.60 to 1,213.38 um (413.78 um)
    * - north-west corner, above the keep-out
-     - x = 10.08 to 673.44 um, y = 1,852.20 to 2,377.62 um
+     - x = 10.08 to 651.84 um, y = 1,795.50 to 2,302.02 um
 
 Pins. Each pin is placed on its track at an evenly spread position of its span, and the layers alternate. The east
 pins stand in the order of the table from the south.
@@ -521,94 +521,21 @@ pins stand in the order of the table from the south.
    * - east
      - ``scan_in``, ``scan_en``, ``test_mode``, ``ref_word``, ``ref_line``, ``ref_frame``, ``rst_n``, ``clk``,
        ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_out``
-     - along the band, y = 799.60 to 1,587.60 um
+     - along the band, y = 799.60 to 1,512.00 um
      - Metal3, Metal5
 
 Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then ``rx_valid[i]``, inputs in order from the west.
 Output k's pins run the same way. Inputs 8k+4 to 8k+7 serve south banks, and their words run down north channel k
-and across the band. North channels 1 to 3 carry 168 pins in 278.10 um, 1.66 um apart, which is the densest span.
+and across the band. North channels 1 to 3 carry 168 pins in 256.50 um, 1.53 um apart, which is the densest span.
 The supply taps are in the power grid section.
 
-Regions. Placement follows the plan's regions by exclusive fences (``flow/place.tcl``), with cells chosen by
-instance path. A tie cell goes with its load. The crossbar, output, mouth and control boxes are sized from their
-cells' area at 55.2% density, and each channel box takes what is left of its channel. The mouth boxes take half the
-band's height each, centred on their channel. A region must stay at or below 60% before the clock tree. A region
-whose cells need more than 90% of its rows cannot be legalized, so the placement stage leaves it unfenced and warns.
-
-.. list-table:: Planned regions, placement stage before global placement (``build/pnr/reports/regions_planned.txt``)
-   :header-rows: 1
-
-   * - region
-     - holds
-     - cells
-     - cell area (um2)
-     - row area (um2)
-     - density
-   * - ``corner``
-     - trackers and packers of inputs 0 to 3
-     - 6,055
-     - 160,848
-     - 343,531
-     - 46.8%
-   * - ``north_0``
-     - banks 0 and 1: schedulers, BIST compares, macro wrappers with the read-data registers, slice glue
-     - 1,488
-     - 32,902
-     - 210,964
-     - 15.6%
-   * - ``north_1`` to ``north_3``
-     - banks 4k and 4k+1 as in ``north_0``, and the trackers and packers of inputs 8k to 8k+3
-     - 7,524 to 7,585
-     - 193,861 to 194,478
-     - 210,964 to 211,341
-     - 91.7% to 92.2%, unfenced
-   * - ``south_0`` to ``south_3``
-     - banks 4k+2 and 4k+3, and the trackers and packers of inputs 8k+4 to 8k+7
-     - 7,518 to 7,539
-     - 193,852 to 194,003
-     - 201,205
-     - 96.3% to 96.4%, unfenced
-   * - ``mouth_north_k``
-     - read sides of inputs 8k to 8k+3, in the band's upper half
-     - 6,008 to 6,083
-     - 116,633 to 117,346
-     - 201,826 to 211,601
-     - 55.4% to 57.8%
-   * - ``mouth_south_k``
-     - read sides of inputs 8k+4 to 8k+7, in the band's lower half
-     - 6,008 to 6,298
-     - 116,633 to 119,055
-     - 210,923 to 215,244
-     - 55.3%
-   * - ``crossbar_k``
-     - crossbar group k, at the north end of south channel k
-     - 1,856
-     - 62,691
-     - 111,658
-     - 56.1%
-   * - ``outputs_k``
-     - out lanes 4k to 4k+3, at the south end of south channel k
-     - 531 to 541
-     - 15,141 to 15,228
-     - 27,915
-     - 54.2% to 54.6%
-   * - ``control``
-     - register port, reference timing, BIST controller, reset synchronizers, top-level glue, at the band's east
-       end
-     - 1,733
-     - 37,778
-     - 67,931
-     - 55.6%
-
-The table counts 120,232 cells, the netlist's 98,706 and the tie cells that the placement stage gives each load. Its
-density is the planned one, the cell area that the plan gives each region over the row area of the region's box. The
-densities after placement (``scripts/region_table.py`` on the placement's ``regions.tsv``) go into a record in
-``runs/`` once the first full placement of this netlist is made.
-
-The channels do not meet the 60% limit. The cells of two banks and four inputs need about 194,000 um2, against
-201,205 um2 of rows in a south channel and 211,000 um2 in a north channel. North channels 1 to 3 and all south
-channels therefore stay unfenced, and their cells spread into the band. North channel 0 (15.6%) and the north-west
-corner (46.8%) have room. This is open.
+Regions. The plan's regions (north-west corner, north channel k, south channel k, the band's column for each
+channel pair, the control island) are boxes for a table of densities; placement does not fence them. With the
+plan's assignment the north channels would hold their cells at 81% of their rows and the south channels at 73%
+(``build/pnr/reports/regions_planned.txt``), and fenced placements failed legalization. ``doc/floorplan.rst``
+gives the boxes and the placement method, and ``runs/placement_unfenced.rst`` the table after placement: the cells
+fill 58.9% of all rows, and seven of 14 regions are over the 60% limit (densest 65.5%, the control island). This
+is open.
 
 Clock tree
 ----------
@@ -876,7 +803,7 @@ macro's middle. The lines are symmetric about the middle, so one set of offsets 
 arrays join the pins to the straps, and TopVia1 joins the straps to the TopMetal1 straps that cross the macro. The
 Metal5 tracks between the straps carry the signals that cross the macros east-west.
 
-Keep-out. No strap, rail or via enters the keep-out (x = 0 to 668.64 um, y = 1,251.18 to 1,852.20 um). The TopMetal1
+Keep-out. No strap, rail or via enters the keep-out (x = 0 to 647.04 um, y = 1,213.38 to 1,795.50 um). The TopMetal1
 straps over its width end at its north and south edges. The W/6 taps (x = 522.12 to 592.12 um) lie over the
 keep-out's width but on the die's edges, clear of it. The TopMetal1 pair under them is cut in two by the keep-out.
 Its north parts start at y = 1,855.35 um (VSS) and 1,859.13 um (VDD), and its south parts end at y = 1,248.03 um

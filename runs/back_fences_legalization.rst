@@ -50,5 +50,24 @@ Fixes
      - 4,987
      - 0 (largest move 1,468 um)
    * - and loads only for cells off the rows
-     - see ``build/back/cts.log``
-     - 0
+     - 9,898 after the tree, 8,734 after repair
+     - 0 (largest move 2,538 um, mean 25.6 um)
+
+Timing repair after the tree reached -0.34 ns of setup slack at the slow corner. Hold repair then
+added 4,150 buffers, and repair_design had added 4,350; the regions, placed to about 60%, had
+no room for them, and legalization pushed cells of the full regions up to 2.5 mm away::
+
+    average displacement       25.6 u
+    max displacement         2538.5 u
+    worst slack max -4.97
+
+Final fix
+---------
+
+``flow/scan.tcl``, the first stage after placement, releases the 26 regions (groups emptied and
+destroyed). The units stay where placement put them; legalization only moves cells off the
+sites that new cells need, and a new cell takes the nearest free site. The joining rules above
+were dropped with the fences. Figures of the run without fences are in ``runs/back.rst``.
+
+Note for placement: region targets of about 60% leave no room for the 8 to 10% of cells that the
+tree and the repairs add.

@@ -66,3 +66,23 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/back_*.rst``
+   * - fenced placement of the late flow (not landed)
+     - 98,706 cells, RAB_DEPTH 4
+     - detailed placement, congestion route
+     - n/m
+     - n/m
+     - n/m
+     - 355,832 (5 rounds)
+     - n/m
+     - 60.02% utilization after repair and ties
+     - ``runs/pnr_regions.rst``, ``runs/pnr_congestion.rst``
+   * - placement without fences, 2026-12-20 13:32
+     - 92,669 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - -0.392 (slow, func and bist)
+     - -8.96
+     - n/m
+     - 76,126 (5 rounds)
+     - n/m
+     - 2,639,947 placed (58.9% of the rows)
+     - ``runs/placement_unfenced.rst``

@@ -8,9 +8,11 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-![Placed cells by region, first full placement](runs/placement_regions.png)
+![Placed cells by region](runs/placement_unfenced.png)
 
-Placed cells coloured by region, from the first full placement (``runs/placement_first.rst``).
+Placed cells coloured by the region that the plan gives them (yellow corner, blue north channels, green south
+channels, violet read sides, orange control, grey cells added by placement), from the placement of
+``runs/placement_unfenced.rst`` (flow of commit 4047185).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -31,10 +33,11 @@ placement) unless the source names another run. Figures from development runs na
 | keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 647.04 um, y 1,213.38 to 1,795.50 um, blocked and empty | same | met |
 | supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | same | met |
 | cells | about 34,000 (estimate) | 92,669 synthesized at RAB_DEPTH 3 | `scripts/cell_count.py`, `runs/cell_count.rst` | open |
-| placed setup at slow corner | within about 5% of the period (-0.42 ns) | -10.51 ns before timing repair | `runs/placement_first.rst` (98,706-cell netlist) | open |
-| region density | about 60% before the clock tree | 92 to 96% planned in the channels | `doc/specification.rst`, Floorplan | open |
+| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | -0.392 ns in func and in bist after timing repair (-7.173 ns before it) | `runs/placement_unfenced.rst` (flow of 4047185) | met |
+| region density | about 60% before the clock tree | 7 of 14 regions over 60%, densest 65.5% (control island); all rows 58.9% | `runs/placement_unfenced.rst` | open |
+| global-route overflow at placement | none before detailed routing | 76,126 (5 rip-up rounds, clock left out) | `runs/placement_unfenced.rst` | open |
 | pin access to the turned macros | every pin reached | 5,536 of 5,536, no marker | `runs/placement_first.rst` | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | grid stage, cells spread evenly: 0.666% VDD, 0.576% VSS at an assumed 526.8 mW; on the placed cells of the 98,706-cell placement: 5.657% VDD (next to the keep-out) and 2.030% VSS at an assumed 750 mW | `flow/grid.tcl` and `flow/place.tcl` drop reports | open |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 2.253% VDD, 2.320% VSS at an assumed 622.4 mW | `runs/placement_unfenced.rst` | open |
 | supply EM | 70% of the DC limit at 1.25 times peak power | worst 128%, estimate | `scripts/em_check.py` on the grid estimate | open |
 | BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
@@ -66,7 +69,8 @@ The RTL, the specification, the model and the bench are complete at full size: 3
 schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 out lanes, the BIST and the register
 port. The bench's eight runs, coverage and mutants pass. The own tests (`tests/run_own.sh`: unit benches, the
 scheduling proof, RAB_DEPTH 4 and 5, the four-state check, the EM check's cases) pass. The constraints of all three
-modes pass `signoff --early` on the netlist and on the global placement. Review findings R1, R2, R4 to R7 and C1
+modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair is
+within 0.392 ns of setup at the slow corner in func and bist (`runs/placement_unfenced.rst`). Review findings R1, R2, R4 to R7 and C1
 to C3 are closed by tests (`doc/design_review.rst`).
 
 Open, each in `signoff/pending`:
@@ -75,10 +79,9 @@ Open, each in `signoff/pending`:
   scripts (`flow/scan.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`, `flow/views.tcl`)
   have run only on development placements (`runs/back_*.rst`).
 - The netlist has 92,669 cells, 2.7 times the specification's estimate of 34,000. Registers alone are 25,547.
-  The channels cannot hold their planned cells at 60%.
-- Placement timing is 10.5 ns short at the slow corner before timing repair.
-- Static IR drop is over its limit on the placed cells: 5.657% on VDD at (690, 1466) um, just east of the
-  keep-out, and 2.030% on VSS, at an assumed 750 mW. The keep-out cuts the straps beside the west taps, as the
-  requirements' risks say; the grid around it is being reworked. In the EM estimate of an earlier grid the Metal5
-  straps over the macros are over the limit (worst 128%).
+  After placement the cells fill 58.9% of the rows, and seven of the plan's 14 regions are over 60% (densest
+  65.5%). Placement is not fenced: fences sized for the plan's regions failed legalization.
+- Global routing on the placement overflows (76,126 with 5 rip-up rounds), two thirds of it over the macros,
+  where only Metal5 crosses.
+- Static IR drop is over its limit on the placed cells: 2.253% on VDD and 2.320% on VSS at an assumed 622.4 mW.
 - The RTL is not frozen.
