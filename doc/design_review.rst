@@ -100,3 +100,12 @@ design as it stands.
        word to its confirmation.
      - packer unit test (BIST exit swept over -6 to +14 cycles around a line start); bench ``test=bist``
      - closed
+   * - C4
+     - The register read data of 81 units were ORed across the whole die into the port's capture register in one
+       ``clk`` cycle. After placement this path missed setup at the slow corner by 0.66 ns, and timing repair
+       could not mend it (``runs/placement_unfenced.rst``).
+     - medium
+     - One pipeline stage: a register for each column of four bank slices and four out lanes, and one for the
+       BIST controller; the port captures one cycle later (``BUS_PIPE``).
+     - bench ``test=regport``; register port unit test; placement timing
+     - closed at RTL; placement timing in ``runs/``

@@ -28,9 +28,10 @@ module reg_port (
     HOST_ACKED
   } host_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     BUS_IDLE,
     BUS_ACCESS,
+    BUS_PIPE,
     BUS_CAPTURE,
     BUS_ACK
   } bus_state_t;
@@ -153,6 +154,10 @@ module reg_port (
         BUS_ACCESS: begin
           bus_we <= 1'b0;
           bus_re <= 1'b0;
+          bus_state <= BUS_PIPE;
+        end
+        // The units' read data pass the top's column registers in this cycle.
+        BUS_PIPE: begin
           bus_state <= BUS_CAPTURE;
         end
         BUS_CAPTURE: begin
@@ -191,7 +196,8 @@ module reg_port (
   end
 
   // READ DATA FROM THE BUS
-  // Units drive bus_rdata in the cycle after bus_re, and zero after a write.
+  // Units drive their read data in the cycle after bus_re, and zero after a write; the top's column
+  // registers pass them on bus_rdata one cycle later, in BUS_CAPTURE.
   assign id_data = (!access_write && bus_addr == ADDR_ID) ? ID_VALUE : '0;
 
   assign capture_load = (bus_state == BUS_CAPTURE);

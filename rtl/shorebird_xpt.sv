@@ -63,6 +63,9 @@ module shorebird_xpt #(
   logic [15:0][31:0] slice_rdata;
   logic [15:0][31:0] lane_rdata;
   logic [31:0]       bist_rdata;
+  logic [3:0][31:0]  column_or;
+  logic [3:0][31:0]  column_rdata;
+  logic [31:0]       bist_rdata_q;
 
   logic [31:0][19:0] read_word;
   logic [15:0][4:0]  select;
@@ -219,10 +222,28 @@ module shorebird_xpt #(
   end
 
   // REGISTER READ DATA
+  // One pipeline stage: the read data of bank slices 4g to 4g+3 and out lanes 4g to 4g+3, which lie in
+  // channel pair g, are ORed into column g's register, and the BIST controller's into one of its own. The
+  // register port takes the OR of these five registers one cycle later. Without the stage the OR crossed
+  // the die in one cycle and missed setup at the slow corner by 0.66 ns after placement.
   always_comb begin
-    bus_rdata = bist_rdata;
-    for (int n = 0; n < 16; n++) begin
-      bus_rdata = bus_rdata | slice_rdata[n] | lane_rdata[n];
+    for (int g = 0; g < 4; g++) begin
+      column_or[g] = '0;
+      for (int n = 4 * g; n < 4 * g + 4; n++) begin
+        column_or[g] = column_or[g] | slice_rdata[n] | lane_rdata[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_rdata <= column_or;
+    bist_rdata_q <= bist_rdata;
+  end
+
+  always_comb begin
+    bus_rdata = bist_rdata_q;
+    for (int g = 0; g < 4; g++) begin
+      bus_rdata = bus_rdata | column_rdata[g];
     end
   end
 

@@ -111,7 +111,12 @@ module tb_reg_port;
     end
   end
 
-  assign bus_rdata = read_data;
+  // the top's column register: one cycle between the units' read data and the port
+  logic [31:0] read_pipe;
+  always_ff @(posedge clk) begin
+    read_pipe <= read_data;
+  end
+  assign bus_rdata = read_pipe;
 
   // BUS MONITOR
   int          errors = 0;
