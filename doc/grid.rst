@@ -2,8 +2,8 @@ Power grid
 ==========
 
 The grid is built by ``flow/grid.tcl`` (``make grid``) on the floorplan database and written to
-``build/pnr/grid.odb``. Its settings stand in ``flow/config.tcl``. The figures below are from the run on the
-synthesized netlist of the full RTL (98,706 cells, die 3,342.72 by 2,388.96 um).
+``build/pnr/grid.odb``. Its settings stand in ``flow/config.tcl``. The figures below are from the outline of the
+synthesized netlist (92,669 cells, die 3,234.24 by 2,313.36 um) unless a row says otherwise.
 
 Supply nets
 -----------
@@ -16,9 +16,13 @@ Taps
 
 Each rail enters the block only at five TopMetal2 taps, which are the block pins of ``VDD`` and ``VSS``. Each tap
 is 30 um wide and 20 um deep from the die's edge. VDD lies 20 um west and VSS 20 um east of each tap centre. The
-centres are x = W/6, W/2 and 5W/6 on the north edge and x = W/6 and 5W/6 on the south edge, W the die's width. A
-TopVia2 array joins each tap to the TopMetal1 strap of its net that runs under it. ``scripts/check_floorplan.py``
-checks the taps' layer, width, edge and position.
+centres are x = W/6, W/2 and 5W/6 on the north edge and x = W/6 and 5W/6 on the south edge, W the die's width.
+``scripts/check_floorplan.py`` checks the taps' layer, width, edge and position.
+
+A TopMetal2 finger as wide as the tap runs from each tap into the die, to the nearest TopMetal2 strap of its net.
+The strap of the other net that lies nearer the edge is cut for the finger, 5 um clear of it on both sides. One
+TopVia2 array joins tap and finger to the TopMetal1 strap under them, and stops 2 um short of the strap's own
+array. The tap current thus spreads into TopMetal2 without passing TopMetal1 first.
 
 Straps
 ------
@@ -38,20 +42,27 @@ Straps
      - the rows' rails
    * - TopMetal1
      - vertical
-     - 30 um
-     - W/24 (139.28 um at W = 3,342.72 um)
-     - VDD centred 20 um west and VSS 20 um east of x = W/6 + n W/24, so that a pair lies under every tap;
-       one more pair at each end of the core; from the die's south edge to its north edge
+     - 33 um
+     - W/30 (107.81 um)
+     - VDD centred 20 um west and VSS 20 um east of x = W/6 + n W/30, so that a pair lies under every tap;
+       from the die's south edge to its north edge
    * - TopMetal2
      - horizontal
      - 30 um
-     - 100 um, VDD and VSS 50 um apart
-     - over the core
+     - 99.26 um, VDD and VSS 49.63 um apart
+     - 23 pairs between the taps' bands: VDD 25 um from the south edge, VSS 25 um from the north edge
    * - Metal5
      - horizontal
      - 2.81 um
      - 44.96 um, VDD and VSS 5.62 um apart
      - over each SRAM only, on its Metal4 supply pins
+
+TopMetal1 and TopMetal2 carry no signals. Their straps cover 61% and 60% of each layer, within the layers' density
+limits of 25 to 70%. Two TopMetal1 pairs side by side cover 132 um of a 200 um density window (66%).
+
+The TopMetal2 pitch is the largest up to 100 um at which a whole number of pairs fills the height between the
+taps' bands, 5 um clear of both (TM2.bR, lines over 5 um wide). A pattern counted from the core's edge put the
+last VSS strap across the north VDD taps and the first VDD strap 1.34 um from the south VSS taps.
 
 The turned SRAM's Metal4 supply pins run east-west, 2.81 um wide. VDD lines (``VDD!`` within 38.8 um of the pin
 edge, ``VDDARRAY!`` over the array) and ``VSS!`` lines alternate 5.62 um apart. The Metal5 straps lie on every
@@ -60,7 +71,17 @@ about the middle, so one set of offsets serves R90 and R270. Metal5 tracks betwe
 east-west signals over the macros.
 
 Straps, rails and vias stop at the keep-out, which holds no grid. The taps beside the keep-out feed around it
-through the TopMetal2 straps above and below it.
+through the TopMetal2 straps above and below it. pdngen drops a strap wherever it meets the keep-out, so no
+TopMetal1 strap may straddle the keep-out's east edge. ``flow/grid.tcl`` takes the densest pattern, from 10 pairs a
+third (W/30) down, whose straps clear that edge by 2 um. At this outline 10 pairs clear it: the VDD strap west of
+the edge ends 3.69 um short of it, and the VSS strap east of it starts 3.31 um past it. Nine pairs would straddle
+it.
+
+The TopMetal1 pitch also sets how far the rails run past their last stack. A Metal1 rail is fed only where a TopMetal1 strap of its net
+crosses it, and the channels between the macros are 256.5 um (north) and 416.8 um (south) wide. At W/21
+(154.01 um) the VDD rails of north channel 0 ran 115.5 um past their only VDD stack, and the VSS rails of south
+channel 2 106 um past their last one. At W/30 no rail end at a macro or the keep-out lies more than 86 um from a
+stack of its net. The west ends of the full rows below the keep-out run 116 um to their first VSS stack.
 
 Vias
 ----
@@ -73,7 +94,7 @@ Vias
      - where
    * - Metal1
      - TopMetal1
-     - stacked Via1 to TopVia1 at each rail and strap crossing
+     - stacked Via1 to TopVia1 at each rail and strap crossing, 8 cuts wide (3.16 um) at the strap's centre
    * - Metal4 (SRAM pins)
      - Metal5
      - Via4 arrays along each Metal5 strap's overlap with its pin line
@@ -82,48 +103,92 @@ Vias
      - TopVia1 where TopMetal1 crosses the SRAM straps
    * - TopMetal1
      - TopMetal2
-     - TopVia2 at each crossing, and under each tap
+     - TopVia2 at each crossing, and under each tap and finger
+
+A via stack as wide as its TopMetal1 strap puts a Metal2, Metal3 and Metal4 bar of the strap's width across every
+rail it crosses. Metal2 and Metal4 run vertically, so no signal could run on them under a strap, which is 61% of
+the core's width at W/30 (45% at W/21 with 35 um straps). The stacks are therefore cut to 8 columns
+(``add_pdn_connect -max_columns``); 3.16 um of every strap, 6% of the core's width, stays blocked. An 8-cut stack
+has about 10.5 ohm (four levels of 20 ohm cuts, 8 in parallel, and the TopVia1 array), against about 1 ohm for a
+full-width one. The global router's resource table does not show the bars, which are thinner than a routing cell.
 
 Static drop
 -----------
 
 The drop analysis assumes the power below; the workload's own power is not measured yet.
 
-- Standard cells: 150 mW per 34,000 cells, the same for every cell.
+- Standard cells: 150 mW per 34,000 cells, the same for every cell; tie cells, which do not switch, draw none.
 - SRAMs: the typical-corner Liberty energy of an access on ``A_CLK`` (68.90 pJ read, 80.02 pJ write), half
   reads and half writes, at 82.5% of the 120 MHz cycles: 7.37 mW per macro, 117.9 mW for 16.
 
-``flow/grid.tcl`` spreads the unplaced cells evenly over the rows and feeds each net over its tap pins only, as
-signoff does. ``flow/place.tcl`` repeats the analysis on the placed cells. The limit is 1.6% of 1.2 V, 19.2 mV.
-TopMetal1 and TopMetal2 carry no signals, so their straps are wide: 43% and 60% of each layer, within the
-layers' density limits of 25 to 70%.
+Each net is fed over its tap pins only, as signoff does. ``flow/grid.tcl`` spreads the unplaced cells evenly over
+the rows for its estimate; ``flow/place.tcl`` repeats the analysis on the placed cells after repair, and
+``make place-check`` fails when either rail is over the limit. The limit is 1.6% of 1.2 V (19.2 mV) at the assumed
+power, which is the specification's 2% at 1.25 times that power, since the drop of a resistive grid scales with
+its current.
+
+``static_drop`` (``flow/config.tcl``) gives the same result in every session:
+
+- It uses the kit's resistances from the technology LEF, as signoff does, and restores the session's afterwards.
+  The platform's ``setRC.tcl``, which placement sources, sets Metal1 to ten times and the vias to a tenth of the
+  kit's values, in the database as well as in the estimator that PSM reads.
+- It takes each instance's Liberty power off the power that it sets. With Liberty loaded, PSM adds that power
+  (at default activities) to the set power, while its report shows only the set total.
+- It stops with an error when a supply pin is on no net, since such a cell would draw nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - run (98,706 cells, 553.4 mW assumed)
-     - TopMetal1 / TopMetal2 width
+   * - run
+     - grid
+     - power
      - VDD drop
      - VSS drop
-   * - grid, cells spread evenly, trial netlist
-     - 10 / 10 um
-     - 33.08 mV, 2.76%
-     - 40.72 mV, 3.39%
-   * - grid, cells spread evenly
-     - 20 / 30 um
-     - 11.35 mV, 0.95%
-     - 17.60 mV, 1.47%
-   * - grid, cells spread evenly
-     - 25 / 30 um
-     - 11.64 mV, 0.97%
-     - 19.38 mV, 1.62%
-   * - grid, cells spread evenly
-     - 30 / 30 um (chosen)
-     - 8.35 mV, 0.70%
-     - 14.19 mV, 1.18%
+   * - grid stage, cells spread evenly
+     - 35 um at W/21, full stacks
+     - 525.7 mW
+     - 9.38 mV, 0.781%
+     - 9.27 mV, 0.772%
+   * - grid stage, cells spread evenly
+     - 33 um at W/30, 8-cut stacks, fingers (chosen)
+     - 525.7 mW
+     - 7.01 mV, 0.584%
+     - 8.21 mV, 0.684%
+   * - placed cells after repair (117,865 instances), as placement read it before the fixes above
+     - 35 um at W/21, full stacks
+     - 622.4 mW set
+     - 27.04 mV, 2.253%
+     - 27.84 mV, 2.320%
+   * - placed cells after repair (117,865 instances)
+     - 35 um at W/21, full stacks
+     - 622.4 mW
+     - 12.01 mV, 1.000%
+     - 12.19 mV, 1.016%
+   * - placed cells after repair (117,865 instances)
+     - 33 um at W/30, 8-cut stacks, fingers (chosen)
+     - 622.4 mW
+     - 11.34 mV, 0.945%
+     - 10.46 mV, 0.871%
 
-The 10 um run was on a trial netlist of 112,879 cells (615.9 mW, die 3,175.68 by 2,271.78 um); fed over every
-strap end at the die's edge instead of the taps, the same grid read 0.72%. The worst VSS point lies at the bottom of south channel 1,
-between the two south taps. The 25 um run is worse than the 20 um run on the same cells; its cause is not
-found yet. The current density of straps and vias (70% of the technology LEF's limit at 1.25 times the power) is
-checked by ``make em-check`` from signoff's drop analysis.
+The placed rows are from ``runs/grid_ir.rst``. On the W/21 grid the worst VDD point was at the west end of north
+channel 0 and the worst VSS point at the east end of south channel 2, the two longest rail runs past a stack. On
+the chosen grid the worst points are the east end of south channel 2 (VDD) and the west end of the full rows below
+the keep-out (VSS).
+
+Current density
+---------------
+
+Straps and vias are held to 70% of the technology LEF's DCCURRENTDENSITY at 1.25 times the assumed power.
+``scripts/em_check.py`` reads a drop run's current files and judges each segment (``make em-check`` on signoff's
+files; the grid's own runs in ``runs/grid_ir.rst``). The SRAMs' current enters each supply pin at one point in the
+drop analysis, so the Metal4 pin, Via4, Metal5 strap and TopVia1 next to that point carry the whole macro's
+current; the figures there are higher than a current spread over the pin lines would give.
+
+On the placed cells after repair (622.4 mW, at 1.25 times) TopMetal1, TopMetal2, TopVia2 and Via1 to Via4 stay
+within 38% of their limits, and 19 segments are over 70%, which is open:
+
+- Metal5 straps (91.9% at most) and a TopVia1 array (73.2%) at the supply points of SRAM ``g_slice[12]``, under
+  the north 5W/6 taps. SRAM straps of 4 um instead of 2.81 um would bring the worst to 65%, at the cost of Metal5
+  tracks over the macros.
+- Metal1 rails in the outermost rows under the north W/6 and W/2 VSS taps and the south 5W/6 VDD tap (77.7% at
+  most), beside the stack on the strap under the tap, which is the lowest-drop point of each rail.

@@ -72,11 +72,16 @@ set tap_offset 20.0
 set tap_width 30.0
 set tap_depth 20.0
 set rail_width 0.44
-set tm1_width [setting PNR_TM1_WIDTH 30.0]
+set tm1_width [setting PNR_TM1_WIDTH 33.0]
 set tm2_width [setting PNR_TM2_WIDTH 30.0]
+# largest TopMetal2 pitch; the grid fits a whole number of pairs between the taps
 set tm2_pitch [setting PNR_TM2_PITCH 100.0]
-# TopMetal1 pairs per third of the die, so that a pair lies under every tap
-set tm1_pairs_per_third [setting PNR_TM1_PAIRS 8]
+# TopMetal2 straps to a tap of the other net (TM2.bR, lines over 5 um wide)
+set tm2_tap_gap 5.0
+# TopMetal1 pairs per third of the die at most, so that a pair lies under every tap
+set tm1_pairs_per_third [setting PNR_TM1_PAIRS 10]
+# cut columns of each Metal1 to TopMetal1 via stack
+set rail_via_columns [setting PNR_RAIL_VIA_COLUMNS 8]
 set sram_strap_width 2.81
 set sram_strap_pitch 44.96
 # power assumption for the drop analysis
@@ -115,6 +120,34 @@ proc clock_energy_pj {when} {
   return $energy
 }
 
+# The kit's sheet and cut resistances, from the technology LEF.
+proc kit_resistances {} {
+  global tech_lef
+  set stream [open $tech_lef]
+  set layer ""
+  set ohms {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> - value]} {
+      dict set ohms $layer $value
+    }
+  }
+  close $stream
+  if {[dict size $ohms] == 0} { error "static_drop: no layer resistance in $tech_lef" }
+  return $ohms
+}
+
+# The analysis uses the assumed power alone and the kit's resistances, as signoff does. With
+# Liberty loaded, PSM adds each instance's Liberty power (default activities) to the power set
+# here: the placed drop read 1.33 times the drop of the same cells without Liberty, and its
+# report still gave the set total. set_layer_rc (the platform's
+# setRC.tcl, which placement sources) overwrites both the database's and the estimator's
+# values, and PSM takes the estimator's first: with Metal1 at ten times and the vias at a
+# tenth of the kit's, the placed drop read 27 mV where the kit's values give 12 mV. The
+# session's values are put back afterwards.
 proc static_drop {block stem} {
   global sram_master cell_mw_per_cell sram_access_rate clock_mhz supply_volts
   set write_pj [clock_energy_pj {A_MEN  & A_WEN  & !A_REN}]
@@ -122,8 +155,15 @@ proc static_drop {block stem} {
   set sram_mw [expr {0.5 * ($write_pj + $read_pj) * $sram_access_rate * $clock_mhz * 1e-3}]
   set cell_total 0.0
   set sram_total 0.0
+  set unconnected {}
+  set have_liberty [expr {[llength [get_libs -quiet *]] > 0}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # a supply pin on no net draws nothing in the analysis
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} continue
+      if {[[$inst getITerm $mterm] getNet] eq "NULL"} { lappend unconnected "[$inst getName]/[$mterm getName]" }
+    }
     if {[$master getName] eq $sram_master} {
       set mw $sram_mw
       set sram_total [expr {$sram_total + $mw}]
@@ -131,12 +171,38 @@ proc static_drop {block stem} {
       set mw $cell_mw_per_cell
       set cell_total [expr {$cell_total + $mw}]
     } else {
-      continue
+      set mw 0.0
     }
-    psm::set_inst_power $inst [sta::cmd_scene] [expr {$mw * 1e-3}]
+    # PSM adds the Liberty power of each instance to the power set here, so that is taken off.
+    set sta_w 0.0
+    if {$have_liberty} {
+      set sta_inst [sta::find_instance [$inst getName]]
+      if {$sta_inst ne "NULL"} { set sta_w [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] end] }
+    }
+    if {$mw != 0.0 || $sta_w != 0.0} {
+      psm::set_inst_power $inst [sta::cmd_scene] [expr {$mw * 1e-3 - $sta_w}]
+    }
+  }
+  if {[llength $unconnected]} {
+    error "static_drop: [llength $unconnected] supply pins on no net, such as [lrange $unconnected 0 2];\
+      run global_connect after adding cells"
   }
   set ::sram_access_pj [list $read_pj $write_pj]
   set ::supply_mw [list $cell_total $sram_total [expr {$cell_total + $sram_total}]]
+  # kit's resistances for the analysis
+  set tech [$block getTech]
+  set session_rc {}
+  dict for {name ohms} [kit_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} continue
+    lappend session_rc [list $layer "" [$layer getResistance] 0.0]
+    $layer setResistance $ohms
+    foreach scene [sta::scenes] {
+      set capacitance [est::layer_capacitance $layer $scene]
+      lappend session_rc [list $layer $scene [est::layer_resistance $layer $scene] $capacitance]
+      est::set_layer_rc_cmd $layer $scene 0.0 $capacitance
+    }
+  }
   set_pdnsim_net_voltage -net VDD -voltage $supply_volts
   set_pdnsim_net_voltage -net VSS -voltage 0
   foreach net_name {VDD VSS} {
@@ -157,6 +223,14 @@ proc static_drop {block stem} {
     }
     close $stream
     set ::drop($net_name) [list [expr {1e3 * $worst}] [expr {100.0 * $worst / $supply_volts}] $where]
+  }
+  foreach saved $session_rc {
+    lassign $saved layer scene ohms capacitance
+    if {$scene eq ""} {
+      $layer setResistance $ohms
+    } else {
+      est::set_layer_rc_cmd $layer $scene $ohms $capacitance
+    }
   }
   set text [format "power_mw cells %.1f srams %.1f total %.1f\n" {*}$::supply_mw]
   foreach net_name {VDD VSS} {

@@ -25,27 +25,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 pairs repeat a whole number of times per third of the die, with VDD 20 um west
-# and VSS 20 um east of each tap centre, so that every tap lies over a pair.
-set tm1_pitch [expr {$die_w / 3.0 / $tm1_pairs_per_third}]
+# and VSS 20 um east of each tap centre, so that every tap lies over a pair. No strap may
+# straddle the keep-out's east edge: pdngen drops a strap where it meets the keep-out, and
+# the rows beside the keep-out would then reach no strap for over 100 um. The densest
+# pattern, from the configured count down, that clears the edge by 2 um is taken.
+set keepout_x1 [expr {[[[lindex [$block getBlockages] 0] getBBox] xMax] / double($dbu)}]
+proc clears_keepout {pairs} {
+  global die_w tap_offset tm1_width keepout_x1
+  set pitch [expr {$die_w / 3.0 / $pairs}]
+  set vdd [expr {$die_w / 6.0 - $tap_offset}]
+  for {set k -$pairs} {$k <= 3 * $pairs} {incr k} {
+    foreach centre [list [expr {$vdd + $k * $pitch}] [expr {$vdd + $k * $pitch + 2 * $tap_offset}]] {
+      if {abs($centre - $keepout_x1) < $tm1_width / 2.0 + 2.0} { return 0 }
+    }
+  }
+  return 1
+}
+set pairs $tm1_pairs_per_third
+while {$pairs > 3 && ![clears_keepout $pairs]} { incr pairs -1 }
+if {![clears_keepout $pairs]} { error "grid: no TopMetal1 pattern clears the keep-out's east edge" }
+# pdngen wants the pitch on the manufacturing grid
+set tm1_pitch [expr {round($die_w / 3.0 / $pairs / 0.005) * 0.005}]
 set tm1_spacing [expr {2 * $tap_offset - $tm1_width}]
 # pdngen counts the offset to the first strap's centre
 set first_vdd [expr {$die_w / 6.0 - $tap_offset}]
-set tm1_offset [expr {fmod($first_vdd - $xc0, $tm1_pitch)}]
+set tm1_offset [expr {round(fmod($first_vdd - $xc0, $tm1_pitch) / 0.005) * 0.005}]
+# TopMetal2 pairs fill the height between the taps, clear of them by tm2_tap_gap at both
+# edges: a pattern that ran to the edge would touch the other net's taps. The pitch shrinks
+# from the configured one until a whole number of pairs fits, so the outer straps lie at the
+# gap: VDD nearest the south edge, VSS nearest the north edge.
+set tm2_clear [expr {$tap_depth + $tm2_tap_gap}]
+set tm2_span [expr {$die_h - 2 * $tm2_clear - $tm2_width}]
+set tm2_pairs [expr {int(ceil(($tm2_span / ($tm2_pitch / 2.0) + 1) / 2.0))}]
+set tm2_pitch [expr {floor($tm2_span / ($tm2_pairs - 0.5) / 0.01) * 0.01}]
 set tm2_spacing [expr {$tm2_pitch / 2.0 - $tm2_width}]
-set tm2_offset [expr {$tm2_pitch / 4.0}]
+set tm2_offset [expr {round(($tm2_clear + $tm2_width / 2.0 - $yc0) / 0.005) * 0.005}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
   -pitch $tm1_pitch -offset $tm1_offset -starts_with POWER -extend_to_boundary
-# one more pair at each end of the core, so that no row ends beyond its last strap
-set core_w [expr {[$core dx] / double($dbu)}]
-foreach offset [list [expr {$tm1_width / 2.0}] [expr {$core_w - 2 * $tm1_width - $tm1_spacing - 1.0}]] {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
-    -pitch $tm1_pitch -offset $offset -number_of_straps 1 -starts_with POWER -extend_to_boundary
-}
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
-  -pitch $tm2_pitch -offset $tm2_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  -pitch $tm2_pitch -offset $tm2_offset -number_of_straps $tm2_pairs -starts_with POWER
+# A stack as wide as the strap would put a Metal2 to Metal4 bar across every vertical track
+# under the strap at each rail, so the stacks are cut to a few columns at the strap's centre.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRIDS
@@ -67,9 +90,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # TAPS
-# Each rail enters only here: a TopMetal2 pin at the edge, joined to the TopMetal1 strap
-# below it by a TopVia2 array. TopMetal1 reaches the die's edge so that the taps overlap it;
-# the pins that pdngen makes there are removed.
+# Each rail enters only here: a TopMetal2 pin at the edge. A TopMetal2 finger as wide as the
+# tap runs from it to the nearest TopMetal2 strap of its net, through a gap cut in the other
+# net's strap on the way, and a TopVia2 array joins tap and finger to the TopMetal1 strap
+# below them. TopMetal1 reaches the die's edge so that the taps overlap it; the pins that
+# pdngen makes there are removed.
 proc via_array {rule_name width height} {
   global block tech dbu
   set name [format "%s_%dx%d" $rule_name [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
@@ -115,6 +140,19 @@ proc via_array {rule_name width height} {
 
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
+set tm2_via_gap [expr {round(2.0 * $dbu)}]
+# the net's TopMetal2 straps from pdngen
+proc tm2_straps {net_name} {
+  global block tm2 tap_wire
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    if {[info exists tap_wire($net_name)] && $swire eq $tap_wire($net_name)} continue
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tm2} { lappend boxes $box }
+    }
+  }
+  return $boxes
+}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   $net setSpecial
@@ -144,15 +182,53 @@ foreach {edge centres} [list north $tap_centres_north south $tap_centres_south] 
       set pin [odb::dbBPin_create $tap_bterm($net_name)]
       odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
       $pin setPlacementStatus FIRM
-      # TopVia2 where the tap overlaps the net's TopMetal1 straps
+
+      # finger to the nearest TopMetal2 strap of the net
+      set strap ""
+      foreach box [tm2_straps $net_name] {
+        if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
+        set distance [expr {$edge eq "north" ? $y0 - [$box yMax] : [$box yMin] - $y1}]
+        if {$distance < 0} continue
+        if {$strap eq "" || $distance < $strap_distance} {
+          set strap $box
+          set strap_distance $distance
+        }
+      }
+      if {$strap eq ""} {
+        error "grid: no TopMetal2 strap of $net_name spans the $edge tap at x = [format %.1f $x]"
+      }
+      if {$edge eq "north"} {
+        set fy0 [$strap yMin]
+        set fy1 $y0
+        set via_y0 [expr {[$strap yMax] + $tm2_via_gap}]
+        set via_y1 $y1
+      } else {
+        set fy0 $y1
+        set fy1 [$strap yMax]
+        set via_y0 $y0
+        set via_y1 [expr {[$strap yMin] - $tm2_via_gap}]
+      }
+      odb::dbSBox_create $tap_wire($net_name) $tm2 $x0 $fy0 $x1 $fy1 STRIPE
+      set gap [expr {round($tm2_tap_gap * $dbu)}]
+      set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+      foreach box [tm2_straps $other] {
+        if {[$box yMax] <= $fy0 || [$box yMin] >= $fy1 || [$box xMax] <= $x0 - $gap || [$box xMin] >= $x1 + $gap} continue
+        set swire [$box getSWire]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+        odb::dbSBox_destroy $box
+        if {$x0 - $gap > $bx0} { odb::dbSBox_create $swire $tm2 $bx0 $by0 [expr {$x0 - $gap}] $by1 STRIPE }
+        if {$x1 + $gap < $bx1} { odb::dbSBox_create $swire $tm2 [expr {$x1 + $gap}] $by0 $bx1 $by1 STRIPE }
+      }
+
+      # TopVia2 where tap and finger overlap the net's TopMetal1 strap, short of the strap's own array
       set joined 0
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
           if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
           set ox0 [expr {max($x0, [$box xMin])}]
           set ox1 [expr {min($x1, [$box xMax])}]
-          set oy0 [expr {max($y0, [$box yMin])}]
-          set oy1 [expr {min($y1, [$box yMax])}]
+          set oy0 [expr {max($via_y0, [$box yMin])}]
+          set oy1 [expr {min($via_y1, [$box yMax])}]
           if {$ox1 - $ox0 < 2000 || $oy1 - $oy0 < 2000} continue
           set via [via_array viagen67 [expr {($ox1 - $ox0) / double($dbu)}] [expr {($oy1 - $oy0) / double($dbu)}]]
           odb::dbSBox_create $tap_wire($net_name) $via [expr {($ox0 + $ox1) / 2}] [expr {($oy0 + $oy1) / 2}] STRIPE
@@ -203,18 +279,13 @@ foreach inst $cells {
   $inst setPlacementStatus PLACED
   set position [expr {$position + $step}]
 }
-static_drop $block $build_dir/reports/grid
+set text [static_drop $block $build_dir/reports/grid]
 
 set report [open $build_dir/reports/grid.txt w]
 puts $report [format "sram_access_pj read %.2f write %.2f" {*}$::sram_access_pj]
-puts $report [format "power_mw cells %.1f srams %.1f total %.1f" {*}$::supply_mw]
 puts $report [format "tm1 width %.2f pitch %.3f offset %.3f spacing %.2f" $tm1_width $tm1_pitch $tm1_offset $tm1_spacing]
 puts $report [format "tm2 width %.2f pitch %.2f offset %.2f spacing %.2f" $tm2_width $tm2_pitch $tm2_offset $tm2_spacing]
 puts $report [format "sram_metal5 width %.2f pitch %.2f straps_per_half %d" $sram_strap_width $sram_strap_pitch $sram_half_straps]
 foreach tap $taps { puts $report "tap $tap" }
-foreach net_name {VDD VSS} {
-  lassign $::drop($net_name) drop_mv drop_pct where
-  puts $report [format "drop %s %.2f mV %.3f %% at %s" $net_name $drop_mv $drop_pct $where]
-}
+puts -nonewline $report $text
 close $report
-puts [read [open $build_dir/reports/grid.txt]]
