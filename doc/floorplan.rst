@@ -112,7 +112,10 @@ aside. It also sets aside the loads of nets with more than 1,000 of them (``clk`
 ``scan_en``), whose trees come later. It places globally at a target density of 60% with cells padded by one site
 each side, in routability mode and without timing mode (timing mode gave a worse start, see
 ``runs/placement_unfenced.rst``). It then ties each group of at most eight tie loads within a 40 um square to one
-new tie cell at the group's centre, and joins the set-aside loads again. It buffers the ports and repairs slew,
+new tie cell at the group's centre, joins the set-aside loads again and connects the new cells' supply pins
+(``global_connect``). The session's transition limit is 1.0 ns, against the kit's 2.5 ns: gates that the kit has in
+one size only (``a221oi_1``, ``nand3_1``, ``nand4_1``) drove long wires at 1.9 to 2.5 ns on the worst paths, and
+repair neither upsized nor buffered them. It buffers the ports and repairs slew,
 capacitance and fanout twice: first with the large nets' loads set aside (resizing a cell on such a net made the
 repair re-estimate the whole net, and it stalled for over 15 minutes at 130,000 cells), then with them back and the
 test controls free of case analysis, which builds the reset and scan-enable trees. It legalizes within 300 um,
@@ -138,7 +141,9 @@ signoff/shorebird_xpt.toml --early build/pnr/place.odb``. Each step runs; the ta
 Results
 -------
 
-From the placement of ``runs/placement_unfenced.rst`` (92,669-cell netlist at RAB_DEPTH 3):
+From the placement of ``runs/placement_repaired.rst`` (93,693-cell netlist at RAB_DEPTH 3). The earlier placement
+of ``runs/placement_unfenced.rst`` ran on the previous grid, without the read-data pipeline and with the kit's
+transition limit.
 
 .. list-table::
    :header-rows: 1
@@ -146,38 +151,37 @@ From the placement of ``runs/placement_unfenced.rst`` (92,669-cell netlist at RA
    * - figure
      - value
    * - die
-     - 3,234.24 by 2,313.36 um
+     - 3,242.88 by 2,317.14 um
    * - utilization at the floorplan
-     - 52.91%
+     - 53.01%
    * - keep-out
-     - x 0 to 647.04 um, y 1,213.38 to 1,795.50 um
+     - x 0 to 648.96 um, y 1,213.38 to 1,799.28 um
    * - channels between pin edges
-     - north 256.50 um, south 416.82 um
+     - north 258.42 um, south 419.22 um
    * - band between the macro rows
-     - y 799.60 to 1,512.00 um
+     - y 799.60 to 1,515.78 um
    * - cells after placement
-     - 117,849: 92,669 from synthesis less 232 tie cells, 3,504 tie cells (one for up to eight loads), 1,068 port
-       buffers, 14,206 repair buffers, 6,540 buffers in the reset and scan-enable trees, 94 net from timing repair
+     - 121,529: 93,693 from synthesis less 233 tie cells, 3,520 tie cells (one for up to eight loads), 1,068 port
+       buffers, 16,785 repair buffers, 6,693 buffers in the reset and scan-enable trees, 3 net from timing repair
    * - fill of all rows after placement
-     - 58.9%
+     - 60.3%
    * - regions over 60%
-     - 7 of 14; control island 65.5%, south channel 1 62.5%, north channels 1 to 3 61.3 to 62.7%
+     - 9 of 14; densest south channel 1 at 64.3%, north channel 3 at 64.1%
    * - setup at the slow corner, ideal clocks, placement parasitics
-     - before timing repair WNS -7.173 ns; after it WNS -0.392 ns, TNS -8.96 ns in func and in bist
+     - before timing repair WNS -2.778 ns; after it WNS -0.155 ns, TNS -0.155 ns in func and in bist
    * - global-route overflow (5 rip-up rounds)
-     - 76,126 (Metal4 79% used, 40,199); 67% of the listed overflow over the macros
-   * - static drop on the placed cells, 622.4 mW assumed
-     - VDD 2.253%, VSS 2.320%; limit 1.6%
+     - 11,097; 55% of the listed overflow over the macros
+   * - static drop on the placed cells, 638.6 mW assumed
+     - VDD 0.744%, VSS 0.955%; limit 1.6%
    * - run times (4 threads)
-     - global placement 115 s, repair 149 s, legalization 24 s, timing repair 180 s, congestion 267 s
+     - global placement 92 s, repair 136 s, legalization 25 s, timing repair 86 s, congestion 116 s
 
-The logic is 2.7 times the plan's estimate, so the cells fill 58.9% of the rows after repair and the plan's region
+The logic is 2.8 times the plan's estimate, so the cells fill 60.3% of the rows after repair and the plan's region
 table does not hold: the channels would need 73 to 81% for their planned cells. Unfenced, the placer puts the south
 banks' trackers and packers in the band's lower half, between their pins on the north edge and their macros, and the
 south banks' read sides in the south channels beside the crossbar groups.
 
 Open points:
 
-- Region density: seven regions are 0.5 to 5.5 points over 60%.
-- Congestion: the vertical layers carry the band-to-channel traffic; over the macros only Metal5 crosses.
-- Grid: the placed drop is 1.4 times the limit on both rails (``doc/grid.rst``).
+- Region density: nine regions are 0.5 to 4.3 points over 60%.
+- Congestion: 11,097 units of overflow after 5 rip-up rounds; the back end's global route runs 50.

@@ -400,7 +400,12 @@ held; the slice raises ``reg_ack`` with ``reg_rdata``; the host lowers ``reg_req
 Request and acknowledge cross by ``sync_2ff``; address and data are registered on ``reg_clk`` and taken on ``clk``
 as qualified data. On ``clk`` the port drives a register bus: ``bus_we`` or ``bus_re`` high for one cycle with
 ``bus_addr`` and ``bus_wdata``. Each unit decodes its own registers. In the cycle after ``bus_re`` each unit drives
-its read bits on its ``bus_rdata`` (zero unless addressed), and the top ORs them.
+its read bits on its ``bus_rdata`` (zero unless addressed). The top ORs them in one pipeline stage: column g's
+register takes the OR of bank slices 4g to 4g+3 and out lanes 4g to 4g+3, which lie in channel pair g, and one
+register takes the BIST controller's. The port captures the OR of these five registers one cycle later (state
+``BUS_PIPE``, then ``BUS_CAPTURE``). A read thus takes the register's value in the ``clk`` cycle after
+``bus_re``, as before. The OR over the whole die in one cycle missed setup at the slow corner by 0.66 ns after
+placement (``runs/placement_unfenced.rst``).
 
 Status fields. STATUS_A (000h + i) holds locked in bit 31 and the adopted line number in bits 10:0 (from the
 tracker), in range at the latest decision in bit 30 and the sticky stale flag in bit 29 (from the read side; any
@@ -427,7 +432,7 @@ The slice is a rectangle with its long edges north and south. The 16 macros stan
 north edge and one along the south edge, with a horizontal band of logic between them. The fuse-bank keep-out cuts
 into the west end of the band. The figures in this section come from the floorplan stage (``make floorplan``, report
 ``build/pnr/reports/floorplan.txt``) on the synthesized netlist at ``RAB_DEPTH`` 3 (``make synth`` of
-2026-12-20, the run of ``runs/placement_unfenced.rst``).
+2026-12-20, the run of ``runs/placement_repaired.rst``).
 
 Outline. Utilization is the standard-cell area over the core area less the macros' footprints and less the part of
 the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist and solves for the height
@@ -441,28 +446,28 @@ rows and tracks share the die's origin.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 92,669
+     - 93,693
    * - standard-cell area
-     - 2,428,485 um2 (26.2 um2 a cell)
+     - 2,448,417 um2 (26.1 um2 a cell)
    * - die, width by height
-     - 3,234.24 by 2,313.36 um (ratio 1.398)
+     - 3,242.88 by 2,317.14 um (ratio 1.400)
    * - core
-     - 3,214.08 by 2,290.68 um, 7,362,429 um2
+     - 3,222.72 by 2,294.46 um, 7,394,402 um2
    * - macro footprints
      - 16 x 191.34 x 784.48 um, 2,401,638 um2
    * - keep-out inside the core
-     - 636.96 by 582.12 um, 370,787 um2
+     - 638.88 by 585.90 um, 374,320 um2
    * - free area
-     - 4,590,004 um2
+     - 4,618,444 um2
    * - utilization
-     - 52.91%
+     - 53.01%
 
 The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
-(``runs/cell_count.rst``), so the outline is larger, and the macros cover 32.6% of the core.
+(``runs/cell_count.rst``), so the outline is larger, and the macros cover 32.5% of the core.
 ``scripts/check_floorplan.py`` holds the floorplan to a utilization of 52.5% to 53.5%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
-outward to the sites and rows, so it spans x = 0 to 647.04 um and y = 1,213.38 to 1,795.50 um (20.0% of W by 25.2%
+outward to the sites and rows, so it spans x = 0 to 648.96 um and y = 1,213.38 to 1,799.28 um (20.0% of W by 25.3%
 of H). It is a placement blockage and an obstruction on every metal from Metal1 to TopMetal2, because the top level
 routes the fuse wiring through it. It holds no row, no pin and no part of the grid. A row that crosses it keeps only
 its part east of it.
@@ -472,7 +477,7 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-4.8 um east of the keep-out and stands at y = 1,515.78 um, the highest row boundary inside the core. Neighbouring
+4.8 um east of the keep-out and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
 pairs stand 4.8 um apart, and the channels share the rest of each row's width. The macros are fixed on the site
 grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
 
@@ -482,15 +487,15 @@ grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each 
    * - area
      - extent
    * - north channel, between the pin edges
-     - 256.50 um wide, 784.48 um tall
+     - 258.42 um wide, 784.48 um tall
    * - south channel, between the pin edges
-     - 416.82 um wide, 784.48 um tall
+     - 419.22 um wide, 784.48 um tall
    * - band, between the macro rows' cut rows
-     - y = 799.60 to 1,512.00 um (712.40 um)
+     - y = 799.60 to 1,515.78 um (716.18 um)
    * - band west of the north row, below the keep-out
      - y = 799.60 to 1,213.38 um (413.78 um)
    * - north-west corner, above the keep-out
-     - x = 10.08 to 651.84 um, y = 1,795.50 to 2,302.02 um
+     - x = 10.08 to 653.76 um, y = 1,799.28 to 2,305.80 um
 
 Pins. Each pin is placed on its track at an evenly spread position of its span, and the layers alternate. The east
 pins stand in the order of the table from the south.
@@ -521,21 +526,21 @@ pins stand in the order of the table from the south.
    * - east
      - ``scan_in``, ``scan_en``, ``test_mode``, ``ref_word``, ``ref_line``, ``ref_frame``, ``rst_n``, ``clk``,
        ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_out``
-     - along the band, y = 799.60 to 1,512.00 um
+     - along the band, y = 799.60 to 1,515.78 um
      - Metal3, Metal5
 
 Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then ``rx_valid[i]``, inputs in order from the west.
 Output k's pins run the same way. Inputs 8k+4 to 8k+7 serve south banks, and their words run down north channel k
-and across the band. North channels 1 to 3 carry 168 pins in 256.50 um, 1.53 um apart, which is the densest span.
+and across the band. North channels 1 to 3 carry 168 pins in 258.42 um, 1.54 um apart, which is the densest span.
 The supply taps are in the power grid section.
 
 Regions. The plan's regions (north-west corner, north channel k, south channel k, the band's column for each
 channel pair, the control island) are boxes for a table of densities; placement does not fence them. With the
 plan's assignment the north channels would hold their cells at 81% of their rows and the south channels at 73%
 (``build/pnr/reports/regions_planned.txt``), and fenced placements failed legalization. ``doc/floorplan.rst``
-gives the boxes and the placement method, and ``runs/placement_unfenced.rst`` the table after placement: the cells
-fill 58.9% of all rows, and seven of 14 regions are over the 60% limit (densest 65.5%, the control island). This
-is open.
+gives the boxes and the placement method, and ``runs/placement_repaired.rst`` the table after placement: the cells
+fill 60.3% of all rows, and nine of 14 regions are over the 60% limit (densest 64.3%, south channel 1). This is
+open.
 
 Clock tree
 ----------
@@ -803,7 +808,7 @@ macro's middle. The lines are symmetric about the middle, so one set of offsets 
 arrays join the pins to the straps, and TopVia1 joins the straps to the TopMetal1 straps that cross the macro. The
 Metal5 tracks between the straps carry the signals that cross the macros east-west.
 
-Keep-out. No strap, rail or via enters the keep-out (x = 0 to 647.04 um, y = 1,213.38 to 1,795.50 um). The TopMetal1
+Keep-out. No strap, rail or via enters the keep-out (x = 0 to 648.96 um, y = 1,213.38 to 1,799.28 um). The TopMetal1
 straps over its width end at its north and south edges. The W/6 taps (x = 522.12 to 592.12 um) lie over the
 keep-out's width but on the die's edges, clear of it. The TopMetal1 pair under them is cut in two by the keep-out.
 Its north parts start at y = 1,855.35 um (VSS) and 1,859.13 um (VDD), and its south parts end at y = 1,248.03 um

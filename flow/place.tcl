@@ -7,6 +7,11 @@ read_db $build_dir/grid.odb
 set have_sdc [file exists $sdc_file]
 if {$have_sdc} {
   read_sdc $sdc_file
+  # The kit's transition limit is 2.5 ns, and several of its gates come in one size only
+  # (a221oi_1, nand3_1, nand4_1). Such a gate driving a long wire at 1.9 to 2.5 ns was the
+  # worst path after repair, which neither upsized nor buffered it. A tighter limit in the
+  # flow's session makes the electrical repair buffer those nets.
+  set_max_transition [setting PNR_MAX_TRANSITION 1.0] [current_design]
 } else {
   puts "WARNING: place: no $sdc_file; placement runs without timing"
 }
@@ -334,6 +339,8 @@ if {[setting PNR_GPL_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
 global_placement {*}$gpl_args
 puts "place: [tie_again] tie cells placed"
 join_big_nets
+# supply pins of the new tie cells
+global_connect
 set time_global [expr {[clock seconds] - $start}]
 write_db $build_dir/place_global.odb
 # CI stops here: the flow's checks in CI need global placement only.
@@ -373,6 +380,8 @@ if {$have_sdc} {
 }
 optimize_mirroring
 check_placement -verbose
+# supply pins of the port, repair and tree buffers
+global_connect
 set time_timing [expr {[clock seconds] - $start}]
 
 write_db $build_dir/place.odb

@@ -20,7 +20,7 @@ define PNR_STAGE
 	$(PNR_EXPORT) $(PNR_OPENROAD) -no_init -exit -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 endef
 
-.PHONY: floorplan grid place pin-trial place-check place-timing
+.PHONY: floorplan grid place pin-trial place-check place-timing final-check
 
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
@@ -70,5 +70,21 @@ place-check: $(PNR_DIR)/place.odb
 	  END { exit (seen != 2 || bad) }' $(PNR_DIR)/reports/place.txt || failed="$$failed drop"; \
 	signoff run $(PNR_CONFIG) -j 4 --early $(PNR_DIR)/place.odb --out $(PNR_EARLY_OUT) || failed="$$failed early"; \
 	if [ -n "$$failed" ]; then echo "place-check: failed:$$failed"; exit 1; fi
+
+# Floorplan checks and region table on the routed database. The floorplan is sized at 53% (checked on
+# the grid database); the tree, repair and hold buffers add to it, so the final utilization is
+# measured here and held only to the range below. Every step runs; the target fails if any failed.
+PNR_FINAL_DB ?= build/final/shorebird_xpt.odb
+PNR_FINAL_UTILIZATION := 52.5 75
+final-check: $(PNR_FINAL_DB)
+	mkdir -p $(PNR_DIR)/final
+	failed=""; \
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_FINAL_DB) --utilization $(PNR_FINAL_UTILIZATION) \
+	  | tee $(PNR_DIR)/final/floorplan.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed floorplan"; \
+	REGIONS_DB=$(PNR_FINAL_DB) REGIONS_PLACED=$(PNR_DIR)/reports/regions.tsv REGIONS_OUT=$(PNR_DIR)/final/regions.tsv \
+	  $(PNR_OPENROAD) -no_init -exit scripts/final_regions.tcl || failed="$$failed region-dump"; \
+	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/final/regions.tsv --rst $(PNR_DIR)/final/regions.rst \
+	  || failed="$$failed regions"; \
+	if [ -n "$$failed" ]; then echo "final-check: failed:$$failed"; exit 1; fi
 
 .DEFAULT_GOAL := $(PNR_SAVED_GOAL)

@@ -86,3 +86,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - 2,639,947 placed (58.9% of the rows)
      - ``runs/placement_unfenced.rst``
+   * - placement with the read-data pipeline, the reworked grid, 1.0 ns transition limit, 15:22
+     - 93,693 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - -0.155 (slow, func and bist)
+     - -0.155
+     - n/m
+     - 11,097 (5 rounds)
+     - n/m
+     - 2,717,378 placed (60.3% of the rows)
+     - ``runs/placement_repaired.rst``

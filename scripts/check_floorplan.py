@@ -76,8 +76,10 @@ class Checker:
         self.judge("outline", problems, f"{self.um(self.die.dx()):.2f} x {self.um(self.die.dy()):.2f} um, ratio {ratio:.4f}")
 
     def check_utilization(self):
+        # fill cells (CORE SPACER) hold no logic and do not count
         cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                    for inst in self.block.getInsts() if inst.getMaster().isCore())
+                    for inst in self.block.getInsts()
+                    if inst.getMaster().isCore() and inst.getMaster().getType() != "CORE_SPACER")
         macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in self.macros())
         k = self.keepout_box()
         c = self.box(self.core)

@@ -53,3 +53,28 @@ reason = "asynchronous reset pin, asserted at once and released through one rese
 what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port carries 32 data bits and no writable register is wider than 11 bits"
+
+[power]
+# Activity of the bench's workload run, in its steady state (the frame over which it measures
+# throughput), in functional mode at the typical corner.
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
+# Each rail enters only at its five TopMetal2 taps: one point at the centre of each.
+# Written by scripts/power_sources.py from a die of 3234.24 by 2313.36 um.
+sources.VDD = [
+  ["TopMetal2", 519.040, 2303.360],
+  ["TopMetal2", 1597.120, 2303.360],
+  ["TopMetal2", 2675.200, 2303.360],
+  ["TopMetal2", 519.040, 10.000],
+  ["TopMetal2", 2675.200, 10.000],
+]
+sources.VSS = [
+  ["TopMetal2", 559.040, 2303.360],
+  ["TopMetal2", 1637.120, 2303.360],
+  ["TopMetal2", 2715.200, 2303.360],
+  ["TopMetal2", 559.040, 10.000],
+  ["TopMetal2", 2715.200, 10.000],
+]

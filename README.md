@@ -8,11 +8,11 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-![Placed cells by region](runs/placement_unfenced.png)
+![Placed cells by region](runs/placement_repaired.png)
 
 Placed cells coloured by the region that the plan gives them (yellow corner, blue north channels, green south
 channels, violet read sides, orange control, grey cells added by placement), from the placement of
-``runs/placement_unfenced.rst`` (flow of commit 4047185).
+``runs/placement_repaired.rst`` (flow and RTL of the commit that adds that record).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -28,17 +28,17 @@ placement) unless the source names another run. Figures from development runs na
 | throughput | at most 1.62 cycles per word | 1.6162 | bench `test=workload` | met |
 | setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | `signoff --early`, sdc | met |
 | port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | `signoff --early`, sdc | met |
-| outline | 1.4:1, long edges north and south | 3,234.24 by 2,313.36 um, 1.398 | `scripts/check_floorplan.py` on the grid database | met |
-| utilization | 53% | 52.88% | same | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 647.04 um, y 1,213.38 to 1,795.50 um, blocked and empty | same | met |
+| outline | 1.4:1, long edges north and south | 3,242.88 by 2,317.14 um, 1.3995 | `runs/placement_repaired.rst` (floorplan report) | met |
+| utilization | 53% | 53.01% | same | met |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 648.96 um, y 1,213.38 to 1,799.28 um, blocked and empty | `scripts/check_floorplan.py` on the grid database | met |
 | supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | same | met |
-| cells | about 34,000 (estimate) | 92,669 synthesized at RAB_DEPTH 3 | `scripts/cell_count.py`, `runs/cell_count.rst` | open |
-| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | -0.392 ns in func and in bist after timing repair (-7.173 ns before it) | `runs/placement_unfenced.rst` (flow of 4047185) | met |
-| region density | about 60% before the clock tree | 7 of 14 regions over 60%, densest 65.5% (control island); all rows 58.9% | `runs/placement_unfenced.rst` | open |
-| global-route overflow at placement | none before detailed routing | 76,126 (5 rip-up rounds, clock left out) | `runs/placement_unfenced.rst` | open |
+| cells | about 34,000 (estimate) | 93,693 synthesized at RAB_DEPTH 3 (25,708 flops) | `scripts/cell_count.py`, `runs/placement_repaired.rst` | open |
+| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | -0.155 ns in func and in bist after timing repair (-2.778 ns before it) | `runs/placement_repaired.rst` | met |
+| region density | about 60% before the clock tree | 9 of 14 regions over 60%, densest 64.3% (south channel 1); all rows 60.3% | `runs/placement_repaired.rst` | open |
+| global-route overflow at placement | none before detailed routing | 11,097 (5 rip-up rounds, clock left out) | `runs/placement_repaired.rst` | open |
 | pin access to the turned macros | every pin reached | 5,536 of 5,536, no marker | `runs/placement_first.rst` | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 2.253% VDD, 2.320% VSS at an assumed 622.4 mW | `runs/placement_unfenced.rst` | open |
-| supply EM | 70% of the DC limit at 1.25 times peak power | worst 128%, estimate | `scripts/em_check.py` on the grid estimate | open |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 0.744% VDD, 0.955% VSS at an assumed 638.6 mW (own analysis; signoff's not yet run) | `runs/placement_repaired.rst`, `runs/grid_ir.rst` | open until signoff's ir check |
+| supply EM | 70% of the DC limit at 1.25 times peak power | 19 segments over 70%, worst 91.9% (Metal5 strap at the supply point of SRAM g_slice[12]), at 1.25 times an assumed 622.4 mW | `scripts/em_check.py`, `runs/grid_ir.rst` | open |
 | BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff coverage | met |
@@ -70,7 +70,8 @@ schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 o
 port. The bench's eight runs, coverage and mutants pass. The own tests (`tests/run_own.sh`: unit benches, the
 scheduling proof, RAB_DEPTH 4 and 5, the four-state check, the EM check's cases) pass. The constraints of all three
 modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair is
-within 0.392 ns of setup at the slow corner in func and bist (`runs/placement_unfenced.rst`). Review findings R1, R2, R4 to R7 and C1
+within 0.155 ns of setup at the slow corner in func and bist (`runs/placement_repaired.rst`). The register read
+data pass one pipeline stage since that placement's predecessor missed setup on them (design review C4). Review findings R1, R2, R4 to R7 and C1
 to C3 are closed by tests (`doc/design_review.rst`).
 
 Open, each in `signoff/pending`:
@@ -78,10 +79,12 @@ Open, each in `signoff/pending`:
 - The block is not signed off. No routed database, GDS or final netlist exists in the main flow yet. The back-end
   scripts (`flow/scan.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`, `flow/views.tcl`)
   have run only on development placements (`runs/back_*.rst`).
-- The netlist has 92,669 cells, 2.7 times the specification's estimate of 34,000. Registers alone are 25,547.
-  After placement the cells fill 58.9% of the rows, and seven of the plan's 14 regions are over 60% (densest
-  65.5%). Placement is not fenced: fences sized for the plan's regions failed legalization.
-- Global routing on the placement overflows (76,126 with 5 rip-up rounds), two thirds of it over the macros,
+- The netlist has 93,693 cells, 2.8 times the specification's estimate of 34,000. Registers alone are 25,708.
+  After placement the cells fill 60.3% of the rows, and nine of the plan's 14 regions are over 60% (densest
+  64.3%). Placement is not fenced: fences sized for the plan's regions failed legalization.
+- Global routing on the placement overflows (11,097 with 5 rip-up rounds), over half of it over the macros,
   where only Metal5 crosses.
-- Static IR drop is over its limit on the placed cells: 2.253% on VDD and 2.320% on VSS at an assumed 622.4 mW.
+- Current density: 19 grid segments are over 70% of the DC limit at 1.25 times the assumed power, worst 91.9% on
+  the Metal5 strap at one SRAM's supply point (`runs/grid_ir.rst`). The static drop on the placed cells is within
+  the limit by the project's own analysis (0.744% VDD, 0.955% VSS); signoff's ir check has not run.
 - The RTL is not frozen.
