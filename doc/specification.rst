@@ -549,74 +549,116 @@ Clock tree
 north channel and down each south channel, and clocks each macro early by a designed skew. ``reg_clk`` has a small
 tree of its own at the east end.
 
-What the flow builds. ``flow/cts.tcl`` runs the tool's clock tree synthesis on the placed, scan-stitched database,
-with a ``sg13g2_buf_16`` root, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` buffers, sinks clustered by 8 within 60 um,
-balanced levels and one buffer per 500 um of wire. The tool builds a balanced tree from the pin over every sink. It
-does not follow the band and the channels, so the plan's trunk and branches are not built. The tool balances no
-separately listed nets, and the 547 gated branches of the development netlist would then be unbalanced
-(``runs/back_cts_buffer_distance.rst``). The macros' clock pins are taken off the net before the tree is built and
-hung on it afterwards.
+What the flow builds. ``flow/cts.tcl`` works on the placed, scan-stitched database in these steps:
 
-The figures below are measured on the development clock tree (``build/back/dev/cts.odb``). It holds the 86,000-cell
-netlist (23,969 scan flops, 547 clock gates), placed without region fences, and is timed with placement parasitics.
-The slow corner is from the flow's own report (``build/back/dev/reports/clock_slow.txt``), and the typical and fast
-corners are from ``scripts/clock_report.tcl`` on the same database.
+* It walks each clock from its port through buffers and clock gates and removes every buffer that placement left on
+  a clock net. The tree builder takes such a buffer for a sink and balances the tree against it with delay buffers
+  (``runs/back_placed_clock_buffers.rst``).
+* It takes A_CLK and A_BIST_CLK of the 16 macros off the clock net.
+* It runs the tool's clock tree synthesis with a ``sg13g2_buf_16`` root and ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+  buffers. Registers are clustered by 8 within 60 um and clock gates by 8 within 100 um. Levels are balanced, and
+  the tree gets one buffer per 500 um of wire (``runs/back_cts_buffer_distance.rst``). Clock wires are routed on
+  Metal3 to Metal5.
+* It cuts the clock nets that break the fanout or transition limits, as described below.
+* It hangs each macro's clock pins on a tap buffer at a tree node early by the designed skew, as described under
+  SRAM clock advance.
+* It repairs timing and hold with margins of 0.1 ns for setup and 0.06 ns for hold. Legalization may move a new
+  cell up to 600 um in x and in y.
 
-.. list-table:: Clock arrival at the flops, development clock tree
+Clock nets over the limits. The Liberty's fanout limit of 8 holds on clock nets too. Sign-off allows 0.150 ns of
+transition at a clock pin at the typical corner. The tree builder gave each gated tree of 60 to 72 registers a root
+buffer that drives 16 loads, and it left 55 leaf nets whose registers lie 550 to 1,080 um from their driver
+(``runs/back_clock_split.rst``). A buffer distance of 150 um left 29 nets over 8 loads and 231 clock pins over 0.150
+ns, and it raised the mean latency at the slow corner from 3.68 to 5.20 ns (``runs/back_clock_split.rst``). The flow
+therefore cuts every clock net with more than 8 loads, and every net that reaches a clock pin more than 250 um from
+its driver (``BACK_CLOCK_REACH``, Manhattan distance between cell centres). The net's loads are cut by location into
+groups of at most 8 loads that span at most 250 um (width plus height). Each group gets a ``sg13g2_buf_8`` at its
+centre, so every load of the net stays one stage deep. A net that still drives more than 8 group buffers is cut
+again by fanout alone.
+
+.. list-table:: Clock nets before and after the cut, ``runs/back_clock_split.rst``, placement parasitics
    :header-rows: 1
 
-   * - clock
-     - corner
-     - flops
-     - min (ns)
-     - mean (ns)
-     - max (ns)
-     - skew (ns)
-   * - ``clk``
-     - slow
-     - 23,905
-     - 3.027
-     - 3.500
-     - 3.883
-     - 0.857
-   * - ``clk``
-     - typical
-     - 23,905
-     - 2.165
-     - 2.442
-     - 2.784
-     - 0.619
-   * - ``clk``
-     - fast
-     - 23,905
-     - 1.583
-     - 1.836
-     - 2.156
-     - 0.572
-   * - ``reg_clk``
-     - slow
-     - 64
-     - 0.863
-     - 0.931
-     - 1.001
-     - 0.139
-   * - ``reg_clk``
-     - typical
-     - 64
-     - 0.547
-     - 0.605
-     - 0.664
-     - 0.118
-   * - ``reg_clk``
-     - fast
-     - 64
-     - 0.367
-     - 0.416
-     - 0.466
-     - 0.099
+   * - tree
+     - nets over 8 loads
+     - clock pins over 0.150 ns at typical
+     - slowest clock pin, slow / typical / fast (ns)
+     - ``clk`` latency min / mean / max, slow (ns)
+   * - as built by the tool
+     - 78 (16 loads each)
+     - 200 of 25,579
+     - 0.474 / 0.459 / 0.454
+     - 3.291 / 3.682 / 4.385
+   * - after the cut (440 nets, 1,012 buffers)
+     - 0
+     - 0
+     - 0.104 / 0.079 / 0.067
+     - 3.324 / 3.717 / 4.757
 
-Port budgets count from the mean arrival. The registers at the ``clk`` ports lie from 0.349 ns below to 0.345 ns
-above the mean at the slow corner, and from 0.128 ns below to 0.258 ns above it at the fast corner.
+What the tool does not build. The tool builds a balanced tree from the pin over every sink. It does not follow the
+band and the channels, so the plan's trunk along the band and its branches up and down the channels are not built.
+The tool balances no separately listed nets (``-clk_nets``), and the 547 gated branches of the development netlist
+would then be unbalanced (``runs/back_cts_buffer_distance.rst``). The tool balances the gated branches against the
+ungated ones with delay buffers instead.
+
+Measured tree. The figures below come from the tree of ``runs/back_unfenced_placement.rst``. It holds the unfenced
+placement of 13:25 (117,865 instances, 25,547 scan flops) after scan stitching, and the tree run of 14:14 with the
+clock nets cut (database of 14:23). ``make clock-tree`` (``scripts/clock_report.tcl``, one session a corner,
+placement parasitics) gives the latencies.
+
+.. list-table:: Cells of the tree, ``runs/back_unfenced_placement.rst``
+   :header-rows: 1
+
+   * - step
+     - instances after the step
+     - change
+   * - scan stitching
+     - 117,881
+     -
+   * - tree: 2,457 placement buffers removed from the clock nets, then the tool's tree, with 347 delay buffers and
+       2,027 dummy-load inverters among its new cells
+     - 124,356
+     - +6,475
+   * - 440 clock nets cut
+     - 125,368
+     - +1,012
+
+.. list-table:: Clock arrival at the flops, ``runs/back_unfenced_placement.rst``
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min / mean / max (ns)
+     - ``clk`` skew (ns)
+     - ``reg_clk`` mean (ns)
+     - ``reg_clk`` skew (ns)
+     - ``clk`` port registers from the mean (ns)
+   * - slow
+     - 3.324 / 3.717 / 4.757
+     - 1.433
+     - 0.901
+     - 0.105
+     - -0.304 / +0.487
+   * - typical
+     - 2.342 / 2.590 / 3.407
+     - 1.065
+     - 0.585
+     - 0.086
+     - -0.169 / +0.470
+   * - fast
+     - 1.731 / 1.947 / 2.609
+     - 0.878
+     - 0.400
+     - 0.064
+     - -0.135 / +0.468
+
+The largest clock-net fanout is 8 (``runs/back_unfenced_placement.rst``). The cut raised the skew of ``clk`` at the
+slow corner from 1.094 to 1.433 ns (``runs/back_clock_split.rst``). Timing repair after the tree absorbs it. After
+repair and legalization the setup WNS is -0.117 ns at the slow corner and +1.957 ns at the fast corner, and the hold
+WNS is +0.067 ns and +0.058 ns, on placement parasitics (``runs/back_unfenced_placement.rst``). The one failing
+setup endpoint is the first flop of the ``reg_clk`` scan chain, from ``scan_in[15]``.
+
+Port budgets count from the mean arrival. The latest ``clk`` port registers lie 0.487 ns above the mean at the slow
+corner, 13 ps inside the 0.500 ns that sign-off allows with macros (``runs/back_clock_split.rst``).
 
 SRAM clock advance. The macro's input hold is long. At the slow corner its Liberty asks 1.06 ns at A_DIN and 0.87 ns
 at A_ADDR, at a clock transition of 0.029 ns and a data transition of 0.008 ns. With 0.008 ns on both, A_ADDR asks
@@ -630,13 +672,15 @@ where 0.95 is the early derate and 0.05 ns the hold uncertainty. So a must be at
 before wire. The 5% derate of the clock paths that a macro and its registers do not share takes up to 0.1 ns more at
 the slow corner (5% of up to 2 ns). We set the advance at 0.8 ns at the slow corner (``BACK_SRAM_ADVANCE``).
 
-How the flow sets it. After the tree is built, ``flow/cts.tcl`` finds for each macro the registers that drive its
-inputs or take its outputs (155 a macro) and their mean clock arrival at the slow corner. It hangs A_CLK and
-A_BIST_CLK on a ``sg13g2_buf_8`` beside the macro's clock pin. That buffer is fed from the ungated ``clk`` tree node
-whose arrival, plus the buffer's delay and 0.4 ns per millimetre of wire, comes closest to the mean less 0.8 ns.
-Three passes replace the estimated buffer delay by the measured one. Timing and hold repair follow, with margins of
-0.1 ns for setup and 0.06 ns for hold. A_BIST_CLK shares the buffer, so the BIST inputs get the same advance. The
-node is chosen at the slow corner, and the advance shrinks with the tree's delays at the other corners.
+How the flow sets it. After the tree is built and its nets are cut, ``flow/cts.tcl`` finds for each macro the
+registers that drive its inputs or take its outputs (155 a macro) and their mean clock arrival at the slow corner.
+It hangs A_CLK and A_BIST_CLK on a ``sg13g2_buf_8`` beside the macro's clock pin. That buffer is fed from an
+ungated ``clk`` tree node whose net drives fewer than 8 loads. The node is the one whose arrival, plus the buffer's
+delay and 0.4 ns per millimetre of wire, comes closest to the mean less 0.8 ns. Each millimetre between the node and
+the buffer adds 0.1 ns to the node's score, so of two nodes alike the nearer one is taken
+(``runs/back_sram_clock_taps.rst``). Three passes replace the estimated buffer delay by the one measured on each
+macro. A_BIST_CLK shares the buffer, so the BIST inputs get the same advance. The node is chosen at the slow corner,
+and the advance shrinks with the tree's delays at the other corners.
 
 Read path. A read leaves A_DOUT 6.31 to 6.73 ns after the macro clock at the slow corner (the Liberty's range over
 input transition and load). It is registered in the read-data register next to the macro's pins, with no logic
@@ -647,8 +691,8 @@ to this path's slack::
 
 with 1.05 the late derate and 0.25 ns the setup uncertainty, before wire and the derate of the unshared clock paths.
 The paths into the macro lose the advance. Their setup is at most 0.44 ns (A_MEN, A_WEN) and negative at A_DIN and
-A_ADDR, so at the slow corner about 6.3 ns remains for logic and wire after 0.86 ns of advance, the register's late
-clock-to-output and the uncertainty.
+A_ADDR, so at the slow corner about 6.26 ns remains for logic and wire after the largest measured advance of
+0.926 ns, the register's late clock-to-output and the uncertainty.
 
 .. list-table:: SRAM timing and clock advance per corner
    :header-rows: 1
@@ -689,10 +733,10 @@ clock-to-output and the uncertainty.
      - 0.50
      - 0.32
      - 0.21
-   * - advance measured, development clock tree, least / mean / most (ns)
-     - 0.679 / 0.776 / 0.862
-     - 0.381 / 0.489 / 0.561
-     - 0.220 / 0.331 / 0.409
+   * - advance measured, ``runs/back_unfenced_placement.rst``, least / mean / most (ns)
+     - 0.703 / 0.786 / 0.926
+     - 0.423 / 0.504 / 0.601
+     - 0.269 / 0.345 / 0.419
    * - A_DOUT clock-to-output t_CO, Liberty (ns)
      - 6.31 to 6.73
      - 3.77 to 4.03
@@ -707,22 +751,27 @@ clock-to-output and the uncertainty.
      - 5.35
    * - read path slack with the mean measured advance (ns)
      - 1.46
-     - 4.13
-     - 5.68
+     - 4.15
+     - 5.69
 
 The Liberty figures are the macro's own views at the three corners. Its fast view is characterized at -55 C, and the
 standard cells' at -40 C. The least advance and the read path slack are computed from these figures, not timed. The
-measured advance comes from a development database with placement parasitics, so it is an early figure.
+measured advance comes from the tree of ``runs/back_unfenced_placement.rst`` with placement parasitics, so it is an
+early figure. It has not been measured on routed parasitics.
 
-The measured advance falls short of the least advance for A_DIN (0.695 ns unrounded) at banks 4 and 10 at the slow
-corner (0.679 ns), and it equals it at bank 9 (0.695 ns). It falls short at banks 4 and 9 at the typical corner
-(0.381 and 0.404 ns against 0.42 ns) and at the fast corner (0.220 and 0.248 ns against 0.28 ns). Hold repair covers
-the difference there with delay cells. After repair the development run meets hold on ``clk`` with at least 0.043 ns
-of slack (``build/back/dev/reports/cts_hold_ends.txt``).
+At the slow corner every macro's advance is above the least advance for A_DIN (0.695 ns unrounded), by at least 8
+ps. At the typical corner the least measured advance (0.423 ns) equals the least advance for A_DIN (0.42 ns) within
+the table's rounding. At the fast corner the least measured advance (0.269 ns) falls short of it (0.28 ns). Hold
+repair covers the difference with delay cells.
 
-``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree. Its 64 flops belong to the control
-region at the band's east end, beside the ``reg_*`` pins, so the tree stays local. Its skew is 0.139 ns at the slow
-corner.
+``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree. In the placement of that run its 64 flops
+stand beside the ``reg_*`` pins at the band's east end, so the tree stays local. Its latency and skew at each corner
+are in the table of clock arrival above.
+
+Open. The tree above has been timed on placement parasitics only. The global route of
+``runs/back_unfenced_placement.rst`` read a tree rebuilt at 14:41 from the placement of that time (133,928 instances).
+On its global-route parasitics, hold repair found 1,295 failing endpoints, the worst at -1.567 ns at the fast corner
+on a shift path. Hold repair did not finish there, and the clock paths of those endpoints have not been read.
 
 Power grid
 ----------

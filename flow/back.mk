@@ -9,7 +9,7 @@ BACK_VIEWS_DIR ?= build/views
 BACK_THREADS ?= 4
 BACK_OPENROAD ?= openroad
 BACK_TOP := shorebird_xpt
-BACK_COMMON := flow/config.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+BACK_COMMON := flow/config.tcl flow/back_common.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 BACK_EXPORT := BACK_DIR=$(BACK_DIR) BACK_PLACED=$(BACK_PLACED) BACK_FINAL_DIR=$(BACK_FINAL_DIR) \
 	BACK_VIEWS_DIR=$(BACK_VIEWS_DIR) BACK_THREADS=$(BACK_THREADS)
 BACK_FINAL := $(BACK_FINAL_DIR)/$(BACK_TOP)
@@ -55,9 +55,11 @@ $(BACK_VIEWS_DIR)/$(BACK_TOP).lef: flow/views.tcl $(BACK_COMMON) $(BACK_FINAL).g
 	$(call BACK_STAGE,views_typ,BACK_VIEW=typ,views)
 	$(call BACK_STAGE,views_fast,BACK_VIEW=fast,views)
 
-# Insertion delay and skew of each clock, with the SRAM clock pins' advance, at slow and fast.
+# Insertion delay and skew of each clock, with the SRAM clock pins' advance, the clock nets'
+# fanout and the clock pins' transition, at slow, typical (where the transition limit holds)
+# and fast; one session for each corner.
 clock-tree: $(BACK_DIR)/cts.odb
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_DB=$(BACK_DIR)/cts.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(BACK_DIR)/reports/clock_$$corner.txt \
 	  CLOCK_THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -no_init -exit -log $(BACK_DIR)/clock_$$corner.log \
 	  scripts/clock_report.tcl || exit 1; \

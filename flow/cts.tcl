@@ -1,18 +1,13 @@
-source [file join [file dirname [info script]] config.tcl]
-set back_dir [setting BACK_DIR $root_dir/build/back]
-set_thread_count [setting BACK_THREADS 4]
-# Legalization may move a cell this far (um, x and y): clock and repair buffers that land on
-# a macro or the keep-out must reach the next free row outside the fences.
-set legal_reach [setting BACK_LEGAL_REACH {600 600}]
-file mkdir $back_dir/reports
+source [file join [file dirname [info script]] back_common.tcl]
+file delete $back_dir/reports/cts_timing.txt $back_dir/reports/cts_cells.txt
 
-# TIMING VIEWS
+# FLOW CONSTRAINTS
 # The flow times the functional constraints with scan_en and test_mode free, so that their
 # trees get buffered and the scan shift paths get hold repair. Each mode holds them constant,
 # so no path starts at them there, and none does in the flow. A transition limit well under the
 # Liberty's 2.5 ns makes repair_design buffer the reset tree, whose recovery paths repair_timing
-# left at -8.4 ns with 2.8 ns transitions.
-set sdc_dir $back_dir/sdc
+# left at -8.4 ns with 2.8 ns transitions. The routing and ECO stages read the same file.
+set sdc_dir [file dirname $flow_sdc]
 file mkdir $sdc_dir
 foreach file [glob $root_dir/constraints/*.sdc] { file copy -force $file $sdc_dir }
 set stream [open $root_dir/constraints/func.sdc]
@@ -20,109 +15,15 @@ set text [read $stream]
 close $stream
 set freed [regsub -all -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+(scan_en|test_mode)\]\s*$} $text {# \0} text]
 if {$freed != 2} { error "cts: func.sdc holds scan_en and test_mode in $freed lines, not 2" }
-set stream [open $sdc_dir/flow.sdc w]
+set stream [open $flow_sdc w]
 puts -nonewline $stream $text
 puts $stream "set_false_path -from \[get_ports {scan_en test_mode}\]"
 puts $stream "set_max_transition [setting BACK_MAX_TRANSITION 1.0] \[current_design\]"
 close $stream
 
-foreach corner {slow fast} {
-  read_liberty $cell_libs($corner)
-  read_liberty $sram_libs($corner)
-}
-read_db $back_dir/scan.odb
-set_mode flow
-read_sdc $sdc_dir/flow.sdc
-foreach corner {slow fast} {
-  define_scene $corner -mode flow \
-    -liberty [list [file rootname [file tail $cell_libs($corner)]] [file rootname [file tail $sram_libs($corner)]]]
-}
-source $rc_script
-set_routing_layers -signal [join $signal_layers -]
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# FENCES
-# Placement keeps each unit in an exclusive region. A new cell joins the region it was put in,
-# so that legalization finds it a site there and not outside the fence. A new cell outside every
-# region and off every row (a clock buffer put on the keep-out, say) joins the region of most of
-# its loads.
-foreach inst [$block getInsts] { set original([$inst getName]) 1 }
-proc join_regions {} {
-  global block original
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set joined 0
-  set outside {}
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inside 0
-    foreach entry $boxes {
-      lassign $entry x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        set inside 1
-        break
-      }
-    }
-    if {$inside || [info exists original([$inst getName])]} continue
-    set on_row 0
-    foreach row $rows {
-      lassign $row x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set on_row 1
-        break
-      }
-    }
-    if {!$on_row} { lappend outside $inst }
-  }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set left {}
-    foreach inst $outside {
-      set count {}
-      # loads first; a cell without loads (a dummy clock load) follows the cells beside it
-      foreach direction {OUTPUT INPUT} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getIoType] ne $direction || [$iterm getNet] eq "NULL"} continue
-          if {[[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
-          foreach other [[$iterm getNet] getITerms] {
-            set group [[$other getInst] getGroup]
-            if {$group ne "NULL" && $other ne $iterm} { dict incr count $group }
-          }
-        }
-        if {[dict size $count] > 0} break
-      }
-      if {[dict size $count] == 0} {
-        lappend left $inst
-        continue
-      }
-      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-      $best addInst $inst
-      incr joined
-      set changed 1
-    }
-    set outside $left
-  }
-  return $joined
-}
+# Before the tree the port budgets count from the clock edge.
+read_flow_views $back_dir/scan.odb 0
+report_cell_counts $back_dir/reports/cts_cells.txt scan
 
 # CLOCK NETS AS PLACED
 # The tree builder takes a buffer that placement left on a clock net, gated ones included, for a
@@ -174,14 +75,121 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 -balance_levels \
   -distance_between_buffers [setting BACK_CTS_BUFFER_DISTANCE 500] -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
-puts "joined regions: [join_regions]"
+detailed_placement -max_displacement $legal_reach
+estimate_parasitics -placement
+report_cell_counts $back_dir/reports/cts_cells.txt tree
+
+# CLOCK NETS OVER THE FANOUT LIMIT OR SPREAD WIDE
+# The Liberty's fanout limit of 8 holds on clocks too, and sign-off allows 0.150 ns of transition
+# at a clock pin at the typical corner. The tree builder left the root nets of the gated trees of
+# 60 to 72 registers with 16 loads, and leaf nets whose registers lie up to 1,080 um from their
+# driver, with up to 0.46 ns of transition there (placement parasitics, build/back/cts_tree.odb
+# of the first run). Such a net's loads are cut by location into
+# groups of at most 8 that span at most the reach, and each group gets its own buffer at its
+# centre, so that every load of the net stays one stage deep. A net that still has more than 8
+# loads (its group buffers) is cut the same way.
+set clock_reach [setting BACK_CLOCK_REACH 250]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc clock_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set output [$inst findITerm GCLK] }
+    } else {
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] eq "OUTPUT" && [$other getSigType] eq "SIGNAL"} { set output $other }
+        }
+      }
+    }
+    if {$output ne "" && [$output getNet] ne "NULL"} { lappend nets {*}[clock_tree_nets [$output getNet]] }
+  }
+  return $nets
+}
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Loads as {x y iterm}, halved along the longer side of their box until each part is small enough.
+proc cut_loads {loads reach_dbu} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 8 && $width + $height <= $reach_dbu} { return [list $loads] }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [cut_loads [lrange $loads 0 [expr {$half - 1}]] $reach_dbu] \
+    [cut_loads [lrange $loads $half end] $reach_dbu]]
+}
+proc split_clock_net {net check_reach} {
+  global block dbu clock_reach split_master split_count
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } else {
+      lappend loads [list {*}[iterm_xy $iterm] $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} { return 0 }
+  lassign [iterm_xy $driver] dx dy
+  set reach_dbu [expr {int($clock_reach * $dbu)}]
+  # The reach binds only where the net reaches a clock pin: the trunk's own nets are long.
+  set far 0
+  foreach load $loads {
+    if {[[[lindex $load 2] getMTerm] getName] ne "CLK"} continue
+    if {abs([lindex $load 0] - $dx) + abs([lindex $load 1] - $dy) > $reach_dbu} { set far 1 }
+  }
+  if {[llength $loads] <= 8 && !($check_reach && $far)} { return 0 }
+  # A net within reach is cut by fanout alone.
+  set groups [cut_loads $loads [expr {$far && $check_reach ? $reach_dbu : 1 << 30}]]
+  foreach group $groups {
+    set xs [lmap load $group {lindex $load 0}]
+    set ys [lmap load $group {lindex $load 1}]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    set name clock_split_$split_count
+    incr split_count
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm X] connect $group_net
+    [$buffer findITerm A] connect $net
+  }
+  split_clock_net $net 0
+  return [llength $groups]
+}
+set split_count 0
+set split_nets 0
+foreach port {clk reg_clk} {
+  foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+    if {[split_clock_net $net 1] > 0} { incr split_nets }
+  }
+}
+puts "cts: $split_nets clock nets cut, $split_count buffers added"
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 set time_tree [expr {[clock seconds] - $start}]
+report_cell_counts $back_dir/reports/cts_cells.txt split
 
 # SRAM CLOCK TAPS
 # Each macro's clock pins hang on a buffer beside them, fed from the ungated clk tree node
-# whose arrival at the slow corner is closest to the macro's registers' mean less the advance.
+# whose arrival at the slow corner is closest to the macro's registers' mean less the advance,
+# among the nodes whose nets drive fewer than 8 loads.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -230,10 +238,19 @@ proc distance_um {record x y} {
   lassign $record node time nx ny
   return [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
 }
-proc pick_node {records target x y base} {
+# A node takes a tap only while its net has room under the Liberty's fanout limit of 8, which
+# holds on clocks too: the tree's leaf nets may already drive 8 sinks. The node that feeds the
+# tap now (current) keeps it.
+proc loads_of_node {node} {
+  set loads 0
+  foreach iterm [[$node getNet] getITerms] { if {[$iterm getIoType] ne "OUTPUT"} { incr loads } }
+  return $loads
+}
+proc pick_node {records target x y base {current ""}} {
   set best ""
   set best_score 1e9
   foreach record $records {
+    if {[lindex $record 0] ne $current && [loads_of_node [lindex $record 0]] >= 8} continue
     set distance [distance_um $record $x $y]
     set score [expr {abs([lindex $record 1] + $base + 0.0004 * $distance - $target) + 0.0001 * $distance}]
     if {$score < $best_score} {
@@ -272,7 +289,6 @@ foreach inst $srams {
   foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $tap_net }
   set tap_of($inst) [list $tap $target $register_time [llength $times] $x $y]
 }
-puts "joined regions: [join_regions]"
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 
@@ -284,7 +300,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set node [driver_of [$input getNet]]
     set record $record_of($node)
     set base [expr {[arrival [$inst findITerm A_CLK]] - [lindex $record 1] - 0.0004 * [distance_um $record $x $y]}]
-    set record [pick_node $records $target $x $y $base]
+    set record [pick_node $records $target $x $y $base $node]
     if {[lindex $record 0] ne $node} {
       $input disconnect
       $input connect [[lindex $record 0] getNet]
@@ -308,31 +324,33 @@ puts [read [open $back_dir/reports/cts_sram_taps.tsv]]
 # CONSTRAINTS AGAINST THE TREE
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_sdc $sdc_dir/flow.sdc
+read_sdc $flow_sdc
 
 write_db $back_dir/cts_tree.odb
+# BACK_CTS_STOP=tree ends here, for judging a tree before its repair.
+if {[setting BACK_CTS_STOP ""] eq "tree"} { exit }
 
 # TIMING AND HOLD REPAIR
-set setup_margin [setting BACK_SETUP_MARGIN 0.1]
-set hold_margin [setting BACK_HOLD_MARGIN 0.06]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+estimate_parasitics -placement
+timing_summary $back_dir/reports/cts_timing.txt tree
 
 set start [clock seconds]
-estimate_parasitics -placement
 repair_design
+report_cell_counts $back_dir/reports/cts_cells.txt repair_design
+timing_summary $back_dir/reports/cts_timing.txt repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+report_cell_counts $back_dir/reports/cts_cells.txt repair_setup
+timing_summary $back_dir/reports/cts_timing.txt repair_setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-puts "joined regions: [join_regions]"
+report_cell_counts $back_dir/reports/cts_cells.txt repair_hold
+timing_summary $back_dir/reports/cts_timing.txt repair_hold
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 set time_repair [expr {[clock seconds] - $start}]
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+timing_summary $back_dir/reports/cts_timing.txt legalized
+report_cell_counts $back_dir/reports/cts_cells.txt legalized
 report_checks -path_delay max -group_path_count 5 -format end > $back_dir/reports/cts_setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end > $back_dir/reports/cts_hold_ends.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $back_dir/reports/cts_setup_path.txt

@@ -1,8 +1,6 @@
-source [file join [file dirname [info script]] config.tcl]
-set back_dir [setting BACK_DIR $root_dir/build/back]
+source [file join [file dirname [info script]] back_common.tcl]
 set final_dir [setting BACK_FINAL_DIR $root_dir/build/final]
-set_thread_count [setting BACK_THREADS 4]
-file mkdir $final_dir $back_dir/reports
+file mkdir $final_dir
 
 read_db $back_dir/eco.odb
 

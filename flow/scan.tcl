@@ -1,19 +1,31 @@
-source [file join [file dirname [info script]] config.tcl]
-set back_dir [setting BACK_DIR $root_dir/build/back]
+source [file join [file dirname [info script]] back_common.tcl]
 set placed_db [setting BACK_PLACED $root_dir/build/pnr/place.odb]
 set chain_count [setting BACK_CHAINS 16]
-set_thread_count [setting BACK_THREADS 4]
-# Legalization may move a cell this far (um, x and y): clock and repair buffers that land on
-# a macro or the keep-out must reach the next free row outside the fences.
-set legal_reach [setting BACK_LEGAL_REACH {600 600}]
-file mkdir $back_dir/reports
 
 read_liberty $cell_libs(slow)
 read_liberty $sram_libs(slow)
 read_db $placed_db
 
 set block [ord::get_db_block]
+file delete $back_dir/reports/scan_cells.txt
+report_cell_counts $back_dir/reports/scan_cells.txt placed
 set dbu [$block getDbUnitsPerMicron]
+
+# FENCES
+# Exclusive regions filled to about 60% had no room for the 9,000 clock, repair and hold cells
+# that the back end adds; legalization then moved cells up to 2.5 mm. Placement now draws its
+# unit boxes as guides only; any region that a database still holds is released here, and the
+# units stay where placement put them.
+set fences 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr fences
+}
+puts "scan: $fences placement regions released"
 
 # NET TRACING
 proc driver_of {net} {
@@ -205,8 +217,12 @@ foreach clock $clocks {
     if {[info exists first_stage([lindex $chain end])]} {
       set chain [lreverse $chain]
     }
+    # Still so after turning: the last flop that is no first stage moves to the end.
     if {[info exists first_stage([lindex $chain end])]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+      set plain_end [expr {[llength $chain] - 1}]
+      while {$plain_end >= 0 && [info exists first_stage([lindex $chain $plain_end])]} { incr plain_end -1 }
+      if {$plain_end < 0} { error "scan: chain $chain_index holds synchronizer first stages only" }
+      set chain [concat [lreplace $chain $plain_end $plain_end] [list [lindex $chain $plain_end]]]
     }
     lappend chain_list [list $chain_index $clock $chain]
     incr chain_index
@@ -225,22 +241,6 @@ proc port_net {name} {
   }
   return $net
 }
-# A port buffer joins the fenced region nearest its pin, where legalization then puts it.
-proc region_group {x y} {
-  global block
-  set best ""
-  set best_distance 1e18
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [lindex [$region getGroups] 0]
-      }
-    }
-  }
-  return $best
-}
 # The port buffers that placement added give the master for new ones.
 set port_buffer_master ""
 foreach iterm [[port_net ref_word] getITerms] {
@@ -254,8 +254,6 @@ proc new_buffer {name input output x y} {
   [$inst findITerm X] connect $output
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set group [region_group $x $y]
-  if {$group ne "" && $group ne "NULL"} { $group addInst $inst }
   return $inst
 }
 proc pin_location {bterm} {
@@ -378,5 +376,6 @@ puts [format "scan: %d flops in %d chains, %.0f um between neighbours" \
 # LEGALIZE THE NEW BUFFERS
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
+report_cell_counts $back_dir/reports/scan_cells.txt scan
 
 write_db $back_dir/scan.odb

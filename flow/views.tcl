@@ -1,8 +1,7 @@
-source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] back_common.tcl]
 set final_dir [setting BACK_FINAL_DIR $root_dir/build/final]
 set views_dir [setting BACK_VIEWS_DIR $root_dir/build/views]
 set view [setting BACK_VIEW block]
-set_thread_count [setting BACK_THREADS 4]
 file mkdir $views_dir
 
 # One session for each corner's timing model: with several corners loaded, the fast model
@@ -23,30 +22,8 @@ if {$view eq "block"} {
 }
 
 # PARASITICS
-# As sign-off extracts them: the kit's nominal rules with the technology LEF's cut
-# resistances, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
-set stream [open $tech_lef]
-set lef_text [regsub -all -line {#.*$} [read $stream] ""]
-close $stream
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "CUT"} continue
-  set name [$layer getName]
-  if {[regexp "\nLAYER $name\n(.*?)\nEND $name" $lef_text -> body] && [regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-set spef $views_dir/$top.$corner.spef
-write_spef $spef.nominal
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set stream [open $spef.nominal]
-set text [regsub {\*C_UNIT 1 PF} [read $stream] "*C_UNIT $scale PF"]
-close $stream
-set stream [open $spef w]
-puts -nonewline $stream $text
-close $stream
-file delete $spef.nominal
+# As sign-off extracts them (flow/back_common.tcl), for this corner alone.
+set spef [extract_corner_spefs $views_dir/$top [list $corner]]
 
 # TIMING MODEL
 # The model counts no port driver, so that the top level's own driver is not counted twice.

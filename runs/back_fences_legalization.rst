@@ -67,7 +67,8 @@ Final fix
 ``flow/scan.tcl``, the first stage after placement, releases the 26 regions (groups emptied and
 destroyed). The units stay where placement put them; legalization only moves cells off the
 sites that new cells need, and a new cell takes the nearest free site. The joining rules above
-were dropped with the fences. Figures of the run without fences are in ``runs/back.rst``.
+were dropped with the fences. Figures of the back end on a placement without fences are in
+``runs/back_unfenced_placement.rst``.
 
 Note for placement: region targets of about 60% leave no room for the 8 to 10% of cells that the
 tree and the repairs add.

@@ -59,13 +59,23 @@ foreach register [lsort -unique $port_registers] {
   if {[llength $pin] == 0} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} continue
-  lappend port_arrivals([get_property $clocks name]) [get_property $pin arrival_max_rise]
+  set time [get_property $pin arrival_max_rise]
+  lappend port_arrivals([get_property $clocks name]) $time
+  lappend port_pins([get_property $clocks name]) [list $time [get_full_name $pin]]
 }
 puts $stream [format "%-8s %7s %12s %12s" clock port_regs below_mean_ns above_mean_ns]
 foreach clock [lsort [array names port_arrivals]] {
   lassign [stats $arrivals($clock)] count low mean high
   lassign [stats $port_arrivals($clock)] count low_port mean_port high_port
   puts $stream [format "%-8s %7d %12.3f %12.3f" $clock $count [expr {$mean - $low_port}] [expr {$high_port - $mean}]]
+}
+# the earliest and latest three port registers of each clock, against its mean
+foreach clock [lsort [array names port_pins]] {
+  lassign [stats $arrivals($clock)] count low mean high
+  set sorted [lsort -real -index 0 $port_pins($clock)]
+  foreach item [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
+    puts $stream [format "  %-8s %+.3f %s" $clock [expr {[lindex $item 0] - $mean}] [lindex $item 1]]
+  }
 }
 
 # SRAM CLOCK PINS
@@ -94,5 +104,60 @@ foreach cell [get_cells * -filter "ref_name == $sram_master"] {
 }
 lassign [stats $advances] count low mean high
 puts $stream [format "sram_advance_ns min %.3f mean %.3f max %.3f" $low $mean $high]
+
+# CLOCK NETS
+# Every net from a clock port through buffers, inverters and clock gates: its loads against the
+# Liberty's fanout limit of 8, which holds on clocks too.
+set block [ord::get_db_block]
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set output [$inst findITerm GCLK] }
+    } else {
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] eq "OUTPUT" && [$other getSigType] eq "SIGNAL"} { set output $other }
+        }
+      }
+    }
+    if {$output ne "" && [$output getNet] ne "NULL"} { lappend nets {*}[clock_nets [$output getNet]] }
+  }
+  return $nets
+}
+set fanout_limit 8
+set over {}
+set largest 0
+set net_count 0
+foreach port {clk reg_clk} {
+  foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm getIoType] ne "OUTPUT"} { incr loads } }
+    incr net_count
+    set largest [expr {max($largest, $loads)}]
+    if {$loads > $fanout_limit} { lappend over "[$net getName] $loads" }
+  }
+}
+puts $stream [format "clock_nets %d largest_fanout %d over_%d %d" $net_count $largest $fanout_limit [llength $over]]
+foreach item [lrange $over 0 19] { puts $stream "  over fanout limit: $item" }
+
+# CLOCK PIN TRANSITION
+# Transitions at the clock pins of every register cell that the timer lists, against sign-off's
+# limit of 0.150 ns at the typical corner; the slowest ten are named.
+set slew_limit 0.150
+set slews {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over [llength [lmap item $slews {expr {[lindex $item 0] > $slew_limit ? 1 : [continue]}}]]
+puts $stream [format "clock_pin_slew_max_ns %.3f at %s; pins over %.3f ns: %d of %d" \
+  {*}[lindex $slews 0] $slew_limit $over [llength $slews]]
+foreach item [lrange $slews 0 9] { puts $stream [format "  slew %.3f %s" {*}$item] }
 close $stream
 puts [read [open $out]]
