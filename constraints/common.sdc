@@ -42,18 +42,24 @@ set_input_delay {*}$core -max 4.2 $east_inputs
 set_input_delay {*}$core -min 0.0 $east_inputs
 
 # scan data
-# Chains stay within one clock and at least one chain is on reg_clk, so each scan port
-# is budgeted against both clocks.
+# Chains stay within one clock: chain 15 is on reg_clk and chains 0 to 14 on clk (flow/scan.tcl),
+# so each scan port is budgeted against its chain's clock. Budgeted against clk as well, the
+# reg_clk chain's input fell under the clk-to-reg_clk crossing bound and missed setup by 0.12 ns.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 4.2 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
-set_input_delay {*}$register_port -max 4.2 -add_delay $scan_inputs
-set_input_delay {*}$register_port -min 0.0 -add_delay $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 4.2 $scan_outputs
-set_output_delay {*}$core -min 0.0 $scan_outputs
-set_output_delay {*}$register_port -max 4.2 -add_delay $scan_outputs
-set_output_delay {*}$register_port -min 0.0 -add_delay $scan_outputs
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set register_scan_inputs [get_ports {scan_in[15]}]
+set_input_delay {*}$core -max 4.2 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_input_delay {*}$register_port -max 4.2 $register_scan_inputs
+set_input_delay {*}$register_port -min 0.0 $register_scan_inputs
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set register_scan_outputs [get_ports {scan_out[15]}]
+set_output_delay {*}$core -max 4.2 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$register_port -max 4.2 $register_scan_outputs
+set_output_delay {*}$register_port -min 0.0 $register_scan_outputs
 
 # register port
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
