@@ -329,6 +329,70 @@ proc tie_again {} {
   return $made
 }
 
+# CORNER FENCE (off unless PNR_CORNER_FENCE=1)
+# The corner north of the keep-out is a pocket: the keep-out blocks every layer below it, and
+# the first north macro, 4.8 um east of it, leaves only Metal5 (and Metal4 between its pins'
+# rows) to cross. Unfenced, the placer fills it with the corner inputs' read sides too. With
+# PNR_CORNER_FENCE=1 an exclusive region holds the trackers and packers of inputs 0 to 3,
+# whose pins lie above it, and nothing else; cells that placement adds inside its box join it
+# before each legalization. The trial (runs/placement_corner_fence.rst) met setup but raised
+# the global-route overflow from 11,097 to 17,505, so the flow leaves it off.
+set corner_box [lindex $boxes(corner) 0]
+set corner_region ""
+if {[setting PNR_CORNER_FENCE 0]} {
+  set corner_region [odb::dbRegion_create $block corner]
+  odb::dbBox_create $corner_region {*}$corner_box
+  set corner_group [odb::dbGroup_create $corner_region corner]
+  foreach inst $members(corner) { $corner_group addInst $inst }
+}
+proc join_corner {} {
+  global block corner_box corner_region
+  if {$corner_region eq ""} { return 0 }
+  set group [$block findGroup corner]
+  # The box reaches beyond the die's west and north edges, so that the port buffers of the
+  # corner's pins, put on the pins at the die's edge, join too.
+  lassign $corner_box x0 y0 x1 y1
+  set die [$block getDieArea]
+  set x0 [expr {[$die xMin] - 100000}]
+  set y1 [expr {[$die yMax] + 100000}]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  return $joined
+}
+
+# Cells on the keep-out (left there by the placer while its blockage is lifted, or put there
+# by repair on a net that crosses it) move to its nearer free edge, east or south, so that
+# legalization finds them rows outside the corner fence.
+proc off_keepout {} {
+  global block keepout_box corner_region
+  if {$corner_region eq ""} { return 0 }
+  lassign $keepout_box kx0 ky0 kx1 ky1
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $kx0 || $x >= $kx1 || $y < $ky0 || $y >= $ky1} continue
+    if {$kx1 - $x < $y - $ky0} {
+      $inst setLocation $kx1 [$box yMin]
+    } else {
+      $inst setLocation [$box xMin] [expr {$ky0 - [$box getDY]}]
+    }
+    incr moved
+  }
+  return $moved
+}
+
 # GLOBAL PLACEMENT
 # At one target density over the core. PNR_GPL_TIMING=1 makes it timing-driven.
 set start [clock seconds]
@@ -336,8 +400,17 @@ set_aside_big_nets
 set gpl_args [list -density $place_density -pad_left 1 -pad_right 1]
 if {$have_sdc && [setting PNR_GPL_TIMING 0]} { lappend gpl_args -timing_driven }
 if {[setting PNR_GPL_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
+# The placer counts a placement blockage as fixed area inside every fence, which makes a
+# fence's free area negative and the placement diverge (GPL-0305). The keep-out has no rows,
+# so its blockage is lifted for global placement alone and put back after it.
+if {$corner_region ne ""} { odb::dbBlockage_destroy $keepout }
 global_placement {*}$gpl_args
+if {$corner_region ne ""} {
+  set keepout [odb::dbBlockage_create $block {*}$keepout_box]
+  puts "place: [off_keepout] cells moved off the keep-out"
+}
 puts "place: [tie_again] tie cells placed"
+puts "place: [join_corner] cells joined the corner fence"
 join_big_nets
 # supply pins of the new tie cells
 global_connect
@@ -361,6 +434,8 @@ join_big_nets
 if {$have_sdc} { unset_case_analysis [get_ports {scan_en test_mode}] }
 repair_design -verbose
 if {$have_sdc} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
+puts "place: [join_corner] cells joined the corner fence"
+puts "place: [off_keepout] cells moved off the keep-out"
 set time_repair [expr {[clock seconds] - $start}]
 
 # DETAILED PLACEMENT, TIMING REPAIR
@@ -375,6 +450,8 @@ if {$have_sdc} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build_dir/reports/place_setup_path_before.txt
   if {[setting PNR_REPAIR_TIMING 1]} {
     repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN 0.05] -repair_tns 100 -verbose
+    puts "place: [join_corner] cells joined the corner fence"
+    puts "place: [off_keepout] cells moved off the keep-out"
     detailed_placement -max_displacement {300 300}
   }
 }
