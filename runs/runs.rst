@@ -96,3 +96,23 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - 2,717,378 placed (60.3% of the rows)
      - ``runs/placement_repaired.rst``
+   * - placement trial with a fence for the corner north of the keep-out, 16:15
+     - 93,693 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - +0.057 (slow, func)
+     - 0
+     - n/m
+     - 17,505 (5 rounds)
+     - n/m
+     - 2,706,528 placed (60.0% of the rows)
+     - ``runs/placement_corner_fence.rst``
+   * - back end of the main flow: scan, tree, global route, 16:00
+     - 93,693 cells; 133,963 after the tree
+     - global route with setup repair
+     - +0.102 (slow, global-route parasitics)
+     - 0
+     - -1.255 slow, -1.269 fast
+     - 20,071 (10 rounds)
+     - n/m
+     - n/m
+     - ``runs/back_main.rst``

@@ -42,7 +42,9 @@ placement) unless the source names another run. Figures from development runs na
 | BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff coverage | met |
-| sign-off | SIGNOFF PASS | not run in full | `signoff/pending` | open |
+| clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | SRAM advance 0.703 / 0.786 / 0.926 ns (min / mean / max, slow); hold +0.071 ns slow, +0.059 ns fast after the tree (placement parasitics) | `runs/back_unfenced_placement.rst`, `runs/back_main.rst` | open until routed |
+| global route before detailed routing | no overflow, timing nearly met | overflow 20,071 after 10 rounds; setup +0.102 ns after repair; hold -1.255 ns before repair | `runs/back_main.rst` | open |
+| sign-off | SIGNOFF PASS | not run in full; no routed database | `signoff/pending`, `runs/back_main.rst` | open |
 
 ## Test command
 
@@ -76,9 +78,16 @@ to C3 are closed by tests (`doc/design_review.rst`).
 
 Open, each in `signoff/pending`:
 
-- The block is not signed off. No routed database, GDS or final netlist exists in the main flow yet. The back-end
-  scripts (`flow/scan.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/eco.tcl`, `flow/views.tcl`)
-  have run only on development placements (`runs/back_*.rst`).
+- The block is not signed off. No routed database, GDS or final netlist exists yet. On the main flow's placement,
+  scan (16 chains), the clock tree with repair (setup -0.104 ns on the reset pin's bounded path, hold met at slow
+  and fast) and a global route of 10 rounds ran (`runs/back_main.rst`). The global route overflows (20,071), over
+  the first north macro and the south macro pairs and across the keep-out, which the nets of the corner north of
+  it cross: the corner needs an exit in the floorplan before detailed routing. Hold on global-route parasitics is
+  -1.255 ns (slow) and -1.269 ns (fast) before hold repair. `flow/finish.tcl`, `flow/eco.tcl` and
+  `flow/views.tcl` have not run on this flow.
+- signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on a clock-tree database of an
+  earlier placement (14:41, before the read-data pipeline), in a run of its own with that database as the final
+  one; they have not run on this RTL's back end.
 - The netlist has 93,693 cells, 2.8 times the specification's estimate of 34,000. Registers alone are 25,708.
   After placement the cells fill 60.3% of the rows, and nine of the plan's 14 regions are over 60% (densest
   64.3%). Placement is not fenced: fences sized for the plan's regions failed legalization.
