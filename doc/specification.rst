@@ -477,7 +477,9 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-4.8 um east of the keep-out and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
+60 um east of the keep-out, which leaves a channel from the corner north of the keep-out down to the band (the
+keep-out blocks every layer, and with the row 4.8 um away the corner's 173 nets to the band crossed it in global
+routing, ``runs/back_main.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
 pairs stand 4.8 um apart, and the channels share the rest of each row's width. The macros are fixed on the site
 grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
 
@@ -487,7 +489,7 @@ grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each 
    * - area
      - extent
    * - north channel, between the pin edges
-     - 258.42 um wide, 784.48 um tall
+     - 244.50 um wide, 784.48 um tall
    * - south channel, between the pin edges
      - 419.22 um wide, 784.48 um tall
    * - band, between the macro rows' cut rows
@@ -495,7 +497,9 @@ grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each 
    * - band west of the north row, below the keep-out
      - y = 799.60 to 1,213.38 um (413.78 um)
    * - north-west corner, above the keep-out
-     - x = 10.08 to 653.76 um, y = 1,799.28 to 2,305.80 um
+     - x = 10.08 to 708.96 um, y = 1,799.28 to 2,305.80 um
+   * - channel between the keep-out and the north row
+     - x = 648.96 to 708.96 um
 
 Pins. Each pin is placed on its track at an evenly spread position of its span, and the layers alternate. The east
 pins stand in the order of the table from the south.
@@ -531,7 +535,7 @@ pins stand in the order of the table from the south.
 
 Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then ``rx_valid[i]``, inputs in order from the west.
 Output k's pins run the same way. Inputs 8k+4 to 8k+7 serve south banks, and their words run down north channel k
-and across the band. North channels 1 to 3 carry 168 pins in 258.42 um, 1.54 um apart, which is the densest span.
+and across the band. North channels 1 to 3 carry 168 pins in 244.50 um, 1.46 um apart, which is the densest span.
 The supply taps are in the power grid section.
 
 Regions. The plan's regions (north-west corner, north channel k, south channel k, the band's column for each

@@ -55,6 +55,10 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # turned macro: 191.34 um wide, 784.48 um tall
 set macro_gap 4.8
 set macro_halo_x 4.8
+# Channel between the keep-out's east edge and the north row. The corner north of the keep-out
+# is otherwise closed: the keep-out blocks every layer and, with the row 4.8 um away, its 173
+# nets to the band crossed the keep-out in global routing (runs/back_main.rst).
+set keepout_channel [setting PNR_KEEPOUT_CHANNEL 60.0]
 set macro_halo_y 3.78
 set signal_layers {Metal2 Metal5}
 set pin_layers_vertical {Metal2 Metal4}

@@ -130,7 +130,7 @@ foreach row [$block getRows] {
 # Bank b sits in the channel of pair b/2: north channel k holds banks 4k and 4k+1,
 # south channel k banks 4k+2 and 4k+3; the even bank is the west macro of its pair.
 # R90 turns the pin edge east, R270 west.
-set row_x0(north) [snap_up [expr {$kox1 + $macro_halo_x}] $xc0 $site_width]
+set row_x0(north) [snap_up [expr {$kox1 + $keepout_channel}] $xc0 $site_width]
 set row_x0(south) $xc0
 set row_y(north) [snap_down [expr {$yc1 - $macro_h}] $yc0 $row_height]
 set row_y(south) $yc0

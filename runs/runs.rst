@@ -116,3 +116,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/back_main.rst``
+   * - placement with a 60 um channel between the keep-out and the north row, 16:31
+     - 93,693 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - +0.026 (slow, func)
+     - 0
+     - n/m
+     - 10,963 (5 rounds)
+     - n/m
+     - 2,719,773 placed (60.3% of the rows)
+     - ``runs/placement_keepout_channel.rst``

@@ -8,11 +8,11 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-![Placed cells by region](runs/placement_repaired.png)
+![Placed cells by region](runs/placement_keepout_channel.png)
 
 Placed cells coloured by the region that the plan gives them (yellow corner, blue north channels, green south
 channels, violet read sides, orange control, grey cells added by placement), from the placement of
-``runs/placement_repaired.rst`` (flow and RTL of the commit that adds that record).
+``runs/placement_keepout_channel.rst`` (flow and RTL of the commit that adds that record).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -33,11 +33,11 @@ placement) unless the source names another run. Figures from development runs na
 | keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 648.96 um, y 1,213.38 to 1,799.28 um, blocked and empty | `scripts/check_floorplan.py` on the grid database | met |
 | supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | same | met |
 | cells | about 34,000 (estimate) | 93,693 synthesized at RAB_DEPTH 3 (25,708 flops) | `scripts/cell_count.py`, `runs/placement_repaired.rst` | open |
-| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | -0.155 ns in func and in bist after timing repair (-2.778 ns before it) | `runs/placement_repaired.rst` | met |
-| region density | about 60% before the clock tree | 9 of 14 regions over 60%, densest 64.3% (south channel 1); all rows 60.3% | `runs/placement_repaired.rst` | open |
-| global-route overflow at placement | none before detailed routing | 11,097 (5 rip-up rounds, clock left out) | `runs/placement_repaired.rst` | open |
+| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | +0.026 ns in func after timing repair (`runs/placement_keepout_channel.rst`); -0.155 ns in func and in bist on the placement without the keep-out channel (`runs/placement_repaired.rst`) | as named | met |
+| region density | about 60% before the clock tree | 9 of 14 regions over 60%, densest 66.9% (south channel 1); all rows 60.3% | `runs/placement_keepout_channel.rst` | open |
+| global-route overflow at placement | none before detailed routing | 10,963 (5 rip-up rounds, clock left out), 80% over the macros | `runs/placement_keepout_channel.rst` | open |
 | pin access to the turned macros | every pin reached | 5,536 of 5,536, no marker | `runs/placement_first.rst` | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 0.744% VDD, 0.955% VSS at an assumed 638.6 mW (own analysis; signoff's not yet run) | `runs/placement_repaired.rst`, `runs/grid_ir.rst` | open until signoff's ir check |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 0.781% VDD, 0.917% VSS at an assumed 639.4 mW (own analysis; signoff's not yet run) | `runs/placement_keepout_channel.rst`, `runs/grid_ir.rst` | open until signoff's ir check |
 | supply EM | 70% of the DC limit at 1.25 times peak power | 19 segments over 70%, worst 91.9% (Metal5 strap at the supply point of SRAM g_slice[12]), at 1.25 times an assumed 622.4 mW | `scripts/em_check.py`, `runs/grid_ir.rst` | open |
 | BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
@@ -71,8 +71,9 @@ The RTL, the specification, the model and the bench are complete at full size: 3
 schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 out lanes, the BIST and the register
 port. The bench's eight runs, coverage and mutants pass. The own tests (`tests/run_own.sh`: unit benches, the
 scheduling proof, RAB_DEPTH 4 and 5, the four-state check, the EM check's cases) pass. The constraints of all three
-modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair is
-within 0.155 ns of setup at the slow corner in func and bist (`runs/placement_repaired.rst`). The register read
+modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair meets setup at
+the slow corner (+0.026 ns, `runs/placement_keepout_channel.rst`; the placement before the keep-out channel was
+within 0.155 ns in func and bist, `runs/placement_repaired.rst`). The register read
 data pass one pipeline stage since that placement's predecessor missed setup on them (design review C4). Review findings R1, R2, R4 to R7 and C1
 to C3 are closed by tests (`doc/design_review.rst`).
 
@@ -90,10 +91,12 @@ Open, each in `signoff/pending`:
   one; they have not run on this RTL's back end.
 - The netlist has 93,693 cells, 2.8 times the specification's estimate of 34,000. Registers alone are 25,708.
   After placement the cells fill 60.3% of the rows, and nine of the plan's 14 regions are over 60% (densest
-  64.3%). Placement is not fenced: fences sized for the plan's regions failed legalization.
-- Global routing on the placement overflows (11,097 with 5 rip-up rounds), over half of it over the macros,
-  where only Metal5 crosses.
+  66.9%). Placement is not fenced: fences sized for the plan's regions failed legalization, and a fence for the
+  corner alone raised the overflow (`runs/placement_corner_fence.rst`).
+- Global routing on the placement overflows (10,963 with 5 rip-up rounds), 80% of it over the macros, where only
+  Metal5 crosses: the read sides that the placer puts in the south channels send their words over the macro pairs
+  to the other channels' crossbar groups, where the plan runs them along the band.
 - Current density: 19 grid segments are over 70% of the DC limit at 1.25 times the assumed power, worst 91.9% on
   the Metal5 strap at one SRAM's supply point (`runs/grid_ir.rst`). The static drop on the placed cells is within
-  the limit by the project's own analysis (0.744% VDD, 0.955% VSS); signoff's ir check has not run.
+  the limit by the project's own analysis (0.781% VDD, 0.917% VSS); signoff's ir check has not run.
 - The RTL is not frozen.
