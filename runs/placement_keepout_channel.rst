@@ -42,3 +42,34 @@ The overflow total is close to the 11,097 of the placement without the channel, 
 north-east corner, and 80% of the listed overflow now lies over the macros: over the first north macro, which
 the corner's nets to the north-east cross on Metal5, and over the south macro pairs, which the read words of the
 read sides that the placer put in the south channels cross on their way to the other channels' crossbar groups.
+
+After the clock tree
+--------------------
+
+``make scan cts`` and ``BACK_GRT_ALLOW_CONGESTION=1 BACK_GRT_ITERATIONS=10 make build/back_gap/grt.odb`` with
+``BACK_DIR=build/back_gap BACK_PLACED=build/pnr_gap/place.odb BACK_THREADS=4`` from 16:50. After the tree and its
+repair (placement parasitics), legalized: setup +0.094 ns (slow) and +2.311 ns (fast), hold +0.102 ns (slow) and
+-0.006 ns on one endpoint (fast); 134,040 cells.
+
+Global route, 10 rip-up rounds, 6 min 6 s::
+
+    Layer     Resource   Demand   Usage     Total overflow
+    Metal2     418,368  296,943   70.98%      2,032
+    Metal3     739,152  511,353   69.18%      6,448
+    Metal4   1,012,219  544,648   53.81%      4,343
+    Metal5   1,353,843  433,336   32.01%      7,552
+    Total    3,523,582 1,786,280  50.70%     20,375
+
+Without the channel the same route read 20,071 (``runs/back_main.rst``). Of the overflow on the 14,956 edges that
+the report lists, 73.5% lies over the macros (``runs/placement_keepout_channel_grt_congestion.png``). Routes on
+the keep-out remain at its north-east end, where the channel meets the corner; the rest lies over the first north
+macro, over the north macros of slices 8 to 15, and over the south macro pairs. Setup on global-route parasitics
+before repair is -0.897 ns (slow), hold -0.737 ns (slow) and -1.007 ns (fast).
+
+The channel gives the corner's nets a legal way to the band, but the overflow total is unchanged: the traffic over
+the macros decides it. The next change is to the placement of the read sides, which the plan puts in the band.
+
+signoff's logic checks on this tree (``signoff run`` with a copy of the configuration whose final database is
+``build/back_gap/cts.odb``, ``--only structure,crossings,equiv,rtl,gatesim``, 17:02): structure 7 of 7, equiv 6 of 6,
+crossings 8 of 8, rtl 6 of 6 and gatesim 16 of 16 items passed. That run is not a sign-off: the database is not
+routed, and the configuration was a scratch copy.

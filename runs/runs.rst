@@ -126,3 +126,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - 2,719,773 placed (60.3% of the rows)
      - ``runs/placement_keepout_channel.rst``
+   * - back end on the placement with the keep-out channel: scan, tree, global route, 16:50
+     - 93,693 cells; 134,040 after the tree
+     - global route
+     - -0.897 (slow, global-route parasitics, before repair)
+     - -9.407
+     - -0.737 slow, -1.007 fast
+     - 20,375 (10 rounds)
+     - n/m
+     - n/m
+     - ``runs/placement_keepout_channel.rst``

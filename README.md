@@ -20,8 +20,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from a clean-clone run of `.ci/run` on commit 0987fc6 (1,173 s, 3 lanes passed) (function lane, own tests, synthesis, floorplan and global
-placement) unless the source names another run. Figures from development runs name the run record in `runs/`.
+Figures come from the run records that the source column names; each record names its run and flow. The last
+clean-clone run of `.ci/run` (function lane, own tests, synthesis, floorplan and global placement) passed its three
+lanes in 721 s on commit 52eef09. Figures from development runs name the run record in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -42,8 +43,8 @@ placement) unless the source names another run. Figures from development runs na
 | BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff coverage | met |
-| clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | SRAM advance 0.703 / 0.786 / 0.926 ns (min / mean / max, slow); hold +0.071 ns slow, +0.059 ns fast after the tree (placement parasitics) | `runs/back_unfenced_placement.rst`, `runs/back_main.rst` | open until routed |
-| global route before detailed routing | no overflow, timing nearly met | overflow 20,071 after 10 rounds; setup +0.102 ns after repair; hold -1.255 ns before repair | `runs/back_main.rst` | open |
+| clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | SRAM advance 0.703 / 0.786 / 0.926 ns (min / mean / max, slow, `runs/back_unfenced_placement.rst`); hold after the tree +0.102 ns slow, -0.006 ns fast on one endpoint (placement parasitics) | `runs/placement_keepout_channel.rst` | open until routed |
+| global route before detailed routing | no overflow, timing nearly met | overflow 20,375 after 10 rounds, 73.5% over the macros; setup -0.897 ns and hold -0.737 ns (slow) before repair | `runs/placement_keepout_channel.rst` | open |
 | sign-off | SIGNOFF PASS | not run in full; no routed database | `signoff/pending`, `runs/back_main.rst` | open |
 
 ## Test command
@@ -80,15 +81,15 @@ to C3 are closed by tests (`doc/design_review.rst`).
 Open, each in `signoff/pending`:
 
 - The block is not signed off. No routed database, GDS or final netlist exists yet. On the main flow's placement,
-  scan (16 chains), the clock tree with repair (setup -0.104 ns on the reset pin's bounded path, hold met at slow
-  and fast) and a global route of 10 rounds ran (`runs/back_main.rst`). The global route overflows (20,071), over
-  the first north macro and the south macro pairs and across the keep-out, which the nets of the corner north of
-  it cross: the corner needs an exit in the floorplan before detailed routing. Hold on global-route parasitics is
-  -1.255 ns (slow) and -1.269 ns (fast) before hold repair. `flow/finish.tcl`, `flow/eco.tcl` and
-  `flow/views.tcl` have not run on this flow.
-- signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on a clock-tree database of an
-  earlier placement (14:41, before the read-data pipeline), in a run of its own with that database as the final
-  one; they have not run on this RTL's back end.
+  scan (16 chains), the clock tree with repair and a global route of 10 rounds ran (`runs/back_main.rst`,
+  `runs/placement_keepout_channel.rst`). The global route overflows (20,375), 73.5% of it over the macros, where
+  only Metal5 crosses: the read sides that the placer puts in the south channels send their words over the macro
+  pairs to the other channels' crossbar groups, where the plan runs them along the band. Hold repair on
+  global-route parasitics (-0.74 ns slow, -1.0 ns fast before repair, shift paths) printed no finished iteration
+  in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
+- signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on the clock-tree database of this
+  flow in a scratch run that took it as the final database (`runs/placement_keepout_channel.rst`); they have not
+  run on a routed database.
 - The netlist has 93,693 cells, 2.8 times the specification's estimate of 34,000. Registers alone are 25,708.
   After placement the cells fill 60.3% of the rows, and nine of the plan's 14 regions are over 60% (densest
   66.9%). Placement is not fenced: fences sized for the plan's regions failed legalization, and a fence for the
