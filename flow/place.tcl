@@ -195,6 +195,7 @@ for {set k 0} {$k < 4} {incr k} {
   set cx0 [expr {$k == 0 ? $xc0 : ([lindex $centres [expr {$k - 1}]] + [lindex $centres $k]) / 2 / 480 * 480}]
   set cx1 [expr {$k == 3 ? $control_x0 : ([lindex $centres $k] + [lindex $centres [expr {$k + 1}]]) / 2 / 480 * 480}]
   set boxes(band_$k) [minus_keepout [list $cx0 $band_lo $cx1 $band_hi]]
+  set column_x($k) [list $cx0 $cx1]
 }
 
 # GUIDE BOXES
@@ -329,45 +330,74 @@ proc tie_again {} {
   return $made
 }
 
-# CORNER FENCE (off unless PNR_CORNER_FENCE=1)
+# FENCES (off unless PNR_CORNER_FENCE=1 or PNR_READ_FENCE=1)
 # The corner north of the keep-out is a pocket: the keep-out blocks every layer below it, and
-# the first north macro, 4.8 um east of it, leaves only Metal5 (and Metal4 between its pins'
-# rows) to cross. Unfenced, the placer fills it with the corner inputs' read sides too. With
+# the first north macro leaves only Metal5 (and Metal4 between its pins' rows) to cross.
+# Unfenced, the placer fills it with the corner inputs' read sides too. With
 # PNR_CORNER_FENCE=1 an exclusive region holds the trackers and packers of inputs 0 to 3,
-# whose pins lie above it, and nothing else; cells that placement adds inside its box join it
-# before each legalization. The trial (runs/placement_corner_fence.rst) met setup but raised
-# the global-route overflow from 11,097 to 17,505, so the flow leaves it off.
-set corner_box [lindex $boxes(corner) 0]
-set corner_region ""
-if {[setting PNR_CORNER_FENCE 0]} {
-  set corner_region [odb::dbRegion_create $block corner]
-  odb::dbBox_create $corner_region {*}$corner_box
-  set corner_group [odb::dbGroup_create $corner_region corner]
-  foreach inst $members(corner) { $corner_group addInst $inst }
+# whose pins lie above it, and nothing else. The trial (runs/placement_corner_fence.rst) met
+# setup but raised the global-route overflow from 11,097 to 17,505, so the flow leaves it off.
+# Unfenced, the placer also puts the south banks' read sides in the south channels, from where
+# their words cross the macro pairs to the other channels' crossbar groups. With
+# PNR_READ_FENCE=1 an exclusive region at the bottom of each band column holds the read sides
+# of the column's south banks, sized for them at 55%, as the plan's band does.
+# Cells that placement adds inside a fence's box join it before each legalization.
+set fence_list {}
+proc add_fence {name box members reach_edges} {
+  global block fence_list
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  lappend fence_list [list $name $box $reach_edges]
 }
-proc join_corner {} {
-  global block corner_box corner_region
-  if {$corner_region eq ""} { return 0 }
-  set group [$block findGroup corner]
-  # The box reaches beyond the die's west and north edges, so that the port buffers of the
-  # corner's pins, put on the pins at the die's edge, join too.
-  lassign $corner_box x0 y0 x1 y1
-  set die [$block getDieArea]
-  set x0 [expr {[$die xMin] - 100000}]
-  set y1 [expr {[$die yMax] + 100000}]
+if {[setting PNR_CORNER_FENCE 0]} {
+  add_fence corner [lindex $boxes(corner) 0] $members(corner) 1
+}
+if {[setting PNR_READ_FENCE 0]} {
+  set row_dbu [expr {round($row_height * $dbu)}]
+  for {set k 0} {$k < 4} {incr k} {
+    set readers {}
+    set reader_area 0
+    foreach inst $members(band_$k) {
+      if {![regexp {^g_slice\[(\d+)\]\.} [plain_name [$inst getName]] -> bank] || $bank % 4 < 2} continue
+      lappend readers $inst
+      incr reader_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    lassign $column_x($k) cx0 cx1
+    set height [expr {int(ceil($reader_area / 0.55 / ($cx1 - $cx0) / $row_dbu)) * $row_dbu}]
+    add_fence read_south_$k [list $cx0 $band_lo $cx1 [expr {$band_lo + $height}]] $readers 0
+    puts "place: read_south_$k holds [llength $readers] cells, [expr {$height / 1e3}] um of the band"
+  }
+}
+proc join_fences {} {
+  global block fence_list
   set joined 0
+  set die [$block getDieArea]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isCore] || [$inst getGroup] ne "NULL"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $group addInst $inst
-      incr joined
+    foreach fence $fence_list {
+      lassign $fence name fence_box reach_edges
+      lassign $fence_box x0 y0 x1 y1
+      # The corner's box reaches beyond the die's west and north edges, so that the port
+      # buffers of its pins, put on the pins at the die's edge, join too.
+      if {$reach_edges} {
+        set x0 [expr {[$die xMin] - 100000}]
+        set y1 [expr {[$die yMax] + 100000}]
+      }
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        [$block findGroup $name] addInst $inst
+        incr joined
+        break
+      }
     }
   }
   return $joined
 }
+set corner_region [expr {[llength $fence_list] > 0 ? "fenced" : ""}]
 
 # Cells on the keep-out (left there by the placer while its blockage is lifted, or put there
 # by repair on a net that crosses it) move to its nearer free edge, east or south, so that
@@ -410,7 +440,7 @@ if {$corner_region ne ""} {
   puts "place: [off_keepout] cells moved off the keep-out"
 }
 puts "place: [tie_again] tie cells placed"
-puts "place: [join_corner] cells joined the corner fence"
+puts "place: [join_fences] cells joined the fences"
 join_big_nets
 # supply pins of the new tie cells
 global_connect
@@ -434,7 +464,7 @@ join_big_nets
 if {$have_sdc} { unset_case_analysis [get_ports {scan_en test_mode}] }
 repair_design -verbose
 if {$have_sdc} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
-puts "place: [join_corner] cells joined the corner fence"
+puts "place: [join_fences] cells joined the fences"
 puts "place: [off_keepout] cells moved off the keep-out"
 set time_repair [expr {[clock seconds] - $start}]
 
@@ -450,7 +480,7 @@ if {$have_sdc} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build_dir/reports/place_setup_path_before.txt
   if {[setting PNR_REPAIR_TIMING 1]} {
     repair_timing -setup -setup_margin [setting PNR_SETUP_MARGIN 0.05] -repair_tns 100 -verbose
-    puts "place: [join_corner] cells joined the corner fence"
+    puts "place: [join_fences] cells joined the fences"
     puts "place: [off_keepout] cells moved off the keep-out"
     detailed_placement -max_displacement {300 300}
   }

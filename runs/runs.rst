@@ -136,3 +136,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/placement_keepout_channel.rst``
+   * - placement trial with the south banks' read sides fenced in the band, 17:15
+     - 93,693 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - +0.089 (slow, func)
+     - 0
+     - n/m
+     - 25,268 (5 rounds)
+     - n/m
+     - n/m
+     - ``runs/placement_read_fence.rst``

@@ -83,8 +83,9 @@ Open, each in `signoff/pending`:
 - The block is not signed off. No routed database, GDS or final netlist exists yet. On the main flow's placement,
   scan (16 chains), the clock tree with repair and a global route of 10 rounds ran (`runs/back_main.rst`,
   `runs/placement_keepout_channel.rst`). The global route overflows (20,375), 73.5% of it over the macros, where
-  only Metal5 crosses: the read sides that the placer puts in the south channels send their words over the macro
-  pairs to the other channels' crossbar groups, where the plan runs them along the band. Hold repair on
+  only Metal5 crosses. Fencing the south banks' read sides in the band, as the plan puts them, raised the
+  placement's overflow from 10,963 to 25,268 (`runs/placement_read_fence.rst`); which nets make the overflow over
+  the macros has not been measured net by net. Hold repair on
   global-route parasitics (-0.74 ns slow, -1.0 ns fast before repair, shift paths) printed no finished iteration
   in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
 - signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on the clock-tree database of this
@@ -95,8 +96,7 @@ Open, each in `signoff/pending`:
   66.9%). Placement is not fenced: fences sized for the plan's regions failed legalization, and a fence for the
   corner alone raised the overflow (`runs/placement_corner_fence.rst`).
 - Global routing on the placement overflows (10,963 with 5 rip-up rounds), 80% of it over the macros, where only
-  Metal5 crosses: the read sides that the placer puts in the south channels send their words over the macro pairs
-  to the other channels' crossbar groups, where the plan runs them along the band.
+  Metal5 crosses.
 - Current density: 19 grid segments are over 70% of the DC limit at 1.25 times the assumed power, worst 91.9% on
   the Metal5 strap at one SRAM's supply point (`runs/grid_ir.rst`). The static drop on the placed cells is within
   the limit by the project's own analysis (0.781% VDD, 0.917% VSS); signoff's ir check has not run.
