@@ -36,3 +36,43 @@ south channels (south channels at 61 to 66%), so their rows and the read sides' 
 band and channel. The hypothesis that the read sides' words over the macros decide the overflow is not borne out
 by this trial; the flow leaves the fences off. Which nets make the overflow over the south macro pairs has not
 been measured net by net.
+
+Nets over the south macros
+--------------------------
+
+A count on the placement of ``runs/placement_keepout_channel.rst`` (``build/pnr_gap/place.odb``): signal nets
+whose pins all lie below the band (y under 799.6 um) and whose pins' x span covers a whole south macro, so that the
+net must cross that macro or leave the south row. There are 1,035. By the units of their pins (instance path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - units on the net
+     - nets
+   * - buffers only (repair and tree buffers at the top level)
+     - 230
+   * - SRAM wrapper of one bank slice
+     - 179
+   * - read side
+     - 141
+   * - crossbar group
+     - 104
+   * - scheduler
+     - 91
+   * - BIST compare
+     - 67
+   * - SRAM wrapper, BIST compare and read side (SRAM read data)
+     - 62
+   * - packer
+     - 58
+   * - out lanes
+     - 35
+   * - out lanes and crossbar
+     - 24
+   * - other
+     - 44
+
+Most are nets inside one bank slice whose cells lie in two channels, one on each side of a macro: the unfenced
+placer spreads a slice's wrapper, scheduler, BIST compare and read side into the neighbouring channel. Keeping
+each bank slice's logic in the channel that its macro's pins face is the change that this count points to. It
+was not tried in this session.
