@@ -122,7 +122,10 @@ test controls free of case analysis, which builds the reset and scan-enable tree
 repairs setup timing at the slow corner (margin 0.05 ns) with placement parasitics, and legalizes again. The
 reports are setup at the slow corner with ``constraints/func.sdc``, a global route of every net but the clock (5
 rip-up rounds) for congestion, the static drop on the placed cells, the region table, a picture of the cells by
-region (``scripts/place_picture.py``) and a map of the overflow (``scripts/congestion_map.py``). ``make
+region (``scripts/place_picture.py``) and a map of the overflow (``scripts/congestion_map.py``). Two fence options exist and are off: ``PNR_CORNER_FENCE=1`` holds the corner north of the keep-out to the
+trackers and packers of inputs 0 to 3, and ``PNR_READ_FENCE=1`` holds the south banks' read sides at the bottom of
+their band columns. Both met setup and raised the placement's global-route overflow
+(``runs/placement_corner_fence.rst``, ``runs/placement_read_fence.rst``). ``make
 place-timing`` times the placement in the func and bist modes, one OpenROAD session a mode
 (``flow/place_timing.tcl``).
 

@@ -74,9 +74,9 @@ port. The bench's eight runs, coverage and mutants pass. The own tests (`tests/r
 scheduling proof, RAB_DEPTH 4 and 5, the four-state check, the EM check's cases) pass. The constraints of all three
 modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair meets setup at
 the slow corner (+0.026 ns, `runs/placement_keepout_channel.rst`; the placement before the keep-out channel was
-within 0.155 ns in func and bist, `runs/placement_repaired.rst`). The register read
-data pass one pipeline stage since that placement's predecessor missed setup on them (design review C4). Review findings R1, R2, R4 to R7 and C1
-to C3 are closed by tests (`doc/design_review.rst`).
+within 0.155 ns in func and bist, `runs/placement_repaired.rst`). The register read data pass one pipeline stage
+since a placement missed setup on them (design review C4). Review findings R1, R2, R4 to R7 and C1 to C4 are closed
+by tests (`doc/design_review.rst`); R8 (SRAM input hold) waits for the routed timing.
 
 Open, each in `signoff/pending`:
 
@@ -84,8 +84,9 @@ Open, each in `signoff/pending`:
   scan (16 chains), the clock tree with repair and a global route of 10 rounds ran (`runs/back_main.rst`,
   `runs/placement_keepout_channel.rst`). The global route overflows (20,375), 73.5% of it over the macros, where
   only Metal5 crosses. Fencing the south banks' read sides in the band, as the plan puts them, raised the
-  placement's overflow from 10,963 to 25,268 (`runs/placement_read_fence.rst`); which nets make the overflow over
-  the macros has not been measured net by net. Hold repair on
+  placement's overflow from 10,963 to 25,268 (`runs/placement_read_fence.rst`). A count of nets on the placement
+  finds 1,035 south-row nets that must cross a macro, most inside one bank slice whose cells lie in two channels
+  (same record). Hold repair on
   global-route parasitics (-0.74 ns slow, -1.0 ns fast before repair, shift paths) printed no finished iteration
   in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
 - signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on the clock-tree database of this
@@ -100,4 +101,4 @@ Open, each in `signoff/pending`:
 - Current density: 19 grid segments are over 70% of the DC limit at 1.25 times the assumed power, worst 91.9% on
   the Metal5 strap at one SRAM's supply point (`runs/grid_ir.rst`). The static drop on the placed cells is within
   the limit by the project's own analysis (0.781% VDD, 0.917% VSS); signoff's ir check has not run.
-- The RTL is not frozen.
+- The RTL is not frozen: no full sign-off run exists yet to ask for the last RTL changes.
