@@ -73,3 +73,14 @@ signoff's logic checks on this tree (``signoff run`` with a copy of the configur
 ``build/back_gap/cts.odb``, ``--only structure,crossings,equiv,rtl,gatesim``, 17:02): structure 7 of 7, equiv 6 of 6,
 crossings 8 of 8, rtl 6 of 6 and gatesim 16 of 16 items passed. That run is not a sign-off: the database is not
 routed, and the configuration was a scratch copy.
+
+Area after the clock tree
+-------------------------
+
+``make final-check PNR_FINAL_DB=build/back_gap/cts.odb PNR_DIR=build/pnr_gap`` (with ``-o`` on the database, 17:37)
+on the database after the tree and its repair: the standard cells cover 3,071,939 um2 (134,024 cells), 66.45% of
+the core less the macros and the keep-out (4,622,892 um2); the floorplan checks pass, and the region table reads
+68.2% over all rows, 61.0 to 76.5% by region, and 85.2% in the rows outside the regions' boxes (the channel beside
+the keep-out and the gaps at the macros). At 53% of this cell area, with the keep-out at W/5 by H/4 and a width
+of 1.4 times the height, the outline would be about 3,502 by 2,501 um (solved from the floorplan's utilization
+definition). This is an area after the tree, not after routing; routing and hold repair add to it.
