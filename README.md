@@ -22,7 +22,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Figures come from the run records that the source column names; each record names its run and flow. The last
 clean-clone run of `.ci/run` (function lane, own tests, synthesis, floorplan and global placement) passed its three
-lanes in 721 s on commit 52eef09. Figures from development runs name the run record in `runs/`.
+lanes in 676 s on commit 5bdd0ca; later commits change only documents and run records. Figures from development runs name the run record in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
