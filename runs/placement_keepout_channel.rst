@@ -66,6 +66,36 @@ the keep-out remain at its north-east end, where the channel meets the corner; t
 macro, over the north macros of slices 8 to 15, and over the south macro pairs. Setup on global-route parasitics
 before repair is -0.897 ns (slow), hold -0.737 ns (slow) and -1.007 ns (fast).
 
+The stage then ran to its end (17:39, 4 threads; ``build/back_gap/reports/grt_timing.txt``), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup slow / fast
+     - hold slow / fast
+   * - global route
+     - -0.897 / +2.830
+     - -0.737 / -1.007
+   * - repair_design
+     - -0.900 / +2.826
+     - -0.737 / -1.007
+   * - repair_timing -setup
+     - +0.138 / +2.826
+     - -0.737 / -1.007
+   * - repair_timing -hold (715 endpoints, 855 delay cells; RSZ-0064: not all within the margin)
+     - +0.138 / +2.826
+     - +0.078 / -0.065
+   * - legalized and routed again incrementally
+     - -0.558 / +2.826
+     - +0.083 / -0.064
+   * - antenna repair (1,346 antenna cells) and incremental route
+     - -0.606 / +2.826
+     - -0.076 / -0.284
+
+136,695 cells at the end. On this placement the hold repair finished in about 15 minutes, where on the placement
+without the channel it printed no finished iteration in 16 minutes at 8 threads (``runs/back_main.rst``).
+
 The channel gives the corner's nets a legal way to the band, but the overflow total is unchanged: the traffic over
 the macros decides it. The next change is to the placement of the read sides, which the plan puts in the band.
 

@@ -44,7 +44,7 @@ lanes in 676 s on commit 5bdd0ca; later commits change only documents and run re
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff coverage | met |
 | clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | SRAM advance 0.703 / 0.786 / 0.926 ns (min / mean / max, slow, `runs/back_unfenced_placement.rst`); hold after the tree +0.102 ns slow, -0.006 ns fast on one endpoint (placement parasitics) | `runs/placement_keepout_channel.rst` | open until routed |
-| global route before detailed routing | no overflow, timing nearly met | overflow 20,375 after 10 rounds, 73.5% over the macros; setup -0.897 ns and hold -0.737 ns (slow) before repair | `runs/placement_keepout_channel.rst` | open |
+| global route before detailed routing | no overflow, timing nearly met | overflow 20,375 after 10 rounds, 73.5% over the macros; after repair and antenna cells: setup -0.606 ns (slow), hold -0.076 ns (slow) and -0.284 ns (fast) | `runs/placement_keepout_channel.rst` | open |
 | sign-off | SIGNOFF PASS | not run in full; no routed database | `signoff/pending`, `runs/back_main.rst` | open |
 
 ## Test command
@@ -86,9 +86,9 @@ Open, each in `signoff/pending`:
   only Metal5 crosses. Fencing the south banks' read sides in the band, as the plan puts them, raised the
   placement's overflow from 10,963 to 25,268 (`runs/placement_read_fence.rst`). A count of nets on the placement
   finds 1,035 south-row nets that must cross a macro, most inside one bank slice whose cells lie in two channels
-  (same record). Hold repair on
-  global-route parasitics (-0.74 ns slow, -1.0 ns fast before repair, shift paths) printed no finished iteration
-  in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
+  (same record). After the global
+  route's repairs and 1,346 antenna cells, setup is -0.606 ns at slow and hold -0.284 ns at fast; on the
+  placement without the keep-out channel the hold repair printed no finished iteration in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
 - signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on the clock-tree database of this
   flow in a scratch run that took it as the final database (`runs/placement_keepout_channel.rst`); they have not
   run on a routed database.
