@@ -20,7 +20,7 @@ define BACK_STAGE
 	$(BACK_EXPORT) $(2) $(BACK_OPENROAD) -no_init -exit -log $(BACK_DIR)/$(1).log flow/$(3).tcl
 endef
 
-.PHONY: scan cts route eco finish views scan-flush scan-flush-broken clock-tree
+.PHONY: scan cts route eco finish views scan-flush scan-flush-broken clock-tree clock-final
 
 scan: $(BACK_DIR)/scan.odb
 cts: $(BACK_DIR)/cts.odb
@@ -63,6 +63,14 @@ clock-tree: $(BACK_DIR)/cts.odb
 	  CLOCK_DB=$(BACK_DIR)/cts.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(BACK_DIR)/reports/clock_$$corner.txt \
 	  CLOCK_THREADS=$(BACK_THREADS) $(BACK_OPENROAD) -no_init -exit -log $(BACK_DIR)/clock_$$corner.log \
 	  scripts/clock_report.tcl || exit 1; \
+	done
+
+# The same on the final database, with each corner's extracted parasitics from the views.
+clock-final: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
+	for corner in slow typ fast; do \
+	  CLOCK_DB=$(BACK_FINAL).odb CLOCK_CORNER=$$corner CLOCK_SPEF=$(BACK_VIEWS_DIR)/$(BACK_TOP)_$$corner.spef \
+	  CLOCK_REPORT=$(BACK_DIR)/reports/clock_final_$$corner.txt CLOCK_THREADS=$(BACK_THREADS) \
+	  $(BACK_OPENROAD) -no_init -exit -log $(BACK_DIR)/clock_final_$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
 
 # Scan flush of the final netlist, and the same on a copy with one flop's scan enable tied low,

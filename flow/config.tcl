@@ -100,6 +100,48 @@ proc route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  mark_default_vias
+}
+
+# The global router takes the first via above each layer as its default unless some vias carry
+# the OR_DEFAULT property. Above Metal5 that is TopVia1, whose 0.62 um pad is wider than 0.8 of
+# the Metal5 pitch, so the router halves Metal5 over every macro's Metal4 obstruction, the only
+# layer that crosses the macros. Signals never use TopVia1. Marking the single-cut vias that the
+# detailed router uses between the signal layers (bottom pad along the lower layer, top pad along
+# the upper) leaves Metal5 at its tracks there.
+proc mark_default_vias {} {
+  set tech [ord::get_db_tech]
+  foreach pair {{Metal1 Metal2} {Metal2 Metal3} {Metal3 Metal4} {Metal4 Metal5}} {
+    lassign $pair lower upper
+    set chosen ""
+    foreach via [$tech getVias] {
+      if {![$via isDefault]} continue
+      if {[[$via getBottomLayer] getName] ne $lower || [[$via getTopLayer] getName] ne $upper} continue
+      set cuts 0
+      set fits 1
+      set pad_area 0
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          incr cuts
+          continue
+        }
+        set along_x [expr {[$box getDX] >= [$box getDY]}]
+        if {$along_x != ([$layer getDirection] eq "HORIZONTAL")} { set fits 0 }
+        set pad_area [expr {$pad_area + [$box getDX] * [$box getDY]}]
+      }
+      if {$cuts != 1 || !$fits} continue
+      if {$chosen eq "" || $pad_area < $chosen_area} {
+        set chosen $via
+        set chosen_area $pad_area
+      }
+    }
+    if {$chosen eq ""} { error "no single-cut default via from $lower to $upper" }
+    if {[odb::dbStringProperty_find $chosen OR_DEFAULT] eq "NULL"} {
+      odb::dbStringProperty_create $chosen OR_DEFAULT 1
+    }
+    puts "default via $lower to $upper: [$chosen getName]"
+  }
 }
 
 # PLACEMENT

@@ -70,7 +70,7 @@ if {[dict size $touched] > 0} {
   set route_args [list -output_drc $back_dir/reports/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
-  while {[check_antennas] > 0 && $rounds < 3} {
+  while {[check_antennas] > 0 && $rounds < [setting BACK_ANTENNA_ROUNDS 1]} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds

@@ -11,11 +11,12 @@ if {$stage eq "global"} {
   # GLOBAL ROUTE
   set start [clock seconds]
   pin_access
-  # BACK_GRT_ALLOW_CONGESTION=1 keeps a congested result, for judging it; detailed routing then
-  # starts from it only by choice.
-  set congestion_args [list -congestion_iterations [setting BACK_GRT_ITERATIONS 50]]
+  # Ten rip-up rounds: with 20 the overflow grew again and spread over the keep-out
+  # (runs/grt_default_vias.rst). The overflow that remains is kept and stands on the pending
+  # list; BACK_GRT_ALLOW_CONGESTION=0 stops the stage on it instead.
+  set congestion_args [list -congestion_iterations [setting BACK_GRT_ITERATIONS 10]]
   set incremental_args {}
-  if {[setting BACK_GRT_ALLOW_CONGESTION 0]} {
+  if {[setting BACK_GRT_ALLOW_CONGESTION 1]} {
     lappend congestion_args -allow_congestion
     lappend incremental_args -allow_congestion
   }
@@ -69,14 +70,16 @@ if {$stage eq "global"} {
   write_db $back_dir/grt.odb
 } else {
   # DETAILED ROUTE
+  # At most 30 rounds, which bounds the run time on a global route that still has overflow.
   set start [clock seconds]
   set route_args [list -output_drc $back_dir/reports/route_drc.rpt -output_maze $back_dir/reports/maze.log \
-    -droute_end_iter [setting BACK_ROUTE_ITERATIONS 64] -verbose 1]
+    -droute_end_iter [setting BACK_ROUTE_ITERATIONS 30] -verbose 1]
   detailed_route {*}$route_args
 
-  # Each antenna round reroutes only the nets that got diodes.
+  # Each antenna round reroutes only the nets that got diodes, but repeats the router's first
+  # passes over the whole block; one round by default.
   set rounds 0
-  while {[check_antennas] > 0 && $rounds < 3} {
+  while {[check_antennas] > 0 && $rounds < [setting BACK_ANTENNA_ROUNDS 1]} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds
