@@ -129,6 +129,19 @@ their band columns. Both met setup and raised the placement's global-route overf
 place-timing`` times the placement in the func and bist modes, one OpenROAD session a mode
 (``flow/place_timing.tcl``).
 
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5, clocks on Metal3 to Metal5. The global router derates Metal2 by 65%, Metal3 by
+50% and Metal4 and Metal5 by 15%, so that the cells' pin access keeps room on the lower layers. Over the macros
+only Metal5 crosses, between the grid's Metal5 straps (``doc/grid.rst``). The global router halves a layer over
+macro obstructions on the layer below when it takes that layer's default via for a wide one, and without a marked
+default it takes TopVia1 for Metal5, which no signal uses. ``mark_default_vias`` (``flow/config.tcl``) marks
+Via1_XY, Via2_YX, Via3_XY and Via4_YX, the vias that the detailed router also takes as defaults, so Metal5 keeps
+its tracks over the macros. This took the placement's overflow from 10,818 to 2,811
+(``runs/grt_default_vias.rst``). The back end's global route runs 10 rip-up rounds, since with 20 the overflow grew
+again.
+
 Checks
 ------
 
@@ -187,4 +200,5 @@ south banks' read sides in the south channels beside the crossbar groups.
 Open points:
 
 - Region density: nine regions are 0.5 to 4.3 points over 60%.
-- Congestion: 11,097 units of overflow after 5 rip-up rounds; the back end's global route runs 50.
+- Congestion: 11,097 units of overflow after 5 rip-up rounds on that placement, before the default vias were
+  marked; 2,811 with them on the placement of ``runs/placement_keepout_channel.rst``.

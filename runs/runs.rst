@@ -146,3 +146,33 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/placement_read_fence.rst``
+   * - congestion route of the placement with the signal layers' default vias marked, 18:25
+     - 121,727 placed cells
+     - global route (5 rounds, nets of over 1,000 loads set aside)
+     - n/m
+     - n/m
+     - n/m
+     - 2,811 (10,818 without the marking, same run)
+     - n/m
+     - n/m
+     - ``runs/grt_default_vias.rst``
+   * - placement trials with the marked vias: 100 um keep-out channel, corner fence, read-side fences, 18:25
+     - 93,693 cells, RAB_DEPTH 3
+     - detailed placement with timing repair, congestion route
+     - +0.032, +0.034, +0.089 (slow, func)
+     - 0
+     - n/m
+     - 2,491, 6,530, 11,805 (5 rounds)
+     - n/m
+     - n/m
+     - ``runs/grt_default_vias.rst``
+   * - global route of the clock-tree database with the marked vias, 5, 10 and 20 rounds, 18:55
+     - 134,040 cells
+     - global route
+     - -2.492 (20 rounds, slow, before repair)
+     - -128.501 (20 rounds)
+     - -1.358 slow, -1.397 fast (20 rounds)
+     - 11,126 / 8,983 / 24,637
+     - n/m
+     - n/m
+     - ``runs/grt_default_vias.rst``

@@ -15,6 +15,7 @@ TAPS = {"north": (1 / 6, 1 / 2, 5 / 6), "south": (1 / 6, 5 / 6)}
 TAP_OFFSET = 20.0
 TAP_WIDTH = 30.0
 ASPECT = 1.4
+PLANNED_UTILIZATION = 0.53
 
 
 def wire_shapes(wire):
@@ -88,7 +89,27 @@ class Checker:
         value = 100.0 * cells / free
         low, high = self.utilization
         problems = [] if low <= value <= high else [f"{value:.2f}%, outside {low} to {high}%"]
-        self.judge("utilization", problems, f"{value:.2f}% (cells {cells / self.dbu**2:.0f} um2 over {free / self.dbu**2:.0f} um2)")
+        width, height = self.outline_for(cells, macros)
+        self.judge("utilization", problems, f"{value:.2f}% (cells {cells / self.dbu**2:.0f} um2 over {free / self.dbu**2:.0f} um2); "
+                   f"{PLANNED_UTILIZATION:.0%} needs an outline of {width:.0f} x {height:.0f} um")
+
+    def outline_for(self, cells, macros):
+        """Die width and height (um) at the plan's aspect ratio, with this database's core margins, at which
+        the given cell area fills the core less macros and keep-out to the planned utilization."""
+        margin_x = self.um(self.core.xMin() - self.die.xMin())
+        margin_y = self.um(self.core.yMin() - self.die.yMin())
+        need = cells / self.dbu**2 / PLANNED_UTILIZATION + macros / self.dbu**2
+        low, high = 100.0, 100000.0
+        for _ in range(100):
+            height = (low + high) / 2
+            width = ASPECT * height
+            core = (width - 2 * margin_x) * (height - 2 * margin_y)
+            keepout = (KEEPOUT[2] * width - margin_x) * (KEEPOUT[3] - KEEPOUT[1]) * height
+            if core - keepout < need:
+                low = height
+            else:
+                high = height
+        return ASPECT * high, high
 
     # KEEP-OUT
     def check_keepout(self):
