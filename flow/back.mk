@@ -9,7 +9,7 @@ BACK_VIEWS_DIR ?= build/views
 BACK_THREADS ?= 4
 BACK_OPENROAD ?= openroad
 BACK_TOP := shorebird_xpt
-BACK_COMMON := flow/config.tcl flow/back_common.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+BACK_COMMON := flow/config.tcl flow/back_common.tcl flow/extract.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 BACK_EXPORT := BACK_DIR=$(BACK_DIR) BACK_PLACED=$(BACK_PLACED) BACK_FINAL_DIR=$(BACK_FINAL_DIR) \
 	BACK_VIEWS_DIR=$(BACK_VIEWS_DIR) BACK_THREADS=$(BACK_THREADS)
 BACK_FINAL := $(BACK_FINAL_DIR)/$(BACK_TOP)

@@ -108,6 +108,17 @@ proc extract_corner_spefs {stem corners} {
   return $files
 }
 
+# Extraction drops the detailed router's patches from the database in memory, so a stage that
+# writes its database after extracting takes the parasitics from a session of its own.
+proc extract_in_own_session {db_file stem corners} {
+  global root_dir
+  exec env EXTRACT_DB=$db_file EXTRACT_STEM=$stem EXTRACT_CORNERS=$corners \
+    openroad -no_init -exit -log ${stem}_extract.log $root_dir/flow/extract.tcl >@ stdout 2>@ stderr
+  set files {}
+  foreach corner $corners { lappend files ${stem}_$corner.spef }
+  return $files
+}
+
 # CELL COUNT
 # Instances by kind, for each stage's report: what the stage added shows against the last one.
 proc cell_counts {} {

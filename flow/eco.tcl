@@ -6,7 +6,7 @@ read_flow_views $back_dir/route.odb 1
 
 # PARASITICS
 # Extracted as sign-off extracts them, one file for each corner, read after the constraints.
-foreach corner $flow_corners spef [extract_corner_spefs $back_dir/eco $flow_corners] {
+foreach corner $flow_corners spef [extract_in_own_session $back_dir/route.odb $back_dir/eco $flow_corners] {
   read_spef -corner $corner $spef
 }
 timing_summary $timing_file extracted
@@ -81,8 +81,10 @@ if {[dict size $touched] > 0} {
 check_antennas -report_file $back_dir/reports/eco_antennas.txt
 set time_route [expr {[clock seconds] - $start}]
 
+write_db $back_dir/eco.odb
+
 # TIMING AFTER
-# Extracted again from the routed edits.
+# Extracted again from the routed edits, after the database is written.
 foreach corner $flow_corners spef [extract_corner_spefs $back_dir/eco_after $flow_corners] {
   read_spef -corner $corner $spef
 }
@@ -94,4 +96,3 @@ set report [open $back_dir/reports/eco.txt w]
 puts $report "nets_rerouted [dict size $touched]"
 puts $report "time_route_s $time_route"
 close $report
-write_db $back_dir/eco.odb

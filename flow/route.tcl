@@ -70,10 +70,10 @@ if {$stage eq "global"} {
   write_db $back_dir/grt.odb
 } else {
   # DETAILED ROUTE
-  # At most 30 rounds, which bounds the run time on a global route that still has overflow.
+  # At most 8 rounds, which bounds the run time on a global route that still has overflow.
   set start [clock seconds]
   set route_args [list -output_drc $back_dir/reports/route_drc.rpt -output_maze $back_dir/reports/maze.log \
-    -droute_end_iter [setting BACK_ROUTE_ITERATIONS 30] -verbose 1]
+    -droute_end_iter [setting BACK_ROUTE_ITERATIONS 8] -verbose 1]
   detailed_route {*}$route_args
 
   # Each antenna round reroutes only the nets that got diodes, but repeats the router's first

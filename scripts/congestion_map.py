@@ -9,8 +9,9 @@ BBOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*
 OVERFLOW = re.compile(r"overflow:(\d+)")
 
 
-def read_overflow(path):
-    """(x0, y0, x1, y1 in um, overflow) for each congested global-routing cell edge."""
+def read_overflow(path, markers=False):
+    """(x0, y0, x1, y1 in um, overflow) for each congested global-routing cell edge; with markers, each
+    violation of a detailed-routing report counts one."""
     found = []
     overflow = None
     with open(path) as stream:
@@ -20,7 +21,9 @@ def read_overflow(path):
                 overflow = int(match.group(1))
                 continue
             match = BBOX.search(line)
-            if match and overflow is not None:
+            if match and markers:
+                found.append((*(float(value) for value in match.groups()), 1))
+            elif match and overflow is not None:
                 found.append((*(float(value) for value in match.groups()), overflow))
                 overflow = None
     return found
@@ -50,8 +53,9 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--tile", type=float, default=25.0, help="tile size in um")
+    parser.add_argument("--markers", action="store_true", help="the report is detailed_route -output_drc output")
     args = parser.parse_args()
-    edges = read_overflow(args.congestion)
+    edges = read_overflow(args.congestion, args.markers)
     shapes = read_layout(args.layout)
     if not shapes["die"]:
         print(f"{args.layout}: no die")
