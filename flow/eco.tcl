@@ -68,7 +68,7 @@ global_route -end_incremental -congestion_report_file $back_dir/reports/eco_cong
 set start [clock seconds]
 if {[dict size $touched] > 0} {
   # Rounds bounded as in flow/route.tcl: the routed database may still hold violations.
-  set route_args [list -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter [setting BACK_ECO_ROUTE_ITERATIONS 10] \
+  set route_args [list -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter [setting BACK_ECO_ROUTE_ITERATIONS 3] \
     -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
