@@ -295,9 +295,10 @@ proc hook_output {name chain_net} {
     }
     if {$sink eq $bterm} {
       $bterm disconnect
-      set port_side [odb::dbNet_create $block "${name}_scan"]
+      set index [string range $name 9 end-1]
+      set port_side [odb::dbNet_create $block "scan_out_port_$index"]
       $bterm connect $port_side
-      new_buffer "scan_out_buffer\[[string range $name 9 end-1]\]" $chain_net $port_side {*}[pin_location $bterm]
+      new_buffer "scan_out_buffer_$index" $chain_net $port_side {*}[pin_location $bterm]
     } else {
       $sink disconnect
       $sink connect $chain_net
@@ -319,8 +320,9 @@ foreach item $chain_list {
   set in_bterm [$block findBTerm $in_name]
   set in_net [port_net $in_name]
   if {[llength [$in_net getITerms]] > 0} { error "scan: $in_name already has loads" }
-  set chain_net [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
-  new_buffer "scan_in_buffer\[$index\]" $in_net $chain_net {*}[pin_location $in_bterm]
+  # New names carry no brackets: sign-off's parasitics did not find "scan_in_buffer\[9\]".
+  set chain_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  new_buffer "scan_in_buffer_$index" $in_net $chain_net {*}[pin_location $in_bterm]
 
   set previous ""
   foreach inst $chain {
