@@ -57,6 +57,11 @@ Straps
      - 44.96 um, VDD and VSS 5.62 um apart
      - over each SRAM only, on its Metal4 supply pins
 
+The kit's extra rules ask for slits in TopMetal1 wider than 30 um (Slt.c.TM1), which the 33 um straps break: 70
+markers on the first routed GDS (``runs/signoff_first.rst``). Near the macros' east and west edges, TopVia1
+cuts overlap in pairs offset by 0.13 um (1,304 TV1.a and TV1.b markers, same record), as two via arrays on one
+crossing would; the arrays have not been traced yet. Both are open.
+
 TopMetal1 and TopMetal2 carry no signals. Their straps cover 61% and 60% of each layer, within the layers' density
 limits of 25 to 70%. Two TopMetal1 pairs side by side cover 132 um of a 200 um density window (66%).
 

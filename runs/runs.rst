@@ -176,3 +176,33 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/grt_default_vias.rst``
+   * - back end with the marked vias: global route stage, 19:15
+     - 134,040 cells after the tree; 136,426 after it
+     - global route with repair and antenna cells
+     - -0.144 (slow, global-route parasitics, after the antenna cells)
+     - -0.349
+     - +0.095 slow, -0.126 fast
+     - 8,983 (10 rounds)
+     - n/m
+     - n/m
+     - ``runs/back_routed.rst``
+   * - detailed route, 9 rounds and an antenna round, 21:24
+     - 136,624 cells
+     - detailed route
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 5,753 after the first route, 10,824 after the antenna round
+     - 3,096,653 (66.99% of the free core)
+     - ``runs/back_routed.rst``
+   * - first whole sign-off run, routed database before ECO, 23:03
+     - 136,624 cells
+     - GDS and views
+     - -1.092 (slow, func and bist, extracted)
+     - -74.08
+     - -0.033 slow, -0.122 typical, -0.167 fast
+     - n/m
+     - 10,824 router markers; LVS 18 shorts
+     - 3,096,653
+     - ``runs/signoff_first.rst``

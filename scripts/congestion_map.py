@@ -102,7 +102,10 @@ def main():
         fill(box, (90, 90, 255), outline=True)
     write_png(args.png, width, height, pixels)
     total = sum(regions.values())
-    print(f"{args.png}: {len(edges)} congested edges, overflow {total}, densest {args.tile:g} um tile {top}")
+    if args.markers:
+        print(f"{args.png}: {total} markers, densest {args.tile:g} um tile {top}")
+    else:
+        print(f"{args.png}: {len(edges)} congested edges, overflow {total}, densest {args.tile:g} um tile {top}")
     for name, value in regions.most_common():
         print(f"{name:<17} {value:>8} {100.0 * value / total if total else 0:6.1f}%")
     return 0

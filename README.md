@@ -8,11 +8,10 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-![Placed cells by region](runs/placement_keepout_channel.png)
+![Routed layout](runs/routed_layout.png)
 
-Placed cells coloured by the region that the plan gives them (yellow corner, blue north channels, green south
-channels, violet read sides, orange control, grey cells added by placement), from the placement of
-``runs/placement_keepout_channel.rst`` (flow and RTL of the commit that adds that record).
+The routed layout (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge) from the first
+whole run of the flow, `runs/back_routed.rst`, streamed to GDS before any ECO. It is not signed off.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -22,7 +21,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Figures come from the run records that the source column names; each record names its run and flow. The last
 clean-clone run of `.ci/run` (function lane, own tests, synthesis, floorplan and global placement) passed its three
-lanes in 676 s on commit 5bdd0ca; later commits change only documents and run records. Figures from development runs name the run record in `runs/`.
+lanes in 843 s on commit 75050d9; the commits after it that change the flow are listed in `runs/back_routed.rst`.
+The routed figures come from the flow of commit a70916a with the scan stage of the commits before it.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -30,22 +30,24 @@ lanes in 676 s on commit 5bdd0ca; later commits change only documents and run re
 | setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | `signoff --early`, sdc | met |
 | port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | `signoff --early`, sdc | met |
 | outline | 1.4:1, long edges north and south | 3,242.88 by 2,317.14 um, 1.3995 | `runs/placement_repaired.rst` (floorplan report) | met |
-| utilization | 53% | 53.01% | same | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 648.96 um, y 1,213.38 to 1,799.28 um, blocked and empty | `scripts/check_floorplan.py` on the grid database | met |
+| utilization | 53% | 53.01% at the floorplan; 66.99% after routing, which needs an outline of 3,512 by 2,508 um for 53% | `scripts/check_floorplan.py`, `runs/back_routed.rst` | open |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, every layer | x 0 to 648.96 um, y 1,213.38 to 1,799.28 um; after routing, wires of 27 nets inside its north-east corner | `scripts/check_floorplan.py` on the grid and the routed database | open |
 | supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | same | met |
-| cells | about 34,000 (estimate) | 93,693 synthesized at RAB_DEPTH 3 (25,708 flops) | `scripts/cell_count.py`, `runs/placement_repaired.rst` | open |
-| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | +0.026 ns in func after timing repair (`runs/placement_keepout_channel.rst`); -0.155 ns in func and in bist on the placement without the keep-out channel (`runs/placement_repaired.rst`) | as named | met |
+| cells | about 34,000 (estimate) | 93,693 synthesized at RAB_DEPTH 3 (25,708 flops); 136,624 routed | `scripts/cell_count.py`, `runs/placement_repaired.rst`, `runs/back_routed.rst` | open |
+| placed setup at slow corner | within about 5% of the period (-0.42 ns), func and bist | +0.026 ns in func after timing repair | `runs/placement_keepout_channel.rst` | met |
 | region density | about 60% before the clock tree | 9 of 14 regions over 60%, densest 66.9% (south channel 1); all rows 60.3% | `runs/placement_keepout_channel.rst` | open |
-| global-route overflow at placement | none before detailed routing | 10,963 (5 rip-up rounds, clock left out), 80% over the macros | `runs/placement_keepout_channel.rst` | open |
+| global-route overflow at placement | none before detailed routing | 2,811 (5 rip-up rounds, clock left out) with the signal layers' default vias marked; 10,818 without | `runs/grt_default_vias.rst` | open |
 | pin access to the turned macros | every pin reached | 5,536 of 5,536, no marker | `runs/placement_first.rst` | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | on the placed cells: 0.781% VDD, 0.917% VSS at an assumed 639.4 mW (own analysis; signoff's not yet run) | `runs/placement_keepout_channel.rst`, `runs/grid_ir.rst` | open until signoff's ir check |
-| supply EM | 70% of the DC limit at 1.25 times peak power | 19 segments over 70%, worst 91.9% (Metal5 strap at the supply point of SRAM g_slice[12]), at 1.25 times an assumed 622.4 mW | `scripts/em_check.py`, `runs/grid_ir.rst` | open |
-| BIST | passes on every macro | passes at RTL | bench `test=bist` | open on the final netlist |
+| global route before detailed routing | no overflow, timing nearly met | overflow 8,983 after 10 rounds; after repair setup +0.090 ns (slow), hold +0.120 ns (slow) and +0.007 ns (fast); after 1,471 antenna cells setup -0.144 ns, hold -0.126 ns (fast) | `runs/back_routed.rst` | open |
+| detailed route | no violation | 5,753 after 9 rounds, 10,824 after the antenna round and its second route | `runs/back_routed.rst` | open |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | signoff's ir did not run (parasitics not read, see below); on the placed cells the own analysis reads 0.781% VDD, 0.917% VSS at an assumed 639.4 mW | `runs/signoff_first.rst`, `runs/grid_ir.rst` | open |
+| supply EM | 70% of the DC limit at 1.25 times peak power | not checked on sign-off's currents, since its ir check did not run; the own estimate on the placed grid: 19 segments over 70%, worst 91.9% (Metal5 strap at the supply point of SRAM g_slice[12]) at 1.25 times an assumed 622.4 mW | `scripts/em_check.py`, `runs/grid_ir.rst` | open |
+| BIST | passes on every macro | passes at RTL and in gate simulation of the routed netlist (signoff gatesim) | `runs/signoff_first.rst` | met on the routed netlist before ECO |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | signoff coverage | met |
-| clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | SRAM advance 0.703 / 0.786 / 0.926 ns (min / mean / max, slow, `runs/back_unfenced_placement.rst`); hold after the tree +0.102 ns slow, -0.006 ns fast on one endpoint (placement parasitics) | `runs/placement_keepout_channel.rst` | open until routed |
-| global route before detailed routing | no overflow, timing nearly met | overflow 20,375 after 10 rounds, 73.5% over the macros; after repair and antenna cells: setup -0.606 ns (slow), hold -0.076 ns (slow) and -0.284 ns (fast) | `runs/placement_keepout_channel.rst` | open |
-| sign-off | SIGNOFF PASS | not run in full; no routed database | `signoff/pending`, `runs/back_main.rst` | open |
+| clock tree | SRAM clocks early by about 0.8 ns at the slow corner; hold met at every corner | routed and extracted: SRAM advance 0.812 / 0.901 / 1.015 ns (min / mean / max) at slow, 0.355 / 0.385 / 0.447 ns at fast; clk latency 2.846 to 4.511 ns at slow (skew 1.666 ns); hold -0.167 ns at fast before ECO | `runs/signoff_first.rst`, `make clock-final` | open |
+| timing, routed | setup and hold met in every mode and corner | setup -1.092 ns (slow, func and bist, 279 endpoints), hold -0.167 ns (fast, 22 endpoints) before ECO | `runs/signoff_first.rst` | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database before ECO: 10 checks pass; 11 failed only on stale rows of the previous pending list (now replaced); open: routing, antenna, power, ir, drc, lvs, parasitics, slack, electrical | `runs/signoff_first.rst`, `runs/signoff.csv`, `signoff/pending` | open |
 
 ## Test command
 
@@ -64,7 +66,9 @@ The project needs these tools on PATH, as this machine provides them:
 - The IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2` and the ORFS platform files at `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 `build/` holds every result and is not committed. `make` rebuilds through placement from the committed files;
-`make signoff` runs every check.
+`make signoff` builds every stage to the GDS and the views, runs `signoff run` and then the own checks of the final
+layout (floorplan targets, region table, clock latency and skew, current density, scan flush and its broken copy,
+feed points). It stops at the ECO stage for now (`signoff/pending`, row `eco_stage`).
 
 ## State
 
@@ -72,33 +76,33 @@ The RTL, the specification, the model and the bench are complete at full size: 3
 schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 out lanes, the BIST and the register
 port. The bench's eight runs, coverage and mutants pass. The own tests (`tests/run_own.sh`: unit benches, the
 scheduling proof, RAB_DEPTH 4 and 5, the four-state check, the EM check's cases) pass. The constraints of all three
-modes pass `signoff --early` on the netlist and on the global placement. The placement with timing repair meets setup at
-the slow corner (+0.026 ns, `runs/placement_keepout_channel.rst`; the placement before the keep-out channel was
-within 0.155 ns in func and bist, `runs/placement_repaired.rst`). The register read data pass one pipeline stage
-since a placement missed setup on them (design review C4). Review findings R1, R2, R4 to R7 and C1 to C4 are closed
-by tests (`doc/design_review.rst`); R8 (SRAM input hold) waits for the routed timing.
+modes pass `signoff --early` on the netlist and on the global placement. Review findings R1, R2, R4 to R7 and C1 to
+C4 are closed by tests (`doc/design_review.rst`); R8 (SRAM input hold) is met on the routed database by the SRAM clock
+advance: the worst SRAM input hold slack is +0.107 ns at slow and +0.004 ns at fast (A_DIN[2] of bank 1, signoff's
+timing tables of `runs/signoff_first.rst`).
 
-Open, each in `signoff/pending`:
+The flow has run every stage once, on the placement of `runs/placement_keepout_channel.rst`: scan (16 chains),
+clock tree, global route with repair and antenna cells, detailed route, fill, GDS and the hand-off views
+(`runs/back_routed.rst`). The global router had halved Metal5 over the macros, because it took TopVia1 as Metal5's
+default via; marking the signal layers' own default vias cut the placement's overflow from 10,818 to 2,811 and the
+clock-tree database's from 20,375 to 8,983 (`runs/grt_default_vias.rst`). The first whole `signoff run` took the
+routed database before any ECO (`runs/signoff_first.rst`, `runs/signoff.csv`). On that netlist, structure,
+equivalence, crossings, gate simulation (every bench run, BIST on all 16 macros included), placement, macros, grid,
+corners and clocks pass, and the scan flush of all 16 chains passes (`tests/own/scan_flush`).
 
-- The block is not signed off. No routed database, GDS or final netlist exists yet. On the main flow's placement,
-  scan (16 chains), the clock tree with repair and a global route of 10 rounds ran (`runs/back_main.rst`,
-  `runs/placement_keepout_channel.rst`). The global route overflows (20,375), 73.5% of it over the macros, where
-  only Metal5 crosses. Fencing the south banks' read sides in the band, as the plan puts them, raised the
-  placement's overflow from 10,963 to 25,268 (`runs/placement_read_fence.rst`). A count of nets on the placement
-  finds 1,035 south-row nets that must cross a macro, most inside one bank slice whose cells lie in two channels
-  (same record). After the global
-  route's repairs and 1,346 antenna cells, setup is -0.606 ns at slow and hold -0.284 ns at fast; on the
-  placement without the keep-out channel the hold repair printed no finished iteration in 16 minutes. `flow/finish.tcl`, `flow/eco.tcl` and `flow/views.tcl` have not run on this flow.
-- signoff's logic checks (structure, equiv, crossings, rtl, gatesim) passed on the clock-tree database of this
-  flow in a scratch run that took it as the final database (`runs/placement_keepout_channel.rst`); they have not
-  run on a routed database.
-- The netlist has 93,693 cells, 2.8 times the specification's estimate of 34,000. Registers alone are 25,708.
-  After placement the cells fill 60.3% of the rows, and nine of the plan's 14 regions are over 60% (densest
-  66.9%). Placement is not fenced: fences sized for the plan's regions failed legalization, and a fence for the
-  corner alone raised the overflow (`runs/placement_corner_fence.rst`).
-- Global routing on the placement overflows (10,963 with 5 rip-up rounds), 80% of it over the macros, where only
-  Metal5 crosses.
-- Current density: 19 grid segments are over 70% of the DC limit at 1.25 times the assumed power, worst 91.9% on
-  the Metal5 strap at one SRAM's supply point (`runs/grid_ir.rst`). The static drop on the placed cells is within
-  the limit by the project's own analysis (0.781% VDD, 0.917% VSS); signoff's ir check has not run.
-- The RTL is not frozen: no full sign-off run exists yet to ask for the last RTL changes.
+The block is not signed off. Open, each in `signoff/pending`:
+
+- Detailed routing leaves 10,824 violations (5,753 before the antenna round, whose second route nearly doubled
+  them), mostly Metal4 and Metal5 shorts against the supply at the north macros' lower edges and over the macros,
+  and wires on the keep-out's north-east corner, where the global route still overflows. LVS finds 18 shorts.
+- The ECO stage (`flow/eco.tcl`) stops in setup repair with RSZ-0074 and writes no database, so `make signoff`
+  stops there. Before it: setup -1.092 ns at slow (the BIST controller's hold signal across the die into the read
+  sides' row logic), hold -0.167 ns at fast (scan connections between flops under different clock gates), and slew
+  and capacitance misses on long routed wires.
+- power and ir did not run: sign-off did not find the scan stage's bracketed port-buffer names in its parasitics.
+  The scan stage names them without brackets since commit 1ff9e4a; that change has not been routed yet. The EM
+  check on sign-off's currents waits for ir.
+- 4 antenna violations; the cells fill 66.99% of the free core after routing, and 53% would need an outline of
+  3,512 by 2,508 um; 93,693 synthesized cells against the estimate of 34,000; nine regions over 60% after placement.
+- The RTL is not frozen. The setup miss above asks for one RTL change (the BIST hold signal registered in each bank
+  slice, as A_BIST_EN already is), which has not been made.
