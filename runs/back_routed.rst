@@ -4,7 +4,9 @@ First routed pass: global route, detailed route, ECO, GDS and sign-off
 The back end of the flow on the placement of ``runs/placement_keepout_channel.rst`` (``build/pnr_gap/place.odb``),
 with the signal layers' default vias marked (``runs/grt_default_vias.rst``), from the scan and clock-tree
 databases of that record (``build/back_gap/scan.odb``, ``cts.odb``; the marking does not touch those stages).
-Build folder ``build/back_via``, 2026-12-20.
+Global route in ``build/back_via``; detailed route and ECO in ``build/back_r8``, which holds hard links to the
+same scan, tree and global-route databases; 2026-12-20. The scan stage of these databases predates the scan
+naming change of commit 1ff9e4a, and ``flow/eco.tcl`` ran as of commit a70916a.
 
 Global route stage
 ------------------
