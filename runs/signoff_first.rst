@@ -133,4 +133,7 @@ Every clock net has at most 8 loads; the slowest clock pin transition at slow is
 slack is +0.107 ns at slow and +0.004 ns at fast (``g_slice[1]`` A_DIN[2], from signoff's timing tables).
 
 The scan flush (``tests/own/scan_flush/run.sh`` on ``build/views/shorebird_xpt.v``) passes: all 16 chains trace from
-scan_in to scan_out (25,708 flops) and flush after 1,966 shift cycles.
+scan_in to scan_out (25,708 flops) and flush after 1,966 shift cycles. Its copy with one flop's scan enable tied
+low in chain 0 fails as it must ("1 of 16 chains do not flush", ``make scan-flush-broken``). ``make em-check``
+fails as unable to run, since the run's report has no power figure; ``make power-sources-check`` passes (the
+configuration's feed points lie on the ten taps of the final database).
