@@ -21,7 +21,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Figures come from the run records that the source column names; each record names its run and flow. The last
 clean-clone run of `.ci/run` (function lane, own tests, synthesis, floorplan and global placement) passed its three
-lanes in 687 s on commit 1861421; the commit after it changes only a run record. The routed figures come from the
+lanes in 687 s on commit 1861421; the commits after it change only documents and run records. The routed figures come from the
 flow as `runs/back_routed.rst` names it (scan stage before commit 1ff9e4a, ECO stage of commit a70916a).
 
 | target | limit | measured | source | state |
