@@ -32,8 +32,9 @@ Macros
 
 The 16 macros are found by their master. Bank b is read from the instance path ``g_slice[b].u_slice.u_bank.u_macro``.
 They stand turned (191.34 by 784.48 um) in two rows of four facing pairs. R90 turns the pin edge east (the west
-macro of a pair), R270 turns it west (the east macro). The north row starts 60 um east of the keep-out (a channel that gives the corner north of
-the keep-out an exit to the band; ``runs/placement_keepout_channel.rst``) and is flush with the core's north edge; the south row spans the core's width and is flush with its south edge. Pairs stand
+macro of a pair), R270 turns it west (the east macro). The north row starts 100 um east of the keep-out (a channel that gives the corner north of
+the keep-out an exit to the band; ``runs/placement_keepout_channel.rst``; 100 um rather than 60 um since
+``runs/grt_default_vias.rst``) and is flush with the core's north edge; the south row spans the core's width and is flush with its south edge. Pairs stand
 4.8 um apart, and the channels between the pin edges share what is left. North channel k holds banks 4k (west) and
 4k+1 (east); south channel k holds banks 4k+2 and 4k+3. Macros lie on the site and row grid, which is on the
 manufacturing grid, and are fixed (FIRM). Rows are cut 4.8 um either side and 3.78 um above and below each macro.

@@ -42,7 +42,7 @@ Straps
      - the rows' rails
    * - TopMetal1
      - vertical
-     - 33 um
+     - 30 um
      - W/30 (107.81 um)
      - VDD centred 20 um west and VSS 20 um east of x = W/6 + n W/30, so that a pair lies under every tap;
        from the die's south edge to its north edge
@@ -57,10 +57,17 @@ Straps
      - 44.96 um, VDD and VSS 5.62 um apart
      - over each SRAM only, on its Metal4 supply pins
 
-The kit's extra rules ask for slits in TopMetal1 wider than 30 um (Slt.c.TM1), which the 33 um straps break: 70
-markers on the first routed GDS (``runs/signoff_first.rst``). Near the macros' east and west edges, TopVia1
-cuts overlap in pairs offset by 0.13 um (1,304 TV1.a and TV1.b markers, same record), as two via arrays on one
-crossing would; the arrays have not been traced yet. Both are open.
+The kit's extra rules ask for slits in TopMetal1 wider than 30 um (Slt.c.TM1). The first routed GDS had 33 um straps
+and 70 such markers (``runs/signoff_first.rst``); the straps are now 30 um wide, 10 um apart in a pair.
+
+Near the macros' east and west edges, a Metal1 rail can end under a TopMetal1 strap that an SRAM grid's Metal5
+strap of the same net also meets. pdngen then puts two TopVia1 arrays on one crossing: the rail stack's, and the
+SRAM strap's, on cut grids 0.13 um apart. The first routed GDS had 1,304 TV1.a and TV1.b markers there (same
+record). ``flow/grid.tcl`` now removes the rail stack's TopVia1 array wherever its cuts lie within the TopVia1
+spacing of another array of the net and on a Metal5 strap of the net, which joins TopMetal1 through its own array;
+an array off every strap stops the stage. The grid stage removes 58 arrays (``build/grid_tv1``, on the floorplan
+of ``build/pnr_gap``). At 30 um, 18 ends of SRAM straps west of bank slice 12's macro overlap the TopMetal1 strap by
+1.17 um, too little for a TopVia1 array (PDN-0110); those straps join TopMetal1 at their other crossings.
 
 TopMetal1 and TopMetal2 carry no signals. Their straps cover 61% and 60% of each layer, within the layers' density
 limits of 25 to 70%. Two TopMetal1 pairs side by side cover 132 um of a 200 um density window (66%).

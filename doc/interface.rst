@@ -317,27 +317,33 @@ register access:
    * - cycle
      - event
    * - w + 1
-     - ``hold`` rises: no scheduler grants, no packer writes, every read side is out of range. BIST_CTRL reads busy.
-   * - w + 2, w + 3
+     - ``hold`` rises at the BIST controller. BIST_CTRL reads busy.
+   * - w + 2
+     - Every bank slice sees ``hold`` from its own register: no scheduler grants, no packer writes, every read side
+       is out of range. A grant of cycle w + 1 reaches the macro pins in this cycle.
+   * - w + 3, w + 4
      - The macro pins are idle.
-   * - w + 4
+   * - w + 5
      - A_BIST_EN rises at every macro.
-   * - w + 6 to w + 10,245
+   * - w + 7 to w + 10,246
      - March C- at every macro, one operation per cycle, 10,240 in all: up (w0), up (r0, w1), up (r1, w0),
        down (r0, w1), down (r1, w0), up (r0) over 512 addresses with the solid background, then with the
        checkerboard background (bit n of address a is (n + a) modulo 2, and its inverse for the 1 data).
-   * - w + 10,248
-     - A_BIST_EN falls at every macro.
    * - w + 10,249
-     - ``records_clear`` pulses: no line-start record from before the run survives.
+     - A_BIST_EN falls at every macro.
    * - w + 10,250
-     - ``hold`` falls and BIST_CTRL reads done, with pass and BIST_FAIL. The first scheduler access reaches the
-       macro pins in cycle w + 10,251.
+     - ``records_clear`` pulses at the BIST controller.
+   * - w + 10,251
+     - ``hold`` falls at the BIST controller and BIST_CTRL reads done, with pass and BIST_FAIL. The bank slices see
+       the ``records_clear`` pulse: no line-start record from before the run survives.
+   * - w + 10,252
+     - The bank slices see ``hold`` low. Packers and read sides request again from the next cycle, so the first
+       scheduler access reaches the macro pins in cycle w + 10,254 at the earliest.
 
-A run takes 10,250 cycles (85.4 us at 120 MHz). At every macro there is no access in the two cycles before an
-A_BIST_EN change, in the cycle of the change, and in at least the cycle after it. Every output carries
-``BLACK_WORD`` at the reference cadence during the run. After it, an output stays black until its source input's
-next line start has made a new record and the next decision has taken it.
+A run takes 10,251 cycles from the start write to done (85.4 us at 120 MHz). At every macro there is no access in
+the two cycles before an A_BIST_EN change, in the cycle of the change, and in at least the cycle after it. Every
+output carries ``BLACK_WORD`` at the reference cadence during the run. After it, an output stays black until its
+source input's next line start has made a new record and the next decision has taken it.
 
 Meeting requests
 ----------------

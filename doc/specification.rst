@@ -416,14 +416,21 @@ the bit positions are constants in ``xpt_pkg``.
 Memory BIST
 -----------
 
-BIST starts by a register write. The controller raises ``hold``: every scheduler stops granting, every packer
-stops writing and every read side is out of range. After the macro pins have been idle for at least two cycles,
-A_BIST_EN rises, from one flop in each bank's ``mbist_cmp``. After two more idle cycles the controller runs March C-
-(10 operations on each of 512 addresses) with a solid background and then with a checkerboard background, on all 16
-banks at once. Exit is the same in reverse: two idle cycles, A_BIST_EN falls, two idle cycles, ``records_clear``
-pulses and ``hold`` falls. No line-start record from before the exit survives, so every output stays black until
-its input's next line start has made a new record and the next decision has taken it. ``sram_bank`` asserts that no
-access meets a change of A_BIST_EN.
+BIST starts by a register write. The controller raises ``hold``. Each ``bank_slice`` registers ``hold`` and
+``records_clear`` once and feeds its packers, read sides and scheduler from these copies, because the controller
+sits in the control island and its wires to the far slices need a whole cycle. Every slice therefore sees both
+signals one cycle after the controller. From then on every scheduler stops granting, every packer stops writing and
+every read side is out of range. A grant in the cycle before a slice sees ``hold`` still reaches the macro pins one
+cycle later, so the controller raises A_BIST_EN four cycles after ``hold``, from one flop in each bank's
+``mbist_cmp``, and the macro pins are idle for the two cycles before. After two more idle cycles the controller runs
+March C- (10 operations on each of 512 addresses) with a solid background and then with a checkerboard background,
+on all 16 banks at once. Exit is the same in reverse: two idle cycles, A_BIST_EN falls, two idle cycles,
+``records_clear`` pulses and ``hold`` falls, and the slices see both one cycle later. A run takes 10,251 cycles from
+the start write to done, and ``doc/interface.rst`` gives every cycle. No line-start record from before the exit
+survives, so every output stays black until its input's next line start has made a new record and the next decision
+has taken it. ``sram_bank`` asserts that no access meets a change of A_BIST_EN. ``tests/unit/ctrl`` checks the whole
+window, two idle cycles before a change to one after it, at all 16 macros, in its BIST bench and in the top-level
+bench's BIST case.
 
 Floorplan
 ---------
@@ -477,9 +484,10 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-60 um east of the keep-out, which leaves a channel from the corner north of the keep-out down to the band (the
+100 um east of the keep-out, which leaves a channel from the corner north of the keep-out down to the band (the
 keep-out blocks every layer, and with the row 4.8 um away the corner's 173 nets to the band crossed it in global
-routing, ``runs/back_main.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
+routing, ``runs/back_main.rst``; a 100 um channel overflowed 11% less than a 60 um one on the placement,
+``runs/grt_default_vias.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
 pairs stand 4.8 um apart, and the channels share the rest of each row's width. The macros are fixed on the site
 grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
 

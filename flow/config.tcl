@@ -57,8 +57,10 @@ set macro_gap 4.8
 set macro_halo_x 4.8
 # Channel between the keep-out's east edge and the north row. The corner north of the keep-out
 # is otherwise closed: the keep-out blocks every layer and, with the row 4.8 um away, its 173
-# nets to the band crossed the keep-out in global routing (runs/back_main.rst).
-set keepout_channel [setting PNR_KEEPOUT_CHANNEL 60.0]
+# nets to the band crossed the keep-out in global routing (runs/back_main.rst). A 100 um
+# channel gave 2,491 overflow against 2,811 at 60 um on the placement, and half the densest
+# tile (runs/grt_default_vias.rst).
+set keepout_channel [setting PNR_KEEPOUT_CHANNEL 100.0]
 set macro_halo_y 3.78
 set signal_layers {Metal2 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
@@ -76,7 +78,7 @@ set tap_offset 20.0
 set tap_width 30.0
 set tap_depth 20.0
 set rail_width 0.44
-set tm1_width [setting PNR_TM1_WIDTH 33.0]
+set tm1_width [setting PNR_TM1_WIDTH 30.0]
 set tm2_width [setting PNR_TM2_WIDTH 30.0]
 # largest TopMetal2 pitch; the grid fits a whole number of pairs between the taps
 set tm2_pitch [setting PNR_TM2_PITCH 100.0]

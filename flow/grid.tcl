@@ -89,6 +89,91 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# TOPVIA1 WHERE A RAIL STACK MEETS AN SRAM STRAP
+# Beside a macro's east and west edges a Metal1 rail can end under a TopMetal1 strap that an
+# SRAM grid's Metal5 strap of the same net also meets. The core grid's stack there has a
+# TopVia1 array of its own, on another cut grid, over or beside the SRAM strap's array: the
+# cuts overlap or lie closer than the TopVia1 spacing. Where the smaller array's cuts lie on
+# a Metal5 strap of its net, that strap joins TopMetal1 through its own array and the smaller
+# array is removed. Any other such pair stops the stage.
+set m5 [$tech findLayer Metal5]
+set tm1 [$tech findLayer TopMetal1]
+set tv1 [$tech findLayer TopVia1]
+set tv1_spacing [$tv1 getSpacing]
+# the cuts' extent of a via box, in database units
+proc cut_extent {box} {
+  global tv1
+  lassign [$box getViaXY] vx vy
+  set extent {}
+  foreach cut [[$box getBlockVia] getBoxes] {
+    if {[$cut getTechLayer] ne $tv1} continue
+    set rect [list [expr {$vx + [$cut xMin]}] [expr {$vy + [$cut yMin]}] [expr {$vx + [$cut xMax]}] [expr {$vy + [$cut yMax]}]]
+    if {$extent eq ""} {
+      set extent $rect
+    } else {
+      set extent [list [expr {min([lindex $extent 0], [lindex $rect 0])}] [expr {min([lindex $extent 1], [lindex $rect 1])}] \
+        [expr {max([lindex $extent 2], [lindex $rect 2])}] [expr {max([lindex $extent 3], [lindex $rect 3])}]]
+    }
+  }
+  return $extent
+}
+set tv1_removed 0
+set tv1_conflicts 0
+foreach net_name {VDD VSS} {
+  set tv1_boxes {}
+  set m5_boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        if {[$via getBottomLayer] eq $m5 && [$via getTopLayer] eq $tm1} {
+          set extent [cut_extent $box]
+          set area [expr {([lindex $extent 2] - [lindex $extent 0]) * double([lindex $extent 3] - [lindex $extent 1])}]
+          lappend tv1_boxes [list $area $box $extent]
+        }
+      } elseif {[$box getTechLayer] eq $m5} {
+        lappend m5_boxes $box
+      }
+    }
+  }
+  set kept {}
+  foreach entry [lsort -real -decreasing -index 0 $tv1_boxes] {
+    lassign $entry area box extent
+    lassign $extent x0 y0 x1 y1
+    set near 0
+    foreach other $kept {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 + $tv1_spacing && $x1 > $ox0 - $tv1_spacing && $y0 < $oy1 + $tv1_spacing && $y1 > $oy0 - $tv1_spacing} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend kept $extent
+      continue
+    }
+    set covered 0
+    foreach strap $m5_boxes {
+      if {[$strap xMin] <= $x0 && [$strap xMax] >= $x1 && [$strap yMin] <= $y0 && [$strap yMax] >= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      odb::dbSBox_destroy $box
+      incr tv1_removed
+    } else {
+      puts "grid: TopVia1 array of $net_name at ([expr {$x0 / double($dbu)}], [expr {$y0 / double($dbu)}]) lies by another array off every Metal5 strap"
+      incr tv1_conflicts
+    }
+  }
+}
+puts "grid: $tv1_removed TopVia1 arrays of rail stacks removed beside SRAM strap arrays"
+if {$tv1_conflicts > 0} {
+  error "grid: $tv1_conflicts TopVia1 arrays lie by another array of their net off every Metal5 strap"
+}
+
 # TAPS
 # Each rail enters only here: a TopMetal2 pin at the edge. A TopMetal2 finger as wide as the
 # tap runs from it to the nearest TopMetal2 strap of its net, through a gap cut in the other

@@ -76,10 +76,11 @@ if {$stage eq "global"} {
     -droute_end_iter [setting BACK_ROUTE_ITERATIONS 8] -verbose 1]
   detailed_route {*}$route_args
 
-  # Each antenna round reroutes only the nets that got diodes, but repeats the router's first
-  # passes over the whole block; one round by default.
+  # Antennas are repaired at global route. An antenna round here reroutes only the nets that
+  # got diodes, but repeats the router's first passes over the whole block: on build/back_r8 it
+  # took the violations from 5,753 to 10,824 (runs/back_routed.rst). None by default.
   set rounds 0
-  while {[check_antennas] > 0 && $rounds < [setting BACK_ANTENNA_ROUNDS 1]} {
+  while {[check_antennas] > 0 && $rounds < [setting BACK_ANTENNA_ROUNDS 0]} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds

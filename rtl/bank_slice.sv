@@ -77,6 +77,22 @@ module bank_slice #(
   logic [63:0]      bist_din;
   logic [63:0]      dout_q;
 
+  logic             hold_q;
+  logic             records_clear_q;
+
+  // BIST CONTROL
+  // hold and records_clear cross the die from the controller, so each slice registers them once and works from
+  // the copies. The slice sees both one cycle after the controller; the entry sequence allows for that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+      records_clear_q <= 1'b0;
+    end else begin
+      hold_q <= hold;
+      records_clear_q <= records_clear;
+    end
+  end
+
   // INPUTS
   for (genvar j = 0; j < 2; j++) begin : g_input
     sdi_tracker #(
@@ -109,8 +125,8 @@ module bank_slice #(
       .line_number(line_number[j]),
       .lock_lost(lock_lost[j]),
       .word_tick(word_tick),
-      .hold(hold),
-      .records_clear(records_clear),
+      .hold(hold_q),
+      .records_clear(records_clear_q),
       .wr_req(wr_req[j]),
       .wr_row(wr_row[j]),
       .wr_data(wr_data[j]),
@@ -136,7 +152,7 @@ module bank_slice #(
       .ref_line_num(ref_line_num),
       .slots_since_line(slots_since_line),
       .line_length(line_length),
-      .force_out(hold),
+      .force_out(hold_q),
       .rec_valid(rec_valid[j]),
       .rec_row(rec_row[j]),
       .rec_pos(rec_pos[j]),
@@ -160,7 +176,7 @@ module bank_slice #(
   bank_sched u_sched (
     .clk(clk),
     .rst_n(rst_n),
-    .hold(hold),
+    .hold(hold_q),
     .wr_req(wr_req),
     .wr_row(wr_row),
     .wr_data(wr_data),

@@ -33,8 +33,10 @@ module mbist_ctrl (
   } state_t;
 
   // Steps of the entry and exit sequences, counted from the first cycle of the state.
-  localparam logic [2:0] ENTER_ENABLE = 3'd1;   // cmd_bist_en rises after this step
-  localparam logic [2:0] ENTER_END = 3'd3;      // first operation loads after this step
+  // The bank slices register hold, so a grant in entry step 0 still reaches the macro pins in step 1. A_BIST_EN
+  // changes at the pins in step 4, after the idle steps 2 and 3, and the first March operation comes in step 6.
+  localparam logic [2:0] ENTER_ENABLE = 3'd2;   // cmd_bist_en rises after this step
+  localparam logic [2:0] ENTER_END = 3'd4;      // first operation loads after this step
   localparam logic [2:0] LEAVE_DISABLE = 3'd2;  // cmd_bist_en falls after this step
   localparam logic [2:0] LEAVE_CLEAR = 3'd4;    // records_clear rises after this step
   localparam logic [2:0] LEAVE_END = 3'd5;      // hold falls after this step

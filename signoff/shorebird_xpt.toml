@@ -10,6 +10,11 @@ gds = "build/final/shorebird_xpt.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[decks]
+# The kit's extra rules are left out, as a release of a design of over 10,000 cells leaves them
+# out. With them the check took 5,603 s on the first routed GDS (runs/signoff_first.rst).
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -59,6 +59,26 @@ expect_fail() {
   fi
 }
 
+# expect_window LABEL NAME: the top-level bench's BIST case passes, and the access rule checker in each of the 16
+# sram_banks saw both runs' four A_BIST_EN changes and no error
+expect_window() {
+  local label=$1 name=$2
+  local log=$BUILD/logs/$label.log
+  runs=$((runs + 1))
+  timeout $TIMEOUT "$BUILD/$name/tb" +test=bist +period_ns=8.333 > "$log" 2>&1
+  local status=$?
+  local clean before after
+  clean=$(grep -c "^BIST WINDOW .*: 4 A_BIST_EN changes, 0 errors" "$log")
+  before=$(sed -n -E 's/^BIST WINDOW .* ([0-9]+) cycles before a rise$/\1/p' "$log" | sort -n | head -1)
+  after=$(sed -n -E 's/^BIST WINDOW .* ([0-9]+) cycles after a fall at the earliest$/\1/p' "$log" | sort -n | head -1)
+  if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && [ "$clean" -eq 16 ]; then
+    echo "pass  $label (16 macros; nearest scheduler accesses $before cycles before a rise, $after after a fall)"
+  else
+    echo "FAIL  $label (exit $status, $clean of 16 macros clean, see $log)"
+    failures=$((failures + 1))
+  fi
+}
+
 # BUILDS
 # A copy of the package with other delays shows that the delay lines follow the constants.
 mkdir -p "$BUILD/package_variant"
@@ -67,6 +87,17 @@ sed -e 's/DECISION_DELAY = [0-9]*;/DECISION_DELAY = 45;/' -e 's/OUTPUT_LATENCY =
 if ! grep -q "DECISION_DELAY = 45;" "$BUILD/package_variant/xpt_pkg.sv" \
     || ! grep -q "OUTPUT_LATENCY = 40;" "$BUILD/package_variant/xpt_pkg.sv"; then
   echo "FAIL package variant: constants not found in rtl/xpt_pkg.sv"
+  failures=$((failures + 1))
+fi
+
+# A copy of the controller with the entry steps of a slice that took hold straight: a scheduler access then
+# reaches the macro pins two cycles before A_BIST_EN rises, and the access rule checks must fail.
+mkdir -p "$BUILD/old_steps"
+sed -e "s/ENTER_ENABLE = 3'd2;/ENTER_ENABLE = 3'd1;/" -e "s/ENTER_END = 3'd4;/ENTER_END = 3'd3;/" \
+  rtl/mbist_ctrl.sv > "$BUILD/old_steps/mbist_ctrl.sv"
+if ! grep -q "ENTER_ENABLE = 3'd1;" "$BUILD/old_steps/mbist_ctrl.sv" \
+    || ! grep -q "ENTER_END = 3'd3;" "$BUILD/old_steps/mbist_ctrl.sv"; then
+  echo "FAIL old entry steps: constants not found in rtl/mbist_ctrl.sv"
   failures=$((failures + 1))
 fi
 
@@ -79,6 +110,13 @@ build reg tb_reg_port rtl/xpt_pkg.sv rtl/clk_gate.sv rtl/sync_2ff.sv rtl/reset_s
 build bist tb_bist -DFUNCTIONAL rtl/xpt_pkg.sv rtl/clk_gate.sv tests/models/sg13g2_slgcp_1.sv rtl/sram_bank.sv \
   rtl/mbist_cmp.sv rtl/mbist_ctrl.sv $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $KIT/RM_IHPSG13_1P_512x64_c2_bm_bist.v $TESTS/tb_bist.sv
+build bist_old_steps tb_bist -DFUNCTIONAL rtl/xpt_pkg.sv rtl/clk_gate.sv tests/models/sg13g2_slgcp_1.sv \
+  rtl/sram_bank.sv rtl/mbist_cmp.sv "$BUILD/old_steps/mbist_ctrl.sv" $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $KIT/RM_IHPSG13_1P_512x64_c2_bm_bist.v $TESTS/tb_bist.sv
+mapfile -t RTL < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+build top_window tb_shorebird_xpt -DFUNCTIONAL -Itb -Wno-lint -Wno-style tests/models/sg13g2_slgcp_1.sv \
+  $KIT/RM_IHPSG13_1P_512x64_c2_bm_bist.v $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v "${RTL[@]}" \
+  tb/tb_shorebird_xpt.sv $TESTS/bist_window.sv
 build bist_faulty tb_bist rtl/xpt_pkg.sv rtl/clk_gate.sv tests/models/sg13g2_slgcp_1.sv rtl/sram_bank.sv \
   rtl/mbist_cmp.sv rtl/mbist_ctrl.sv $TESTS/faulty_sram.sv $TESTS/tb_bist.sv
 
@@ -107,6 +145,8 @@ expect_fail reg_request_not_held reg "held across the reg_clk reset was taken" +
 expect_pass bist_good bist +verilator+seed+1
 expect_fail bist_traffic_ignores_hold bist "Assertion failed" +break_traffic
 expect_fail bist_good_reported_faulty bist "BIST_FAIL after the run" +expect_fail_bank=3
+expect_fail bist_old_entry_steps bist_old_steps "access within two cycles before" +verilator+seed+1
+expect_window bist_top_window top_window
 
 # BIST ON THE FAULTY MODEL: each fault is found in its bank only
 fault() {

@@ -7,6 +7,16 @@ module tb_bist;
 
   localparam int OPS = 2 * 10 * 512;        // March C- operations per bank and run
 
+  // Cycles of a run at the macro pins, counted from the cycle of the start write
+  localparam int LAST_ACCESS = 2;           // latest scheduler access before the run
+  localparam int ENABLE_RISE = 5;
+  localparam int MARCH_FIRST = 7;
+  localparam int MARCH_LAST = MARCH_FIRST + OPS - 1;
+  localparam int ENABLE_FALL = OPS + 9;
+  localparam int CLEAR = OPS + 10;          // records_clear at the controller
+  localparam int HOLD_FALL = OPS + 11;      // hold low at the controller, BIST_CTRL reads done
+  localparam int FIRST_ACCESS = OPS + 13;   // earliest access after the run of the stand-in, which needs no request
+
   logic              clk = 1'b0;
   logic              rst_n = 1'b1;
 
@@ -68,7 +78,18 @@ module tb_bist;
   );
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    // Scheduler stand-in: a grant in a cycle without hold loads the command registers, 82.5% of cycles.
+    // Bank slice stand-in. The slice registers hold once, as bank_slice does, and its scheduler grants in 82.5% of
+    // the cycles in which that copy is low. A grant loads the command registers.
+    logic hold_slice;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_slice <= 1'b0;
+      end else begin
+        hold_slice <= hold;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         men[b] <= 1'b0;
@@ -77,7 +98,7 @@ module tb_bist;
       end else begin
         logic grant;
         logic write;
-        grant = traffic_on && (!hold || ignore_hold) && ($urandom_range(0, 999) < 825);
+        grant = traffic_on && (!hold_slice || ignore_hold) && ($urandom_range(0, 999) < 825);
         write = 1'($urandom_range(0, 1));
         men[b] <= grant;
         wen[b] <= grant && write;
@@ -292,6 +313,10 @@ module tb_bist;
           if (access_history[b][1] || access_history[b][2] || access_history[b][3]) begin
             fail($sformatf("bank %0d: access within two cycles before or in the cycle of an A_BIST_EN change", b));
           end
+          if (t != start_cycle + (bist_en[b] ? ENABLE_RISE : ENABLE_FALL)) begin
+            fail($sformatf("bank %0d: A_BIST_EN %0d in cycle w + %0d, expected w + %0d", b, bist_en[b],
+                           t - start_cycle, bist_en[b] ? ENABLE_RISE : ENABLE_FALL));
+          end
           if (bist_en[b]) begin
             op_count[b] = 0;
             for (int a = 0; a < 512; a++) begin
@@ -312,6 +337,9 @@ module tb_bist;
         end
         if (bist_en[b] && men[b]) begin
           fail($sformatf("bank %0d: functional access during BIST", b));
+        end
+        if (start_cycle >= 0 && men[b] && t > start_cycle + LAST_ACCESS && t < start_cycle + FIRST_ACCESS) begin
+          fail($sformatf("bank %0d: scheduler access in cycle w + %0d of a run", b, t - start_cycle));
         end
 
         // MARCH SEQUENCE AT THE PINS
@@ -340,6 +368,9 @@ module tb_bist;
           end
           if (b == 0 && n == 0) begin
             $display("bank 0: first March operation in cycle %0d", t);
+          end
+          if ((n == 0 && t != start_cycle + MARCH_FIRST) || (n == OPS - 1 && t != start_cycle + MARCH_LAST)) begin
+            fail($sformatf("bank %0d: March operation %0d in cycle w + %0d", b, n, t - start_cycle));
           end
           op_count[b]++;
           last_op_cycle[b] = t;
@@ -421,11 +452,12 @@ module tb_bist;
     if (hold_rise != start_cycle + 1) begin
       fail("hold does not rise in the cycle after the start write");
     end
-    if (clear_count != 1 || clear_cycle != hold_fall - 1) begin
-      fail($sformatf("records_clear pulsed %0d times, last in cycle %0d", clear_count, clear_cycle));
+    if (clear_count != 1 || clear_cycle != start_cycle + CLEAR) begin
+      fail($sformatf("records_clear pulsed %0d times, last in cycle w + %0d", clear_count, clear_cycle - start_cycle));
     end
-    if (hold_cycles != OPS + 9) begin
-      fail($sformatf("hold high for %0d cycles, expected %0d", hold_cycles, OPS + 9));
+    if (run_cycles != HOLD_FALL || hold_cycles != HOLD_FALL - 1) begin
+      fail($sformatf("hold high for %0d cycles, falling in cycle w + %0d, expected w + %0d", hold_cycles, run_cycles,
+                     HOLD_FALL));
     end
     queue_read(int'(ADDR_BIST_CTRL), (fail_mask == 0) ? 6 : 2, "BIST_CTRL after the run");
     queue_read(int'(ADDR_BIST_FAIL), fail_mask, "BIST_FAIL after the run");
