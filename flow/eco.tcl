@@ -6,9 +6,11 @@ read_flow_views $back_dir/route.odb 1
 
 # PARASITICS
 # Extracted as sign-off extracts them, one file for each corner, read after the constraints.
+set start [clock seconds]
 foreach corner $flow_corners spef [extract_in_own_session $back_dir/route.odb $back_dir/eco $flow_corners] {
   read_spef -corner $corner $spef
 }
+set time_extract [expr {[clock seconds] - $start}]
 timing_summary $timing_file extracted
 report_cell_counts $cells_file routed
 report_checks -path_delay max -group_path_count 5 -format end > $back_dir/reports/eco_before_setup_ends.txt
@@ -28,9 +30,98 @@ foreach net [$block getNets] {
 # Timing repair on the extracted parasitics, then legalization of the new and resized cells only.
 set setup_margin [setting BACK_ECO_SETUP_MARGIN 0.05]
 set hold_margin [setting BACK_ECO_HOLD_MARGIN 0.05]
-global_route -start_incremental
+# On a routed database repair_timing rebuffers a net along its global route, and the global
+# router holds none after read_db (RSZ-0074). It loads the guides of route.odb as its routes only
+# when asked whether it has any. Nets that repair leaves alone keep their extracted parasitics.
+set start [clock seconds]
+if {![grt::have_routes]} {
+  error "eco: the guides of route.odb give the global router no routes"
+}
+set time_guides [expr {[clock seconds] - $start}]
+
+# WIRE MODEL FOR EDITED NETS
+# Repair estimates each net it edits from the net's global route. With the platform's layer
+# capacitances, nets over 300 um on this layout read 0.7 times their extracted capacitance
+# (Metal5 at half). So each corner's signal-layer capacitances are first fitted, by least
+# squares, to the extracted wire capacitance of the nets whose global route exceeds 100 um.
+set start [clock seconds]
+set tech [ord::get_db_tech]
+set levels {}
+foreach name $signal_layers { lappend levels [[$tech findLayer $name] getRoutingLevel] }
+set fit_layers {}
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= [lindex $levels 0] && $level <= [lindex $levels 1]} { lappend fit_layers $layer }
+}
+set size [llength $fit_layers]
+foreach corner $flow_corners {
+  for {set i 0} {$i < $size} {incr i} {
+    for {set j 0} {$j <= $size} {incr j} { set normal($corner,$i,$j) 0.0 }
+  }
+}
+set fit_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set lengths [grt::route_layer_lengths $net]
+  set meters {}
+  foreach layer $fit_layers { lappend meters [expr {[lindex $lengths [$layer getNumber]] * 1e-6 / $dbu}] }
+  if {[tcl::mathop::+ {*}$meters] < 100e-6} continue
+  incr fit_nets
+  set sta_net [sta::find_net [$net getName]]
+  foreach corner $flow_corners {
+    set farads [$sta_net wire_capacitance [sta::find_scene $corner] max]
+    for {set i 0} {$i < $size} {incr i} {
+      for {set j 0} {$j < $size} {incr j} {
+        set normal($corner,$i,$j) [expr {$normal($corner,$i,$j) + [lindex $meters $i] * [lindex $meters $j]}]
+      }
+      set normal($corner,$i,$size) [expr {$normal($corner,$i,$size) + [lindex $meters $i] * $farads}]
+    }
+  }
+}
+set fitted {}
+foreach corner $flow_corners {
+  set scene [sta::find_scene $corner]
+  for {set k 0} {$k < $size} {incr k} {
+    set pivot $normal($corner,$k,$k)
+    for {set j $k} {$j <= $size} {incr j} { set normal($corner,$k,$j) [expr {$normal($corner,$k,$j) / $pivot}] }
+    for {set i 0} {$i < $size} {incr i} {
+      if {$i == $k} continue
+      set factor $normal($corner,$i,$k)
+      for {set j $k} {$j <= $size} {incr j} {
+        set normal($corner,$i,$j) [expr {$normal($corner,$i,$j) - $factor * $normal($corner,$k,$j)}]
+      }
+    }
+  }
+  for {set i 0} {$i < $size} {incr i} {
+    set layer [lindex $fit_layers $i]
+    set farads_per_meter $normal($corner,$i,$size)
+    if {!($farads_per_meter > 0.0)} {
+      error "eco: fitted capacitance of [$layer getName] at $corner is $farads_per_meter F/m"
+    }
+    append fitted [format "capacitance_ff_per_um %s %s %.4f platform %.4f\n" $corner [$layer getName] \
+      [expr {$farads_per_meter * 1e9}] [expr {[est::layer_capacitance $layer $scene] * 1e9}]]
+    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] $farads_per_meter
+  }
+}
+puts -nonewline "eco: $fit_nets nets fitted\n$fitted"
+set time_fit [expr {[clock seconds] - $start}]
+
+# The overflow kept at global route stays allowed here, or each incremental update stops on it.
+set incremental_args [expr {[setting BACK_GRT_ALLOW_CONGESTION 1] ? "-allow_congestion" : ""}]
+global_route -start_incremental {*}$incremental_args
+
+set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set time_setup [expr {[clock seconds] - $start}]
+timing_summary $timing_file repair_setup
+report_cell_counts $cells_file repair_setup
+set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set time_hold [expr {[clock seconds] - $start}]
+timing_summary $timing_file repair_hold
+report_cell_counts $cells_file repair_hold
+
+set start [clock seconds]
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -62,17 +153,20 @@ foreach net [dict values $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $back_dir/reports/eco_congestion.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $back_dir/reports/eco_congestion.rpt
+set time_legalize [expr {[clock seconds] - $start}]
 
 # ROUTE THE CHANGES
 set start [clock seconds]
+set rounds 0
 if {[dict size $touched] > 0} {
   # Rounds bounded as in flow/route.tcl: the routed database may still hold violations.
   set route_args [list -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter [setting BACK_ECO_ROUTE_ITERATIONS 3] \
     -verbose 1]
   detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] > 0 && $rounds < [setting BACK_ANTENNA_ROUNDS 1]} {
+  # Antennas are repaired at global route. A round here costs another detailed route, so none
+  # runs unless asked for.
+  while {$rounds < [setting BACK_ANTENNA_ROUNDS 0] && [check_antennas] > 0} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds
@@ -85,14 +179,26 @@ write_db $back_dir/eco.odb
 
 # TIMING AFTER
 # Extracted again from the routed edits, after the database is written.
+set start [clock seconds]
 foreach corner $flow_corners spef [extract_corner_spefs $back_dir/eco_after $flow_corners] {
   read_spef -corner $corner $spef
 }
+set time_extract_after [expr {[clock seconds] - $start}]
 timing_summary $timing_file repaired
 report_cell_counts $cells_file repaired
 report_checks -path_delay max -group_path_count 5 -format end > $back_dir/reports/eco_setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end > $back_dir/reports/eco_hold_ends.txt
 set report [open $back_dir/reports/eco.txt w]
 puts $report "nets_rerouted [dict size $touched]"
+puts $report "time_extract_s $time_extract"
+puts $report "time_guides_s $time_guides"
+puts $report "time_fit_s $time_fit"
+puts $report "fit_nets $fit_nets"
+puts -nonewline $report $fitted
+puts $report "time_repair_setup_s $time_setup"
+puts $report "time_repair_hold_s $time_hold"
+puts $report "time_legalize_s $time_legalize"
 puts $report "time_route_s $time_route"
+puts $report "antenna_rounds $rounds"
+puts $report "time_extract_after_s $time_extract_after"
 close $report

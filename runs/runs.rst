@@ -206,3 +206,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 10,824 router markers; LVS 18 shorts
      - 3,096,653
      - ``runs/signoff_first.rst``
+   * - trial: 100 um channel, 30 um TopMetal1, TopVia1 clean-up, 2026-12-21 01:11
+     - 93,693 cells (RTL before the BIST hold register)
+     - global route after the clock tree, before repair
+     - +0.032 (placement); -0.414 (global route, slow)
+     - 0; -5.433
+     - n/m
+     - 2,343 (placement, 5 rounds); 5,427 (after the tree, 10 rounds)
+     - n/m
+     - n/m
+     - ``runs/trial_channel100.rst``

@@ -68,18 +68,18 @@ to_ns = "window_end_ns"
 mode = "func"
 corner = "typ_1p20V_25C"
 # Each rail enters only at its five TopMetal2 taps: one point at the centre of each.
-# Written by scripts/power_sources.py from a die of 3242.88 by 2317.14 um.
+# Written by scripts/power_sources.py from a die of 3239.52 by 2317.14 um.
 sources.VDD = [
-  ["TopMetal2", 520.480, 2307.140],
-  ["TopMetal2", 1601.440, 2307.140],
-  ["TopMetal2", 2682.400, 2307.140],
-  ["TopMetal2", 520.480, 10.000],
-  ["TopMetal2", 2682.400, 10.000],
+  ["TopMetal2", 519.920, 2307.140],
+  ["TopMetal2", 1599.760, 2307.140],
+  ["TopMetal2", 2679.600, 2307.140],
+  ["TopMetal2", 519.920, 10.000],
+  ["TopMetal2", 2679.600, 10.000],
 ]
 sources.VSS = [
-  ["TopMetal2", 560.480, 2307.140],
-  ["TopMetal2", 1641.440, 2307.140],
-  ["TopMetal2", 2722.400, 2307.140],
-  ["TopMetal2", 560.480, 10.000],
-  ["TopMetal2", 2722.400, 10.000],
+  ["TopMetal2", 559.920, 2307.140],
+  ["TopMetal2", 1639.760, 2307.140],
+  ["TopMetal2", 2719.600, 2307.140],
+  ["TopMetal2", 559.920, 10.000],
+  ["TopMetal2", 2719.600, 10.000],
 ]
