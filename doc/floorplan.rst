@@ -11,7 +11,7 @@ Outline
 -------
 
 The outline is a rectangle, 1.4 times as wide as it is tall, with its long edges north and south. Its size follows
-from the netlist: the standard-cell area over the core less the 16 macros' footprints (2,401,633 um2) less the
+from the netlist: the standard-cell area over the core less the 16 macros' footprints (2,401,638 um2) less the
 keep-out's part of the core is 53%. The core lies 10.08 um (21 sites) inside the die's east and west edges and
 11.34 um (3 rows) inside its north and south edges, so that rows and tracks share the die's origin. The core is
 rounded up to whole sites and rows. Metal1 to Metal5 have tracks every 0.48 um across and 0.42 um up, on the cells'
@@ -30,14 +30,18 @@ row (rows that touch it are removed too, since half of their rail would lie insi
 Macros
 ------
 
-The 16 macros are found by their master. Bank b is read from the instance path ``g_slice[b].u_slice.u_bank.u_macro``.
-They stand turned (191.34 by 784.48 um) in two rows of four facing pairs. R90 turns the pin edge east (the west
-macro of a pair), R270 turns it west (the east macro). The north row starts 100 um east of the keep-out (a channel that gives the corner north of
-the keep-out an exit to the band; ``runs/placement_keepout_channel.rst``; 100 um rather than 60 um since
-``runs/grt_default_vias.rst``) and is flush with the core's north edge; the south row spans the core's width and is flush with its south edge. Pairs stand
-4.8 um apart, and the channels between the pin edges share what is left. North channel k holds banks 4k (west) and
-4k+1 (east); south channel k holds banks 4k+2 and 4k+3. Macros lie on the site and row grid, which is on the
-manufacturing grid, and are fixed (FIRM). Rows are cut 4.8 um either side and 3.78 um above and below each macro.
+The 16 macros are found by their master. Bank b is read from the instance path
+``g_slice[b].u_slice.u_bank.u_macro``. They stand turned (191.34 by 784.48 um) in two rows of four facing pairs. R90
+turns the pin edge east (the west macro of a pair), R270 turns it west (the east macro). The north row starts 100 um
+east of the keep-out (a channel that gives the corner north of the keep-out an exit to the band;
+``runs/placement_keepout_channel.rst``; 100 um rather than 60 um since ``runs/grt_default_vias.rst``) and stands on
+the highest row boundary that fits under the core's north edge; the south row spans the core's width and is flush
+with its south edge. Pairs stand 4.8 um apart before the macros snap to the sites, and 4.50 to 4.98 um after it, and
+the channels between the pin edges share what is left. In ``build/pnr`` (commit 678fe05) the north row starts at x =
+748.32 um and stands at y = 1,519.56 to 2,304.04 um, 1.76 um below the core's north edge. North channel k holds
+banks 4k (west) and 4k+1 (east); south channel k holds banks 4k+2 and 4k+3. Macros lie on the site and row grid,
+which is on the manufacturing grid, and are fixed (FIRM). Rows are cut 4.8 um either side and 3.78 um above and
+below each macro.
 
 Pins
 ----
@@ -75,8 +79,10 @@ Regions
 The plan's regions are boxes for the region table; they are not fences. Exclusive fences sized at the average fill
 held the cells that the plan gives each region at up to 81% in the north channels and 73% in the south channels on
 the 92,669-cell netlist, the full placement then failed legalization (DPL-0017), and the back end had no rows for
-its clock, repair and hold buffers (``runs/back_fences_legalization.rst``). Cells are given their region by
-instance path; a tie cell goes with its first load.
+its clock, repair and hold buffers (``runs/back_fences_legalization.rst``). On the 92,617-cell netlist of the frozen
+RTL the plan's assignment would fill north channels 1 to 3 to 90% and the south channels to 73%
+(``build/pnr/reports/regions_planned.txt``, commit 678fe05). Cells are given their region by instance path; a tie
+cell goes with its first load.
 
 .. list-table::
    :header-rows: 1
@@ -158,48 +164,69 @@ signoff/shorebird_xpt.toml --early build/pnr/place.odb``. Each step runs; the ta
 Results
 -------
 
-From the placement of ``runs/placement_repaired.rst`` (93,693-cell netlist at RAB_DEPTH 3). The earlier placement
-of ``runs/placement_unfenced.rst`` ran on the previous grid, without the read-data pipeline and with the kit's
-transition limit.
+The present figures come from the run of ``build/pnr`` on the netlist of the frozen RTL (commit 678fe05, 92,617
+cells at RAB_DEPTH 3, ``runs/back_frozen.rst``): floorplan, grid and placement with the 100 um channel, 30 um
+TopMetal1 straps and the TopVia1 clean-up. The earlier column is the placement of ``runs/placement_repaired.rst``
+(93,693-cell netlist at RAB_DEPTH 3). The earlier placement of ``runs/placement_unfenced.rst`` ran on the previous
+grid, without the read-data pipeline and with the kit's transition limit.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - ``runs/placement_repaired.rst``
+     - ``build/pnr``, commit 678fe05
    * - die
      - 3,242.88 by 2,317.14 um
+     - 3,239.52 by 2,317.14 um
    * - utilization at the floorplan
      - 53.01%
+     - 52.92%
    * - keep-out
      - x 0 to 648.96 um, y 1,213.38 to 1,799.28 um
+     - x 0 to 648.00 um, y 1,213.38 to 1,799.28 um
    * - channels between pin edges
      - north 258.42 um, south 419.22 um
+     - north 233.94 um, south 418.26 um (channels 0 and 1) and 418.74 um (channels 2 and 3)
    * - band between the macro rows
+     - y 799.60 to 1,515.78 um
      - y 799.60 to 1,515.78 um
    * - cells after placement
      - 121,529: 93,693 from synthesis less 233 tie cells, 3,520 tie cells (one for up to eight loads), 1,068 port
        buffers, 16,785 repair buffers, 6,693 buffers in the reset and scan-enable trees, 3 net from timing repair
+     - 120,427: 92,617 from synthesis less 233 tie cells, 3,513 tie cells, 1,068 port buffers, 16,752 repair
+       buffers, 6,707 buffers in the reset and scan-enable trees, 3 net from timing repair (``build/pnr/place.log``)
    * - fill of all rows after placement
      - 60.3%
+     - 60.2%
    * - regions over 60%
      - 9 of 14; densest south channel 1 at 64.3%, north channel 3 at 64.1%
+     - 9 of 14; densest north channels 1 and 2 at 64.7%, south channel 1 at 64.2%
    * - setup at the slow corner, ideal clocks, placement parasitics
      - before timing repair WNS -2.778 ns; after it WNS -0.155 ns, TNS -0.155 ns in func and in bist
+     - before timing repair WNS -3.439 ns, TNS -613.4 ns; after it WNS +0.064 ns, TNS 0 ns in func; bist not
+       timed on this placement
    * - global-route overflow (5 rip-up rounds)
      - 11,097; 55% of the listed overflow over the macros
-   * - static drop on the placed cells, 638.6 mW assumed
-     - VDD 0.744%, VSS 0.955%; limit 1.6%
+     - 3,100; 53.6% of it over the macros, 7.7% in north channel 3
+   * - static drop on the placed cells, limit 1.6%
+     - 638.6 mW assumed: VDD 0.744%, VSS 0.955%
+     - 633.7 mW assumed: VDD 10.39 mV (0.866%), VSS 10.46 mV (0.872%)
    * - run times (4 threads)
      - global placement 92 s, repair 136 s, legalization 25 s, timing repair 86 s, congestion 116 s
+     - global placement 122 s, repair 214 s, legalization 16 s, timing repair 48 s, congestion 93 s
 
-The logic is 2.8 times the plan's estimate, so the cells fill 60.3% of the rows after repair and the plan's region
-table does not hold: the channels would need 73 to 81% for their planned cells. Unfenced, the placer puts the south
-banks' trackers and packers in the band's lower half, between their pins on the north edge and their macros, and the
-south banks' read sides in the south channels beside the crossbar groups.
+The logic is 2.7 times the plan's estimate (92,617 against 34,000 cells), so the cells fill 60.2% of the rows after
+repair and the plan's region table does not hold: the channels would need 73 to 90% for their planned cells. In
+``runs/placement_repaired.rst`` the placer, unfenced, put the south banks' trackers and packers in the band's lower
+half, between their pins on the north edge and their macros, and the south banks' read sides in the south channels
+beside the crossbar groups. The picture of ``build/pnr`` (``build/pnr/reports/place.png``) shows the same pattern:
+cells that the plan gives the south channels fill the band's lower half, and read sides lie in the south channels.
 
 Open points:
 
-- Region density: nine regions are 0.5 to 4.3 points over 60%.
-- Congestion: 11,097 units of overflow after 5 rip-up rounds on that placement, before the default vias were
-  marked; 2,811 with them on the placement of ``runs/placement_keepout_channel.rst``.
+- Region density: in ``build/pnr`` nine regions are 0.1 to 4.7 points over 60% (0.5 to 4.3 in
+  ``runs/placement_repaired.rst``).
+- Congestion: 11,097 units of overflow after 5 rip-up rounds on the placement of ``runs/placement_repaired.rst``,
+  before the default vias were marked; 2,811 with them on the placement of ``runs/placement_keepout_channel.rst``;
+  3,100 on the placement of ``build/pnr`` (commit 678fe05, 100 um channel).

@@ -6,8 +6,12 @@ peak workload's power, which is the specification's 2% at 1.25 times that power,
 grid scales with its current. Straps and vias are held to 70% of the technology's DC current limit at 1.25 times
 the workload's power.
 
-None of the runs below has been made yet. The tables list what is measured, and they are filled from the sign-off
-run of the final database.
+None of the runs below has given a figure yet. In the first whole sign-off run (``runs/signoff_first.rst``, on the
+routed database of ``runs/back_routed.rst``) the ``power`` and ``ir`` checks did not run, because the parasitics did
+not fit the layout, and ``make em-check`` failed as unable to run, because the report had no power figure. The
+tables list what is measured, and they are filled from the sign-off run of the final database. The estimates at the
+assumed power, from the grid and placement stages of ``build/pnr`` (commit 678fe05), are in ``doc/grid.rst`` and in
+the specification's power grid section.
 
 Drop and current runs
 ~~~~~~~~~~~~~~~~~~~~~

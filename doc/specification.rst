@@ -373,7 +373,8 @@ No underflow, stale row, packer overflow, row register collision or lost place o
 landing-to-pop figure of 0 cycles means that some word becomes usable in the cycle it pops, which the design allows
 (the bypass from the row register). The write-to-read figures stay above the analytic 6 cycles, and the 70 cycles
 ahead of the next lap's write (43 words) stay above the analytic 51. The unit benches in ``tests/unit/read`` check
-the same rules on the RTL.
+the same rules on the RTL. The scheduler's bench also checks the turns: when both readers, or both writers, ask in
+one cycle, the one not granted last is served.
 
 Crossbar and outputs
 --------------------
@@ -438,8 +439,9 @@ Floorplan
 The slice is a rectangle with its long edges north and south. The 16 macros stand turned in two rows, one along the
 north edge and one along the south edge, with a horizontal band of logic between them. The fuse-bank keep-out cuts
 into the west end of the band. The figures in this section come from the floorplan stage (``make floorplan``, report
-``build/pnr/reports/floorplan.txt``) on the synthesized netlist at ``RAB_DEPTH`` 3 (``make synth`` of
-2026-12-20, the run of ``runs/placement_repaired.rst``).
+``build/pnr/reports/floorplan.txt``) on the synthesized netlist of the frozen RTL at ``RAB_DEPTH`` 3 (commit
+678fe05, ``build/synth``), in the run of ``build/pnr`` that ``runs/back_frozen.rst`` records, unless a sentence
+names another run.
 
 Outline. Utilization is the standard-cell area over the core area less the macros' footprints and less the part of
 the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist and solves for the height
@@ -453,28 +455,28 @@ rows and tracks share the die's origin.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 93,693
+     - 92,617
    * - standard-cell area
-     - 2,448,417 um2 (26.1 um2 a cell)
+     - 2,440,497 um2 (26.4 um2 a cell)
    * - die, width by height
-     - 3,242.88 by 2,317.14 um (ratio 1.400)
+     - 3,239.52 by 2,317.14 um (ratio 1.398)
    * - core
-     - 3,222.72 by 2,294.46 um, 7,394,402 um2
+     - 3,219.36 by 2,294.46 um, 7,386,693 um2
    * - macro footprints
      - 16 x 191.34 x 784.48 um, 2,401,638 um2
    * - keep-out inside the core
-     - 638.88 by 585.90 um, 374,320 um2
+     - 637.92 by 585.90 um, 373,757 um2
    * - free area
-     - 4,618,444 um2
+     - 4,611,297 um2
    * - utilization
-     - 53.01%
+     - 52.92%
 
 The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
 (``runs/cell_count.rst``), so the outline is larger, and the macros cover 32.5% of the core.
 ``scripts/check_floorplan.py`` holds the floorplan to a utilization of 52.5% to 53.5%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
-outward to the sites and rows, so it spans x = 0 to 648.96 um and y = 1,213.38 to 1,799.28 um (20.0% of W by 25.3%
+outward to the sites and rows, so it spans x = 0 to 648.00 um and y = 1,213.38 to 1,799.28 um (20.0% of W by 25.3%
 of H). It is a placement blockage and an obstruction on every metal from Metal1 to TopMetal2, because the top level
 routes the fuse wiring through it. It holds no row, no pin and no part of the grid. A row that crosses it keeps only
 its part east of it.
@@ -484,12 +486,13 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-100 um east of the keep-out, which leaves a channel from the corner north of the keep-out down to the band (the
-keep-out blocks every layer, and with the row 4.8 um away the corner's 173 nets to the band crossed it in global
-routing, ``runs/back_main.rst``; a 100 um channel overflowed 11% less than a 60 um one on the placement,
-``runs/grt_default_vias.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the core. Neighbouring
-pairs stand 4.8 um apart, and the channels share the rest of each row's width. The macros are fixed on the site
-grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
+100 um east of the keep-out, at x = 748.32 um on the sites, which leaves a channel from the corner north of the
+keep-out down to the band (the keep-out blocks every layer, and with the row 4.8 um away the corner's 173 nets to the
+band crossed it in global routing, ``runs/back_main.rst``; a 100 um channel overflowed 11% less than a 60 um one on
+the placement, ``runs/grt_default_vias.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the
+core. Neighbouring pairs stand 4.8 um apart before the macros snap to the sites, and 4.50 to 4.98 um after it
+(``build/pnr/grid.odb``). The channels share the rest of each row's width. The macros are fixed on the site grid,
+and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
 
 .. list-table:: Channels and band, floorplan stage
    :header-rows: 1
@@ -497,17 +500,17 @@ grid, and rows are cut 4.8 um east and west and 3.78 um north and south of each 
    * - area
      - extent
    * - north channel, between the pin edges
-     - 244.50 um wide, 784.48 um tall
+     - 233.94 um wide, 784.48 um tall
    * - south channel, between the pin edges
-     - 419.22 um wide, 784.48 um tall
+     - 418.26 um wide (channels 0 and 1) and 418.74 um wide (channels 2 and 3), 784.48 um tall
    * - band, between the macro rows' cut rows
      - y = 799.60 to 1,515.78 um (716.18 um)
    * - band west of the north row, below the keep-out
      - y = 799.60 to 1,213.38 um (413.78 um)
    * - north-west corner, above the keep-out
-     - x = 10.08 to 708.96 um, y = 1,799.28 to 2,305.80 um
+     - x = 10.08 to 748.32 um, y = 1,799.28 to 2,305.80 um
    * - channel between the keep-out and the north row
-     - x = 648.96 to 708.96 um
+     - x = 648.00 to 748.32 um (100.32 um)
 
 Pins. Each pin is placed on its track at an evenly spread position of its span, and the layers alternate. The east
 pins stand in the order of the table from the south.
@@ -543,16 +546,18 @@ pins stand in the order of the table from the south.
 
 Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then ``rx_valid[i]``, inputs in order from the west.
 Output k's pins run the same way. Inputs 8k+4 to 8k+7 serve south banks, and their words run down north channel k
-and across the band. North channels 1 to 3 carry 168 pins in 244.50 um, 1.46 um apart, which is the densest span.
+and across the band. North channels 1 to 3 carry 168 pins in 233.94 um, 1.39 um apart on average (0.96 to 1.44 um
+on the tracks, ``build/pnr/grid.odb``), which is the densest span.
 The supply taps are in the power grid section.
 
 Regions. The plan's regions (north-west corner, north channel k, south channel k, the band's column for each
 channel pair, the control island) are boxes for a table of densities; placement does not fence them. With the
-plan's assignment the north channels would hold their cells at 81% of their rows and the south channels at 73%
-(``build/pnr/reports/regions_planned.txt``), and fenced placements failed legalization. ``doc/floorplan.rst``
-gives the boxes and the placement method, and ``runs/placement_repaired.rst`` the table after placement: the cells
-fill 60.3% of all rows, and nine of 14 regions are over the 60% limit (densest 64.3%, south channel 1). This is
-open.
+plan's assignment north channels 1 to 3 would hold their cells at 90% of their rows and the south channels at 73%
+(``build/pnr/reports/regions_planned.txt``; 81% and 73% in ``runs/placement_unfenced.rst``), and
+fenced placements failed legalization. ``doc/floorplan.rst`` gives the boxes and the placement method. After the
+placement of ``build/pnr`` the cells fill 60.2% of all rows, and nine of 14 regions are over the 60% limit (densest
+64.7%, north channels 1 and 2; ``build/pnr/reports/regions.rst``). In ``runs/placement_repaired.rst`` the figures
+were 60.3%, nine of 14 and 64.3% (south channel 1). This is open.
 
 Clock tree
 ----------
@@ -791,8 +796,9 @@ Power grid
 Each rail, ``VDD`` and ``VSS``, enters the slice only at five TopMetal2 taps. The cells' ``VDD`` and ``VSS`` and the
 macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join the two nets. ``VDD!`` and ``VDDARRAY!`` both take 1.2 V, so both
 join ``VDD``. ``flow/grid.tcl`` builds the grid on the floorplan database with the settings of ``flow/config.tcl``.
-The figures below come from its report (``build/pnr/reports/grid.txt``) on the 98,706-cell netlist, where W is the
-die's width, 3,342.72 um. ``doc/grid.rst`` describes how the grid is built.
+The figures below come from its report (``build/pnr/reports/grid.txt``) and database (``build/pnr/grid.odb``) on
+the 92,617-cell netlist of the frozen RTL (commit 678fe05, the run of ``runs/back_frozen.rst``), where W is the die's
+width, 3,239.52 um. ``doc/grid.rst`` describes how the grid is built.
 
 Taps. VDD lies 20 um west and VSS 20 um east of each tap centre. Each tap is 30 um wide and 20 um deep from the
 die's edge. A TopVia2 array joins each tap to the TopMetal1 strap of its net that runs under it. The taps are the
@@ -806,27 +812,27 @@ block pins of ``VDD`` and ``VSS``.
      - VDD, x (um)
      - VSS, x (um)
    * - north
-     - W/6 = 557.12 um
-     - 522.12 to 552.12
-     - 562.12 to 592.12
+     - W/6 = 539.92 um
+     - 504.92 to 534.92
+     - 544.92 to 574.92
    * - north
-     - W/2 = 1,671.36 um
-     - 1,636.36 to 1,666.36
-     - 1,676.36 to 1,706.36
+     - W/2 = 1,619.76 um
+     - 1,584.76 to 1,614.76
+     - 1,624.76 to 1,654.76
    * - north
-     - 5W/6 = 2,785.60 um
-     - 2,750.60 to 2,780.60
-     - 2,790.60 to 2,820.60
+     - 5W/6 = 2,699.60 um
+     - 2,664.60 to 2,694.60
+     - 2,704.60 to 2,734.60
    * - south
-     - W/6 = 557.12 um
-     - 522.12 to 552.12
-     - 562.12 to 592.12
+     - W/6 = 539.92 um
+     - 504.92 to 534.92
+     - 544.92 to 574.92
    * - south
-     - 5W/6 = 2,785.60 um
-     - 2,750.60 to 2,780.60
-     - 2,790.60 to 2,820.60
+     - 5W/6 = 2,699.60 um
+     - 2,664.60 to 2,694.60
+     - 2,704.60 to 2,734.60
 
-Straps. The TopMetal1 pairs stand at W/6 + n W/24, a whole number of pairs (8) to each third of the die, so that a
+Straps. The TopMetal1 pairs stand at W/6 + n W/30, a whole number of pairs (10) to each third of the die, so that a
 pair lies under every tap.
 
 .. list-table:: Straps, ``flow/config.tcl`` and ``flow/grid.tcl``
@@ -844,15 +850,15 @@ pair lies under every tap.
      - the rows' rails
    * - TopMetal1
      - vertical
-     - 25 um
-     - W/24 = 139.28 um for a VDD and VSS pair
-     - VDD centred 20 um west and VSS 20 um east of x = W/6 + n W/24, one more pair at each end of the core,
-       from the die's south edge to its north edge
+     - 30 um
+     - W/30 = 107.985 um for a VDD and VSS pair
+     - VDD centred 20 um west and VSS 20 um east of x = W/6 + n W/30, n = -4 to 24 (29 pairs), and one more VDD
+       strap at x = 3,219.545 um, from the die's south edge to its north edge
    * - TopMetal2
      - horizontal
      - 30 um
-     - 100 um for a pair, VDD and VSS centres 50 um apart
-     - over the core
+     - 99.42 um for a pair, VDD and VSS centres 49.71 um apart
+     - 23 pairs between the taps' bands, VDD 25.00 um from the south edge, VSS 25.19 um from the north edge
    * - Metal5
      - horizontal
      - 2.81 um
@@ -866,17 +872,20 @@ Macro grid. A turned macro's supply pins are Metal4 lines that run east-west, 2.
 within 38.8 um of the pin edge, ``VDDARRAY!`` over the array) and ``VSS!`` lines alternating 5.62 um apart. The
 Metal5 straps lie on every fourth pair of lines. They come in two sets, because the lines shift by 8.835 um at the
 macro's middle. The lines are symmetric about the middle, so one set of offsets serves both R90 and R270. Via4
-arrays join the pins to the straps, and TopVia1 joins the straps to the TopMetal1 straps that cross the macro. The
-Metal5 tracks between the straps carry the signals that cross the macros east-west.
+arrays join the pins to the straps, and TopVia1 joins the straps to the TopMetal1 straps that cross the macro. Where
+a rail stack's TopVia1 array lies on such a crossing, within the TopVia1 spacing of the strap's own array, the grid
+stage removes the rail stack's array: 68 arrays on this floorplan (``build/pnr/grid.log``). The Metal5 tracks
+between the straps carry the signals that cross the macros east-west.
 
-Keep-out. No strap, rail or via enters the keep-out (x = 0 to 648.96 um, y = 1,213.38 to 1,799.28 um). The TopMetal1
-straps over its width end at its north and south edges. The W/6 taps (x = 522.12 to 592.12 um) lie over the
-keep-out's width but on the die's edges, clear of it. The TopMetal1 pair under them is cut in two by the keep-out.
-Its north parts start at y = 1,855.35 um (VSS) and 1,859.13 um (VDD), and its south parts end at y = 1,248.03 um
-(VDD) and 1,244.25 um (VSS), in ``build/pnr/grid.odb``. The north W/6 taps feed the TopMetal1 straps above the
-keep-out, and the south W/6 taps those below it. Both reach the rest of the core through the full-width TopMetal2
-straps north and south of the keep-out. The TopMetal2 straps at the keep-out's height start at the first TopMetal1
-strap of their net east of it. No supply current crosses the keep-out.
+Keep-out. No strap, rail or via enters the keep-out (x = 0 to 648.00 um, y = 1,213.38 to 1,799.28 um). The TopMetal1
+straps over its width end 3.15 to 6.93 um short of its north and south edges. The W/6 taps (x = 504.92 to 574.92 um)
+lie over the keep-out's width but on the die's edges, clear of it. The TopMetal1 pair under them is cut in two by
+the keep-out. Its north parts start at y = 1,802.43 um (VSS) and 1,806.21 um (VDD), and its south parts end at
+y = 1,210.23 um (VDD) and 1,206.45 um (VSS), in ``build/pnr/grid.odb``. The north W/6 taps feed the TopMetal1
+straps above the keep-out, and the south W/6 taps those below it. Both reach the rest of the core through the
+full-width TopMetal2 straps north and south of the keep-out. The TopMetal2 straps at the keep-out's height start at
+the first TopMetal1 strap of their net east of it, at x = 652.905 um (VSS) and 720.89 um (VDD). No supply current
+crosses the keep-out.
 
 Limits. The static IR drop must stay at or below 2% of 1.2 V on each rail at 1.25 times the peak workload's power.
 The drop of a resistive grid scales with its current, so the limit at the workload's own power is 1.6% (19.2 mV),
@@ -887,13 +896,14 @@ workload's power. The limits per layer, how each segment is judged, and the resu
 with the activity of the bench's workload run and each rail fed only at its five taps.
 
 Estimate at the grid stage. Until the workload's power is measured, the grid stage assumes 150 mW per 34,000
-standard cells, the same for every cell (435.5 mW for 98,706 cells), and for each macro the typical-corner Liberty
-energy of an access on A_CLK (68.90 pJ read, 80.02 pJ write), half reads and half writes, at 82.5% of the 120 MHz
-cycles (7.37 mW a macro, 117.9 mW in all). It spreads the unplaced cells evenly over the rows and feeds each rail at
-its taps only. The macro power rests on the typical-only energy, and the macros' inner grid is seen only through
-their pins, so these drops are estimates.
+standard cells, the same for every cell except the tie cells, which draw none (407.6 mW for the 92,383 cells of the
+netlist that are not tie cells), and for each macro the typical-corner Liberty energy of an access on A_CLK
+(68.90 pJ read, 80.02 pJ write), half reads and half writes, at 82.5% of the 120 MHz cycles (7.37 mW a macro,
+117.9 mW in all). It spreads the unplaced cells evenly over the rows and feeds each rail at its taps only. The macro
+power rests on the typical-only energy, and the macros' inner grid is seen only through their pins, so these drops
+are estimates.
 
-.. list-table:: Static drop estimate, grid stage, 553.4 mW (``build/pnr/reports/grid.txt``)
+.. list-table:: Static drop estimate, grid stage, 525.5 mW (``build/pnr/reports/grid.txt``, commit 678fe05)
    :header-rows: 1
 
    * - rail
@@ -901,13 +911,16 @@ their pins, so these drops are estimates.
      - share of 1.2 V
      - limit at the workload's power
    * - VDD
-     - 11.64 mV
-     - 0.970%
+     - 7.50 mV
+     - 0.625%
      - 19.2 mV (1.6%)
    * - VSS
-     - 19.38 mV
-     - 1.615%
+     - 8.35 mV
+     - 0.696%
      - 19.2 mV (1.6%)
 
-VSS is 0.18 mV over the limit in this estimate, at (1,039.91 um, 117.03 um) in south channel 1. The placement stage
-repeats the analysis on the placed cells.
+Both rails are within the limit in this estimate. The worst VDD point lies at (2,226.71 um, 778.31 um), at the
+north-east corner of south channel 2. The worst VSS point lies at (13.79 um, 1,032.19 um), at the west end of the
+rows below the keep-out. The placement stage repeats the analysis on the placed cells. On the placement of the same
+run (120,427 standard cells after repair, 633.7 mW assumed) the drop is 10.39 mV (0.866%) on VDD and 10.46 mV
+(0.872%) on VSS (``build/pnr/reports/place.txt``).

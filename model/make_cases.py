@@ -6,7 +6,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from xpt_model import (BIST_BUSY, BIST_DONE, BIST_PASS, BIST_START, CYCLES, DONT, EITHER, ERR_EAV_MISSING,
                        ERR_EXTRA_EAV, ERR_LN0_FLIP, ERR_XYZ, HELD, IN, INPUTS, OUT, OUTPUTS, PKG, REC_COUNT_MAX, ROOT,
-                       STATUS_LEAD_MASK, STATUS_LENGTH_MASK, STATUS_LINE_MASK, STATUS_LOCKED, SWITCH_RESET, WORD_MASK,
+                       STATUS_LEAD_MASK, STATUS_LEAD_SHIFT, STATUS_LENGTH_MASK, STATUS_LINE_MASK, STATUS_LOCKED,
+                       SWITCH_RESET, WORD_MASK,
                        Case, Input, Line, Model, RegOp, Reset, Timing, pulses_before)
 
 GENERATOR = "model/make_cases.py"
@@ -522,19 +523,74 @@ def regport():
     return case
 
 
+# BIST ENTRY AGAINST A LINE START
+# The bench's clocks are fixed, so the bank slices first see hold of the first run in one known cycle: 13 cycles
+# after the start write is issued (w + 2 for the write's register access w, measured on the RTL). A record is
+# confirmed 4 cycles after its LN1 word is at the pins. Input 22's confirmation falls in that first hold cycle, so
+# its record is cancelled; input 23's falls one cycle earlier and stands. If the register port or the tracker
+# moves either cycle, one of the two STATUS_B reads fails.
+ENTRY_HOLD_DELAY = 13
+CONFIRM_DELAY = 4
+ENTRY_CANCELLED = 22
+ENTRY_KEPT = 23
+
+
+def confirm_at(case, source, target, first_lead):
+    # Replaces an aligned input by one whose record of some line is confirmed in cycle target.
+    timing = Timing(case)
+    phase = case.inputs[source].phase
+    for lead in range(first_lead, first_lead + 64):
+        for step in range(CYCLES):
+            candidate = aligned(case, lead, (phase + step) % CYCLES)
+            case.inputs[source] = candidate
+            if any(timing.input_cycle(source, q + 5) + CONFIRM_DELAY == target for q in candidate.starts()):
+                return
+    raise ValueError(f"{case.name}: no input {source} is confirmed in cycle {target}")
+
+
+def standing_read(case, host, line, word, source, hold_first):
+    # STATUS_B read after a decision under hold: the lead of the newest record confirmed before hold_first.
+    timing = Timing(case)
+    op = case.regs[host.read(line, word, PKG["ADDR_STATUS_B"] + source)]
+    low = timing.line_cycle(op.line, op.word)
+    high = timing.line_cycle(op.due_line, op.due_word)
+    decided = [n for n in range(case.ref_lines) if timing.decision(n) + 4 < low]
+    if not decided or timing.decision(decided[-1]) <= hold_first or timing.decision(decided[-1] + 1) + 4 < high:
+        raise ValueError(f"{case.name}: the STATUS_B read of input {source} does not follow one decision under hold")
+    ref_line = decided[-1]
+    starts = [q for q in case.inputs[source].starts() if q >= 0]
+    c0 = max(timing.input_cycle(source, q) for q in starts
+             if timing.input_cycle(source, q + 5) + CONFIRM_DELAY < hold_first)
+    counted = timing.ref_slots_before(timing.decision(ref_line) - 1)
+    lead = min(REC_COUNT_MAX, counted - timing.ref_slots_before(c0)) - (counted - timing.line_slot(ref_line))
+    if not 0 <= lead < REC_COUNT_MAX:
+        raise ValueError(f"{case.name}: input {source} has a lead of {lead} under hold")
+    op.mask = STATUS_LEAD_MASK
+    op.value = lead << STATUS_LEAD_SHIFT
+    return lead
+
+
 def bist():
     case = Case("bist", [
         "A frame of 1,125 lines of 64 words (R7), with BIST started under full traffic at lines 100 and 400.",
         "Outputs show the even inputs until line 880 and go black during BIST and until the records refill, then",
-        "come back aligned. The even inputs have leads 2 words apart, so a line start straddles the end of BIST",
-        "(review case 3). March C- passes on all 16 macros; BIST_CTRL reads busy during a run and a second start",
-        "is ignored. From line 880 the outputs show the odd inputs, and the frame ends at line 1,125 and wraps",
-        "to line 1 in range. The even inputs stop at line 930 and read locked until their idle timeout and",
-        "unlocked after it. Input 30 sends no EAV in lines 600 to 735, longer than its word count reaches."],
+        "come back aligned. The even inputs other than 22 have leads 2 words apart, so a line start straddles the",
+        "end of BIST (review case 3). Input 22's line start is confirmed in the first cycle in which the bank",
+        "slices see hold of the first run, and input 23's one cycle earlier: STATUS_B under hold shows that input",
+        "22's record was cancelled and input 23's stands. March C- passes on all 16 macros; BIST_CTRL reads busy",
+        "during a run and a second start is ignored. From line 880 the outputs show the odd inputs, and the frame",
+        "ends at line 1,125 and wraps to line 1 in range. The even inputs stop at line 930 and read locked until",
+        "their idle timeout and unlocked after it. Input 30 sends no EAV in lines 600 to 735, longer than its word",
+        "count reaches."],
         ref_length=64, ref_pre=6, ref_frame=1125, ref_lines=6 + 1125 + 3)
     for s in range(INPUTS):
         lead = (s // 2) * 2 if s % 2 == 0 else (s * 7) % 40
         case.inputs.append(aligned(case, lead, (s * 31) % CYCLES))
+    timing = Timing(case)
+    entry = frame_line(case, 0, 100)
+    hold_first = timing.line_cycle(entry, 30) + ENTRY_HOLD_DELAY
+    confirm_at(case, ENTRY_CANCELLED, hold_first, 22)
+    confirm_at(case, ENTRY_KEPT, hold_first - 1, 22)
     # input 30 sends no EAV for 136 lines (8,704 words): its unlocked word count saturates, then it locks again
     thirty = case.inputs[30]
     for number in range(600, 736):
@@ -550,6 +606,9 @@ def bist():
         start = frame_line(case, 0, number)
         host.free = 0
         case.bist.append(host.write(start, word, PKG["ADDR_BIST_CTRL"], BIST_START))
+        if start == entry:
+            standing_read(case, host, start + 1, 40, ENTRY_CANCELLED, hold_first)
+            standing_read(case, host, start + 2, 40, ENTRY_KEPT, hold_first)
         during = start + 20
         host.read(during, 0, PKG["ADDR_BIST_CTRL"], WORD_MASK, BIST_BUSY)
         host.write(during, 0, PKG["ADDR_BIST_CTRL"], BIST_START)

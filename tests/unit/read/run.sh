@@ -60,9 +60,11 @@ for seed in 1 2 3; do
   run pass sched "" +seed=$seed
 done
 run pass sched "" +seed=4 +hold_every=0
-# bad inputs: readers faster than one row per 4 cycles overflow a packer; a write over a read
+# bad inputs: readers faster than one row per 4 cycles overflow a packer; a write over a read; a turn held
 run fail sched "a row completes before the last is granted" +reader_pace=3
 run fail sched "a read waits while the bank is free" +swap_at=5100
+run fail sched "two reads: the reader served last goes first" +stuck_read_turn_at=5100
+run fail sched "two writes: the writer served last goes first" +stuck_write_turn_at=5100
 
 # READ SIDE
 RTL="rtl/xpt_pkg.sv tests/models/sg13g2_slgcp_1.sv rtl/clk_gate.sv rtl/ref_timing.sv rtl/bank_sched.sv rtl/read_side.sv"

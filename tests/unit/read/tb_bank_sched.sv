@@ -7,6 +7,8 @@ module tb_bank_sched;
   int reader_pace;                // cycles from a reader's request to its next, at least
   int hold_every;                 // cycles between hold windows, 0 for none
   int swap_at;                    // one cycle in which the bench spoils the read priority
+  int stuck_read_turn_at;         // from this cycle the bench holds the readers' turn for 200 cycles
+  int stuck_write_turn_at;        // the same for the writers' turn
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -63,6 +65,11 @@ module tb_bank_sched;
   int          longest_write;
   int          reads;
   int          writes;
+  // turns: the reader and the writer served last (1 for input 2b+1, so 2b goes first after reset)
+  logic        rd_served_last;
+  logic        wr_served_last;
+  int          read_contests;
+  int          write_contests;
   // expected command and read data valid, by cycle
   logic        want_men [4];
   logic        want_wen [4];
@@ -76,6 +83,8 @@ module tb_bank_sched;
     if (!$value$plusargs("reader_pace=%d", reader_pace)) reader_pace = 4;
     if (!$value$plusargs("hold_every=%d", hold_every)) hold_every = 5000;
     if (!$value$plusargs("swap_at=%d", swap_at)) swap_at = -1;
+    if (!$value$plusargs("stuck_read_turn_at=%d", stuck_read_turn_at)) stuck_read_turn_at = -1;
+    if (!$value$plusargs("stuck_write_turn_at=%d", stuck_write_turn_at)) stuck_write_turn_at = -1;
     void'($urandom(seed));
     t = 0;
     failures = 0;
@@ -83,6 +92,10 @@ module tb_bank_sched;
     longest_write = 0;
     reads = 0;
     writes = 0;
+    rd_served_last = 1'b1;
+    wr_served_last = 1'b1;
+    read_contests = 0;
+    write_contests = 0;
     for (int j = 0; j < 2; j++) begin
       in_history[j] = 3'b010;
       in_count[j] = 0;
@@ -117,6 +130,29 @@ module tb_bank_sched;
       #1;
       release u_sched.read_grant;
       release u_sched.write_grant;
+    end
+  end
+
+  // Bench faults for the turn checks' own tests: the scheduler's turn register held for 200 cycles.
+  initial begin
+    wait (rst_n);
+    if (stuck_read_turn_at >= 0) begin
+      wait (t == stuck_read_turn_at);
+      force u_sched.rd_last = 1'b1;
+      repeat (200) @(posedge clk);
+      #1;
+      release u_sched.rd_last;
+    end
+  end
+
+  initial begin
+    wait (rst_n);
+    if (stuck_write_turn_at >= 0) begin
+      wait (t == stuck_write_turn_at);
+      force u_sched.wr_last = 1'b1;
+      repeat (200) @(posedge clk);
+      #1;
+      release u_sched.wr_last;
     end
   end
 
@@ -155,6 +191,19 @@ module tb_bank_sched;
     if (!hold && rd_req != 0 && rd_gnt == 0) fail("a read waits while the bank is free");
     if (!hold && rd_req == 0 && wr_req != 0 && wr_gnt == 0) fail("a write waits while the bank is free");
     if (wr_gnt != 0 && rd_req != 0) fail("a write goes before a read");
+
+    // TURNS
+    // Two readers, or two writers, that ask in one cycle: the one not served last goes first.
+    if (!hold && rd_req == 2'b11) begin
+      read_contests++;
+      if (rd_gnt != (rd_served_last ? 2'b01 : 2'b10)) fail("two reads: the reader served last goes first");
+    end
+    if (!hold && rd_req == 2'b00 && wr_req == 2'b11) begin
+      write_contests++;
+      if (wr_gnt != (wr_served_last ? 2'b01 : 2'b10)) fail("two writes: the writer served last goes first");
+    end
+    if (rd_gnt != 2'b00) rd_served_last = rd_gnt[1];
+    if (wr_gnt != 2'b00) wr_served_last = wr_gnt[1];
 
     // COMMANDS AND READ DATA
     slot = t % 4;
@@ -227,7 +276,10 @@ module tb_bank_sched;
     if (t >= cycles) begin
       $display("%0d reads, %0d writes in %0d cycles; longest read wait %0d, longest write wait %0d cycles",
                reads, writes, t, longest_read, longest_write);
+      $display("%0d cycles with two read requests, %0d with two write requests and no read", read_contests,
+               write_contests);
       if (reads == 0 || writes == 0) fail("no traffic");
+      if (read_contests == 0 || write_contests == 0) fail("no two requests of one kind in one cycle");
       if (longest_read > 1) fail("a read waited more than 1 cycle");
       if (longest_write > 3) fail("a write waited more than 3 cycles");
       if (failures != 0) begin
