@@ -25,13 +25,13 @@ check-coverage:
 	signoff run $(CONFIG) --only design,bench,coverage --out $(OUT)/coverage
 
 # Every stage to the GDS and the views, signoff's run, then the own checks of the final layout:
-# floorplan targets and region table, clock latency and skew, current density, scan flush (and
+# floorplan targets and region table, clock latency and skew, current density, drop maps, scan flush (and
 # its broken copy, which must fail) and the drop analysis's feed points. Every check runs even
 # when one before it fails.
 signoff: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	status=0; \
 	signoff run $(CONFIG) --out $(OUT)/signoff || status=1; \
-	$(MAKE) -k final-check clock-final em-check scan-flush scan-flush-broken power-sources-check || status=1; \
+	$(MAKE) -k final-check clock-final em-check ir-maps scan-flush scan-flush-broken power-sources-check || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -53,7 +53,8 @@
       "tests/cases/switch.txt",
       "tests/cases/regport.txt",
       "tests/cases/bist.txt",
-      "tests/cases/loss.txt"
+      "tests/cases/loss.txt",
+      "tests/cases/bist_fault.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -65,7 +66,8 @@
       "+test=switch",
       "+test=regport",
       "+test=bist",
-      "+test=loss"
+      "+test=loss",
+      "+test=bist_fault +sram_bridge_bank=2 +sram_bridge_addr=100 +sram_bridge_bit=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,7 +18,7 @@ POWER_CLOCK_DB ?= $(POWER_DB)
 POWER_CLOCK_SDC ?= constraints/func.sdc
 POWER_CLOCK_SPEF ?=
 
-.PHONY: em-check em-check-cases power-sources power-sources-check clock-report
+.PHONY: em-check em-check-cases ir-maps power-sources power-sources-check clock-report
 
 # straps and vias of both rails at 1.25 times the workload's power, from sign-off's drop analysis
 em-check:
@@ -41,6 +41,15 @@ em-check-cases:
 		--work $(POWER_DIR)/cases/missing; test $$? -eq 2
 	$(POWER_EM) --db $(POWER_CASES)/straps.def --ir $(POWER_CASES)/within --report $(POWER_CASES)/report.json \
 		--tech-lef $(POWER_DIR)/cases/no_limit.lef --work $(POWER_DIR)/cases/no_limit; test $$? -eq 2
+
+# maps of the static drop of both rails, from sign-off's drop analysis, over the placement's layout
+POWER_LAYOUT ?= build/pnr/reports/regions.tsv
+ir-maps:
+	mkdir -p $(POWER_DIR)
+	$(POWER_PYTHON) scripts/ir_map.py $(POWER_SIGNOFF)/ir/VDD.voltage.csv $(POWER_LAYOUT) $(POWER_DIR)/ir_VDD.png \
+		| tee $(POWER_DIR)/ir_maps.txt; test $${PIPESTATUS[0]} -eq 0
+	$(POWER_PYTHON) scripts/ir_map.py $(POWER_SIGNOFF)/ir/VSS.voltage.csv $(POWER_LAYOUT) $(POWER_DIR)/ir_VSS.png --ground \
+		| tee -a $(POWER_DIR)/ir_maps.txt; test $${PIPESTATUS[0]} -eq 0
 
 # drop-analysis feed points at the ten taps of the grid database
 power-sources:

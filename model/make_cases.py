@@ -645,6 +645,48 @@ def bist_checked(model):
             expect(model, source, frame_line(case, 1, number), (IN,))
 
 
+# BIST WITH A FAULTY MACRO
+# The bench runs this case with the macro model's bridge between two bits of one word in bank 2 (design.json).
+FAULT_BANK = 2
+
+
+def bist_fault():
+    case = Case("bist_fault", [
+        "Lines of 64 words and one BIST run under traffic, for the run whose macro model shorts two adjacent bits",
+        "of one word in bank 2. The solid background writes the two bits alike and passes; the checkerboard",
+        "writes them apart and fails. BIST_CTRL reads done without pass and BIST_FAIL names bank 2 alone.",
+        "Inputs 4 and 5, whose rows are in bank 2, send nothing, so no traffic meets the fault; outputs 4 and 5",
+        "stay black and the other outputs go black during BIST and come back aligned."],
+        ref_length=64, ref_pre=6, ref_frame=125, ref_lines=6 + 124)
+    silent = (2 * FAULT_BANK, 2 * FAULT_BANK + 1)
+    for s in range(INPUTS):
+        case.inputs.append(aligned(case, (s * 7) % 40, (s * 31) % CYCLES))
+        if s in silent:
+            case.inputs[s].stop = 0
+    host = Host(case)
+    start = frame_line(case, 0, 6)
+    case.bist.append(host.write(start, 30, PKG["ADDR_BIST_CTRL"], BIST_START))
+    host.read(start + 20, 0, PKG["ADDR_BIST_CTRL"], WORD_MASK, BIST_BUSY)
+    end = start + 102
+    host.read(end, 10, PKG["ADDR_BIST_CTRL"], WORD_MASK, BIST_DONE)
+    host.read(end, 10, PKG["ADDR_BIST_FAIL"], WORD_MASK, 1 << FAULT_BANK)
+    for s in (0, 2 * FAULT_BANK, 2 * FAULT_BANK + 1, 31):
+        host.read(end + 4, 10, PKG["ADDR_STATUS_A"] + s)
+    return case
+
+
+def bist_fault_checked(model):
+    case = model.case
+    for source in range(OUTPUTS):
+        if source in (2 * FAULT_BANK, 2 * FAULT_BANK + 1):
+            for line in range(case.ref_lines):
+                expect(model, source, line, (OUT,))
+            continue
+        expect(model, source, frame_line(case, 0, 4), (IN,))
+        expect(model, source, frame_line(case, 0, 60), (HELD,))
+        expect(model, source, case.ref_lines - 1, (IN,))
+
+
 def loss():
     case = Case("loss", [
         "Lines of 500 words, every input aligned with a lead of 0 to 441 words. Each input has an EAV at a wrong",
@@ -684,9 +726,9 @@ def loss_checked(model):
 
 
 CASES = {"workload": workload, "leads": leads, "errors": errors, "lines": lines, "switch": switch,
-         "regport": regport, "bist": bist, "loss": loss}
+         "regport": regport, "bist": bist, "loss": loss, "bist_fault": bist_fault}
 CHECKS = {"leads": leads_checked, "errors": errors_checked, "lines": lines_checked, "switch": switch_checked,
-          "bist": bist_checked, "loss": loss_checked}
+          "bist": bist_checked, "loss": loss_checked, "bist_fault": bist_fault_checked}
 
 
 def main():

@@ -9,6 +9,8 @@ gds = "build/final/shorebird_xpt.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# The kit's read and write behaviour, and a plusarg that shorts two bits of one word for the BIST fault run.
+model = ["tb/sram_model.sv"]
 
 [decks]
 # The kit's extra rules are left out, as a release of a design of over 10,000 cells leaves them

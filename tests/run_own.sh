@@ -40,6 +40,7 @@ run xcheck bash tests/own/xcheck/run.sh
 # OWN SCRIPTS ON THEIR CASES
 run em_cases make -s em-check-cases
 run cell_count_unparsed bash -c '! python3 scripts/cell_count.py tests/cases/cell_count_unparsed.v'
+run ir_map_unparsed bash -c '! python3 scripts/ir_map.py tests/cases/ir_map/unparsed.csv /dev/null /tmp/ir_map_unparsed.png'
 
 echo "own tests failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
