@@ -121,15 +121,19 @@ set time_hold [expr {[clock seconds] - $start}]
 timing_summary $timing_file repair_hold
 report_cell_counts $cells_file repair_hold
 
+# Cells that repair left alone are locked for the legalization and get their own status back
+# after it: the macros stay FIRM.
 set start [clock seconds]
+set locked {}
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
+    lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement -max_displacement $legal_reach
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
 }
 
 # NETS TO REROUTE
