@@ -6,12 +6,12 @@ peak workload's power, which is the specification's 2% at 1.25 times that power,
 grid scales with its current. Straps and vias are held to 70% of the technology's DC current limit at 1.25 times
 the workload's power.
 
-None of the runs below has given a figure yet. In the first whole sign-off run (``runs/signoff_first.rst``, on the
-routed database of ``runs/back_routed.rst``) the ``power`` and ``ir`` checks did not run, because the parasitics did
-not fit the layout, and ``make em-check`` failed as unable to run, because the report had no power figure. The
-tables list what is measured, and they are filled from the sign-off run of the final database. The estimates at the
+The figures below come from the sign-off run of the final database of ``runs/back_frozen.rst`` (RTL of commit
+678fe05, flow of commit 82e9192, ``build/out/signoff``). In the first whole sign-off run (``runs/signoff_first.rst``)
+the ``power`` and ``ir`` checks did not run, because the parasitics did not fit the layout. The estimates at the
 assumed power, from the grid and placement stages of ``build/pnr`` (commit 678fe05), are in ``doc/grid.rst`` and in
-the specification's power grid section.
+the specification's power grid section; they assumed 525.5 to 633.7 mW, against the 263.2 mW measured on the
+workload.
 
 Drop and current runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -95,15 +95,18 @@ Static IR drop
      - limit
      - worst instance
    * - VDD
-     - not run
-     - not run
+     - 5.73 mV, 0.477% (263.2 mW)
+     - 7.16 mV, 0.597% (scaled)
      - 1.6% (workload), 2% (1.25 times)
-     -
+     - at (2,221.2, 377.5) um, in south channel 2
    * - VSS
-     - not run
-     - not run
+     - 4.62 mV, 0.385% (263.2 mW)
+     - 5.78 mV, 0.481% (scaled)
      - 1.6% (workload), 2% (1.25 times)
-     -
+     - at (741.8, 1,614.1) um, in the channel beside the keep-out
+
+The maps (``make ir-maps``, ``scripts/ir_map.py``; the worst drop of each 25 um tile) are ``runs/frozen_ir_VDD.png``
+and ``runs/frozen_ir_VSS.png``. The drop at 1.25 times the power is the measured drop scaled by 1.25.
 
 Electromigration at 1.25 times the workload's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,14 +123,128 @@ The table takes the worst segment of each rail and layer from ``make em-check``.
      - current
      - share of the limit
    * - VDD
-     - not run
-     -
-     -
-     -
-     -
+     - Metal1
+     - (2,691.0, 22.7)
+     - 0.440 um
+     - 0.1549 mA
+     - 35.2%
+   * - VDD
+     - Via1
+     - (2,679.5, 22.7)
+     - 8.0 cuts
+     - 0.1906 mA
+     - 6.0%
+   * - VDD
+     - Via2
+     - (2,679.6, 22.7)
+     - 8.0 cuts
+     - 0.1906 mA
+     - 6.0%
+   * - VDD
+     - Via3
+     - (2,679.6, 22.7)
+     - 8.0 cuts
+     - 0.1906 mA
+     - 6.0%
+   * - VDD
+     - Via4
+     - (2,684.5, 2,297.8)
+     - 9.7 cuts
+     - 1.0140 mA
+     - 26.1%
+   * - VDD
+     - Metal5
+     - (2,693.7, 2,297.2)
+     - 2.810 um
+     - 1.3175 mA
+     - 23.4%
+   * - VDD
+     - TopVia1
+     - (2,680.5, 2,296.6)
+     - 3.4 cuts
+     - 0.7491 mA
+     - 15.6%
+   * - VDD
+     - TopMetal1
+     - (1,591.9, 2,313.0)
+     - 30.000 um
+     - 33.2950 mA
+     - 7.4%
+   * - VDD
+     - TopVia2
+     - (530.7, 125.7)
+     - 3.1 cuts
+     - 1.4000 mA
+     - 4.5%
+   * - VDD
+     - TopMetal2
+     - (2,671.8, 2,289.5)
+     - 30.000 um
+     - 54.0025 mA
+     - 11.3%
    * - VSS
-     - not run
-     -
-     -
-     -
-     -
+     - Metal1
+     - (2,735.3, 26.5)
+     - 0.440 um
+     - 0.1401 mA
+     - 31.8%
+   * - VSS
+     - Via1
+     - (559.8, 2,294.5)
+     - 8.0 cuts
+     - 0.1921 mA
+     - 6.0%
+   * - VSS
+     - Via2
+     - (559.9, 2,294.5)
+     - 8.0 cuts
+     - 0.1921 mA
+     - 6.0%
+   * - VSS
+     - Via3
+     - (559.9, 2,294.5)
+     - 8.0 cuts
+     - 0.1921 mA
+     - 6.0%
+   * - VSS
+     - Via4
+     - (2,708.3, 2,291.5)
+     - 10.6 cuts
+     - 1.8862 mA
+     - 44.6%
+   * - VSS
+     - Metal5
+     - (2,705.1, 2,291.2)
+     - 2.810 um
+     - 1.8462 mA
+     - 32.9%
+   * - VSS
+     - TopVia1
+     - (2,706.8, 2,291.1)
+     - 3.7 cuts
+     - 1.7950 mA
+     - 35.0%
+   * - VSS
+     - TopMetal1
+     - (2,730.5, 2,254.6)
+     - 30.000 um
+     - 26.7925 mA
+     - 6.0%
+   * - VSS
+     - TopVia2
+     - (2,719.6, 2,265.1)
+     - 6.5 cuts
+     - 2.4238 mA
+     - 3.7%
+   * - VSS
+     - TopMetal2
+     - (552.1, 21.7)
+     - 30.000 um
+     - 55.8575 mA
+     - 11.6%
+
+``make em-check`` (``scripts/em_check.py``) on the sign-off run's currents at 1.25 times 263.23 mW: "EM PASS: 2012161
+strap and via segments within 70% of the limit" (``build/power/em/em_check.txt``). The worst judged segment is the
+VSS Via4 array at (2,708.3, 2,291.5) um, on an SRAM strap under the north 5W/6 VSS tap, at 44.6% of the
+limit. Segments in the metal of cells' and macros' own pins are not judged; the worst of them is a Metal1 pin at
+(2,682.4, 15.5) um at 94.8%.

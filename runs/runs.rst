@@ -216,3 +216,43 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/trial_channel100.rst``
+   * - full pass on the frozen RTL: synthesis to placement, 2026-12-21 01:44
+     - 92,617 cells (RTL of commit 678fe05)
+     - detailed placement with timing repair, congestion route
+     - +0.064 (slow, func)
+     - 0
+     - n/m
+     - 3,100 (5 rounds)
+     - n/m
+     - 52.92% at the floorplan
+     - ``runs/back_frozen.rst``
+   * - same: global route stage, 02:11
+     - 132,534 cells after the tree; 134,670 after the stage
+     - global route with repair and antenna cells
+     - -0.093 (slow, global-route parasitics, after the antenna cells)
+     - -0.260
+     - -0.227 slow, -0.721 fast (one scan connection)
+     - 7,023 (10 rounds)
+     - n/m
+     - n/m
+     - ``runs/back_frozen.rst``
+   * - same: detailed route (9 rounds, no antenna round) and ECO, 02:58
+     - 134,959 cells
+     - ECO, GDS and views
+     - -0.701 extracted before the ECO; -0.075 after it (slow)
+     - -22.985; -0.119
+     - +0.001 slow, -0.014 fast after the ECO
+     - n/m
+     - 3,816 after the route, 3,743 after the ECO
+     - 3,082,432 (66.78% of the free core)
+     - ``runs/back_frozen.rst``
+   * - same: whole sign-off run, 04:41
+     - 134,943 placed cells
+     - GDS and views
+     - -0.074 (slow, func and bist, extracted)
+     - -0.119
+     - -0.014 fast, -0.011 typical
+     - n/m
+     - 3,679 router markers; DRC 317; LVS 25 shorts
+     - 3,082,432
+     - ``runs/back_frozen.rst``
