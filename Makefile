@@ -8,6 +8,19 @@ OUT := build/out
 
 all: place
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each stage's output depends
+# on a stamp file beside it that lists the checksums of its inputs, and the settings text given; the
+# stamp is rewritten only when that list changes. $(call content_stamp,STAMP,FILES,TEXT) makes its rule.
+.PHONY: FORCE
+FORCE:
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ echo 'settings: $(3)'; sha256sum $(2); } > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
 include $(sort $(wildcard flow/*.mk))
 include $(wildcard tb/bench.mk)
 

@@ -29,31 +29,38 @@ eco: $(BACK_DIR)/eco.odb
 finish: $(BACK_FINAL).gds
 views: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 
-$(BACK_DIR)/scan.odb: flow/scan.tcl $(BACK_COMMON) $(BACK_PLACED)
+$(BACK_DIR)/scan.odb: $(BACK_DIR)/scan.inputs
 	$(call BACK_STAGE,scan,,scan)
+$(eval $(call content_stamp,$(BACK_DIR)/scan.inputs,flow/scan.tcl $(BACK_COMMON) $(BACK_PLACED),))
 
-$(BACK_DIR)/cts.odb: flow/cts.tcl $(BACK_COMMON) $(BACK_DIR)/scan.odb
+$(BACK_DIR)/cts.odb: $(BACK_DIR)/cts.inputs
 	$(call BACK_STAGE,cts,,cts)
+$(eval $(call content_stamp,$(BACK_DIR)/cts.inputs,flow/cts.tcl $(BACK_COMMON) $(BACK_DIR)/scan.odb,))
 
 # Global route is its own checkpoint, to be judged before detailed routing starts.
-$(BACK_DIR)/grt.odb: flow/route.tcl $(BACK_COMMON) $(BACK_DIR)/cts.odb
+$(BACK_DIR)/grt.odb: $(BACK_DIR)/grt.inputs
 	$(call BACK_STAGE,grt,BACK_ROUTE_STAGE=global,route)
+$(eval $(call content_stamp,$(BACK_DIR)/grt.inputs,flow/route.tcl $(BACK_COMMON) $(BACK_DIR)/cts.odb,))
 
-$(BACK_DIR)/route.odb: flow/route.tcl $(BACK_COMMON) $(BACK_DIR)/grt.odb
+$(BACK_DIR)/route.odb: $(BACK_DIR)/route.inputs
 	$(call BACK_STAGE,route,BACK_ROUTE_STAGE=detailed,route)
+$(eval $(call content_stamp,$(BACK_DIR)/route.inputs,flow/route.tcl $(BACK_COMMON) $(BACK_DIR)/grt.odb,))
 
-$(BACK_DIR)/eco.odb: flow/eco.tcl $(BACK_COMMON) $(BACK_DIR)/route.odb
+$(BACK_DIR)/eco.odb: $(BACK_DIR)/eco.inputs
 	$(call BACK_STAGE,eco,,eco)
+$(eval $(call content_stamp,$(BACK_DIR)/eco.inputs,flow/eco.tcl $(BACK_COMMON) $(BACK_DIR)/route.odb,))
 
-$(BACK_FINAL).gds: flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco.odb
+$(BACK_FINAL).gds: $(BACK_DIR)/finish.inputs
 	$(call BACK_STAGE,finish,,finish)
+$(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco.odb,))
 
 # Block views in one session; each corner's timing model and parasitics in a session of its own.
-$(BACK_VIEWS_DIR)/$(BACK_TOP).lef: flow/views.tcl $(BACK_COMMON) $(BACK_FINAL).gds
+$(BACK_VIEWS_DIR)/$(BACK_TOP).lef: $(BACK_DIR)/views.inputs
 	$(call BACK_STAGE,views_block,BACK_VIEW=block,views)
 	$(call BACK_STAGE,views_slow,BACK_VIEW=slow,views)
 	$(call BACK_STAGE,views_typ,BACK_VIEW=typ,views)
 	$(call BACK_STAGE,views_fast,BACK_VIEW=fast,views)
+$(eval $(call content_stamp,$(BACK_DIR)/views.inputs,flow/views.tcl $(BACK_COMMON) $(BACK_FINAL).gds,))
 
 # Insertion delay and skew of each clock, with the SRAM clock pins' advance, the clock nets'
 # fanout and the clock pins' transition, at slow, typical (where the transition limit holds)

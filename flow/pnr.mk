@@ -27,19 +27,22 @@ grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/place.odb
 pin-trial: $(PNR_DIR)/pin_trial.odb
 
-$(PNR_DIR)/floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST)
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	$(call PNR_STAGE,floorplan)
+$(eval $(call content_stamp,$(PNR_DIR)/floorplan.inputs,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST),$(PNR_SDC)))
 
-$(PNR_DIR)/grid.odb: flow/grid.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/grid.odb: $(PNR_DIR)/grid.inputs
 	$(call PNR_STAGE,grid)
+$(eval $(call content_stamp,$(PNR_DIR)/grid.inputs,flow/grid.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb,))
 
-$(PNR_DIR)/place.odb: flow/place.tcl $(PNR_COMMON) $(PNR_DIR)/grid.odb $(wildcard $(PNR_SDC))
+$(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs
 	$(call PNR_STAGE,place)
 	$(PNR_PYTHON) scripts/place_picture.py $(PNR_DIR)/reports/regions.tsv $(PNR_DIR)/reports/place.png
 	$(PNR_PYTHON) scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt $(PNR_DIR)/reports/regions.tsv \
 	  $(PNR_DIR)/reports/congestion.png > $(PNR_DIR)/reports/congestion.txt
 	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/reports/regions.tsv --rst $(PNR_DIR)/reports/regions.rst \
 	  || echo "place: a region is over its density limit; see $(PNR_DIR)/reports/regions.rst"
+$(eval $(call content_stamp,$(PNR_DIR)/place.inputs,flow/place.tcl $(PNR_COMMON) $(PNR_DIR)/grid.odb $(wildcard $(PNR_SDC)),))
 
 # setup at the slow corner on the placement, in the func and bist modes, one session each
 place-timing: $(PNR_DIR)/place.odb flow/place_timing.tcl
@@ -48,10 +51,11 @@ place-timing: $(PNR_DIR)/place.odb flow/place_timing.tcl
 	    flow/place_timing.tcl || exit 1; \
 	done
 
-$(PNR_DIR)/pin_trial.odb: flow/pin_trial.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb
+$(PNR_DIR)/pin_trial.odb: $(PNR_DIR)/pin_trial.inputs
 	$(call PNR_STAGE,pin_trial)
 	$(PNR_OPENROAD) -python -exit scripts/pin_access.py $@ --drc $(PNR_DIR)/reports/pin_trial_drc.rpt \
 	  --report $(PNR_DIR)/reports/pin_access.txt
+$(eval $(call content_stamp,$(PNR_DIR)/pin_trial.inputs,flow/pin_trial.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb,))
 
 # Floorplan checks on the grid (53%) and placed databases, seen to fail on a moved pin, the region table, the
 # placed drop, then signoff's early checks of the constraints. Every step runs; the target fails if any failed.

@@ -30,8 +30,11 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# design.json is read for the top, the files and the period, which the stamp's settings text holds; the
+# bench's entries in it do not touch synthesis.
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	$(call SYNTH_RUN,$(SYNTH_DIR),$(SYNTH_RAB_DEPTH))
+$(eval $(call content_stamp,$(SYNTH_NETLIST).inputs,flow/synth.tcl $(SYNTH_FILES),$(SYNTH_TOP) $(SYNTH_PERIOD_PS) $(SYNTH_RAB_DEPTH)))
 
 # read-ahead depths 3 to 5, for the size table
 $(SYNTH_DIR)/depth_%/$(SYNTH_TOP).v: $(SYNTH_INPUTS)

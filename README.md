@@ -69,8 +69,8 @@ The project needs these tools on PATH, as this machine provides them:
 `build/` holds every result and is not committed. `make` rebuilds through placement from the committed files;
 `make signoff` builds every stage to the GDS and the views, runs `signoff run` and then the own checks of the final
 layout (floorplan targets, region table, clock latency and skew, current density, drop maps, scan flush and its
-broken copy, feed points). `make` dates its stages: a change to any input, `design.json` included, rebuilds every
-stage after it.
+broken copy, feed points). A stage is redone when the content of its inputs changes, not their dates: each database has a
+stamp of its inputs' checksums beside it (`*.inputs`).
 
 ## State
 
