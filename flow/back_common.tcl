@@ -37,6 +37,7 @@ proc read_flow_views {db_file tree_built} {
       -liberty [list [file rootname [file tail $cell_libs($corner)]] [file rootname [file tail $sram_libs($corner)]]]
   }
   source $rc_script
+  set_fitted_layer_caps
   set_routing_layers -signal [join $signal_layers -] -clock Metal3-Metal5
   set_dont_use $repair_dont_use
   # Metal2 and Metal3 carry the cell and macro pins: the adjustments of flow/config.tcl, which
@@ -52,6 +53,22 @@ proc read_flow_views {db_file tree_built} {
   }
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+# WIRE CAPACITANCE
+# The signal layers' fitted capacitance of flow/config.tcl in place of the platform's, for each
+# scene, scaled by corner as extraction scales it. Resistance stays the platform's.
+proc set_fitted_layer_caps {} {
+  global layer_cap_slow extraction_scale flow_corners
+  set tech [ord::get_db_tech]
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    set scale [expr {[dict get $extraction_scale $corner] / [dict get $extraction_scale slow]}]
+    dict for {name ff_per_um} $layer_cap_slow {
+      set layer [$tech findLayer $name]
+      est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] [expr {$ff_per_um * 1e-9 * $scale}]
+    }
+  }
 }
 
 # SLACK
@@ -78,7 +95,7 @@ proc timing_summary {file label} {
 # capacitance scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast one.
 # Writes STEM_CORNER.spef for each corner named and returns the files.
 proc extract_corner_spefs {stem corners} {
-  global tech_lef platform_dir
+  global tech_lef platform_dir extraction_scale
   set stream [open $tech_lef]
   set lef_text [regsub -all -line {#.*$} [read $stream] ""]
   close $stream
@@ -98,7 +115,7 @@ proc extract_corner_spefs {stem corners} {
   file delete ${stem}_nominal.spef
   set files {}
   foreach corner $corners {
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set scale [dict get $extraction_scale $corner]
     set file ${stem}_$corner.spef
     set stream [open $file w]
     puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]

@@ -42,6 +42,11 @@ proc plain_name {name} {
 # FLOORPLAN
 # Utilization = standard-cell area / (core - macro footprints - keep-out).
 set utilization [setting PNR_UTILIZATION 0.53]
+# Routed standard-cell area over the synthesized netlist's: scan flops, tie cells, the clock tree,
+# repair, hold and antenna cells add to it. 3,082,432 um2 after routing against 2,440,497 um2
+# synthesized (runs/back_frozen.rst). The outline is sized so that the routed cells fill the
+# planned utilization; the floorplan then holds utilization / cell_growth.
+set cell_growth 1.263
 set aspect 1.4
 set site CoreSite
 set site_width 0.48
@@ -95,6 +100,16 @@ set cell_mw_per_cell [expr {150.0 / 34000.0}]
 set sram_access_rate 0.825
 set clock_mhz 120.0
 set ir_limit_pct 1.6
+
+# WIRE CAPACITANCE
+# Signal layers' capacitance at the slow corner in fF/um, fitted by least squares to the extracted
+# wire capacitance of the 32,953 nets whose global route exceeds 100 um (ECO stage,
+# runs/back_frozen.rst). The platform's values are 0.169, 0.183, 0.167 and 0.086 fF/um: on that
+# layout, nets over 300 um read 0.7 times their extracted capacitance, and repair before the ECO
+# left 94 slew and 110 capacitance misses. Extraction scales capacitance by corner as below
+# (flow/back_common.tcl), and so do these values.
+set layer_cap_slow {Metal2 0.141 Metal3 0.169 Metal4 0.206 Metal5 0.190}
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # ROUTING
 # Metal2 and Metal3 carry the pin escapes and the cells' access, so they keep more room.

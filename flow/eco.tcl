@@ -110,6 +110,16 @@ set time_fit [expr {[clock seconds] - $start}]
 set incremental_args [expr {[setting BACK_GRT_ALLOW_CONGESTION 1] ? "-allow_congestion" : ""}]
 global_route -start_incremental {*}$incremental_args
 
+# Slew and capacitance first, to sign-off's limits: Liberty's 300 fF, and a transition under
+# Liberty's 2.5 ns at the slow corner. The flow's 1.0 ns limit, which the earlier stages repair
+# to, would rebuffer every net that extraction reads slower than its estimate.
+set start [clock seconds]
+set_max_transition [setting BACK_ECO_MAX_TRANSITION 2.0] [current_design]
+repair_design -cap_margin 10
+set time_design [expr {[clock seconds] - $start}]
+timing_summary $timing_file repair_design
+report_cell_counts $cells_file repair_design
+
 set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set time_setup [expr {[clock seconds] - $start}]
@@ -168,9 +178,10 @@ if {[dict size $touched] > 0} {
   set route_args [list -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter [setting BACK_ECO_ROUTE_ITERATIONS 3] \
     -verbose 1]
   detailed_route {*}$route_args
-  # Antennas are repaired at global route. A round here costs another detailed route, so none
-  # runs unless asked for.
-  while {$rounds < [setting BACK_ANTENNA_ROUNDS 0] && [check_antennas] > 0} {
+  # Antennas are repaired at global route, and detailed routing changes the routes: 170 nets
+  # were over the ratio after it (runs/back_frozen.rst). One round here repairs them on the
+  # detailed routes, at the cost of another detailed route.
+  while {$rounds < [setting BACK_ECO_ANTENNA_ROUNDS 1] && [check_antennas] > 0} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args
     incr rounds
@@ -199,6 +210,7 @@ puts $report "time_guides_s $time_guides"
 puts $report "time_fit_s $time_fit"
 puts $report "fit_nets $fit_nets"
 puts -nonewline $report $fitted
+puts $report "time_repair_design_s $time_design"
 puts $report "time_repair_setup_s $time_setup"
 puts $report "time_repair_hold_s $time_hold"
 puts $report "time_legalize_s $time_legalize"

@@ -43,7 +43,7 @@ proc free_area {height} {
   set keepout [expr {($kx1 * $width - $core_margin_x) * ($ky1 - $ky0) * $height}]
   return [expr {$core - $macro_area - $keepout}]
 }
-set target_free [expr {$cell_area / $utilization}]
+set target_free [expr {$cell_area * $cell_growth / $utilization}]
 set low 100.0
 set high 20000.0
 while {$high - $low > 0.01} {
@@ -293,6 +293,8 @@ puts $report [format "channel_north_um %.2f" [expr {[lindex $north_spans 0 1] - 
 puts $report [format "channel_south_um %.2f" [expr {[lindex $south_spans 0 1] - [lindex $south_spans 0 0]}]]
 puts $report [format "band_um %.2f %.2f" $band_lo $band_hi]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * $cell_area / $free}]]
+puts $report [format "cell_growth %.3f" $cell_growth]
+puts $report [format "planned_routed_utilization_pct %.2f" [expr {100.0 * $cell_area * $cell_growth / $free}]]
 close $report
 puts [read [open $build_dir/reports/floorplan.txt]]
 

@@ -13,6 +13,8 @@ PNR_EARLY_OUT ?= build/out_pnr/early
 PNR_IR_LIMIT := 1.6
 PNR_EXPORT := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_COMMON := flow/config.tcl
+# routed over synthesized standard-cell area, as flow/config.tcl sets it for the outline
+PNR_CELL_GROWTH := $(shell sed -n 's/^set cell_growth //p' flow/config.tcl)
 
 # one OpenROAD session per stage, its log beside its database
 define PNR_STAGE
@@ -61,7 +63,7 @@ $(eval $(call content_stamp,$(PNR_DIR)/pin_trial.inputs,flow/pin_trial.tcl $(PNR
 # placed drop, then signoff's early checks of the constraints. Every step runs; the target fails if any failed.
 place-check: $(PNR_DIR)/place.odb
 	failed=""; \
-	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --utilization 52.5 53.5 \
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --growth $(PNR_CELL_GROWTH) --utilization 52.5 53.5 \
 	  || failed="$$failed floorplan"; \
 	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/place.odb || failed="$$failed placed"; \
 	PNR_MOVE_IN=$(PNR_DIR)/place.odb PNR_MOVE_OUT=$(PNR_DIR)/moved_pin.odb \
@@ -79,7 +81,7 @@ place-check: $(PNR_DIR)/place.odb
 # the grid database); the tree, repair and hold buffers add to it, so the final utilization is
 # measured here and held only to the range below. Every step runs; the target fails if any failed.
 PNR_FINAL_DB ?= build/final/shorebird_xpt.odb
-PNR_FINAL_UTILIZATION := 52.5 75
+PNR_FINAL_UTILIZATION := 52.5 53.5
 final-check: $(PNR_FINAL_DB)
 	mkdir -p $(PNR_DIR)/final
 	failed=""; \

@@ -69,6 +69,29 @@ proc clock_root {net} {
   set root_of($net) $root
   return $root
 }
+# Whether a clock gate lies between the clock port and a net: through buffers and inverters.
+proc clock_gated {net} {
+  global gated_of
+  if {[info exists gated_of($net)]} { return $gated_of($net) }
+  set gated 0
+  set driver [driver_of $net]
+  if {$driver ne "" && ![is_port $driver]} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set gated 1
+    } elseif {[is_buffer $master]} {
+      set input [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set gated [clock_gated [$input getNet]]
+    }
+  }
+  set gated_of($net) $gated
+  return $gated
+}
+proc ungated {inst} {
+  return [expr {![clock_gated [[$inst findITerm CLK] getNet]]}]
+}
 # The cell or port behind a net, through buffers only.
 proc source_of {net} {
   while {1} {
@@ -213,17 +236,32 @@ foreach clock $clocks {
     set first [expr {$k * $count / $chains($clock)}]
     set last [expr {($k + 1) * $count / $chains($clock) - 1}]
     set chain [lrange $sorted $first $last]
-    # A chain never ends on a synchronizer's first stage: its Q would drive a port.
-    if {[info exists first_stage([lindex $chain end])]} {
-      set chain [lreverse $chain]
+    # The chain's ends meet the scan ports, and sign-off holds the clock skew among the registers
+    # at ports. A flop behind a clock gate was clocked 1.2 ns after the mean of them
+    # (runs/back_frozen.rst), so each end is the flop nearest to it along the chain that sits on
+    # an ungated branch; the chain keeps its order otherwise.
+    set head [lsearch -exact [lmap inst $chain {ungated $inst}] 1]
+    if {$head < 0} {
+      puts "WARNING: scan: chain $chain_index has no flop on an ungated clock branch"
+    } elseif {$head > 0} {
+      set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
     }
-    # Still so after turning: the last flop that is no first stage moves to the end.
-    if {[info exists first_stage([lindex $chain end])]} {
-      set plain_end [expr {[llength $chain] - 1}]
-      while {$plain_end >= 0 && [info exists first_stage([lindex $chain $plain_end])]} { incr plain_end -1 }
-      if {$plain_end < 0} { error "scan: chain $chain_index holds synchronizer first stages only" }
-      set chain [concat [lreplace $chain $plain_end $plain_end] [list [lindex $chain $plain_end]]]
+    # A chain never ends on a synchronizer's first stage: its Q would drive a port. The last flop
+    # that is neither a first stage nor gated moves to the end, or else the last that is no
+    # first stage.
+    set tail -1
+    for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
+      set inst [lindex $chain $i]
+      if {![info exists first_stage($inst)] && [ungated $inst]} { set tail $i; break }
     }
+    if {$tail < 0} {
+      puts "WARNING: scan: chain $chain_index has no last flop on an ungated clock branch"
+      for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
+        if {![info exists first_stage([lindex $chain $i])]} { set tail $i; break }
+      }
+    }
+    if {$tail < 0} { error "scan: chain $chain_index has no last flop that is no synchronizer first stage" }
+    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
     lappend chain_list [list $chain_index $clock $chain]
     incr chain_index
   }
@@ -309,7 +347,7 @@ proc hook_output {name chain_net} {
 
 # STITCH
 set report [open $back_dir/reports/scan_chains.tsv w]
-puts $report "chain\tclock\tlength\tscan_in\tscan_out\tfirst\tlast"
+puts $report "chain\tclock\tlength\tscan_in\tscan_out\tfirst\tlast\tfirst_gated\tlast_gated"
 set total_wire 0.0
 foreach item $chain_list {
   lassign $item index clock chain
@@ -340,7 +378,8 @@ foreach item $chain_list {
   # that serve it alone, and cut at the tie or at the first shared net.
   hook_output $out_name $chain_net
   puts $report [join [list $index $clock [llength $chain] $in_name $out_name \
-    [[lindex $chain 0] getName] [[lindex $chain end] getName]] \t]
+    [[lindex $chain 0] getName] [[lindex $chain end] getName] \
+    [expr {![ungated [lindex $chain 0]]}] [expr {![ungated [lindex $chain end]]}]] \t]
   puts [format "scan: chain %2d  %-8s %6d flops" $index $clock [llength $chain]]
 }
 close $report

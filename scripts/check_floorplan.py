@@ -8,9 +8,11 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 KEEPOUT = (0.0, 0.525, 0.2, 0.775)
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-# 53% at the floorplan (checked there with --utilization 52.5 53.5); tie cells and repair
-# buffers add to it by placement, where the per-region table holds the density limit
-UTILIZATION = (52.5, 65.0)
+# The outline is sized so that the routed cells fill 53%. At the floorplan the synthesized cells
+# times the flow's cell growth (flow/config.tcl) are checked with --growth and --utilization
+# 52.5 53.5; a placed database lies between the floorplan's share and the routed plan, where the
+# per-region table holds the density limit.
+UTILIZATION = (40.0, 53.5)
 TAPS = {"north": (1 / 6, 1 / 2, 5 / 6), "south": (1 / 6, 5 / 6)}
 TAP_OFFSET = 20.0
 TAP_WIDTH = 30.0
@@ -32,7 +34,7 @@ def wire_shapes(wire):
 
 
 class Checker:
-    def __init__(self, path, utilization):
+    def __init__(self, path, utilization, growth):
         self.db = odb.dbDatabase.create()
         if odb.read_db(self.db, path) is None:
             raise SystemExit(f"FAIL: cannot read {path}")
@@ -44,6 +46,7 @@ class Checker:
         self.failures = []
         self.passes = []
         self.utilization = utilization
+        self.growth = growth
 
     def um(self, value):
         return value / self.dbu
@@ -86,11 +89,12 @@ class Checker:
         c = self.box(self.core)
         keepout = max(0, min(k[2], c[2]) - max(k[0], c[0])) * max(0, min(k[3], c[3]) - max(k[1], c[1]))
         free = self.core.dx() * self.core.dy() - macros - keepout
-        value = 100.0 * cells / free
+        value = 100.0 * cells * self.growth / free
         low, high = self.utilization
         problems = [] if low <= value <= high else [f"{value:.2f}%, outside {low} to {high}%"]
-        width, height = self.outline_for(cells, macros)
-        self.judge("utilization", problems, f"{value:.2f}% (cells {cells / self.dbu**2:.0f} um2 over {free / self.dbu**2:.0f} um2); "
+        width, height = self.outline_for(cells * self.growth, macros)
+        grown = "" if self.growth == 1.0 else f" with cell growth {self.growth:.3f}"
+        self.judge("utilization", problems, f"{value:.2f}%{grown} (cells {cells / self.dbu**2:.0f} um2 over {free / self.dbu**2:.0f} um2); "
                    f"{PLANNED_UTILIZATION:.0%} needs an outline of {width:.0f} x {height:.0f} um")
 
     def outline_for(self, cells, macros):
@@ -353,8 +357,10 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LOW", "HIGH"),
                         help="accepted utilization in percent")
+    parser.add_argument("--growth", type=float, default=1.0,
+                        help="factor on the standard-cell area: routed over synthesized, at the floorplan")
     args = parser.parse_args()
-    return Checker(args.database, tuple(args.utilization)).run()
+    return Checker(args.database, tuple(args.utilization), args.growth).run()
 
 
 if __name__ == "__main__":
