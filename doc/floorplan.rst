@@ -164,9 +164,11 @@ signoff/shorebird_xpt.toml --early build/pnr/place.odb``. Each step runs; the ta
 Results
 -------
 
-The present figures come from the run of ``build/pnr`` on the netlist of the frozen RTL (commit 678fe05, 92,617
-cells at RAB_DEPTH 3, ``runs/back_frozen.rst``): floorplan, grid and placement with the 100 um channel, 30 um
-TopMetal1 straps and the TopVia1 clean-up. The earlier column is the placement of ``runs/placement_repaired.rst``
+The present figures (third column) come from the run of ``build/pnr`` with the flow of commit e11ba99 on the
+netlist of the frozen RTL (commit 678fe05, 92,617 cells at RAB_DEPTH 3, ``runs/back_outline.rst``), whose outline is
+sized for the routed cells. The second column is the run of ``runs/back_frozen.rst`` on the outline sized for 53% at
+the floorplan: floorplan, grid and placement with the 100 um channel, 30 um TopMetal1 straps and the TopVia1
+clean-up. The first column is the placement of ``runs/placement_repaired.rst``
 (93,693-cell netlist at RAB_DEPTH 3). The earlier placement of ``runs/placement_unfenced.rst`` ran on the previous
 grid, without the read-data pipeline and with the kit's transition limit.
 
@@ -175,58 +177,75 @@ grid, without the read-data pipeline and with the kit's transition limit.
 
    * - figure
      - ``runs/placement_repaired.rst``
-     - ``build/pnr``, commit 678fe05
+     - ``runs/back_frozen.rst``
+     - ``runs/back_outline.rst``
    * - die
      - 3,242.88 by 2,317.14 um
      - 3,239.52 by 2,317.14 um
+     - 3,506.40 by 2,506.14 um
    * - utilization at the floorplan
      - 53.01%
      - 52.92%
+     - 41.91% (52.94% planned after routing, cell growth 1.263)
    * - keep-out
      - x 0 to 648.96 um, y 1,213.38 to 1,799.28 um
      - x 0 to 648.00 um, y 1,213.38 to 1,799.28 um
+     - x 0 to 701.28 um, y 1,315.44 to 1,942.92 um
    * - channels between pin edges
      - north 258.42 um, south 419.22 um
      - north 233.94 um, south 418.26 um (channels 0 and 1) and 418.74 um (channels 2 and 3)
+     - north 287.22 um, south 484.98 um (channels 0 and 1) and 485.46 um (channels 2 and 3)
    * - band between the macro rows
      - y 799.60 to 1,515.78 um
      - y 799.60 to 1,515.78 um
+     - y 799.60 to 1,704.78 um
    * - cells after placement
      - 121,529: 93,693 from synthesis less 233 tie cells, 3,520 tie cells (one for up to eight loads), 1,068 port
        buffers, 16,785 repair buffers, 6,693 buffers in the reset and scan-enable trees, 3 net from timing repair
      - 120,427: 92,617 from synthesis less 233 tie cells, 3,513 tie cells, 1,068 port buffers, 16,752 repair
        buffers, 6,707 buffers in the reset and scan-enable trees, 3 net from timing repair (``build/pnr/place.log``)
+     - 120,689: 92,617 from synthesis less 233 tie cells, 3,633 tie cells, 1,068 port buffers, 16,875 repair
+       buffers, 6,709 buffers in the reset and scan-enable trees, 20 net from timing repair
    * - fill of all rows after placement
      - 60.3%
      - 60.2%
+     - 47.5%
    * - regions over 60%
      - 9 of 14; densest south channel 1 at 64.3%, north channel 3 at 64.1%
      - 9 of 14; densest north channels 1 and 2 at 64.7%, south channel 1 at 64.2%
+     - none; densest south channel 2 at 58.1%, south channel 1 at 57.7%
    * - setup at the slow corner, ideal clocks, placement parasitics
      - before timing repair WNS -2.778 ns; after it WNS -0.155 ns, TNS -0.155 ns in func and in bist
      - before timing repair WNS -3.439 ns, TNS -613.4 ns; after it WNS +0.064 ns, TNS 0 ns in func; bist not
        timed on this placement
+     - before timing repair WNS -3.288 ns, TNS -530.4 ns; after it WNS +0.017 ns, TNS 0 ns in func
+       (``build/pnr/reports/place.txt``); bist not timed on this placement
    * - global-route overflow (5 rip-up rounds)
      - 11,097; 55% of the listed overflow over the macros
      - 3,100; 53.6% of it over the macros, 7.7% in north channel 3
+     - 692; 99.0% of it over the south macros, in the tile columns under TopMetal1 straps near their pin edges
    * - static drop on the placed cells, limit 1.6%
      - 638.6 mW assumed: VDD 0.744%, VSS 0.955%
      - 633.7 mW assumed: VDD 10.39 mV (0.866%), VSS 10.46 mV (0.872%)
-   * - run times (4 threads)
+     - 634.4 mW assumed: VDD 10.01 mV (0.834%), VSS 10.55 mV (0.879%)
+   * - run times (4 threads; the third column 6 threads)
      - global placement 92 s, repair 136 s, legalization 25 s, timing repair 86 s, congestion 116 s
      - global placement 122 s, repair 214 s, legalization 16 s, timing repair 48 s, congestion 93 s
+     - global placement 174 s, repair 480 s, legalization 45 s, timing repair 99 s, congestion 118 s
 
-The logic is 2.7 times the plan's estimate (92,617 against 34,000 cells), so the cells fill 60.2% of the rows after
-repair and the plan's region table does not hold: the channels would need 73 to 90% for their planned cells. In
-``runs/placement_repaired.rst`` the placer, unfenced, put the south banks' trackers and packers in the band's lower
-half, between their pins on the north edge and their macros, and the south banks' read sides in the south channels
-beside the crossbar groups. The picture of ``build/pnr`` (``build/pnr/reports/place.png``) shows the same pattern:
-cells that the plan gives the south channels fill the band's lower half, and read sides lie in the south channels.
+The logic is 2.7 times the plan's estimate (92,617 against 34,000 cells). On the outline sized for 53% at the
+floorplan the cells filled 60.2% of the rows after repair, and nine regions were over 60%. The outline of
+``runs/back_outline.rst`` is sized so that the routed cells fill 53% (cell growth 1.263 from
+``runs/back_frozen.rst``): its cells fill 47.5% of the rows after placement and no region is over 60%. The plan's
+region table still does not hold for the planned cells: the placer, unfenced, puts the south banks' trackers and
+packers in the band's lower half, between their pins on the north edge and their macros, and the south banks' read
+sides in the south channels beside the crossbar groups (``runs/placement_repaired.rst``, and the pictures of the
+later runs).
 
 Open points:
 
-- Region density: in ``build/pnr`` nine regions are 0.1 to 4.7 points over 60% (0.5 to 4.3 in
-  ``runs/placement_repaired.rst``).
 - Congestion: 11,097 units of overflow after 5 rip-up rounds on the placement of ``runs/placement_repaired.rst``,
   before the default vias were marked; 2,811 with them on the placement of ``runs/placement_keepout_channel.rst``;
-  3,100 on the placement of ``build/pnr`` (commit 678fe05, 100 um channel).
+  3,100 on the placement of ``runs/back_frozen.rst``; 692 on the outline of ``runs/back_outline.rst``, 99.0% of it
+  over the south macros in the tile columns under TopMetal1 straps near their pin edges, where the global router
+  gives Metal5 a capacity of 0 to 3 tracks a tile. The cause of that capacity was not found.

@@ -440,12 +440,15 @@ The slice is a rectangle with its long edges north and south. The 16 macros stan
 north edge and one along the south edge, with a horizontal band of logic between them. The fuse-bank keep-out cuts
 into the west end of the band. The figures in this section come from the floorplan stage (``make floorplan``, report
 ``build/pnr/reports/floorplan.txt``) on the synthesized netlist of the frozen RTL at ``RAB_DEPTH`` 3 (commit
-678fe05, ``build/synth``), in the run of ``build/pnr`` that ``runs/back_frozen.rst`` records, unless a sentence
-names another run.
+678fe05, ``build/synth``), in the run of ``build/pnr`` with the flow of commit e11ba99 that ``runs/back_outline.rst``
+records, unless a sentence names another run.
 
 Outline. Utilization is the standard-cell area over the core area less the macros' footprints and less the part of
-the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist and solves for the height
-that gives 53% at a width of 1.4 times the height. It rounds the core up to whole sites (0.48 um) and rows (3.78
+the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist, multiplies it by the
+cell growth of ``flow/config.tcl`` (1.263: the routed standard-cell area over the synthesized one in
+``runs/back_frozen.rst``, where scan flops, tie cells, the clock tree, repair, hold and antenna cells took 53% at
+the floorplan to 66.78% after routing), and solves for the height that gives 53% at a width of 1.4 times the
+height. The floorplan then holds 53% divided by the growth. It rounds the core up to whole sites (0.48 um) and rows (3.78
 um). The core lies 10.08 um inside the east and west edges and 11.34 um inside the north and south edges, so that
 rows and tracks share the die's origin.
 
@@ -459,24 +462,26 @@ rows and tracks share the die's origin.
    * - standard-cell area
      - 2,440,497 um2 (26.4 um2 a cell)
    * - die, width by height
-     - 3,239.52 by 2,317.14 um (ratio 1.398)
+     - 3,506.40 by 2,506.14 um (ratio 1.399)
    * - core
-     - 3,219.36 by 2,294.46 um, 7,386,693 um2
+     - 3,486.24 by 2,483.46 um, 8,657,938 um2
    * - macro footprints
      - 16 x 191.34 x 784.48 um, 2,401,638 um2
    * - keep-out inside the core
-     - 637.92 by 585.90 um, 373,757 um2
+     - 691.20 by 627.48 um, 433,714 um2
    * - free area
-     - 4,611,297 um2
-   * - utilization
-     - 52.92%
+     - 5,822,585 um2
+   * - utilization at the floorplan
+     - 41.91%
+   * - planned utilization after routing (cell growth 1.263)
+     - 52.94%
 
 The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
-(``runs/cell_count.rst``), so the outline is larger, and the macros cover 32.5% of the core.
-``scripts/check_floorplan.py`` holds the floorplan to a utilization of 52.5% to 53.5%.
+(``runs/cell_count.rst``), so the outline is larger, and the macros cover 27.7% of the core.
+``scripts/check_floorplan.py`` holds the floorplan, with the cell growth, to a utilization of 52.5% to 53.5%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
-outward to the sites and rows, so it spans x = 0 to 648.00 um and y = 1,213.38 to 1,799.28 um (20.0% of W by 25.3%
+outward to the sites and rows, so it spans x = 0 to 701.28 um and y = 1,315.44 to 1,942.92 um (20.0% of W by 25.0%
 of H). It is a placement blockage and an obstruction on every metal from Metal1 to TopMetal2, because the top level
 routes the fuse wiring through it. It holds no row, no pin and no part of the grid. A row that crosses it keeps only
 its part east of it.
@@ -486,10 +491,10 @@ Macros. The macros are found by their master, and bank b by its instance path. A
 bank) and R270 turns it west (the east macro, the odd bank), so the pin edges of a pair face each other across a
 channel. North channel k holds banks 4k and 4k+1 (inputs 8k to 8k+3). South channel k holds banks 4k+2 and 4k+3
 (inputs 8k+4 to 8k+7). The south row starts at the core's west edge and sits on its south edge. The north row starts
-100 um east of the keep-out, at x = 748.32 um on the sites, which leaves a channel from the corner north of the
+100 um east of the keep-out, at x = 801.60 um on the sites, which leaves a channel from the corner north of the
 keep-out down to the band (the keep-out blocks every layer, and with the row 4.8 um away the corner's 173 nets to the
 band crossed it in global routing, ``runs/back_main.rst``; a 100 um channel overflowed 11% less than a 60 um one on
-the placement, ``runs/grt_default_vias.rst``), and stands at y = 1,519.56 um, the highest row boundary inside the
+the placement, ``runs/grt_default_vias.rst``), and stands at y = 1,708.56 um, the highest row boundary inside the
 core. Neighbouring pairs stand 4.8 um apart before the macros snap to the sites, and 4.50 to 4.98 um after it
 (``build/pnr/grid.odb``). The channels share the rest of each row's width. The macros are fixed on the site grid,
 and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
@@ -500,17 +505,17 @@ and rows are cut 4.8 um east and west and 3.78 um north and south of each macro.
    * - area
      - extent
    * - north channel, between the pin edges
-     - 233.94 um wide, 784.48 um tall
+     - 287.22 um wide, 784.48 um tall
    * - south channel, between the pin edges
-     - 418.26 um wide (channels 0 and 1) and 418.74 um wide (channels 2 and 3), 784.48 um tall
+     - 484.98 um wide (channels 0 and 1) and 485.46 um wide (channels 2 and 3), 784.48 um tall
    * - band, between the macro rows' cut rows
-     - y = 799.60 to 1,515.78 um (716.18 um)
+     - y = 799.60 to 1,704.78 um (905.18 um)
    * - band west of the north row, below the keep-out
-     - y = 799.60 to 1,213.38 um (413.78 um)
+     - y = 799.60 to 1,315.44 um (515.84 um)
    * - north-west corner, above the keep-out
-     - x = 10.08 to 748.32 um, y = 1,799.28 to 2,305.80 um
+     - x = 10.08 to 801.60 um, y = 1,942.92 to 2,494.80 um
    * - channel between the keep-out and the north row
-     - x = 648.00 to 748.32 um (100.32 um)
+     - x = 701.28 to 801.60 um (100.32 um)
 
 Pins. Each pin is placed on its track at an evenly spread position of its span, and the layers alternate. The east
 pins stand in the order of the table from the south.
@@ -541,13 +546,13 @@ pins stand in the order of the table from the south.
    * - east
      - ``scan_in``, ``scan_en``, ``test_mode``, ``ref_word``, ``ref_line``, ``ref_frame``, ``rst_n``, ``clk``,
        ``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_out``
-     - along the band, y = 799.60 to 1,515.78 um
+     - along the band, y = 799.60 to 1,704.78 um
      - Metal3, Metal5
 
 Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then ``rx_valid[i]``, inputs in order from the west.
 Output k's pins run the same way. Inputs 8k+4 to 8k+7 serve south banks, and their words run down north channel k
-and across the band. North channels 1 to 3 carry 168 pins in 233.94 um, 1.39 um apart on average (0.96 to 1.44 um
-on the tracks, ``build/pnr/grid.odb``), which is the densest span.
+and across the band. North channels 1 to 3 carry 168 pins in 287.22 um, 1.71 um apart on average, which is the
+densest span.
 The supply taps are in the power grid section.
 
 Regions. The plan's regions (north-west corner, north channel k, south channel k, the band's column for each
@@ -555,9 +560,10 @@ channel pair, the control island) are boxes for a table of densities; placement 
 plan's assignment north channels 1 to 3 would hold their cells at 90% of their rows and the south channels at 73%
 (``build/pnr/reports/regions_planned.txt``; 81% and 73% in ``runs/placement_unfenced.rst``), and
 fenced placements failed legalization. ``doc/floorplan.rst`` gives the boxes and the placement method. After the
-placement of ``build/pnr`` the cells fill 60.2% of all rows, and nine of 14 regions are over the 60% limit (densest
-64.7%, north channels 1 and 2; ``build/pnr/reports/regions.rst``). In ``runs/placement_repaired.rst`` the figures
-were 60.3%, nine of 14 and 64.3% (south channel 1). This is open.
+placement of ``build/pnr`` on the outline sized for the routed cells the cells fill 47.5% of all rows, and no region
+is over the 60% limit (densest 58.1%, south channel 2; ``build/pnr/reports/regions.rst``,
+``runs/back_outline.rst``). On the outline of ``runs/back_frozen.rst`` the figures were 60.2%, nine of 14 over the
+limit and 64.7% (north channels 1 and 2).
 
 Clock tree
 ----------
@@ -798,7 +804,11 @@ macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join the two nets. ``VDD!`` and ``V
 join ``VDD``. ``flow/grid.tcl`` builds the grid on the floorplan database with the settings of ``flow/config.tcl``.
 The figures below come from its report (``build/pnr/reports/grid.txt``) and database (``build/pnr/grid.odb``) on
 the 92,617-cell netlist of the frozen RTL (commit 678fe05, the run of ``runs/back_frozen.rst``), where W is the die's
-width, 3,239.52 um. ``doc/grid.rst`` describes how the grid is built.
+width, 3,239.52 um. ``doc/grid.rst`` describes how the grid is built. The outline sized for the routed cells
+(``runs/back_outline.rst``, W = 3,506.40 um) has the same grid by the same rules: its taps are centred at x = 584.40,
+1,753.20 and 2,922.00 um (VDD 549.40 to 579.40 um and VSS 589.40 to 619.40 um at W/6, and likewise at the others), its
+TopMetal1 pairs stand W/30 = 116.88 um apart (n = -4 to 24, and one more VDD strap at x = 3,486.40 um), and its
+TopMetal2 pairs 99.02 um apart (``build/pnr/reports/grid.txt`` of that run).
 
 Taps. VDD lies 20 um west and VSS 20 um east of each tap centre. Each tap is 30 um wide and 20 um deep from the
 die's edge. A TopVia2 array joins each tap to the TopMetal1 strap of its net that runs under it. The taps are the

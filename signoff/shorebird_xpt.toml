@@ -70,18 +70,18 @@ to_ns = "window_end_ns"
 mode = "func"
 corner = "typ_1p20V_25C"
 # Each rail enters only at its five TopMetal2 taps: one point at the centre of each.
-# Written by scripts/power_sources.py from a die of 3239.52 by 2317.14 um.
+# Written by scripts/power_sources.py from a die of 3506.40 by 2506.14 um.
 sources.VDD = [
-  ["TopMetal2", 519.920, 2307.140],
-  ["TopMetal2", 1599.760, 2307.140],
-  ["TopMetal2", 2679.600, 2307.140],
-  ["TopMetal2", 519.920, 10.000],
-  ["TopMetal2", 2679.600, 10.000],
+  ["TopMetal2", 564.400, 2496.140],
+  ["TopMetal2", 1733.200, 2496.140],
+  ["TopMetal2", 2902.000, 2496.140],
+  ["TopMetal2", 564.400, 10.000],
+  ["TopMetal2", 2902.000, 10.000],
 ]
 sources.VSS = [
-  ["TopMetal2", 559.920, 2307.140],
-  ["TopMetal2", 1639.760, 2307.140],
-  ["TopMetal2", 2719.600, 2307.140],
-  ["TopMetal2", 559.920, 10.000],
-  ["TopMetal2", 2719.600, 10.000],
+  ["TopMetal2", 604.400, 2496.140],
+  ["TopMetal2", 1773.200, 2496.140],
+  ["TopMetal2", 2942.000, 2496.140],
+  ["TopMetal2", 604.400, 10.000],
+  ["TopMetal2", 2942.000, 10.000],
 ]
