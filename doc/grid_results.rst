@@ -13,6 +13,19 @@ assumed power, from the grid and placement stages of ``build/pnr`` (commit 678fe
 the specification's power grid section; they assumed 525.5 to 633.7 mW, against the 263.2 mW measured on the
 workload.
 
+Outline sized for the routed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of ``runs/back_outline.rst`` (die 3,506.40 by 2,506.14 um, flow of commit e11ba99), with
+the feed points of that die's taps (``make power-sources``), ``signoff run signoff/shorebird_xpt.toml --only
+power,ir -j 3 --out build/out/signoff_ir`` measured 268.09 mW on the workload and a drop of 0.425% (5.10 mV, at
+``clkbuf_4_3_0_clk_regs``, (1,551.3, 695.1) um) on VDD and 0.406% (4.87 mV, at ``u_reg.we_pin_reg``, (3,495.8,
+1,084.9) um) on VSS, against 1.6% (``runs/outline_ir_VDD.png``, ``runs/outline_ir_VSS.png``).
+``make em-check POWER_SIGNOFF=build/out/signoff_ir`` passed: 2,148,410 strap and via segments within 70% of the
+limit at 1.25 times that power, worst 60.1% on a VSS Metal5 strap of the macro grid at (2,925.5, 2,480.6) um, under
+the north 5W/6 VSS tap, and 43.4% on the TopVia1 array beside it (``build/power/em/em_check.txt``). The tables below
+are of the frozen outline.
+
 Drop and current runs
 ~~~~~~~~~~~~~~~~~~~~~
 

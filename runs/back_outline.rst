@@ -168,3 +168,44 @@ Own checks of the final layout
   both); largest clock fanout 8; worst clock pin transition 0.090 ns at slow.
 - ``make scan-flush``: 16 chains flush after 1,968 shift cycles on the final netlist; ``make scan-flush-broken``
   fails as it must (chain 0: 126 errors).
+
+Sign-off
+--------
+
+``signoff run signoff/shorebird_xpt.toml -j 12 --record --out build/out/signoff``, 09:37 to 10:43 (3,890 s), on
+``build/final`` of this pass with the configuration of commit e11ba99. Verdict ``SIGNOFF FAIL``: 21 checks pass
+(lock, design, size, bench, coverage, mutants, gatesim, structure, equiv, rtl, crossings, sdc, constrained,
+exceptions, placement, macros, grid, corners, parasitics, power, goals); open on the pending list of that commit:
+routing, antenna, drc, lvs, slack, electrical; failed: ir and clocks.
+
+- ir: ``power.sources: ['TopMetal2', 519.92, 10.0] lies on no wire of VDD``. The configuration still held the feed
+  points of the frozen outline. ``make power-sources`` wrote the present die's taps and they replaced the old ones in
+  ``signoff/shorebird_xpt.toml``; ``signoff run ... --only power,ir -j 3 --out build/out/signoff_ir`` (1,538 s)
+  then passed: drop 0.425% (5.10 mV, at ``clkbuf_4_3_0_clk_regs``) on VDD and 0.406% (4.87 mV, at
+  ``u_reg.we_pin_reg``) on VSS at the workload's 268.09 mW (limit 1.6%).
+- clocks: its 24 items pass; it failed only because the pending row for the port-register skew had nothing left
+  to hold (``nothing fails under the pending row shorebird_xpt:clocks: remove the row``). The row is gone. The
+  port registers of clk lie from 0.207 ns below to 0.217 ns above their mean at slow (``make clock-final``).
+- power: 268.09 mW at typical on the peak workload (internal 219.0, switching 49.0, leakage 0.05; clock 90.2,
+  macros 81.5 mW).
+- antenna: 6 nets, worst ``net6805`` on Metal2 at ``fanout30828/A``, ratio 292.0 (limit 200).
+- electrical: 51 pins over the slew limit and 23 over the capacitance limit at slow in every mode; the worst is the
+  gated clock net of ``g_slice[11].u_slice.g_input[0].u_packer.u_slot1_gate`` (GCLK 531.2 fF against 300 fF, 3.349
+  ns; its first buffer's input 3.529 ns against 2.507 ns), and ``A_DOUT[61]`` of bank 10 drives 76.35 fF against the
+  macro's 64 fF.
+- slack: setup -0.115 ns at slow in func and bist (``u_ref.pop_tick_reg`` to the enable of
+  ``g_out[14].u_out.u_active_gate``; 2 endpoints, -0.164 ns in all); hold -0.0039 ns at fast in func, shift and
+  bist (``g_slice[9].u_slice.u_bist_cmp.bist_addr[6]_reg`` to the scan input of
+  ``g_slice[12].u_slice.g_input[0].u_tracker.line_confirm_reg``).
+- routing: 63 markers (36 Metal4 and 18 Metal5 shorts, 4 Via4 cut spacing, 2 Metal5 spacing, 2 Metal2 and 1 Metal3
+  shorts) and 16 shorts, among them VDD to ``g_slice[11].u_slice.g_input[1].u_read.stale`` on Metal4 at (2,470.7,
+  789.5) um, at the north edge of bank 11's macro.
+- lvs: 6 groups of shorted nets; one joins VDD and VSS through ``g_slice[11].u_slice.g_input[1].u_read.stale``.
+- drc: 26 markers, 20 M5.b and 6 V4.b, at the macros' edges; the kit's extra rules are left out.
+- ``runs/signoff.csv`` holds this run's 16 recorded figures (power 268.091 mW, setup -0.115166 ns, hold -0.003886
+  ns, cell area 3,113,570 um2, wire length 12,504,600 um).
+
+No whole run with the new feed points and pending list was made after these changes.
+- ``make em-check ir-maps POWER_SIGNOFF=build/out/signoff_ir``: EM PASS, 2,148,410 strap and via segments within
+  70% of the limit at 1.25 times 268.09 mW, worst 60.1% (VSS Metal5 strap of the macro grid under the north 5W/6
+  tap); drop maps ``runs/outline_ir_VDD.png`` and ``runs/outline_ir_VSS.png``.

@@ -256,3 +256,53 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 3,679 router markers; DRC 317; LVS 25 shorts
      - 3,082,432
      - ``runs/back_frozen.rst``
+   * - outline sized for the routed cells (cell growth 1.263), flow of e11ba99: placement, 07:03
+     - frozen RTL, 92,617 cells; 120,689 placed
+     - placement
+     - +0.017 (slow, func)
+     - 0
+     - n/m
+     - 692 (5 rounds)
+     - n/m
+     - 2,711,661 (46.57%)
+     - ``runs/back_outline.rst``
+   * - same, placement density 0.52 (not kept)
+     - same
+     - placement
+     - n/m (-2.303 before repair)
+     - n/m
+     - n/m
+     - 1,340 (5 rounds)
+     - n/m
+     - n/m
+     - ``runs/back_outline.rst``
+   * - same: clock tree and global route stage
+     - 135,744 cells
+     - global route
+     - +0.060 (slow, after antenna cells)
+     - 0
+     - -0.549 slow, -0.380 fast
+     - 902 (10 rounds)
+     - n/m
+     - n/m
+     - ``runs/back_outline.rst``
+   * - same: detailed route (8 rounds) and ECO with an antenna round
+     - 136,649 cells
+     - ECO, GDS and views
+     - -0.073 extracted before the ECO; -0.115 after it (slow)
+     - -0.149; -0.164
+     - +0.081 slow, -0.004 fast after the ECO
+     - n/m
+     - 65 after the route, 133 after the ECO
+     - 3,113,572 (53.47% of the free core)
+     - ``runs/back_outline.rst``
+   * - same: whole sign-off run, 09:37
+     - 136,649 cells
+     - GDS and views
+     - -0.115 (slow, func and bist, extracted)
+     - -0.164
+     - -0.004 fast
+     - n/m
+     - 63 router markers and 16 shorts; DRC 26; LVS 6 shorts
+     - 3,113,572
+     - ``runs/back_outline.rst``
