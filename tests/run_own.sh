@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's own tests: unit benches, the scheduling proof, other read-ahead depths, the four-state check and
-# the EM check's cases. Each must pass; a missing tool or file fails.
+# The project's own tests: unit benches, the scheduling proof, the proof of the read side's lost flag, other
+# read-ahead depths, the four-state check and the EM check's cases. Each must pass; a missing tool or file fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +32,9 @@ run unit_ctrl bash tests/unit/ctrl/run.sh
 
 # SCHEDULING PROOF
 run proof bash tests/proof/run.sh
+
+# LOST FLAG PROOF
+run proof_read_lost bash tests/proof/read_lost.sh
 
 # TOP-LEVEL CHECKS
 run rab_depth sh tests/own/rab_depth.sh
