@@ -13,7 +13,7 @@ module bank_slice #(
   input  logic             word_tick,
   input  logic             line_tick,
   input  logic             decide_tick,
-  input  logic             pop_tick,
+  input  logic             pop_tick_early,
   input  logic [10:0]      ref_line_num,
   input  logic [5:0]       slots_since_line,
   input  logic [12:0]      line_length,
@@ -78,6 +78,7 @@ module bank_slice #(
   logic [63:0]      dout_q;
 
   logic             hold_q;
+  logic             pop_tick;
   logic             records_clear_q;
 
   // BIST CONTROL
@@ -90,6 +91,17 @@ module bank_slice #(
     end else begin
       hold_q <= hold;
       records_clear_q <= records_clear;
+    end
+  end
+
+  // POP TICK
+  // The slice's own copy of the reference's pop tick, one cycle after pop_tick_early, for both read sides: the
+  // tick enables their output clock gates, which a single flop across the die would reach late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_tick <= 1'b0;
+    end else begin
+      pop_tick <= pop_tick_early;
     end
   end
 

@@ -6,7 +6,7 @@ module out_lane #(
   input  logic        rst_n,
   input  logic        scan_en,
   // reference timing at the read-ahead buffers
-  input  logic        pop_tick,
+  input  logic        pop_tick_early,
   input  logic        tx_tick,
   input  logic [10:0] pop_line_num,
   input  logic [12:0] pop_word_idx,
@@ -38,6 +38,7 @@ module out_lane #(
 
   logic        shadow_write;
   logic        switch_write;
+  logic        pop_tick;
   logic        swap;
   logic        shadow_clk;
   logic        switch_clk;
@@ -79,6 +80,18 @@ module out_lane #(
       switch_line <= SWITCH_RESET;
     end else begin
       switch_line <= bus_wdata[10:0];
+    end
+  end
+
+  // POP TICK
+  // The lane's own copy of the reference's pop tick, one cycle after pop_tick_early. One flop fanning out to all
+  // lanes missed setup at the active-map clock gate's enable by 0.115 ns at the slow corner after routing
+  // (runs/back_outline.rst).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_tick <= 1'b0;
+    end else begin
+      pop_tick <= pop_tick_early;
     end
   end
 

@@ -10,7 +10,7 @@ module ref_timing (
   output logic        word_tick,
   output logic        line_tick,
   output logic        decide_tick,
-  output logic        pop_tick,
+  output logic        pop_tick_early,
   output logic        tx_tick,
   output logic [10:0] ref_line_num,
   output logic [5:0]  slots_since_line,
@@ -105,12 +105,15 @@ module ref_timing (
   end
 
   assign decide_tick = line_delay[DECIDE_DELAY];
-  assign pop_tick = word_delay[POP_DELAY];
   assign tx_tick = word_delay[TX_DELAY];
 
   // POP POSITION
   // Loaded in the cycle before each pop_tick and held through it.
   assign pop_next = word_delay[LOOKAHEAD];
+
+  // The pop tick itself is word_delay[POP_DELAY]. Each bank slice and each out lane registers pop_tick_early
+  // into its own copy of it, so that no single flop drives the read sides and clock-gate enables across the die.
+  assign pop_tick_early = pop_next;
   assign pop_first_next = line_delay[LOOKAHEAD];
   assign pop_frame_next = frame_delay[LOOKAHEAD];
 

@@ -35,7 +35,7 @@ module shorebird_xpt #(
   logic              word_tick;
   logic              line_tick;
   logic              decide_tick;
-  logic              pop_tick;
+  logic              pop_tick_early;
   logic              tx_tick;
   logic [10:0]       ref_line_num;
   logic [5:0]        slots_since_line;
@@ -99,7 +99,7 @@ module shorebird_xpt #(
     .word_tick(word_tick),
     .line_tick(line_tick),
     .decide_tick(decide_tick),
-    .pop_tick(pop_tick),
+    .pop_tick_early(pop_tick_early),
     .tx_tick(tx_tick),
     .ref_line_num(ref_line_num),
     .slots_since_line(slots_since_line),
@@ -162,7 +162,7 @@ module shorebird_xpt #(
       .word_tick(word_tick),
       .line_tick(line_tick),
       .decide_tick(decide_tick),
-      .pop_tick(pop_tick),
+      .pop_tick_early(pop_tick_early),
       .ref_line_num(ref_line_num),
       .slots_since_line(slots_since_line),
       .line_length(line_length),
@@ -205,7 +205,7 @@ module shorebird_xpt #(
       .clk(clk),
       .rst_n(rst_core_n),
       .scan_en(scan_en),
-      .pop_tick(pop_tick),
+      .pop_tick_early(pop_tick_early),
       .tx_tick(tx_tick),
       .pop_line_num(pop_line_num),
       .pop_word_idx(pop_word_idx),

@@ -105,7 +105,7 @@ module tb_xcheck;
   task automatic show_internals(input string why);
     $display("- internals (%s) at %0t ps, phase %s", why, $time, phase);
     $display("-   rst_core_n %b  rst_reg_n %b", dut.rst_core_n, dut.rst_reg_n);
-    $display("-   tx_tick %b  pop_tick %b  word_tick %b  line_tick %b", dut.tx_tick, dut.pop_tick, dut.word_tick,
+    $display("-   tx_tick %b  pop_tick_early %b  word_tick %b  line_tick %b", dut.tx_tick, dut.pop_tick_early, dut.word_tick,
              dut.line_tick);
     $display("-   pop_line_num %h  pop_word_idx %h", dut.pop_line_num, dut.pop_word_idx);
     $display("-   reg_port host_state %b  req_pin %b  ack_sync %b  bus_state %b  bus_we %b  bus_re %b",

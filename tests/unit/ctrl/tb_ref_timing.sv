@@ -17,6 +17,7 @@ module tb_ref_timing;
   logic        word_tick;
   logic        line_tick;
   logic        decide_tick;
+  logic        pop_tick_early;
   logic        pop_tick;
   logic        tx_tick;
   logic [10:0] ref_line_num;
@@ -37,7 +38,7 @@ module tb_ref_timing;
     .word_tick(word_tick),
     .line_tick(line_tick),
     .decide_tick(decide_tick),
-    .pop_tick(pop_tick),
+    .pop_tick_early(pop_tick_early),
     .tx_tick(tx_tick),
     .ref_line_num(ref_line_num),
     .slots_since_line(slots_since_line),
@@ -45,6 +46,15 @@ module tb_ref_timing;
     .pop_line_num(pop_line_num),
     .pop_word_idx(pop_word_idx)
   );
+
+  // The copy of the pop tick that each bank slice and out lane registers from pop_tick_early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_tick <= 1'b0;
+    end else begin
+      pop_tick <= pop_tick_early;
+    end
+  end
 
   // PIN HISTORY AND MODEL STATE, per cycle
   bit          pin_word [MAX_CYCLES];
@@ -119,6 +129,7 @@ module tb_ref_timing;
       expect_equal("word_tick", int'(word_tick), int'(word_at(t - 1)));
       expect_equal("line_tick", int'(line_tick), int'(starts_at(t - 1)));
       expect_equal("decide_tick", int'(decide_tick), int'(starts_at(t - DECISION_DELAY)));
+      expect_equal("pop_tick_early", int'(pop_tick_early), int'(word_at(t - (OUTPUT_LATENCY - 5))));
       expect_equal("pop_tick", int'(pop_tick), int'(word_at(t - (OUTPUT_LATENCY - 4))));
       expect_equal("tx_tick", int'(tx_tick), int'(word_at(t - (OUTPUT_LATENCY - 1))));
       expect_equal("ref_line_num", int'(ref_line_num), model_line_num);

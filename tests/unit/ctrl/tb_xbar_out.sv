@@ -16,6 +16,7 @@ module tb_xbar_out;
   logic              word_tick;
   logic              line_tick;
   logic              decide_tick;
+  logic              pop_tick_early;
   logic              pop_tick;
   logic              tx_tick;
   logic [10:0]       ref_line_num;
@@ -52,7 +53,7 @@ module tb_xbar_out;
     .word_tick(word_tick),
     .line_tick(line_tick),
     .decide_tick(decide_tick),
-    .pop_tick(pop_tick),
+    .pop_tick_early(pop_tick_early),
     .tx_tick(tx_tick),
     .ref_line_num(ref_line_num),
     .slots_since_line(slots_since_line),
@@ -60,6 +61,15 @@ module tb_xbar_out;
     .pop_line_num(pop_line_num),
     .pop_word_idx(pop_word_idx)
   );
+
+  // The copy of the pop tick that each bank slice and out lane registers from pop_tick_early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_tick <= 1'b0;
+    end else begin
+      pop_tick <= pop_tick_early;
+    end
+  end
 
   // Read-ahead buffer stand-in: the word names its input, line and index.
   always_ff @(posedge clk) begin
@@ -97,7 +107,7 @@ module tb_xbar_out;
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(1'b0),
-      .pop_tick(pop_tick),
+      .pop_tick_early(pop_tick_early),
       .tx_tick(tx_tick),
       .pop_line_num(pop_line_num),
       .pop_word_idx(pop_word_idx),
