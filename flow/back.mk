@@ -35,7 +35,7 @@ $(eval $(call content_stamp,$(BACK_DIR)/scan.inputs,flow/scan.tcl $(BACK_COMMON)
 
 $(BACK_DIR)/cts.odb: $(BACK_DIR)/cts.inputs
 	$(call BACK_STAGE,cts,,cts)
-$(eval $(call content_stamp,$(BACK_DIR)/cts.inputs,flow/cts.tcl $(BACK_COMMON) $(BACK_DIR)/scan.odb,))
+$(eval $(call content_stamp,$(BACK_DIR)/cts.inputs,flow/cts.tcl flow/clock_structure.tcl $(BACK_COMMON) $(BACK_DIR)/scan.odb,))
 
 # Global route is its own checkpoint, to be judged before detailed routing starts.
 $(BACK_DIR)/grt.odb: $(BACK_DIR)/grt.inputs

@@ -47,6 +47,11 @@ set utilization [setting PNR_UTILIZATION 0.53]
 # synthesized (runs/back_frozen.rst). The outline is sized so that the routed cells fill the
 # planned utilization; the floorplan then holds utilization / cell_growth.
 set cell_growth 1.263
+# The outline is fixed for chip integration: 3,506.40 by 2,506.14 um (8,787,548 um2, 1.3991:1), the
+# die that the frozen RTL's routed cells fill to 53% (runs/back_outline.rst), within the limits' goal
+# of 8,840,000 um2. The taps and pins that the top level uses stay put. An empty setting sizes the
+# outline from the netlist and cell_growth instead.
+set die_size [setting PNR_DIE_SIZE {3506.40 2506.14}]
 set aspect 1.4
 set site CoreSite
 set site_width 0.48
@@ -113,10 +118,20 @@ set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # ROUTING
 # Metal2 and Metal3 carry the pin escapes and the cells' access, so they keep more room.
+# Metal5 keeps all its tracks. The global router charges each turned macro's Metal4 obstruction
+# stripes, which run across Metal4's direction, against the Metal5 tracks above them: before any
+# signal net is routed it counts 13.6 of the 17 Metal5 tracks of a 7.2 um tile over a macro as used
+# (3 of them the adjustment of 0.15), and 15.4 in the tile column 45 to 52 um from the pin edge,
+# where the obstruction joins its stripes; with the Metal4 obstruction taken out of a copy of the
+# macro's LEF the same tiles read 4.9 (runs/closure_grt_capacity.rst). Every net that crosses a
+# macro on Metal5 passes that column, and the global route's overflow lay there (832 of 877 in
+# columns 20 to 60 um from a pin edge, runs/back_outline.rst). The detailed router sees no
+# obstruction on Metal5 over a macro.
 proc route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.0
   mark_default_vias
 }
 

@@ -56,8 +56,11 @@ if {[llength $clock_buffers] > 0} {
 }
 
 # SRAM CLOCKS OFF THE TREE
-# The macros join the tree after it is built, at a node early by the designed skew.
-set sram_advance [setting BACK_SRAM_ADVANCE 0.8]
+# The macros join the tree after it is built, at a node early by the designed skew. The target is
+# 1.0 ns before the earliest register that drives a macro's inputs: the macro's input hold needs
+# about 0.8 ns at slow, and on placement estimates the taps' arrivals came within 0.2 ns of their
+# targets (build/back/reports/cts_sram_taps.tsv).
+set sram_advance [setting BACK_SRAM_ADVANCE 1.0]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -68,13 +71,47 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] macros off the tree"
 
 # TREE
+# BACK_CLOCK_STRUCTURE=trunk (the default) builds clk as flow/clock_structure.tcl describes: clock
+# gates at their registers, a branch driver for each region, the tool's tree below each branch
+# driver and each clock gate, then the trunk. BACK_CLOCK_STRUCTURE=tool builds one tree over
+# every sink, as the runs before runs/closure_clock.rst did: its routed clk arrivals spread from
+# 2.615 to 6.155 ns at slow, and a gate sat 400 um from its registers (runs/back_outline.rst).
+source [file join $flow_dir clock_structure.tcl]
 set start [clock seconds]
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+set clock_structure [setting BACK_CLOCK_STRUCTURE trunk]
+set clk_port_net [[$block findBTerm clk] getNet]
+set cts_args [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 -balance_levels \
-  -distance_between_buffers [setting BACK_CTS_BUFFER_DISTANCE 500] -repair_clock_nets -apply_ndr none
+  -distance_between_buffers [setting BACK_CTS_BUFFER_DISTANCE 500] -repair_clock_nets -apply_ndr none]
+if {$clock_structure eq "trunk"} {
+  puts "cts: [place_clock_gates $back_dir/reports/cts_gates.tsv] clock gates placed at their registers"
+  detailed_placement -max_displacement $legal_reach
+  set clock_region_list [clock_regions]
+  set branches [build_branches $clk_port_net $clock_region_list sg13g2_buf_16]
+  # Each branch net, reg_clk and every gated clock is a root of its own tree.
+  set roots {}
+  foreach branch $branches { lappend roots [[lindex $branch 2] getName] }
+  lappend roots [[[$block findBTerm reg_clk] getNet] getName]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend roots [$gated getName] }
+  }
+  puts "cts: [llength $roots] tree roots"
+  clock_tree_synthesis -clk_nets [join $roots " "] {*}$cts_args
+} elseif {$clock_structure eq "tool"} {
+  clock_tree_synthesis {*}$cts_args
+} else {
+  error "cts: BACK_CLOCK_STRUCTURE is $clock_structure, not trunk or tool"
+}
 set_propagated_clock [all_clocks]
+# The trunk comes before the nets are cut, which would otherwise buffer the pin's net to the
+# branch drivers.
+if {$clock_structure eq "trunk"} {
+  set trunk [build_trunk $clk_port_net $branches [setting BACK_TRUNK_STEP 600] sg13g2_buf_16]
+}
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 report_cell_counts $back_dir/reports/cts_cells.txt tree
@@ -183,8 +220,15 @@ foreach port {clk reg_clk} {
 puts "cts: $split_nets clock nets cut, $split_count buffers added"
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
-set time_tree [expr {[clock seconds] - $start}]
 report_cell_counts $back_dir/reports/cts_cells.txt split
+
+# BALANCE
+if {$clock_structure eq "trunk"} {
+  balance_branches $branches sg13g2_buf_2 [setting BACK_BRANCH_TOLERANCE 0.04] 3 $back_dir/reports/cts_branches.tsv
+  puts [read [open $back_dir/reports/cts_branches.tsv]]
+  report_cell_counts $back_dir/reports/cts_cells.txt trunk
+}
+set time_tree [expr {[clock seconds] - $start}]
 
 # SRAM CLOCK TAPS
 # Each macro's clock pins hang on a buffer beside them, fed from the ungated clk tree node
@@ -263,6 +307,38 @@ proc pick_node {records target x y base {current ""}} {
 
 set records [node_records $nodes]
 foreach record $records { set record_of([lindex $record 0]) $record }
+# With the designed structure a macro's tap hangs on a node of its own region's branch (the
+# branch driver, the delay buffers and trunk buffers upstream of it, or a buffer of its tree),
+# never on a net that drives registers; the target counts from the earliest register that drives
+# the macro's inputs.
+proc is_leaf {node} {
+  foreach iterm [[$node getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} { return 1 }
+  }
+  return 0
+}
+if {$clock_structure eq "trunk"} {
+  foreach branch $branches {
+    lassign $branch name inst net
+    set own [list [$inst findITerm X]]
+    # the buffers upstream of the branch driver: its delay buffers, then the trunk to the root
+    set upstream [driver_of [[$inst findITerm A] getNet]]
+    while {$upstream ne ""} {
+      lappend own $upstream
+      set input [[$upstream getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set upstream [driver_of [$input getNet]]
+    }
+    lappend own {*}[tree_nodes $net]
+    set branch_records($name) {}
+    foreach node $own {
+      if {[is_leaf $node]} continue
+      lappend branch_records($name) $record_of($node)
+    }
+    puts "cts: branch $name offers [llength $branch_records($name)] tap nodes"
+  }
+}
 foreach inst $srams {
   set cell [get_cells [$inst getName]]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
@@ -275,10 +351,32 @@ foreach inst $srams {
     if {[llength $pin] == 0} continue
     lappend times [get_property $pin arrival_max_rise]
   }
+  set input_times {}
+  foreach register [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {[llength $pin] == 0} continue
+    lappend input_times [get_property $pin arrival_max_rise]
+  }
   set register_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set target [expr {$register_time - $sram_advance}]
   lassign [centre [[$inst findITerm A_CLK] getBBox]] x y
-  set record [pick_node $records $target $x $y 0.15]
+  if {$clock_structure eq "trunk"} {
+    set target [expr {[tcl::mathfunc::min {*}$input_times] - $sram_advance}]
+    set best ""
+    set best_distance 1e18
+    foreach region $clock_region_list {
+      set distance [box_distance $x $y $region]
+      if {$distance < $best_distance && [info exists branch_records([lindex $region 0])]} {
+        set best_distance $distance
+        set best [lindex $region 0]
+      }
+    }
+    set candidates $branch_records($best)
+    set tap_branch($inst) $best
+  } else {
+    set target [expr {$register_time - $sram_advance}]
+    set candidates $records
+  }
+  set record [pick_node $candidates $target $x $y 0.15]
   set name [string map {u_macro u_macro_clock} [$inst getName]]
   set tap [odb::dbInst_create $block $tap_master ${name}_tap]
   set tap_net [odb::dbNet_create $block ${name}_net]
@@ -287,7 +385,7 @@ foreach inst $srams {
   [$tap findITerm A] connect [[lindex $record 0] getNet]
   [$tap findITerm X] connect $tap_net
   foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $tap_net }
-  set tap_of($inst) [list $tap $target $register_time [llength $times] $x $y]
+  set tap_of($inst) [list $tap $target $register_time [llength $times] $x $y [tcl::mathfunc::min {*}$input_times]]
 }
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
@@ -300,7 +398,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set node [driver_of [$input getNet]]
     set record $record_of($node)
     set base [expr {[arrival [$inst findITerm A_CLK]] - [lindex $record 1] - 0.0004 * [distance_um $record $x $y]}]
-    set record [pick_node $records $target $x $y $base $node]
+    set candidates [expr {$clock_structure eq "trunk" ? $branch_records($tap_branch($inst)) : $records}]
+    set record [pick_node $candidates $target $x $y $base $node]
     if {[lindex $record 0] ne $node} {
       $input disconnect
       $input connect [[lindex $record 0] getNet]
@@ -310,13 +409,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 set sram_report [open $back_dir/reports/cts_sram_taps.tsv w]
-puts $sram_report "macro\tregisters\tregister_ns\ttarget_ns\tnode\tnode_ns\tpin_ns\tadvance_ns"
+puts $sram_report "macro\tregisters\tregister_ns\tearliest_input_ns\ttarget_ns\tnode\tnode_ns\tpin_ns\tadvance_ns\tadvance_earliest_ns"
 foreach inst $srams {
-  lassign $tap_of($inst) tap target register_time count
+  lassign $tap_of($inst) tap target register_time count x y earliest
   set node [driver_of [[$tap findITerm A] getNet]]
   set pin_time [arrival [$inst findITerm A_CLK]]
-  puts $sram_report [format "%s\t%d\t%.3f\t%.3f\t%s\t%.3f\t%.3f\t%.3f" [$inst getName] $count \
-    $register_time $target [pin_name $node] [arrival $node] $pin_time [expr {$register_time - $pin_time}]]
+  puts $sram_report [format "%s\t%d\t%.3f\t%.3f\t%.3f\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] $count \
+    $register_time $earliest $target [pin_name $node] [arrival $node] $pin_time [expr {$register_time - $pin_time}] \
+    [expr {$earliest - $pin_time}]]
 }
 close $sram_report
 puts [read [open $back_dir/reports/cts_sram_taps.tsv]]

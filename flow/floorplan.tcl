@@ -43,15 +43,29 @@ proc free_area {height} {
   set keepout [expr {($kx1 * $width - $core_margin_x) * ($ky1 - $ky0) * $height}]
   return [expr {$core - $macro_area - $keepout}]
 }
-set target_free [expr {$cell_area * $cell_growth / $utilization}]
-set low 100.0
-set high 20000.0
-while {$high - $low > 0.01} {
-  set mid [expr {($low + $high) / 2}]
-  if {[free_area $mid] < $target_free} { set low $mid } else { set high $mid }
+if {[llength $die_size] == 2} {
+  # The fixed outline: its core must hold whole sites and rows.
+  lassign $die_size given_w given_h
+  set core_w [expr {$given_w - 2 * $core_margin_x}]
+  set core_h [expr {$given_h - 2 * $core_margin_y}]
+  foreach {size step what} [list $core_w $site_width sites $core_h $row_height rows] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "floorplan: the given die leaves a core of [format %.3f $size] um, not a whole number of $what"
+    }
+  }
+  set core_w [expr {round($core_w / $site_width) * $site_width}]
+  set core_h [expr {round($core_h / $row_height) * $row_height}]
+} else {
+  set target_free [expr {$cell_area * $cell_growth / $utilization}]
+  set low 100.0
+  set high 20000.0
+  while {$high - $low > 0.01} {
+    set mid [expr {($low + $high) / 2}]
+    if {[free_area $mid] < $target_free} { set low $mid } else { set high $mid }
+  }
+  set core_w [expr {ceil(($aspect * $high - 2 * $core_margin_x) / $site_width) * $site_width}]
+  set core_h [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
 }
-set core_w [expr {ceil(($aspect * $high - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_h [expr {ceil(($high - 2 * $core_margin_y) / $row_height) * $row_height}]
 
 # The macro rows and the band need at least this height.
 set band_min 60.0

@@ -423,6 +423,48 @@ proc off_keepout {} {
   return $moved
 }
 
+# SRAM OUTPUT REGISTERS AT THE PIN EDGE
+# Each A_DOUT pin drives one register (sram_bank's dout_q). The register is put beside its pin,
+# just outside the macro's halo in the channel, and held there through global placement; the
+# legalization after it moves it at most to a free site nearby. Placed freely, a register lay far
+# enough from its pin that A_DOUT[61] of bank 10 drove 76 fF against the macro's 64 fF limit
+# (runs/back_outline.rst); beside the pin, the read path from the macro's clock also ends there.
+set halo_dbu [expr {round($macro_halo_x * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set pin_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set mbox [$inst getBBox]
+  set pins_east [expr {[$inst getOrient] eq "R90"}]
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match {A_DOUT\[*\]} $pin_name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "place: [$inst getName]/$pin_name is on no net" }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT"} { lappend loads $load }
+    }
+    set register [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[$register getMaster] findMTerm CLK] eq "NULL"} {
+      error "place: [$inst getName]/$pin_name drives [llength $loads] loads, not one register"
+    }
+    set pbox [$iterm getBBox]
+    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
+    if {$pins_east} {
+      set x [expr {[$mbox xMax] + $halo_dbu}]
+    } else {
+      set x [expr {[$mbox xMin] - $halo_dbu - $width}]
+    }
+    set y [expr {$yc0 + (($py - $yc0) / $row_dbu) * $row_dbu}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend pin_registers $register
+  }
+}
+puts "place: [llength $pin_registers] SRAM output registers held at their pins"
+
 # GLOBAL PLACEMENT
 # At one target density over the core. PNR_GPL_TIMING=1 makes it timing-driven.
 set start [clock seconds]
@@ -435,6 +477,7 @@ if {[setting PNR_GPL_ROUTABILITY 1]} { lappend gpl_args -routability_driven }
 # so its blockage is lifted for global placement alone and put back after it.
 if {$corner_region ne ""} { odb::dbBlockage_destroy $keepout }
 global_placement {*}$gpl_args
+foreach register $pin_registers { $register setPlacementStatus PLACED }
 if {$corner_region ne ""} {
   set keepout [odb::dbBlockage_create $block {*}$keepout_box]
   puts "place: [off_keepout] cells moved off the keep-out"

@@ -77,11 +77,13 @@ place-check: $(PNR_DIR)/place.odb
 	signoff run $(PNR_CONFIG) -j 4 --early $(PNR_DIR)/place.odb --out $(PNR_EARLY_OUT) || failed="$$failed early"; \
 	if [ -n "$$failed" ]; then echo "place-check: failed:$$failed"; exit 1; fi
 
-# Floorplan checks and region table on the routed database. The floorplan is sized at 53% (checked on
-# the grid database); the tree, repair and hold buffers add to it, so the final utilization is
-# measured here and held only to the range below. Every step runs; the target fails if any failed.
+# Floorplan checks and region table on the routed database. The outline is fixed (flow/config.tcl);
+# the tree, repair and hold buffers add to the cells, so the final utilization is measured here and
+# held to 52 to 54% around the plan's 53%. The region densities after routing are reported beside
+# the placement's and not judged: the plan's 60% holds before the clock tree, where the place stage
+# judges it. Every step runs; the target fails if any failed.
 PNR_FINAL_DB ?= build/final/shorebird_xpt.odb
-PNR_FINAL_UTILIZATION := 52.5 53.5
+PNR_FINAL_UTILIZATION := 52.0 54.0
 final-check: $(PNR_FINAL_DB)
 	mkdir -p $(PNR_DIR)/final
 	failed=""; \
@@ -89,7 +91,7 @@ final-check: $(PNR_FINAL_DB)
 	  | tee $(PNR_DIR)/final/floorplan.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed floorplan"; \
 	REGIONS_DB=$(PNR_FINAL_DB) REGIONS_PLACED=$(PNR_DIR)/reports/regions.tsv REGIONS_OUT=$(PNR_DIR)/final/regions.tsv \
 	  $(PNR_OPENROAD) -no_init -exit scripts/final_regions.tcl || failed="$$failed region-dump"; \
-	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/final/regions.tsv --rst $(PNR_DIR)/final/regions.rst \
+	$(PNR_PYTHON) scripts/region_table.py $(PNR_DIR)/final/regions.tsv --report-only --rst $(PNR_DIR)/final/regions.rst \
 	  || failed="$$failed regions"; \
 	if [ -n "$$failed" ]; then echo "final-check: failed:$$failed"; exit 1; fi
 

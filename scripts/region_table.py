@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--limit", type=float, default=60.0, help="highest density in percent")
     parser.add_argument("--rst", help="write the table as reStructuredText here")
+    parser.add_argument("--report-only", action="store_true",
+                        help="report the densities without judging them (the plan's limit holds before the clock tree)")
     args = parser.parse_args()
     regions, rows, cells = read_dump(args.dump)
     lines = table(regions, rows, cells, args.dbu)
@@ -107,6 +109,10 @@ def main():
     if args.rst:
         with open(args.rst, "w") as stream:
             stream.write(text)
+    if args.report_only:
+        over = f"; over {args.limit:.0f}%: " + "; ".join(failed) if failed else ""
+        print(f"REPORTED, not judged: densest region {worst:.1f}%{over}")
+        return 0
     if failed:
         print("FAIL: " + "; ".join(failed))
         return 1
