@@ -89,4 +89,27 @@ scan-flush-broken: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	if SCAN_FLUSH_DIR=$(BACK_DIR)/scan_flush_broken tests/own/scan_flush/run.sh $(BACK_VIEWS_DIR)/$(BACK_TOP).v --break; then \
 	  echo "scan-flush-broken: the flush passed a broken chain"; exit 1; fi
 
+# Memory BIST of a gate-level netlist in Icarus with the kit's SRAM and standard-cell models
+# (tests/own/bist_kit), and the same with the stuck-at cell of tests/cases/bist_kit_stuck.txt, which must fail
+# with BIST_FAIL naming that bank alone. NETLIST=FILE picks the netlist; the final netlist is the default.
+BIST_KIT_NETLIST = $(or $(NETLIST),$(BACK_VIEWS_DIR)/$(BACK_TOP).v)
+BIST_KIT_DIR ?= $(BACK_DIR)/bist_kit
+BIST_KIT_FAULT := tests/cases/bist_kit_stuck.txt
+
+.PHONY: bist-kit bist-kit-fault
+
+bist-kit:
+	BIST_KIT_DIR=$(BIST_KIT_DIR) tests/own/bist_kit/run.sh $(BIST_KIT_NETLIST)
+
+bist-kit-fault:
+	@mkdir -p $(BIST_KIT_DIR)
+	@if BIST_KIT_DIR=$(BIST_KIT_DIR) tests/own/bist_kit/run.sh $(BIST_KIT_NETLIST) --fault $(BIST_KIT_FAULT) \
+	  > $(BIST_KIT_DIR)/fault.txt 2>&1; then \
+	  cat $(BIST_KIT_DIR)/fault.txt; echo "bist-kit-fault: the check passed a stuck-at cell"; exit 1; fi; \
+	cat $(BIST_KIT_DIR)/fault.txt; \
+	bank=$$(awk '$$1 == "stuck" {print $$2}' $(BIST_KIT_FAULT)); \
+	if ! tail -n 1 $(BIST_KIT_DIR)/fault.txt | grep -qx "FAIL: BIST_FAIL names bank $$bank"; then \
+	  echo "bist-kit-fault: the check did not name bank $$bank alone"; exit 1; fi; \
+	echo "bist-kit-fault: the check fails and names bank $$bank, as expected"
+
 .DEFAULT_GOAL := $(BACK_SAVED_GOAL)
