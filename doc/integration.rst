@@ -1,0 +1,360 @@
+Integration notes
+=================
+
+Shorebird-XPT is a hard block for the router ASIC's top level. It takes 32 HD-SDI inputs on its north edge,
+drives 16 outputs on its south edge, and has its clocks, resets, test controls and register port on its east edge.
+It holds 16 SRAM macros and its own power grid, and it takes its supply only at ten TopMetal2 taps. These notes give
+what the top level must connect, budget and check. The ports and registers are specified in ``doc/interface.rst``.
+
+The figures come from the full pass of ``runs/back_outline.rst`` (RTL of commit 678fe05, flow of commit e11ba99)
+unless a sentence names another source. That layout is not signed off (section "Not signed off" below). Figures
+that must come from a closed layout are marked as such.
+
+Outline
+-------
+
+The block is a rectangle of 3,506.40 by 2,506.14 um (ratio 1.3991, ``build/pnr/reports/floorplan.txt``), with its
+origin at the south-west corner. The core lies 10.08 um inside the east and west edges and 11.34 um inside the
+north and south edges. The 16 macros stand turned (191.34 by 784.48 um each) in a north row and a south row, with
+a band of logic between them.
+
+The abstract is ``build/views/shorebird_xpt.lef`` (``flow/views.tcl``, ``make views``). It is written with
+``write_abstract_lef -bloat_occupied_layers``, so it obstructs Metal1 to TopMetal2 over the whole die (its OBS holds
+one rectangle of 0, 0 to 3,506.4, 2,506.14 um on each of these layers). The top level can therefore route nothing
+over the block.
+
+Pins
+----
+
+Every signal pin lies on the die's edge, on its routing track. North and south pins alternate between Metal2 and
+Metal4 and are 0.2 um wide and 1.0 um deep. East pins alternate between Metal3 and Metal5 and are 1.0 um deep and
+0.2 um tall. The west edge has no pin. Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then
+``rx_valid[i]``, inputs in order from the west, and output k's pins run the same way on the south edge.
+
+.. include:: pin_table.rst
+
+Supply taps
+-----------
+
+Each rail enters the block only at its five taps on TopMetal2 (``doc/grid.rst``, ``flow/config.tcl``). The tap
+centres lie at x = W/6, W/2 and 5W/6 on the north edge and x = W/6 and 5W/6 on the south edge, W being the die's
+width. VDD lies 20 um west and VSS 20 um east of each centre. Each tap is 30 um wide and 20 um deep from the die's
+edge. The supply pins table above gives their coordinates.
+
+The top level connects its VDD and VSS on TopMetal2 to each of the ten taps at the die's edge. The block has no
+other supply pin. ``VDD`` (1.2 V) feeds the cells and the macros' ``VDD!`` and ``VDDARRAY!``; ``VSS`` feeds their
+grounds. Inside the block a TopMetal2 finger joins each tap to the grid (``doc/grid.rst``).
+
+The drop limit of 2% of 1.2 V at 1.25 times the peak power is the block's own share. It covers the drop from the
+taps inward. The top level's drop up to the taps adds to it and must fit the top level's share of the chip's
+budget.
+
+Keep-out
+--------
+
+The fuse-bank keep-out lies on the west edge, from x = 0 to 701.28 um and from y = 1,315.44 to 1,942.92 um
+(``build/pnr/reports/floorplan.txt``). The block holds no cell, row, pin, grid shape, wire or via in it, on any
+layer from Metal1 to TopMetal2 (``make final-check`` on ``build/final``, ``runs/back_outline.rst``). The top level
+routes the fuse wiring through it.
+
+The present abstract does not show the keep-out as free (see Outline). Before the top level routes the fuse wiring,
+the abstract must leave the keep-out open on the layers that the top level uses there.
+
+Clocks
+------
+
+``clk`` (120 MHz) enters at y = 973.56 um and ``reg_clk`` (40 MHz, asynchronous to ``clk``) at y = 981.54 um on
+the east edge. The block has its own clock trees. The top level balances its tree against the block's insertion
+delay, which is the mean clock arrival at the block's registers. The port budgets below count from that mean
+(``constraints/common.sdc`` takes as reference the register nearest the mean, ``at_mean_arrival``).
+
+Each SRAM's clock is tapped early from the ``clk`` tree by a designed advance of 0.8 ns at the slow corner, so that
+the macros' long input hold is met (specification, clock tree section). The advance is internal. The top level
+sees only the registers' insertion delay.
+
+.. list-table:: Insertion delay and SRAM clock advance, to be filled from the closed layout
+   :header-rows: 1
+
+   * - quantity
+     - slow, 1.08 V, 125 C
+     - typical, 1.2 V, 25 C
+     - fast, 1.32 V, -40 C
+     - source
+   * - ``clk`` insertion delay at the registers, mean (ns)
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - ``build/back/reports/clock_final_CORNER.txt`` (``make clock-final``), line ``clk``
+   * - ``clk`` arrival at the registers, least and most (ns)
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - same
+   * - ``reg_clk`` insertion delay at the registers, mean (ns)
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - same, line ``reg_clk``
+   * - SRAM clock advance against each macro's registers, least / mean / most (ns)
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - not measured on the closed layout
+     - same, line ``sram_advance_ns``
+
+On the layout of ``runs/back_outline.rst``, which is not closed, ``make clock-final`` measured a ``clk`` mean of
+3.174, 2.018 and 1.359 ns at the slow, typical and fast corners (2.615 to 6.155 ns at slow), a ``reg_clk`` mean of
+0.940, 0.597 and 0.400 ns, and an SRAM advance of 0.194 / 0.862 / 1.010 ns at slow and -0.026 / 0.369 / 0.449 ns
+at fast (``build/back/reports/clock_final_slow.txt``, ``clock_final_typ.txt``, ``clock_final_fast.txt``). Bank
+14's clock is fed by a leaf of the tree there, so its advance is the least at every corner.
+
+Port budgets
+------------
+
+Each budget assumes a ``sg13g2_buf_4`` (pin X) driving every input and a load of 10 fF on every output
+(``constraints/common.sdc``). An input delay is the time after the clock edge at the block's registers (the mean
+arrival) at which the data reaches the pin. An output delay is the time that the top level needs after the pin.
+Every minimum delay is 0 ns. Setup uncertainty is 0.25 ns on ``clk`` and 0.75 ns on ``reg_clk``, hold uncertainty
+0.05 ns, and cells and nets are derated by 5% early and late.
+
+.. list-table:: Port budgets, ``constraints/common.sdc``
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget
+   * - ``rx_data``, ``rx_valid``
+     - north
+     - ``clk``
+     - input delay 3.75 ns
+   * - ``tx_data``, ``tx_valid``
+     - south
+     - ``clk``
+     - output delay 3.3 ns
+   * - ``ref_word``, ``ref_line``, ``ref_frame``, ``test_mode``, ``scan_en``
+     - east
+     - ``clk``
+     - input delay 4.2 ns
+   * - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
+     - east
+     - ``clk``
+     - input and output delay 4.2 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - east
+     - ``reg_clk``
+     - input and output delay 4.2 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - east
+     - ``reg_clk``
+     - input delay 12.5 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - east
+     - ``reg_clk``
+     - output delay 12.5 ns
+   * - ``rst_n``
+     - east
+     - none
+     - at most 8.333 ns from the pin to every reset endpoint, clock latency not counted; no hold check
+
+The top level's drivers and loads must stay within these assumptions, or the budgets must be timed again with its
+own.
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously in both clock domains. It is released through
+one ``reset_sync`` per clock (``u_rst_core`` on ``clk``, ``u_rst_reg`` on ``reg_clk``), so each domain leaves
+reset at the second rising edge of its own clock after ``rst_n`` rises, and a stopped clock keeps its domain in
+reset. No port accepts a transfer while the logic behind it is in reset (``doc/interface.rst``, resets). With
+``test_mode`` high the pin drives both resets directly, past the synchronizers, so that the tester controls them.
+
+In functional and BIST mode the 8.333 ns bound covers 6 endpoints: the reset pins of the synchronizers' four
+flops and one input of each synchronizer's output cell (``doc/exceptions_table.rst``). In shift mode it covers
+every register with a reset (10,383 endpoints there). Inside
+the block 1,843 buffers distribute the resets (``doc/cell_sources.rst``).
+
+Modes
+-----
+
+.. list-table:: Entering a mode
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``reg_clk``
+     - constraints
+   * - functional (``func``)
+     - 0
+     - 0
+     - 120 MHz
+     - 40 MHz
+     - ``constraints/func.sdc``
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - 25 MHz
+     - 25 MHz
+     - ``constraints/shift.sdc``
+   * - memory BIST (``bist``)
+     - 0
+     - 0
+     - 120 MHz
+     - 40 MHz
+     - ``constraints/bist.sdc``
+
+Functional mode needs ``rst_n`` pulsed low and both clocks running. ``test_mode`` is static.
+
+Shift mode holds ``scan_en`` high, which opens every clock gate and holds A_MEN and A_BIST_MEN of every SRAM low,
+so shift makes no SRAM access. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
+every reset. Capture cycles (``scan_en`` low, ``test_mode`` high) have no constraint file of their own. Their data
+paths are those of functional mode, which ``constraints/func.sdc`` times at 120 MHz, and their resets come from the
+pin as in shift mode.
+
+BIST mode is functional mode during a BIST run. The host starts the run through the register port (next section).
+``constraints/bist.sdc`` holds the flop that drives each macro's A_BIST_EN at 1, so that the macros' BIST ports are
+timed.
+
+Scan chains
+-----------
+
+The 16 chains hold every flop of the block. No chain crosses clocks: chains 0 to 14 run on ``clk`` and chain 15 on
+``reg_clk``. Every chain starts and ends on a flop of an ungated clock branch, and none ends on a synchronizer's
+first stage (``flow/scan.tcl``, ``build/back/reports/scan_chains.tsv``). The macros are not in the chains; BIST
+tests them. A full load takes as many shift cycles as the longest chain has flops. The scan flush of
+``make scan-flush`` passes on the final netlist of ``runs/back_outline.rst`` through all 16 chains after 1,968 shift
+cycles.
+
+.. include:: scan_chain_table.rst
+
+BIST through the register port
+------------------------------
+
+BIST runs March C- with a solid and a checkerboard background on all 16 macros at once, through their BIST ports.
+The host runs it as follows (``doc/interface.rst``, memory BIST):
+
+#. Write 1 to bit 0 of BIST_CTRL (address 070h). The start is ignored while a run is busy.
+#. Read BIST_CTRL until bit 1 (done) is 1. Bit 0 reads 1 (busy) during the run.
+#. Read bit 2 of BIST_CTRL (pass: done, and no bank failed) and BIST_FAIL (071h), whose bit b is 1 when bank b
+   failed.
+
+A run takes 10,251 ``clk`` cycles from the start write's register access to done, 85.4 us at 120 MHz. Every output
+carries ``BLACK_WORD`` during the run. After the run an output stays black until its source input's next line
+start has made a new line-start record and the next decision has taken it. Register transfers are served during the
+run. A register transfer takes 7 or 8 ``reg_clk`` edges from the first one that samples ``reg_req`` high to
+``reg_ack`` seen high (``doc/interface.rst``, register port).
+
+.. list-table:: BIST result bits
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - BIST_CTRL (070h)
+     - 0
+     - write 1: start; read: busy
+   * - BIST_CTRL (070h)
+     - 1
+     - done: the latest run has ended, cleared by the next start
+   * - BIST_CTRL (070h)
+     - 2
+     - pass: done, and no bank failed
+   * - BIST_FAIL (071h)
+     - 15:0
+     - bank b failed in the latest run; cleared at a start, valid when done
+
+Power
+-----
+
+The power comes from sign-off's ``power`` check on the final database, at the typical corner (1.2 V, 25 C), with
+extracted parasitics and the activity of the bench's peak workload run on the final netlist over its steady state
+(``signoff/shorebird_xpt.toml``, ``[power]``).
+
+.. list-table:: Power at the typical corner on the peak workload
+   :header-rows: 1
+
+   * - mode
+     - power
+     - source
+   * - functional
+     - 268.1 mW: internal 219.0 mW, switching 49.0 mW, leakage 0.05 mW; of it the clock network 90.2 mW and the
+       macros 81.5 mW
+     - ``signoff run``, ``runs/back_outline.rst``, ``runs/signoff.csv`` (``power_mw`` 268.091)
+   * - scan shift
+     - not measured
+     -
+   * - memory BIST
+     - not measured
+     -
+
+The figure is of the layout of ``runs/back_outline.rst``, which is not closed. 1.25 times 268.1 mW is 335.1 mW.
+
+IR drop and electromigration
+----------------------------
+
+Each rail is fed only at its five taps. The drop and the grid currents come from ``signoff run ... --only
+power,ir`` on the final database with the taps of the present die (``build/out/signoff_ir``,
+``doc/grid_results.rst``). The drop of a resistive grid scales with its current, so the drop at 1.25 times the
+workload's power is 1.25 times the drop measured at it. ``make em-check`` scales every strap and via current by
+1.25 and judges it against 70% of the technology LEF's DC limit (``build/power/em/em_check.txt``).
+
+.. list-table:: Both rails at 1.25 times the peak workload's power (335.1 mW)
+   :header-rows: 1
+
+   * - rail
+     - drop at 268.1 mW (measured)
+     - drop at 335.1 mW (scaled)
+     - limit
+     - worst strap or via at 335.1 mW, share of the DC limit (limit 70%)
+   * - VDD
+     - 5.10 mV, 0.425%
+     - 6.38 mV, 0.531%
+     - 2%, 24 mV
+     - 34.5%, Metal1 rail at (2,904.44, 22.68) um, beside the south 5W/6 VDD tap
+   * - VSS
+     - 4.87 mV, 0.406%
+     - 6.09 mV, 0.508%
+     - 2%, 24 mV
+     - 60.1%, Metal5 strap of the macro grid at (2,925.51, 2,480.57) um, under the north 5W/6 VSS tap
+
+``make em-check`` judges 2,148,410 strap and via segments. It does not judge the 128,270 segments that lie on
+instance pins only (cell and macro metal). The worst of them carries 93.2% of the Metal1 limit, at (1,399.95,
+695.89) um (``build/power/em/em_check.txt``). The drop maps are ``runs/outline_ir_VDD.png`` and
+``runs/outline_ir_VSS.png``.
+
+Spare cells and ECOs
+--------------------
+
+The block carries no spare cells. Every placed cell comes from synthesis or from a stage of the flow (table
+below), and no cell is placed for a later change. A logic change therefore needs new cells placed and routed, which
+changes the base layers and every metal: it is an all-layer ECO.
+
+.. include:: cell_sources.rst
+
+Not signed off
+--------------
+
+The block is not signed off. The last whole ``signoff run`` (``runs/back_outline.rst``) ended in SIGNOFF FAIL. The
+items below stand in ``signoff/pending``:
+
+- Routing: 133 detailed-route violations after the ECO. The checker finds 63 markers and 16 shorts at the edges of
+  the north macros of banks 9, 12 and 13 and of the south macros of banks 10, 11 and 14, where the global route
+  overflows (692 at placement, 902 after the clock tree).
+- LVS: 6 groups of shorted nets, one of which joins VDD and VSS through a signal net.
+- DRC: 26 spacing markers (20 M5.b, 6 V4.b) at the macros' edges.
+- Antennas: 6 nets over the ratio after the ECO's antenna round (worst 292 against 200).
+- Timing: setup -0.115 ns at slow in func and bist at two out lanes' clock-gate enables; hold -0.004 ns at fast at
+  one scan input.
+- Electrical: 51 pins over the slew limit and 23 over the capacitance limit at slow, the worst on one gated clock
+  net (531 fF against 300 fF); ``A_DOUT[61]`` of bank 10 drives 76.4 fF against the macro's 64 fF.
+- Size: 92,617 synthesized cells against the specification's estimate of 34,000; after routing 8 of 14 regions are
+  over 60%.
+
+Open beside that list, for integration:
+
+- The abstract obstructs every layer over the keep-out (see Outline and Keep-out).
+- The insertion delay and SRAM clock advance of the closed layout are not measured (see Clocks).
+- Power in shift and BIST mode is not measured.
+- Capture cycles have no constraint file of their own (see Modes).
+- No whole sign-off run was made after the feed points of the present die were set (``runs/back_outline.rst``).
