@@ -51,6 +51,7 @@ def count(path):
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     units, registers, macros, buffers, modules = {}, {}, 0, 0, 0
+    register_groups = {}
     in_cell = False
     for number, line in enumerate(text.splitlines(), 1):
         for kind, pattern in LINE_KINDS:
@@ -71,6 +72,8 @@ def count(path):
                 units[unit] = units.get(unit, 0) + 1
                 if REGISTERS.match(cell_type):
                     registers[unit] = registers.get(unit, 0) + 1
+                    group = register_group(name)
+                    register_groups[group] = register_groups.get(group, 0) + 1
                 buffers += bool(BUFFERS_AND_TIES.match(cell_type))
             else:
                 fail(f"{path}:{number}: cell {name.strip()} of unmapped type {cell_type}")
@@ -86,14 +89,30 @@ def count(path):
         fail(f"{path}: cells in units of no group: {', '.join(unknown)}")
     groups = [sum(units.get(unit, 0) for unit in members) for _, _, members in GROUPS]
     flops = [sum(registers.get(unit, 0) for unit in members) for _, _, members in GROUPS]
-    return groups, flops, macros, buffers
+    return groups, flops, macros, buffers, register_groups
+
+
+# A register group is a register's name in its unit, over every instance of the unit and every
+# bit: g_slice[3].u_slice.g_input[1].u_read.buf_word[2][17]_reg counts for u_read.buf_word.
+def register_group(name):
+    path = name.lstrip("\\").rstrip().split(".")
+    register = re.sub(r"(\[\d+\])*_reg$", "", path[-1])
+    units = [part for part in path[:-1] if part.startswith("u_") and part not in HIERARCHY_ONLY]
+    return ".".join(units[-1:] + [register])
 
 
 def main(arguments):
     rst = "--rst" in arguments
+    registers_shown = 0
+    if "--registers" in arguments:
+        at = arguments.index("--registers")
+        if at + 1 >= len(arguments) or not arguments[at + 1].isdigit():
+            fail("--registers needs a count")
+        registers_shown = int(arguments[at + 1])
+        arguments = arguments[:at] + arguments[at + 2:]
     inputs = [argument for argument in arguments if argument != "--rst"]
     if not inputs:
-        fail("usage: cell_count.py [--rst] [LABEL=]NETLIST ...")
+        fail("usage: cell_count.py [--rst] [--registers N] [LABEL=]NETLIST ...")
     rows = []
     for argument in inputs:
         label, _, path = argument.rpartition("=")
@@ -102,7 +121,7 @@ def main(arguments):
     if rst:
         header = ["depth"] + [name for name, _, _ in GROUPS] + ["total", "buffers and ties"]
         body = [[label] + [f"{value:,}" for value in groups] + [f"{sum(groups):,}", f"{buffers:,}"]
-                for label, groups, _, _, buffers in rows]
+                for label, groups, _, _, buffers, _ in rows]
         body.append(["estimate"] + [f"{estimate:,}" for _, estimate, _ in GROUPS] + [f"{TOTAL_ESTIMATE:,}", ""])
         widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
         rule = " ".join("=" * width for width in widths)
@@ -114,7 +133,7 @@ def main(arguments):
         print(rule)
         return
 
-    for label, groups, flops, macros, buffers in rows:
+    for label, groups, flops, macros, buffers, register_groups in rows:
         print(label)
         print(f"  {'group':<44} {'cells':>8} {'estimate':>9} {'ratio':>6} {'flops':>7}")
         for (name, estimate, _), value, registers in zip(GROUPS, groups, flops):
@@ -123,6 +142,11 @@ def main(arguments):
         print(f"  {'total':<44} {total:>8,} {TOTAL_ESTIMATE:>9,} {total / TOTAL_ESTIMATE:>6.2f} {sum(flops):>7,}")
         print(f"  {'of which buffers and ties':<44} {buffers:>8,}")
         print(f"  {'SRAM macros':<44} {macros:>8,}")
+        if registers_shown:
+            print("  largest register groups (flops over every instance and bit)")
+            ranked = sorted(register_groups.items(), key=lambda item: (-item[1], item[0]))
+            for group, flop_count in ranked[:registers_shown]:
+                print(f"    {group:<42} {flop_count:>8,}")
 
 
 if __name__ == "__main__":
