@@ -162,8 +162,9 @@ Own checks of the final layout
   The region table after routing fails: 8 of 14 regions are over 60% (densest south channel 1 at 68.3%, south
   channel 2 at 68.2%); all rows 54.5% (``build/pnr/final/regions.rst``). The plan's 60% holds before the clock
   tree, where it is met.
-- ``make clock-final`` (views' SPEF): clk 2.615 to 6.155 ns at slow (skew 3.540 ns) and 1.672 to 3.749 ns at fast;
-  reg_clk 0.911 to 0.971 ns at slow; clk port registers from 0.207 ns below to 0.217 ns above their mean at slow;
+- ``make clock-final`` (views' SPEF): clk 2.615 to 6.155 ns at slow (skew 3.540 ns), 1.672 to 3.749 ns at typical
+  and 1.120 to 2.398 ns at fast; reg_clk 0.911 to 0.971 ns at slow; clk port registers from 0.207 ns below to 0.217
+  ns above their mean at slow;
   SRAM advance 0.194 / 0.862 / 1.010 ns at slow and -0.026 / 0.369 / 0.449 ns at fast (bank 14 the lowest at
   both); largest clock fanout 8; worst clock pin transition 0.090 ns at slow.
 - ``make scan-flush``: 16 chains flush after 1,968 shift cycles on the final netlist; ``make scan-flush-broken``
