@@ -306,3 +306,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 63 router markers and 16 shorts; DRC 26; LVS 6 shorts
      - 3,113,572
      - ``runs/back_outline.rst``
+   * - timing exception counts, one STA session a mode
+     - 92,617 cells (frozen RTL) and the final netlist of ``runs/back_outline.rst``
+     - synthesis and final netlist, no layout
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - ``runs/exceptions_count.rst``
