@@ -170,7 +170,7 @@ reset. No port accepts a transfer while the logic behind it is in reset (``doc/i
 
 In functional and BIST mode the 8.333 ns bound covers 6 endpoints: the reset pins of the synchronizers' four
 flops and one input of each synchronizer's output cell (``doc/exceptions_table.rst``). In shift mode it covers
-every register with a reset (10,383 endpoints there). Inside
+every register with a reset (10,415 endpoints there). Inside
 the block 1,843 buffers distribute the resets (``doc/cell_sources.rst``).
 
 Modes
