@@ -42,8 +42,8 @@ width. VDD lies 20 um west and VSS 20 um east of each centre. Each tap is 30 um 
 edge. The supply pins table above gives their coordinates.
 
 The top level connects its VDD and VSS on TopMetal2 to each of the ten taps at the die's edge. The block has no
-other supply pin. ``VDD`` (1.2 V) feeds the cells and the macros' ``VDD!`` and ``VDDARRAY!``; ``VSS`` feeds their
-grounds. Inside the block a TopMetal2 finger joins each tap to the grid (``doc/grid.rst``).
+other supply pin. ``VDD`` (1.2 V) feeds the cells and the macros' ``VDD!`` and ``VDDARRAY!``, and ``VSS`` feeds
+their grounds. Inside the block a TopMetal2 finger joins each tap to the grid (``doc/grid.rst``).
 
 The drop limit of 2% of 1.2 V at 1.25 times the peak power is the block's own share. It covers the drop from the
 taps inward. The top level's drop up to the taps adds to it and must fit the top level's share of the chip's
@@ -154,7 +154,7 @@ Every minimum delay is 0 ns. Setup uncertainty is 0.25 ns on ``clk`` and 0.75 ns
    * - ``rst_n``
      - east
      - none
-     - at most 8.333 ns from the pin to every reset endpoint, clock latency not counted; no hold check
+     - at most 8.333 ns from the pin to every reset endpoint, clock latency not counted, and no hold check
 
 The top level's drivers and loads must stay within these assumptions, or the budgets must be timed again with its
 own.
@@ -162,16 +162,15 @@ own.
 Reset
 -----
 
-``rst_n`` is active low. It is asserted asynchronously in both clock domains. It is released through
-one ``reset_sync`` per clock (``u_rst_core`` on ``clk``, ``u_rst_reg`` on ``reg_clk``), so each domain leaves
-reset at the second rising edge of its own clock after ``rst_n`` rises, and a stopped clock keeps its domain in
-reset. No port accepts a transfer while the logic behind it is in reset (``doc/interface.rst``, resets). With
+``rst_n`` is active low. It is asserted asynchronously in both clock domains. It is released through one
+``reset_sync`` per clock (``u_rst_core`` on ``clk``, ``u_rst_reg`` on ``reg_clk``), so each domain leaves reset at
+the second rising edge of its own clock after ``rst_n`` rises, and a stopped clock keeps its domain in reset. No port accepts a transfer while the logic behind it is in reset (``doc/interface.rst``, resets). With
 ``test_mode`` high the pin drives both resets directly, past the synchronizers, so that the tester controls them.
 
-In functional and BIST mode the 8.333 ns bound covers 6 endpoints: the reset pins of the synchronizers' four
-flops and one input of each synchronizer's output cell (``doc/exceptions_table.rst``). In shift mode it covers
-every register with a reset (10,415 endpoints there). Inside
-the block 1,843 buffers distribute the resets (``doc/cell_sources.rst``).
+In functional and BIST mode the 8.333 ns bound covers 6 endpoints of the synthesized netlist: the reset pins of the
+synchronizers' four flops and one input of each synchronizer's output cell (``doc/exceptions_table.rst``). In shift
+mode it covers every register with a reset (10,415 endpoints there). Inside the block 1,843 buffers distribute the
+resets (``doc/cell_sources.rst``).
 
 Modes
 -----
@@ -221,8 +220,8 @@ Scan chains
 
 The 16 chains hold every flop of the block. No chain crosses clocks: chains 0 to 14 run on ``clk`` and chain 15 on
 ``reg_clk``. Every chain starts and ends on a flop of an ungated clock branch, and none ends on a synchronizer's
-first stage (``flow/scan.tcl``, ``build/back/reports/scan_chains.tsv``). The macros are not in the chains; BIST
-tests them. A full load takes as many shift cycles as the longest chain has flops. The scan flush of
+first stage (``flow/scan.tcl``, ``build/back/reports/scan_chains.tsv``). The macros are not in the chains, since
+BIST tests them. A full load takes as many shift cycles as the longest chain has flops. The scan flush of
 ``make scan-flush`` passes on the final netlist of ``runs/back_outline.rst`` through all 16 chains after 1,968 shift
 cycles.
 
@@ -253,7 +252,7 @@ run. A register transfer takes 7 or 8 ``reg_clk`` edges from the first one that 
      - meaning
    * - BIST_CTRL (070h)
      - 0
-     - write 1: start; read: busy
+     - a write of 1 starts a run, a read gives busy
    * - BIST_CTRL (070h)
      - 1
      - done: the latest run has ended, cleared by the next start
@@ -262,7 +261,7 @@ run. A register transfer takes 7 or 8 ``reg_clk`` edges from the first one that 
      - pass: done, and no bank failed
    * - BIST_FAIL (071h)
      - 15:0
-     - bank b failed in the latest run; cleared at a start, valid when done
+     - bank b failed in the latest run, cleared at a start, valid when done
 
 Power
 -----
@@ -278,8 +277,8 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 268.1 mW: internal 219.0 mW, switching 49.0 mW, leakage 0.05 mW; of it the clock network 90.2 mW and the
-       macros 81.5 mW
+     - 268.1 mW (internal 219.0 mW, switching 49.0 mW, leakage 0.05 mW), of which the clock network takes 90.2 mW
+       and the macros 81.5 mW
      - ``signoff run``, ``runs/back_outline.rst``, ``runs/signoff.csv`` (``power_mw`` 268.091)
    * - scan shift
      - not measured
@@ -344,12 +343,12 @@ items below stand in ``signoff/pending``:
 - LVS: 6 groups of shorted nets, one of which joins VDD and VSS through a signal net.
 - DRC: 26 spacing markers (20 M5.b, 6 V4.b) at the macros' edges.
 - Antennas: 6 nets over the ratio after the ECO's antenna round (worst 292 against 200).
-- Timing: setup -0.115 ns at slow in func and bist at two out lanes' clock-gate enables; hold -0.004 ns at fast at
-  one scan input.
+- Timing: setup -0.115 ns at slow in func and bist at two out lanes' clock-gate enables, and hold -0.004 ns at
+  fast at one scan input.
 - Electrical: 51 pins over the slew limit and 23 over the capacitance limit at slow, the worst on one gated clock
-  net (531 fF against 300 fF); ``A_DOUT[61]`` of bank 10 drives 76.4 fF against the macro's 64 fF.
-- Size: 92,617 synthesized cells against the specification's estimate of 34,000; after routing 8 of 14 regions are
-  over 60%.
+  net (531 fF against 300 fF). ``A_DOUT[61]`` of bank 10 drives 76.4 fF against the macro's 64 fF.
+- Size: 92,617 synthesized cells against the specification's estimate of 34,000. After routing 8 of 14 regions
+  are over 60%.
 
 Open beside that list, for integration:
 
