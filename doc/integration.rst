@@ -31,6 +31,10 @@ Metal4 and are 0.2 um wide and 1.0 um deep. East pins alternate between Metal3 a
 0.2 um tall. The west edge has no pin. Input i's pins run ``rx_data[20i]`` to ``rx_data[20i+19]`` and then
 ``rx_valid[i]``, inputs in order from the west, and output k's pins run the same way on the south edge.
 
+The tables below come from the placed database of the present build (92,649 cells, with the out lanes' own output
+tick). Its die, keep-out, pins and taps are those of ``runs/back_outline.rst``: the tables of both databases are
+the same.
+
 .. include:: pin_table.rst
 
 Supply taps
@@ -223,7 +227,8 @@ The 16 chains hold every flop of the block. No chain crosses clocks: chains 0 to
 first stage (``flow/scan.tcl``, ``build/back/reports/scan_chains.tsv``). The macros are not in the chains, since
 BIST tests them. A full load takes as many shift cycles as the longest chain has flops. The scan flush of
 ``make scan-flush`` passes on the final netlist of ``runs/back_outline.rst`` through all 16 chains after 1,968 shift
-cycles.
+cycles. Its chains held 1,711 or 1,712 flops on ``clk``. The table below is of the present build's scan stage,
+whose netlist has 32 more flops.
 
 .. include:: scan_chain_table.rst
 
