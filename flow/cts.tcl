@@ -318,6 +318,18 @@ proc is_leaf {node} {
   }
   return 0
 }
+# Only nodes within the reach of the macro's clock pin are candidates: a tap on a trunk node across
+# the die drove 3 mm of wire and came 0.3 to 0.7 ns later than its target (build/back/cts.log of the
+# first run of this structure).
+set tap_reach [setting BACK_TAP_REACH 800]
+proc near_records {records x y reach} {
+  set near {}
+  foreach record $records {
+    if {[distance_um $record $x $y] <= $reach} { lappend near $record }
+  }
+  if {[llength $near] == 0} { error "cts: no clock tree node within $reach um of a macro's clock pin" }
+  return $near
+}
 if {$clock_structure eq "trunk"} {
   foreach branch $branches {
     lassign $branch name inst net
@@ -370,7 +382,7 @@ foreach inst $srams {
         set best [lindex $region 0]
       }
     }
-    set candidates $branch_records($best)
+    set candidates [near_records $branch_records($best) $x $y $tap_reach]
     set tap_branch($inst) $best
   } else {
     set target [expr {$register_time - $sram_advance}]
@@ -398,7 +410,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set node [driver_of [$input getNet]]
     set record $record_of($node)
     set base [expr {[arrival [$inst findITerm A_CLK]] - [lindex $record 1] - 0.0004 * [distance_um $record $x $y]}]
-    set candidates [expr {$clock_structure eq "trunk" ? $branch_records($tap_branch($inst)) : $records}]
+    set candidates [expr {$clock_structure eq "trunk" ? [near_records $branch_records($tap_branch($inst)) $x $y $tap_reach] : $records}]
     set record [pick_node $candidates $target $x $y $base $node]
     if {[lindex $record 0] ne $node} {
       $input disconnect
