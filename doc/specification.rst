@@ -197,8 +197,8 @@ It keeps the new line's EAV and the read-ahead timing intact.
 Read ahead. The read side requests whole rows. It holds words in three places: one row in flight, the row register
 (the row that landed last) and the read-ahead buffer of ``RAB_DEPTH`` words. It decides in cycle t to raise
 ``rd_req`` in cycle t+1 when it holds at most ``RAB_DEPTH`` words after that cycle's pop, so a landing row always
-finds the row register empty. ``rd_req`` stays high until ``rd_gnt``, unless a new segment that starts afresh, a
-lost place or ``force_out`` withdraws it. It rises no earlier than 4 cycles after it last rose, and this pace bounds
+finds the row register empty. ``rd_req`` stays high until ``rd_gnt``, unless a new segment that starts afresh or
+``force_out`` withdraws it (the lost-place term of the RTL never acts, see Faults). It rises no earlier than 4 cycles after it last rose, and this pace bounds
 the write wait. A request withdrawn before its grant does not count toward the pace. A row read lands in ``rd_data`` (the bank's
 read-data register) three cycles after its grant, with ``rd_valid``. Each row carries its lap in bits 63:60. A
 landing row of another lap than the read side expects sets ``stale`` (STATUS_A bit 29) and fails an assertion. That
@@ -213,12 +213,37 @@ with ``tx_valid`` in cycle r + 48 (``OUTPUT_LATENCY``). The first word of a line
 words. From reset to the first such change ``out_word`` is ``BLACK_WORD``.
 
 Faults. A pop that finds no word of its segment is an underflow. ``out_word`` takes ``BLACK_WORD``, STATUS_A bit 28
-is set and an assertion fails. Every buffered word carries a one-bit segment tag. If a word of the old segment is
-still at the head when a segment starts, the stream has lost its place. That needs a reference whose
-``line_length`` does not match its pops, such as a line of more than 8,191 words. The read side then empties
-its buffer and sends ``BLACK_WORD`` until the next segment starts. The next in-range line therefore starts afresh
-and is aligned again. ``force_out`` empties the buffer, stops reading and sends ``BLACK_WORD`` from the next pop.
-A write of any value to STATUS_A clears bits 29 and 28.
+is set and an assertion fails. Every buffered word carries a one-bit segment tag. The tag changes only when a
+segment starts afresh, and that start empties the buffer, the row register and the row in flight. The read side's
+``lost`` check (a head word of another tag when a segment starts, which would empty the buffer and send
+``BLACK_WORD`` until the next segment) therefore never fires: a word of the old segment that is still at the head at
+a continuation carries the current tag and pops as the new segment's word. ``force_out`` empties the buffer, stops
+reading and sends ``BLACK_WORD`` from the next pop. A write of any value to STATUS_A clears bits 29 and 28.
+
+Proof of the lost flag. ``tests/proof/read_lost.sh`` (run by ``tests/run_own.sh`` as ``proof_read_lost``, 11 s)
+proves by k-induction (SymbiYosys ``mode prove``, depth 2, yices) that ``lost`` is 0 in every cycle, at
+``RAB_DEPTH`` 3, 4 and 5. The model is ``rtl/read_side.sv`` with its clock gates turned into clock enables:
+``tests/proof/gates_to_enables.py`` writes the copy from the RTL at each run, replacing each ``clk_gate`` by
+``assign G = enable || test_enable`` and each ``always_ff @(posedge G)`` by ``always_ff @(posedge clk iff G)``, and
+stops if ``rtl/clk_gate.sv`` no longer wraps ``sg13g2_slgcp_1``. Two inputs are constrained: ``rst_n`` is low in
+the first cycle (the slice starts from reset) and ``scan_en`` is 0 (mode ``func``). Every other input is free in
+every cycle: the timing bus (``line_length`` included), ``force_out``, the line-start record, ``rd_gnt``,
+``rd_valid``, ``rd_data`` and the register bus, so lock loss, ``records_clear``, ``hold`` and any reference, a line
+of more than 8,191 words included, are covered. Six invariants close the induction (``tests/proof/read_lost_props.sv``):
+the buffer pointers stay in range and ``wr_ptr`` lies ``fill`` places after ``rd_ptr``; while the latest decision
+is in range, the segment being fetched, a kept row in flight, the row register and every held word carry the
+decision's tag. A cover task reaches a pop at an in-range line start after a fresh start and after a continuation
+(steps 13 and 15). Without the ``scan_en`` assumption the induction does not close (task ``free_scan_en``,
+UNKNOWN, which the run requires). Two bad inputs fail as they must: a fresh start that keeps the old tag
+(``tests/cases/read_side_tag_kept.txt``, step 13) and a ``flush`` without ``cut``
+(``tests/cases/read_side_cut_keeps_words.txt``, step 16).
+
+The ``lost`` logic stays in the RTL as a guard. The proof covers mode ``func`` from reset. A state that is not
+reached from reset, such as the state a scan shift leaves when ``func`` resumes without a reset, is outside it,
+and there the check re-aligns the stream at the next segment. It costs no function: by the proof it never acts in
+``func`` from reset. Mutant 109 of the sign-off mutation run (``rtl/read_side.sv`` line 407, ``lost`` stuck at 0
+in ``flush``) changes ``flush`` only in a cycle with ``lost`` = 1, so it is equivalent to the design by the proof,
+and no bench can kill it; it is listed with the proof.
 
 Budget. The figures below come from the scheduling section.
 
@@ -433,6 +458,146 @@ has taken it. ``sram_bank`` asserts that no access meets a change of A_BIST_EN. 
 window, two idle cycles before a change to one after it, at all 16 macros, in its BIST bench and in the top-level
 bench's BIST case.
 
+Size
+----
+
+The plan estimated about 34,000 placed standard cells: 10,600 for the trackers and packers, 9,000 for the read
+side, 8,600 for the crossbar and 5,700 for the schedulers, outputs, BIST and register port. The synthesized netlist
+of the RTL of commit e44b654 at ``RAB_DEPTH`` 3 (``build/synth/shorebird_xpt.v``) holds 92,649 standard cells and the 16
+macros, 2.72 times the estimate. The frozen RTL of commit 678fe05 gave 92,617; the 32 more flops are the bank slices' and
+out lanes' own copies of the pop tick. ``make cell-count`` (``scripts/cell_count.py``) groups the cells by the
+unit instance in their names.
+
+.. list-table:: Standard cells by unit group, synthesized netlist at ``RAB_DEPTH`` 3
+   :header-rows: 1
+
+   * - group
+     - estimate
+     - measured
+     - ratio
+     - flops
+   * - trackers and packers
+     - 10,600
+     - 34,041
+     - 3.21
+     - 12,320
+   * - read side
+     - 9,000
+     - 42,861
+     - 4.76
+     - 7,776
+   * - crossbar
+     - 8,600
+     - 5,796
+     - 0.67
+     - 1,632
+   * - scheduler, outputs, BIST and register port
+     - 5,700
+     - 9,951
+     - 1.75
+     - 4,044
+   * - all
+     - 34,000
+     - 92,649
+     - 2.72
+     - 25,772
+
+Buffers and ties are 265 of the 92,649 cells. Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2 in the
+Liberty), and the flops are 28% of the cells. The registers follow from the data widths of the specification. The
+largest register groups, counted over every instance and bit (``scripts/cell_count.py --registers 30``), are:
+
+.. list-table:: Largest register groups, synthesized netlist at ``RAB_DEPTH`` 3
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - made of
+   * - ``u_packer.wr_data``
+     - 2,048
+     - 32 packers, a 64-bit row to write
+   * - ``u_read.buf_word``
+     - 1,920
+     - 32 read sides, a read-ahead buffer of 3 words of 20 bits
+   * - ``u_read.row_data``
+     - 1,920
+     - 32 read sides, a row register of 3 words of 20 bits
+   * - ``u_packer.row_data``
+     - 1,280
+     - 32 packers, the first 2 words of the row being assembled (``slot0``, ``slot1``)
+   * - ``u_xbar.near_word``
+     - 1,280
+     - the crossbar's first stage: for each of 16 outputs, one 20-bit word from each group of eight inputs
+   * - ``u_bank.dout_q``, ``u_sched.din``
+     - 1,024 each
+     - 16 banks, the 64-bit read data and write data at the macro
+   * - ``u_read.out_word``, ``u_tracker.word``
+     - 640 each
+     - 32 inputs, a 20-bit word
+   * - ``u_read.bus_rdata``, ``u_tracker.bus_rdata``
+     - 448 each
+     - 32 inputs, the register bus read data, 14 bits that are not constant
+   * - ``u_tracker.count``, ``idle_count``, ``length``; ``u_read.seg_count``
+     - 416 each
+     - 32 inputs, 13-bit counters of words and cycles (lines of up to 4,125 words)
+
+The flops explain the trackers and packers. Per input, a tracker holds 194 flops in 699 cells and a packer 191
+flops in 344 cells (``build/synth/stat_instances.txt``, instance ``g_slice[0].u_slice.g_input[0]``). The read side
+is the furthest over its estimate. A read side holds 1,394 cells, 243 of them flops, against the plan's 281 cells
+(9,000 over 32 inputs). The other 1,151 cells are its logic: the line decision, the read pointer and lap check, the
+segment tags and the selection of the popped word. In the first full synthesis a read-ahead word cost about 1,200
+cells (``runs/cell_count.rst``: 1,028 from depth 3 to 4 and 1,381 from 4 to 5), against the plan's 2,200. Depth 3
+is the smallest that the scheduling proof allows, so it gives the fewest cells.
+
+After routing, the frozen RTL's block held 136,649 placed standard cells (``doc/cell_sources.rst``, final
+database of ``runs/back_outline.rst``). 92,383 come from synthesis: the synthesized cells less its 234 tie cells, which
+placement replaces. The flow adds the other 44,266: 16,223 for electrical repair, 10,055 for the clock tree, 5,058
+for hold repair, 4,723 for the scan-enable tree, 3,633 tie cells, 1,843 for the reset trees, 1,585 antenna diodes,
+1,085 port buffers and 61 for setup repair.
+
+Nothing was padded or cut to meet the estimate. No cell was added to reach a size, and no function was removed or
+narrowed to shrink one. The netlist is the RTL at the smallest allowed read-ahead depth. It still holds the
+read side's ``lost`` logic, which a proof shows never acts; removing it is an RTL change after the freeze. The
+miss against the estimate stands in ``signoff/pending`` (``cells_estimate``).
+
+Constraints
+-----------
+
+Each mode has its own constraint file: ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``constraints/bist.sdc``. A mode file creates the clocks and holds the test controls, and then sources
+``constraints/common.sdc``, which holds the uncertainty, the derates, the port drivers and loads, the port budgets,
+the clock crossings and the reset. Sign-off times the three modes (``signoff/shorebird_xpt.toml``), and the hand-off
+views take ``constraints/func.sdc``. The back end's repair sessions read a copy of the functional constraints with
+``scan_en`` and ``test_mode`` free (``build/back/sdc/flow.sdc``, written by ``flow/cts.tcl``), so that their
+trees get buffered. That copy is the flow's own and is not a mode.
+
+Exceptions. The files hold 13 timing exceptions, each with its reason in the comment beside it: seven case
+analyses in the mode files, and three maximum delays and three hold false paths in ``common.sdc``. None is a
+multicycle path or a disabled timing arc, and no false path removes a setup check.
+
+- The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist and at 1 in shift.
+  In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
+  a March run.
+- ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop
+  synchronizers, and address and data are held while the request is high, so each crossing is bounded to one core
+  period (8.333 ns, clock latency not counted) and has no hold check.
+- ``rst_n`` is asserted asynchronously and released through a synchronizer per clock, or drives the resets from
+  the pin in test mode. Only its delay is bounded (8.333 ns), and it has no hold check.
+
+The table gives the endpoints that each exception covers in each mode, on the synthesized netlist of the RTL of
+commit e44b654 (``build/synth/shorebird_xpt.v``, ``make doc-tables``).
+
+.. include:: exceptions_table.rst
+
+Sign-off's count. The sign-off run of ``runs/back_outline.rst`` counted 21,202 excepted endpoints of 193,519 timed
+endpoints (``runs/signoff.csv``). That run is on the final netlist, after scan stitching, the clock tree, repair
+and antenna cells. The table above is on the synthesized netlist, whose flops' scan inputs are still open, so it
+has fewer timed endpoints: 116,427 over the three modes. The same generator on the final netlist of that pass finds
+65,323, 62,905 and 65,291 timed endpoints in func, shift and bist, 193,519 in all, and the six path exceptions
+cover 128, 20,946 and 128 endpoints, summed over the exceptions, 21,202 in all (``runs/exceptions_count.rst``).
+Both equal sign-off's figures. The endpoints that the case analyses cover are not in sign-off's 21,202. Most of the
+path exceptions' endpoints lie in shift mode, where ``rst_n`` reaches every register with a reset, counted once for
+its maximum delay and once for its hold false path.
+
 Floorplan
 ---------
 
@@ -572,113 +737,97 @@ Clock tree
 north channel and down each south channel, and clocks each macro early by a designed skew. ``reg_clk`` has a small
 tree of its own at the east end.
 
-What the flow builds. ``flow/cts.tcl`` works on the placed, scan-stitched database in these steps:
+What the flow builds. ``flow/cts.tcl`` with ``flow/clock_structure.tcl`` (``BACK_CLOCK_STRUCTURE=trunk``, the
+default) builds ``clk`` as a designed structure, in these steps. Each step finds its objects by query: the macros by
+master, the pin edges by orientation, the band between the macro rows, the keep-out by its placement blockage.
 
 * It walks each clock from its port through buffers and clock gates and removes every buffer that placement left on
-  a clock net. The tree builder takes such a buffer for a sink and balances the tree against it with delay buffers
-  (``runs/back_placed_clock_buffers.rst``).
-* It takes A_CLK and A_BIST_CLK of the 16 macros off the clock net.
-* It runs the tool's clock tree synthesis with a ``sg13g2_buf_16`` root and ``sg13g2_buf_4`` and ``sg13g2_buf_8``
-  buffers. Registers are clustered by 8 within 60 um and clock gates by 8 within 100 um. Levels are balanced, and
-  the tree gets one buffer per 500 um of wire (``runs/back_cts_buffer_distance.rst``). Clock wires are routed on
-  Metal3 to Metal5.
+  a clock net (``runs/back_placed_clock_buffers.rst``), and takes A_CLK and A_BIST_CLK of the 16 macros off the
+  clock net.
+* Each of the 675 clock gates moves to the centre of the registers that its gated clock drives, before any tree is
+  built (``build/back/reports/cts_gates.tsv`` lists each gate, its loads and their spread). No gate is cloned.
+* The floorplan gives 13 regions: north channel k and south channel k between the pin edges, band column k between
+  the south channels' middles (east of the keep-out for column 0), and the corner north of the keep-out. Each
+  region gets a ``sg13g2_buf_16`` branch driver: at the channel's mouth on the band for a channel, at the box's centre
+  otherwise. Every ``clk`` sink (register or clock gate) moves to the branch of the region it lies in, or the nearest
+  one.
+* The tool's clock tree synthesis builds a tree below each branch driver, below each clock gate and for ``reg_clk``
+  (``-clk_nets``, 689 roots), with ``sg13g2_buf_4`` and ``sg13g2_buf_8``, registers clustered by 8 within 60 um, levels
+  balanced and one buffer per 500 um of wire. Clock wires are routed on Metal3 to Metal5.
+* A trunk of ``sg13g2_buf_16`` runs from a root buffer at the ``clk`` pin west along the band's middle (y = 1,252.19
+  um) to the middle of the branch drivers' span, and from there west and east, one buffer per 600 um at most
+  (``BACK_TRUNK_STEP``): 8 buffers and 5 nodes. Each branch driver hangs on the trunk node nearest it in x, so that
+  the branches are balanced by construction to within the trunk's east-west spread.
 * It cuts the clock nets that break the fanout or transition limits, as described below.
-* It hangs each macro's clock pins on a tap buffer at a tree node early by the designed skew, as described under
-  SRAM clock advance.
+* Delay buffers (``sg13g2_buf_2``) ahead of each branch driver balance the branches' mean register arrival: one
+  buffer on each early branch, then as many as its deficit over the measured delay of one buffer, then a third pass.
+* It hangs each macro's clock pins on a tap buffer fed from its own branch, as described under SRAM clock advance.
 * It repairs timing and hold with margins of 0.1 ns for setup and 0.06 ns for hold. Legalization may move a new
   cell up to 600 um in x and in y.
 
+``BACK_CLOCK_STRUCTURE=tool`` builds one tree over every sink instead, as every run before
+``runs/closure_pass.rst`` did. After routing that tree's ``clk`` arrivals spread from 2.615 to 6.155 ns at slow,
+and one clock gate stood 400 um from the first buffer of its tree, so that it drove 531 fF (``runs/back_outline.rst``).
+
 Clock nets over the limits. The Liberty's fanout limit of 8 holds on clock nets too. Sign-off allows 0.150 ns of
-transition at a clock pin at the typical corner. The tree builder gave each gated tree of 60 to 72 registers a root
-buffer that drives 16 loads, and it left 55 leaf nets whose registers lie 550 to 1,080 um from their driver
-(``runs/back_clock_split.rst``). A buffer distance of 150 um left 29 nets over 8 loads and 231 clock pins over 0.150
-ns, and it raised the mean latency at the slow corner from 3.68 to 5.20 ns (``runs/back_clock_split.rst``). The flow
-therefore cuts every clock net with more than 8 loads, and every net that reaches a clock pin more than 250 um from
-its driver (``BACK_CLOCK_REACH``, Manhattan distance between cell centres). The net's loads are cut by location into
-groups of at most 8 loads that span at most 250 um (width plus height). Each group gets a ``sg13g2_buf_8`` at its
-centre, so every load of the net stays one stage deep. A net that still drives more than 8 group buffers is cut
-again by fanout alone.
+transition at a clock pin at the typical corner. The tree builder gave gated trees of 60 to 72 registers a root
+buffer that drives 16 loads, and left leaf nets whose registers lie 550 to 1,080 um from their driver
+(``runs/back_clock_split.rst``). The flow therefore cuts every clock net with more than 8 loads, and every net that
+reaches a clock pin more than 250 um from its driver (``BACK_CLOCK_REACH``, Manhattan distance between cell centres).
+The net's loads are cut by location into groups of at most 8 loads that span at most 250 um (width plus height).
+Each group gets a ``sg13g2_buf_8`` at its centre, so every load of the net stays one stage deep. A net that still
+drives more than 8 group buffers is cut again by fanout alone. In the pass of ``runs/closure_pass.rst`` 222 nets
+were cut with 564 buffers.
 
-.. list-table:: Clock nets before and after the cut, ``runs/back_clock_split.rst``, placement parasitics
+Branch balance. The table gives the branches' mean register arrival at the slow corner, on placement parasitics,
+before and after the delay buffers (``build/back/reports/cts_branches.tsv`` of ``runs/closure_pass.rst``; one
+delay buffer adds 0.111 ns there).
+
+.. list-table:: Branches of ``clk``, ``runs/closure_pass.rst``, slow corner, placement parasitics
    :header-rows: 1
 
-   * - tree
-     - nets over 8 loads
-     - clock pins over 0.150 ns at typical
-     - slowest clock pin, slow / typical / fast (ns)
-     - ``clk`` latency min / mean / max, slow (ns)
-   * - as built by the tool
-     - 78 (16 loads each)
-     - 200 of 25,579
-     - 0.474 / 0.459 / 0.454
-     - 3.291 / 3.682 / 4.385
-   * - after the cut (440 nets, 1,012 buffers)
-     - 0
-     - 0
-     - 0.104 / 0.079 / 0.067
-     - 3.324 / 3.717 / 4.757
-
-What the tool does not build. The tool builds a balanced tree from the pin over every sink. It does not follow the
-band and the channels, so the plan's trunk along the band and its branches up and down the channels are not built.
-The tool balances no separately listed nets (``-clk_nets``), and the 547 gated branches of the development netlist
-would then be unbalanced (``runs/back_cts_buffer_distance.rst``). The tool balances the gated branches against the
-ungated ones with delay buffers instead.
-
-Measured tree. The figures below come from the tree of ``runs/back_unfenced_placement.rst``. It holds the unfenced
-placement of 13:25 (117,865 instances, 25,547 scan flops) after scan stitching, and the tree run of 14:14 with the
-clock nets cut (database of 14:23). ``make clock-tree`` (``scripts/clock_report.tcl``, one session a corner,
-placement parasitics) gives the latencies.
-
-.. list-table:: Cells of the tree, ``runs/back_unfenced_placement.rst``
-   :header-rows: 1
-
-   * - step
-     - instances after the step
-     - change
-   * - scan stitching
-     - 117,881
-     -
-   * - tree: 2,457 placement buffers removed from the clock nets, then the tool's tree, with 347 delay buffers and
-       2,027 dummy-load inverters among its new cells
-     - 124,356
-     - +6,475
-   * - 440 clock nets cut
-     - 125,368
-     - +1,012
-
-.. list-table:: Clock arrival at the flops, ``runs/back_unfenced_placement.rst``
-   :header-rows: 1
-
+   * - branch
+     - registers
+     - mean before (ns)
+     - delay buffers
+     - mean after (ns)
+   * - north channels 0 to 3
+     - 1,380 / 1,467 / 1,516 / 1,443
+     - 2.952 / 2.592 / 3.042 / 3.414
+     - 6 / 10 / 6 / 3
+     - 3.618 / 3.663 / 3.649 / 3.683
+   * - south channels 0 to 3
+     - 1,585 / 2,115 / 2,072 / 1,949
+     - 3.166 / 3.123 / 2.834 / 3.618
+     - 4 / 5 / 8 / 1
+     - 3.594 / 3.620 / 3.667 / 3.686
+   * - band columns 0 to 3
+     - 1,284 / 3,323 / 3,349 / 3,261
+     - 3.023 / 2.900 / 2.910 / 3.344
+     - 6 / 7 / 6 / 3
+     - 3.661 / 3.638 / 3.649 / 3.651
    * - corner
-     - ``clk`` min / mean / max (ns)
-     - ``clk`` skew (ns)
-     - ``reg_clk`` mean (ns)
-     - ``reg_clk`` skew (ns)
-     - ``clk`` port registers from the mean (ns)
-   * - slow
-     - 3.324 / 3.717 / 4.757
-     - 1.433
-     - 0.901
-     - 0.105
-     - -0.304 / +0.487
-   * - typical
-     - 2.342 / 2.590 / 3.407
-     - 1.065
-     - 0.585
-     - 0.086
-     - -0.169 / +0.470
-   * - fast
-     - 1.731 / 1.947 / 2.609
-     - 0.878
-     - 0.400
-     - 0.064
-     - -0.135 / +0.468
+     - 964
+     - 3.249
+     - 4
+     - 3.660
 
-The largest clock-net fanout is 8 (``runs/back_unfenced_placement.rst``). The cut raised the skew of ``clk`` at the
-slow corner from 1.094 to 1.433 ns (``runs/back_clock_split.rst``). Timing repair after the tree absorbs it. After
-repair and legalization the setup WNS is -0.117 ns at the slow corner and +1.957 ns at the fast corner, and the hold
-WNS is +0.067 ns and +0.058 ns, on placement parasitics (``runs/back_unfenced_placement.rst``). The one failing
-setup endpoint is the first flop of the ``reg_clk`` scan chain, from ``scan_in[15]``.
+The branches' means before balancing differ by up to 1.03 ns. The trunk adds up to about 0.4 ns of that; the rest
+is the depth of the tool's tree below each branch driver. After balancing they lie within 0.092 ns.
+
+Measured tree. ``scripts/clock_report.tcl`` (one session a corner) gives the arrivals at the registers. After the
+tree stage of ``runs/closure_pass.rst``, on placement parasitics at slow: ``clk`` 3.324 / 3.803 / 4.977 ns (min /
+mean / max) at 25,708 flops, ``reg_clk`` 0.881 / 0.938 / 0.994 ns, port registers -0.414 / +0.233 ns from the mean,
+the largest clock-net fanout 8, the slowest clock pin 0.106 ns (``build/back/reports/clock_slow.txt``). The routed
+figures of that pass are in ``runs/closure_pass.rst``.
+
+Targets and what limits them. The plan asks for an arrival spread of at most 0.5 ns at the registers at slow and
+an insertion delay of at most about 3.5 ns. The structure balances the branches' means to 0.09 ns, but the spread
+inside a branch remains: registers behind a clock gate come later than the ungated registers of the same branch by
+the gate's delay and the depth of the gate's own tree, which the tool builds and does not balance against the
+branch (with ``-clk_nets`` it balances no separately listed nets, ``signoff help closing``). The spread of 1.653 ns
+and the mean insertion of 3.803 ns on placement parasitics miss both targets. This is the first attempt with a
+designed structure; the earlier tree over every sink spread 3.540 ns after routing.
 
 Port budgets count from the mean arrival. The latest ``clk`` port registers lie 0.487 ns above the mean at the slow
 corner, 13 ps inside the 0.500 ns that sign-off allows with macros (``runs/back_clock_split.rst``).
@@ -695,15 +844,20 @@ where 0.95 is the early derate and 0.05 ns the hold uncertainty. So a must be at
 before wire. The 5% derate of the clock paths that a macro and its registers do not share takes up to 0.1 ns more at
 the slow corner (5% of up to 2 ns). We set the advance at 0.8 ns at the slow corner (``BACK_SRAM_ADVANCE``).
 
-How the flow sets it. After the tree is built and its nets are cut, ``flow/cts.tcl`` finds for each macro the
-registers that drive its inputs or take its outputs (155 a macro) and their mean clock arrival at the slow corner.
-It hangs A_CLK and A_BIST_CLK on a ``sg13g2_buf_8`` beside the macro's clock pin. That buffer is fed from an
-ungated ``clk`` tree node whose net drives fewer than 8 loads. The node is the one whose arrival, plus the buffer's
-delay and 0.4 ns per millimetre of wire, comes closest to the mean less 0.8 ns. Each millimetre between the node and
-the buffer adds 0.1 ns to the node's score, so of two nodes alike the nearer one is taken
-(``runs/back_sram_clock_taps.rst``). Three passes replace the estimated buffer delay by the one measured on each
-macro. A_BIST_CLK shares the buffer, so the BIST inputs get the same advance. The node is chosen at the slow corner,
-and the advance shrinks with the tree's delays at the other corners.
+How the flow sets it. After the trunk is built and the branches are balanced, ``flow/cts.tcl`` finds for each macro
+the registers that drive its inputs and their earliest clock arrival at the slow corner. It hangs A_CLK and
+A_BIST_CLK on a ``sg13g2_buf_8`` beside the macro's clock pin. The buffer is fed from a node of the macro's own
+branch (the branch of the region that holds the clock pin): the branch driver, the delay and trunk buffers upstream
+of it, or a buffer of the branch's tree whose net drives no register. Only nodes within 800 um of the clock pin
+count (``BACK_TAP_REACH``): a tap on a trunk node across the die drove 3 mm of wire and came 0.3 to 0.7 ns later than
+its target in the first run of the structure. Of those nodes, and of those whose net drives fewer than 8 loads, the
+one whose arrival, plus the buffer's delay and 0.4 ns per millimetre of wire, comes closest to the earliest register
+less 1.0 ns (``BACK_SRAM_ADVANCE``) is taken. The target allows about 0.2 ns over the least advance for A_DIN at slow
+(0.70 ns), since the taps came within 0.2 ns of their targets on placement parasitics. Three passes replace the
+estimated buffer delay by the one measured on each macro. A_BIST_CLK shares the buffer, so the BIST inputs get the
+same advance. The node is chosen at the slow corner, and the advance shrinks with the tree's delays at the other
+corners. ``build/back/reports/cts_sram_taps.tsv`` gives each macro's node, its advance on the mean of its 155
+registers and on the earliest register that drives its inputs.
 
 Read path. A read leaves A_DOUT 6.31 to 6.73 ns after the macro clock at the slow corner (the Liberty's range over
 input transition and load). It is registered in the read-data register next to the macro's pins, with no logic
