@@ -45,6 +45,7 @@ module tb_read_side;
   logic        word_tick;
   logic        line_tick;
   logic        decide_tick;
+  logic        pop_tick_early;
   logic        pop_tick;
   logic        tx_tick;
   logic [10:0] ref_line_num;
@@ -62,7 +63,7 @@ module tb_read_side;
     .word_tick(word_tick),
     .line_tick(line_tick),
     .decide_tick(decide_tick),
-    .pop_tick(pop_tick),
+    .pop_tick_early(pop_tick_early),
     .tx_tick(tx_tick),
     .ref_line_num(ref_line_num),
     .slots_since_line(slots_since_line),
@@ -70,6 +71,15 @@ module tb_read_side;
     .pop_line_num(pop_line_num),
     .pop_word_idx(pop_word_idx)
   );
+
+  // The copy of the pop tick that each bank slice registers from pop_tick_early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_tick <= 1'b0;
+    end else begin
+      pop_tick <= pop_tick_early;
+    end
+  end
 
   // DEVICES UNDER TEST
   logic             hold;
