@@ -39,12 +39,13 @@ check-coverage:
 
 # Every stage to the GDS and the views, signoff's run, then the own checks of the final layout:
 # floorplan targets and region table, clock latency and skew, current density, drop maps, scan flush (and
-# its broken copy, which must fail) and the drop analysis's feed points. Every check runs even
+# its broken copy, which must fail), the drop analysis's feed points and the hand-off views (LEF keep-out,
+# resolved SDC, Liberty against flat timing, and a moved arc, which must fail). Every check runs even
 # when one before it fails.
 signoff: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	status=0; \
 	signoff run $(CONFIG) --out $(OUT)/signoff || status=1; \
-	$(MAKE) -k final-check clock-final em-check ir-maps scan-flush scan-flush-broken power-sources-check || status=1; \
+	$(MAKE) -k final-check clock-final em-check ir-maps scan-flush scan-flush-broken power-sources-check views-check || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

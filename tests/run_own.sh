@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's own tests: unit benches, the scheduling proof, other read-ahead depths, the four-state check and
-# the EM check's cases. Each must pass; a missing tool or file fails.
+# The project's own tests: unit benches, the scheduling proof, other read-ahead depths, the four-state check, the
+# EM check's cases and the view checks' cases. Each must pass; a missing tool or file fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,6 +41,42 @@ run xcheck bash tests/own/xcheck/run.sh
 run em_cases make -s em-check-cases
 run cell_count_unparsed bash -c '! python3 scripts/cell_count.py tests/cases/cell_count_unparsed.v'
 run ir_map_unparsed bash -c '! python3 scripts/ir_map.py tests/cases/ir_map/unparsed.csv /dev/null /tmp/ir_map_unparsed.png'
+
+# VIEW CHECKS ON THEIR CASES
+# LEF keep-out: the cut abstract passes; the tool's whole-block obstruction, a pin in the keep-out
+# and a POLYGON inside OBS fail; the cut script turns the tool's abstract into a passing LEF.
+LEF_CASES=tests/cases/lef_keepout
+LEF_CHECK="python3 scripts/check_lef_keepout.py --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2"
+run lef_keepout_good bash -c "$LEF_CHECK $LEF_CASES/good.lef $LEF_CASES/keepout.txt \
+  --supply VDD:POWER:2:TopMetal2 --supply VSS:GROUND:2:TopMetal2"
+run lef_keepout_obstructed bash -c "$LEF_CHECK $LEF_CASES/abstract.lef $LEF_CASES/keepout.txt > build/own/lef_obstructed.txt; \
+  test \$? -eq 1 && grep -q '^FAIL obstructions clear of the keep-out: OBS Metal1' build/own/lef_obstructed.txt"
+run lef_keepout_pin bash -c "$LEF_CHECK $LEF_CASES/pin_in_keepout.lef $LEF_CASES/keepout.txt > build/own/lef_pin.txt; \
+  test \$? -eq 1 && grep -q '^FAIL pins clear of the keep-out: pin fuse_sense' build/own/lef_pin.txt"
+run lef_keepout_unparsed bash -c "$LEF_CHECK $LEF_CASES/unparsed.lef $LEF_CASES/keepout.txt > build/own/lef_unparsed.txt; \
+  test \$? -eq 2 && grep -q 'not understood in OBS: POLYGON' build/own/lef_unparsed.txt"
+run lef_cut bash -c "python3 scripts/lef_cut_keepout.py $LEF_CASES/abstract.lef $LEF_CASES/keepout.txt build/own/lef_cut.lef \
+  && $LEF_CHECK build/own/lef_cut.lef $LEF_CASES/keepout.txt && ! python3 scripts/lef_cut_keepout.py \
+  $LEF_CASES/unparsed.lef $LEF_CASES/keepout.txt build/own/lef_cut_unparsed.lef"
+# Resolved SDC: the written form passes; a sourced file and a reference pin that the header does not
+# state fail.
+SDC_CASES=tests/cases/sdc_views
+run sdc_views_good python3 scripts/check_sdc_views.py $SDC_CASES/good.sdc
+run sdc_views_sourced bash -c "python3 scripts/check_sdc_views.py $SDC_CASES/sourced.sdc > build/own/sdc_sourced.txt; \
+  test \$? -eq 1 && grep -q 'sources a file: source /opt/signoff/sdc.tcl' build/own/sdc_sourced.txt"
+run sdc_views_other_pin bash -c "python3 scripts/check_sdc_views.py $SDC_CASES/other_pin.sdc > build/own/sdc_other_pin.txt; \
+  test \$? -eq 1 && grep -q 'the header states u_core.count_reg' build/own/sdc_other_pin.txt"
+# Liberty model against flat figures: within the tolerance it passes; one arc moved by 50 ps, flat
+# setup and hold with derates 175 ps above the model's, and an unknown statement fail.
+LIB_CASES=tests/cases/liberty_model
+run liberty_model_good python3 scripts/check_liberty_model.py $LIB_CASES/model.lib $LIB_CASES/flat.txt
+run liberty_model_moved bash -c "python3 scripts/check_liberty_model.py $LIB_CASES/moved_arc.lib $LIB_CASES/flat.txt \
+  > build/own/liberty_moved.txt; test \$? -eq 1 && grep -q '^FAIL d_in setup rise clk (model)' build/own/liberty_moved.txt"
+run liberty_model_derated bash -c "python3 scripts/check_liberty_model.py $LIB_CASES/model.lib $LIB_CASES/flat_derated_gap.txt \
+  > build/own/liberty_derated.txt; test \$? -eq 1 && grep -q '^FAIL d_in hold rise clk (top level)' build/own/liberty_derated.txt \
+  && ! grep -q '(model)' build/own/liberty_derated.txt"
+run liberty_model_unparsed bash -c "python3 scripts/check_liberty_model.py $LIB_CASES/unparsed.lib $LIB_CASES/flat.txt \
+  > build/own/liberty_unparsed.txt; test \$? -eq 2 && grep -q 'not understood: pg_pin' build/own/liberty_unparsed.txt"
 
 echo "own tests failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
