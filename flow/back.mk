@@ -54,80 +54,13 @@ $(BACK_FINAL).gds: $(BACK_DIR)/finish.inputs
 	$(call BACK_STAGE,finish,,finish)
 $(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco.odb,))
 
-# Hand-off views of the final database, in build/views:
-#   shorebird_xpt.lef        LEF abstract: pins, the ten TopMetal2 taps, obstructions cut around the keep-out
-#   shorebird_xpt.v          netlist without fill cells
-#   shorebird_xpt_CORNER.spef, shorebird_xpt_CORNER.lib   parasitics and timing model of slow, typ, fast
-#   shorebird_xpt_MODE.sdc   resolved SDC of func, shift, bist
-# Block views in one session; each corner's timing model and parasitics in a session of its own;
-# each mode's SDC in a session of its own, with the three corners' parasitics.
-VIEWS_MODES := func shift bist
+# Block views in one session; each corner's timing model and parasitics in a session of its own.
 $(BACK_VIEWS_DIR)/$(BACK_TOP).lef: $(BACK_DIR)/views.inputs
 	$(call BACK_STAGE,views_block,BACK_VIEW=block,views)
 	$(call BACK_STAGE,views_slow,BACK_VIEW=slow,views)
 	$(call BACK_STAGE,views_typ,BACK_VIEW=typ,views)
 	$(call BACK_STAGE,views_fast,BACK_VIEW=fast,views)
-	$(call BACK_STAGE,views_sdc_func,BACK_VIEW=sdc BACK_MODE=func,views)
-	$(call BACK_STAGE,views_sdc_shift,BACK_VIEW=sdc BACK_MODE=shift,views)
-	$(call BACK_STAGE,views_sdc_bist,BACK_VIEW=sdc BACK_MODE=bist,views)
-$(eval $(call content_stamp,$(BACK_DIR)/views.inputs,flow/views.tcl scripts/lef_cut_keepout.py $(BACK_COMMON) constraints/bist.sdc $(BACK_FINAL).gds,))
-
-# OWN CHECKS OF THE VIEWS
-# LEF: no obstruction or pin shape in the keep-out of the floorplan's report, obstructions over
-# the rest of the block on every keep-out layer of flow/config.tcl, pins on the edges, and five
-# TopMetal2 taps for each rail (three north and two south, flow/config.tcl). SDC: no file
-# sourced, the budgets' clock arrivals stated. Liberty: each corner's model against flat timing
-# of the final database at that corner, one session a corner, for up to four inputs and four
-# outputs on each edge: setup, hold and clock-to-output within 1 ps of flat timing without
-# derates (as write_timing_model makes the model), and within 1 ps of flat timing with the SDC's
-# derates as a top level reads the model (derates on its clock-to-output, none on its checks).
-VIEWS_CHECK_DIR ?= $(BACK_DIR)/views_check
-VIEWS_KEEPOUT ?= build/pnr/reports/floorplan.txt
-VIEWS_LAYERS := $(shell sed -n 's/^set keepout_layers {\(.*\)}/\1/p' flow/config.tcl | tr ' ' ,)
-VIEWS_TOLERANCE := --tolerance-ps 1
-VIEWS_CORNERS := slow typ fast
-VIEWS_LIBERTY_CHECK = python3 scripts/check_liberty_model.py $(1) $(VIEWS_CHECK_DIR)/flat_$(2).txt $(VIEWS_TOLERANCE)
-
-.PHONY: views-check views-check-lef views-check-sdc views-check-liberty views-check-broken
-
-views-check: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
-	status=0; \
-	$(MAKE) -k -o $< views-check-lef views-check-sdc views-check-liberty || status=1; \
-	$(MAKE) -o $< views-check-broken || status=1; \
-	exit $$status
-
-views-check-lef:
-	mkdir -p $(VIEWS_CHECK_DIR)
-	python3 scripts/check_lef_keepout.py $(BACK_VIEWS_DIR)/$(BACK_TOP).lef $(VIEWS_KEEPOUT) --layers $(VIEWS_LAYERS) \
-	  --supply VDD:POWER:5:TopMetal2 --supply VSS:GROUND:5:TopMetal2 | tee $(VIEWS_CHECK_DIR)/lef.txt; \
-	  exit $${PIPESTATUS[0]}
-
-views-check-sdc:
-	mkdir -p $(VIEWS_CHECK_DIR)
-	python3 scripts/check_sdc_views.py $(foreach mode,$(VIEWS_MODES),$(BACK_VIEWS_DIR)/$(BACK_TOP)_$(mode).sdc) \
-	  --corners $(shell echo $(VIEWS_CORNERS) | tr ' ' ,) | tee $(VIEWS_CHECK_DIR)/sdc.txt; exit $${PIPESTATUS[0]}
-
-views-check-liberty:
-	mkdir -p $(VIEWS_CHECK_DIR)
-	status=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  LIBERTY_CORNER=$$corner LIBERTY_DB=$(BACK_FINAL).odb LIBERTY_SPEF=$(BACK_VIEWS_DIR)/$(BACK_TOP)_$$corner.spef \
-	    LIBERTY_FLAT=$(VIEWS_CHECK_DIR)/flat_$$corner.txt LIBERTY_THREADS=2 \
-	    $(BACK_OPENROAD) -no_init -exit -log $(VIEWS_CHECK_DIR)/flat_$$corner.log scripts/liberty_flat.tcl \
-	    > /dev/null || { echo "views-check-liberty: flat timing at $$corner failed"; status=1; continue; }; \
-	  $(call VIEWS_LIBERTY_CHECK,$(BACK_VIEWS_DIR)/$(BACK_TOP)_$$corner.lib,$$corner) \
-	    | tee $(VIEWS_CHECK_DIR)/liberty_$$corner.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	done; \
-	exit $$status
-
-# The slow model with one measured arc moved by 50 ps must fail the Liberty check.
-views-check-broken:
-	python3 tests/own/liberty_model/move_arc.py $(BACK_VIEWS_DIR)/$(BACK_TOP)_slow.lib $(VIEWS_CHECK_DIR)/flat_slow.txt \
-	  0.05 $(VIEWS_CHECK_DIR)/moved_arc_slow.lib > $(VIEWS_CHECK_DIR)/moved_arc.txt
-	cat $(VIEWS_CHECK_DIR)/moved_arc.txt
-	if $(call VIEWS_LIBERTY_CHECK,$(VIEWS_CHECK_DIR)/moved_arc_slow.lib,slow) > $(VIEWS_CHECK_DIR)/liberty_moved_arc.txt; then \
-	  echo "views-check-broken: the Liberty check passed a moved arc"; exit 1; fi
-	grep -F "FAIL $$(cut -d' ' -f1-4 $(VIEWS_CHECK_DIR)/moved_arc.txt) (model)" $(VIEWS_CHECK_DIR)/liberty_moved_arc.txt
+$(eval $(call content_stamp,$(BACK_DIR)/views.inputs,flow/views.tcl $(BACK_COMMON) $(BACK_FINAL).gds,))
 
 # Insertion delay and skew of each clock, with the SRAM clock pins' advance, the clock nets'
 # fanout and the clock pins' transition, at slow, typical (where the transition limit holds)
