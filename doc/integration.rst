@@ -18,10 +18,16 @@ origin at the south-west corner. The core lies 10.08 um inside the east and west
 north and south edges. The 16 macros stand turned (191.34 by 784.48 um each) in a north row and a south row, with
 a band of logic between them.
 
-The abstract is ``build/views/shorebird_xpt.lef`` (``flow/views.tcl``, ``make views``). It is written with
-``write_abstract_lef -bloat_occupied_layers``, so it obstructs Metal1 to TopMetal2 over the whole die (its OBS holds
-one rectangle of 0, 0 to 3,506.4, 2,506.14 um on each of these layers). The top level can therefore route nothing
-over the block.
+The abstract is ``build/views/shorebird_xpt.lef`` (``flow/views.tcl``, ``make views``). The tool's
+``write_abstract_lef -bloat_occupied_layers`` obstructs each used layer over the whole block, the keep-out
+included, and has no option to leave a region free. The views stage therefore reads the keep-out from the database
+(the placement blockage and the obstruction of the same box on each layer of ``keepout_layers`` in
+``flow/config.tcl``), and ``scripts/lef_cut_keepout.py`` replaces each obstruction of the tool's abstract by its
+parts outside the keep-out: on each of Metal1 to TopMetal2, south of y = 1,315.44 um, north of y = 1,942.92 um, and
+east of x = 701.28 um between the two. The keep-out is free on every layer. ``make views-check`` runs
+``scripts/check_lef_keepout.py``, which fails on any obstruction or pin shape in the keep-out, and checks the five
+TopMetal2 taps of each rail. The obstruction on TopMetal2 covers the tap shapes, as the tool writes it; the top
+level joins the taps from outside the block's edge.
 
 Pins
 ----

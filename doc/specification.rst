@@ -608,14 +608,18 @@ into the west end of the band. The figures in this section come from the floorpl
 678fe05, ``build/synth``), in the run of ``build/pnr`` with the flow of commit e11ba99 that ``runs/back_outline.rst``
 records, unless a sentence names another run.
 
-Outline. Utilization is the standard-cell area over the core area less the macros' footprints and less the part of
-the keep-out inside the core. ``flow/floorplan.tcl`` sums the cells' area from the netlist, multiplies it by the
-cell growth of ``flow/config.tcl`` (1.263: the routed standard-cell area over the synthesized one in
-``runs/back_frozen.rst``, where scan flops, tie cells, the clock tree, repair, hold and antenna cells took 53% at
-the floorplan to 66.78% after routing), and solves for the height that gives 53% at a width of 1.4 times the
-height. The floorplan then holds 53% divided by the growth. It rounds the core up to whole sites (0.48 um) and rows (3.78
-um). The core lies 10.08 um inside the east and west edges and 11.34 um inside the north and south edges, so that
-rows and tracks share the die's origin.
+Outline. The outline is fixed for chip integration at 3,506.40 by 2,506.14 um (8,787,548 um2, ratio 1.3991), within
+the limits' goal of 8,840,000 um2 (``die_area_um2``), so that the taps and pins that the top level uses stay put.
+It is the die that 53% utilization gave the routed cells of the frozen RTL: ``flow/floorplan.tcl`` summed the
+cells' area from that netlist, multiplied it by the cell growth of ``flow/config.tcl`` (1.263: the routed
+standard-cell area over the synthesized one in ``runs/back_frozen.rst``, where scan flops, tie cells, the clock
+tree, repair, hold and antenna cells took 53% at the floorplan to 66.78% after routing), and solved for the height
+that gives 53% at a width of 1.4 times the height (``runs/back_outline.rst``). The floorplan now takes the die as
+given (``PNR_DIE_SIZE`` in ``flow/config.tcl``) and fails if its core is not a whole number of sites (0.48 um) and
+rows (3.78 um); an empty setting solves for the outline again. Utilization is the standard-cell area over the core
+area less the macros' footprints and less the part of the keep-out inside the core. The core lies 10.08 um inside the
+east and west edges and 11.34 um inside the north and south edges, so that rows and tracks share the die's origin.
+The figures of the table come from the floorplan stage of ``runs/closure_pass.rst`` (RTL of commit e44b654).
 
 .. list-table:: Outline, floorplan stage
    :header-rows: 1
@@ -623,9 +627,9 @@ rows and tracks share the die's origin.
    * - quantity
      - value
    * - standard cells in the netlist
-     - 92,617
+     - 92,649
    * - standard-cell area
-     - 2,440,497 um2 (26.4 um2 a cell)
+     - 2,442,571 um2 (26.4 um2 a cell)
    * - die, width by height
      - 3,506.40 by 2,506.14 um (ratio 1.399)
    * - core
@@ -637,13 +641,14 @@ rows and tracks share the die's origin.
    * - free area
      - 5,822,585 um2
    * - utilization at the floorplan
-     - 41.91%
+     - 41.95%
    * - planned utilization after routing (cell growth 1.263)
-     - 52.94%
+     - 52.98%
 
 The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
 (``runs/cell_count.rst``), so the outline is larger, and the macros cover 27.7% of the core.
-``scripts/check_floorplan.py`` holds the floorplan, with the cell growth, to a utilization of 52.5% to 53.5%.
+``scripts/check_floorplan.py`` holds the floorplan, with the cell growth, to a utilization of 52.5% to 53.5%, and
+``make final-check`` holds the measured utilization after routing to 52% to 54%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
 outward to the sites and rows, so it spans x = 0 to 701.28 um and y = 1,315.44 to 1,942.92 um (20.0% of W by 25.0%
@@ -724,11 +729,28 @@ Regions. The plan's regions (north-west corner, north channel k, south channel k
 channel pair, the control island) are boxes for a table of densities; placement does not fence them. With the
 plan's assignment north channels 1 to 3 would hold their cells at 90% of their rows and the south channels at 73%
 (``build/pnr/reports/regions_planned.txt``; 81% and 73% in ``runs/placement_unfenced.rst``), and
-fenced placements failed legalization. ``doc/floorplan.rst`` gives the boxes and the placement method. After the
-placement of ``build/pnr`` on the outline sized for the routed cells the cells fill 47.5% of all rows, and no region
-is over the 60% limit (densest 58.1%, south channel 2; ``build/pnr/reports/regions.rst``,
-``runs/back_outline.rst``). On the outline of ``runs/back_frozen.rst`` the figures were 60.2%, nine of 14 over the
-limit and 64.7% (north channels 1 and 2).
+fenced placements failed legalization. ``doc/floorplan.rst`` gives the boxes and the placement method. The plan's
+60% holds before the clock tree, and the place stage judges it there (``make place-check``, ``scripts/region_table.py``). After the placement of ``runs/closure_pass.rst``
+the cells fill 47.2% of all rows, and no region is over 60% (densest 58.0%, north channel 2;
+``build/pnr/reports/regions.rst``). ``make final-check`` reports the densities after routing beside them
+(``build/pnr/final/regions.rst``) and does not judge them: the tree, repair, hold and antenna cells add to every
+region.
+
+SRAM output registers. Each A_DOUT pin drives one register (``sram_bank``'s ``dout_q``). ``flow/place.tcl`` puts
+that register beside its pin, just outside the macro's 4.8 um halo in the channel, and holds it there through
+global placement; legalization moves it at most to a free site nearby. The pins stand 11.24 um apart along the pin
+edge, three rows of cells, so the 64 registers of a macro do not meet. Placed freely, a register of the pass of
+``runs/back_outline.rst`` lay far enough from its pin that A_DOUT[61] of bank 10 drove 76 fF against the macro's
+64 fF limit; beside the pin, the read path from the macro's clock also ends at the pin edge.
+
+Routing layers. Signals route on Metal2 to Metal5, clocks on Metal3 to Metal5. The global router keeps 35% of
+Metal2's tracks, 50% of Metal3's and 85% of Metal4's, and all of Metal5's. Over a turned macro Metal5 is the only
+horizontal layer, and the global router charges the macro's Metal4 obstruction stripes, which run across Metal4's
+direction, against the Metal5 tracks above: before any net is routed it counts 13.6 of the 17 tracks of a 7.2 um
+tile as used, and 15.4 in one column 44 to 52 um from the pin edge, against 5.1 with the Metal4 obstruction taken
+out of a copy of the LEF (``runs/closure_grt_capacity.rst``). The overflow of the earlier passes lay in those
+columns. With Metal5's adjustment at 0 instead of 0.15, the placement's congestion route overflows 239 instead of
+692 (``runs/closure_pass.rst``, ``runs/back_outline.rst``).
 
 Clock tree
 ----------
