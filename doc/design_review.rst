@@ -109,3 +109,50 @@ design as it stands.
        BIST controller; the port captures one cycle later (``BUS_PIPE``).
      - bench ``test=regport``; register port unit test; placement timing
      - closed at RTL; placement timing in ``runs/``
+   * - K1
+     - The global route of the full pass on the fixed outline overflowed 692 on the placement and 902 after the
+       tree, in single tile columns over the macros 20 to 60 um from their pin edges, and the detailed route's,
+       DRC and LVS markers lay at the same places (``runs/back_outline.rst``).
+     - high
+     - Cause found by probes of the router's capacity per tile: it charges the turned macros' Metal4 obstruction
+       stripes against Metal5, the only horizontal layer over a macro (``runs/closure_grt_capacity.rst``). Metal5
+       keeps all its tracks in the router's count.
+     - ``runs/closure_pass.rst``: overflow 239 on the placement and 229 after the tree, all over the macros;
+       detailed route 0 violations after 8 rounds
+     - open: the cause is removed from the router's count and the detailed route ends clean, but 239 and 229 remain over the macros, and the ECO's antenna round left 14 violations there
+   * - K2
+     - The plan's clock structure was not built: the tool's tree over every sink gave routed ``clk`` arrivals of
+       2.615 to 6.155 ns at slow, a clock gate 400 um from its tree (531 fF), and bank 14's SRAM clock on a leaf
+       buffer, whose lost advance delay cells then covered (``runs/back_outline.rst``).
+     - high
+     - A designed structure (``flow/clock_structure.tcl``): gates at their registers, a branch driver per region
+       at the channel mouths, the tool's tree below each, a buffered trunk along the band, delay buffers that
+       balance the branches, SRAM taps from their own branch.
+     - ``runs/closure_pass.rst``, ``make clock-final``
+     - open: built; routed ``clk`` spread 1.777 ns at slow against 0.5 ns, mean insertion 3.613 ns, one port register 0.524 ns early, 3 delay cells on bank 15's A_DIN
+   * - K3
+     - LVS found a short from VDD to VSS through ``g_slice[11].u_slice.g_input[1].u_read.stale`` on Metal4 at the
+       north edge of bank 11's macro, among 6 shorted groups from the routing shorts at the macros' edges
+       (``runs/back_outline.rst``).
+     - high
+     - The routing shorts came from the overflow of K1; with its cause removed the detailed route ends clean.
+     - signoff lvs and routing of ``runs/closure_pass.rst``
+     - closed for the supply short: no supply net is shorted in ``runs/closure_pass.rst``; 3 shorts between signal nets remain from the ECO's routes (routing, lvs)
+   * - K4
+     - The setup misses of that pass (-0.115 ns at slow) were the active-map clock-gate enables of out lanes 14
+       and 12, from one flop (the reference's pop tick) that fanned out across the die to 32 read sides and 16 out
+       lanes.
+     - medium
+     - RTL change e44b654: each bank slice and each out lane registers ``pop_tick_early`` into its own pop tick;
+       the tick, the output latency and the switch point are unchanged.
+     - unit benches ``tests/unit/ctrl`` and ``tests/unit/read``, signoff bench; signoff slack of
+       ``runs/closure_pass.rst``
+     - closed: no clock-gate enable misses setup in ``runs/closure_pass.rst``; the setup misses there are other paths
+   * - K5
+     - ``A_DOUT[61]`` of bank 10 drove 76 fF against the macro's 64 fF: its read-data register was placed freely,
+       far from the pin (``runs/back_outline.rst``).
+     - medium
+     - Each SRAM output register is put beside its pin and held there through global placement
+       (``flow/place.tcl``).
+     - signoff electrical of ``runs/closure_pass.rst``
+     - closed: no A_DOUT pin is over the capacitance limit in ``runs/closure_pass.rst``

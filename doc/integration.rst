@@ -6,8 +6,8 @@ drives 16 outputs on its south edge, and has its clocks, resets, test controls a
 It holds 16 SRAM macros and its own power grid, and it takes its supply only at ten TopMetal2 taps. These notes give
 what the top level must connect, budget and check. The ports and registers are specified in ``doc/interface.rst``.
 
-The figures come from the full pass of ``runs/back_outline.rst`` (RTL of commit 678fe05, flow of commit e11ba99)
-unless a sentence names another source. That layout is not signed off (section "Not signed off" below). Figures
+The figures come from the closure pass of ``runs/closure_pass.rst`` (RTL of commit e44b654, flow of commits 74f88d0
+and 78e4e92) unless a sentence names another source. That layout is not signed off (section "Not signed off" below). Figures
 that must come from a closed layout are marked as such.
 
 Outline
@@ -78,11 +78,12 @@ the east edge. The block has its own clock trees. The top level balances its tre
 delay, which is the mean clock arrival at the block's registers. The port budgets below count from that mean
 (``constraints/common.sdc`` takes as reference the register nearest the mean, ``at_mean_arrival``).
 
-Each SRAM's clock is tapped early from the ``clk`` tree by a designed advance of 0.8 ns at the slow corner, so that
+Each SRAM's clock is tapped early from its branch of the ``clk`` structure by a designed advance (1.0 ns before the
+earliest register that drives the macro's inputs, at the slow corner), so that
 the macros' long input hold is met (specification, clock tree section). The advance is internal. The top level
 sees only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, to be filled from the closed layout
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of ``runs/closure_pass.rst`` (not closed)
    :header-rows: 1
 
    * - quantity
@@ -91,31 +92,31 @@ sees only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - not measured on the closed layout
-     - not measured on the closed layout
-     - not measured on the closed layout
-     - ``build/back/reports/clock_final_CORNER.txt`` (``make clock-final``), line ``clk``
+     - 3.613
+     - 2.306
+     - 1.564
+     - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - not measured on the closed layout
-     - not measured on the closed layout
-     - not measured on the closed layout
+     - 3.049, 4.825
+     - 1.969, 3.028
+     - 1.355, 2.011
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - not measured on the closed layout
-     - not measured on the closed layout
-     - not measured on the closed layout
+     - 0.972
+     - 0.615
+     - 0.410
      - same, line ``reg_clk``
-   * - SRAM clock advance against each macro's registers, least / mean / most (ns)
-     - not measured on the closed layout
-     - not measured on the closed layout
-     - not measured on the closed layout
+   * - SRAM clock advance against each macro's registers' mean, least / mean / most (ns)
+     - 1.115 / 1.503 / 1.943
+     - 0.705 / 0.948 / 1.210
+     - 0.471 / 0.633 / 0.794
      - same, line ``sram_advance_ns``
 
-On the layout of ``runs/back_outline.rst``, which is not closed, ``make clock-final`` measured a ``clk`` mean of
-3.174, 2.018 and 1.359 ns at the slow, typical and fast corners (2.615 to 6.155 ns at slow), a ``reg_clk`` mean of
-0.940, 0.597 and 0.400 ns, and an SRAM advance of 0.194 / 0.862 / 1.010 ns at slow and -0.026 / 0.369 / 0.449 ns
-at fast (``build/back/reports/clock_final_slow.txt``, ``clock_final_typ.txt``, ``clock_final_fast.txt``). Bank
-14's clock is fed by a leaf of the tree there, so its advance is the least at every corner.
+The layout of ``runs/closure_pass.rst`` is not signed off; its figures change with the next pass. The resolved SDC
+of each mode (``build/views/shorebird_xpt_MODE.sdc``) states the arrival at the register that the port budgets take
+as reference: ``clk`` 3.443 / 2.194 / 1.486 ns and ``reg_clk`` 0.952 / 0.604 / 0.400 ns at slow / typical / fast
+(``make views-check``). The earlier tree over every sink (``runs/back_outline.rst``) spread ``clk`` from 2.615 to
+6.155 ns at slow.
 
 Port budgets
 ------------
@@ -288,9 +289,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 268.1 mW (internal 219.0 mW, switching 49.0 mW, leakage 0.05 mW), of which the clock network takes 90.2 mW
+     - 257.8 mW (internal 211.9 mW, switching 45.8 mW, leakage 0.05 mW), of which the clock network takes 80.3 mW
        and the macros 81.5 mW
-     - ``signoff run``, ``runs/back_outline.rst``, ``runs/signoff.csv`` (``power_mw`` 268.091)
+     - ``signoff run``, ``runs/closure_pass.rst``, ``runs/signoff.csv`` (``power_mw`` 257.8)
    * - scan shift
      - not measured
      -
@@ -298,7 +299,8 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - not measured
      -
 
-The figure is of the layout of ``runs/back_outline.rst``, which is not closed. 1.25 times 268.1 mW is 335.1 mW.
+The figure is of the layout of ``runs/closure_pass.rst``, which is not closed; the layout of ``runs/back_outline.rst``
+drew 268.1 mW. 1.25 times 257.8 mW is 322.3 mW.
 
 IR drop and electromigration
 ----------------------------
@@ -345,26 +347,27 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-The block is not signed off. The last whole ``signoff run`` (``runs/back_outline.rst``) ended in SIGNOFF FAIL. The
-items below stand in ``signoff/pending``:
+The block is not signed off. The last whole ``signoff run`` (``runs/closure_pass.rst``) ended in SIGNOFF FAIL: 22
+checks pass; clocks failed on one port register 0.524 ns early against 0.5 ns, which no pending row named at the
+time; the items below stand in ``signoff/pending``:
 
-- Routing: 133 detailed-route violations after the ECO. The checker finds 63 markers and 16 shorts at the edges of
-  the north macros of banks 9, 12 and 13 and of the south macros of banks 10, 11 and 14, where the global route
-  overflows (692 at placement, 902 after the clock tree).
-- LVS: 6 groups of shorted nets, one of which joins VDD and VSS through a signal net.
-- DRC: 26 spacing markers (20 M5.b, 6 V4.b) at the macros' edges.
-- Antennas: 6 nets over the ratio after the ECO's antenna round (worst 292 against 200).
-- Timing: setup -0.115 ns at slow in func and bist at two out lanes' clock-gate enables, and hold -0.004 ns at
-  fast at one scan input.
-- Electrical: 51 pins over the slew limit and 23 over the capacitance limit at slow, the worst on one gated clock
-  net (531 fF against 300 fF). ``A_DOUT[61]`` of bank 10 drives 76.4 fF against the macro's 64 fF.
-- Size: 92,617 synthesized cells against the specification's estimate of 34,000. After routing 8 of 14 regions
-  are over 60%.
+- Routing: 14 violations after the ECO's antenna round (0 after detailed route): 9 Metal5 shorts and 2 Metal2
+  spacing markers over the macros of banks 0 and 3/6.
+- LVS: 3 groups of shorted signal nets from those shorts. No supply net is shorted.
+- DRC: 21 spacing markers (19 M5.b, 2 M2.b) at the same places.
+- Antennas: 3 nets over the ratio (worst 482 against 200).
+- Timing: setup -0.126 ns at slow in func and bist (5 endpoints of one read side), hold -0.013 ns at typical and
+  fast (2 packer endpoints).
+- Electrical: 22 pins over the slew limit at slow (worst an SRAM data input, 0.680 ns against 0.595 ns) and 1 over
+  the capacitance limit (315.5 fF against 300 fF). No clock net is over a limit.
+- Clocks: port register skew 0.524 ns against 0.5 ns; ``clk`` arrivals spread 1.777 ns at slow against the plan's
+  0.5 ns; 3 hold delay cells on SRAM data inputs of bank 15.
+- Size: 92,649 synthesized cells against the specification's estimate of 34,000.
 
 Open beside that list, for integration:
 
-- The abstract obstructs every layer over the keep-out (see Outline and Keep-out).
-- The insertion delay and SRAM clock advance of the closed layout are not measured (see Clocks).
+- The Liberty models' setup and hold arcs at the inputs carry no derate: with the SDC's 5% derates, flat timing of
+  the block reads up to 211 ps worse at slow (``make views-check``). A top level that reads the models must add that
+  margin at the block's inputs until the views carry it.
 - Power in shift and BIST mode is not measured.
 - Capture cycles have no constraint file of their own (see Modes).
-- No whole sign-off run was made after the feed points of the present die were set (``runs/back_outline.rst``).

@@ -608,7 +608,7 @@ into the west end of the band. The figures in this section come from the floorpl
 678fe05, ``build/synth``), in the run of ``build/pnr`` with the flow of commit e11ba99 that ``runs/back_outline.rst``
 records, unless a sentence names another run.
 
-Outline. The outline is fixed for chip integration at 3,506.40 by 2,506.14 um (8,787,548 um2, ratio 1.3991), within
+Outline. The outline is fixed for chip integration at 3,506.40 by 2,506.14 um (8,787,529 um2, ratio 1.3991), within
 the limits' goal of 8,840,000 um2 (``die_area_um2``), so that the taps and pins that the top level uses stay put.
 It is the die that 53% utilization gave the routed cells of the frozen RTL: ``flow/floorplan.tcl`` summed the
 cells' area from that netlist, multiplied it by the cell growth of ``flow/config.tcl`` (1.263: the routed
@@ -840,16 +840,20 @@ is the depth of the tool's tree below each branch driver. After balancing they l
 Measured tree. ``scripts/clock_report.tcl`` (one session a corner) gives the arrivals at the registers. After the
 tree stage of ``runs/closure_pass.rst``, on placement parasitics at slow: ``clk`` 3.324 / 3.803 / 4.977 ns (min /
 mean / max) at 25,708 flops, ``reg_clk`` 0.881 / 0.938 / 0.994 ns, port registers -0.414 / +0.233 ns from the mean,
-the largest clock-net fanout 8, the slowest clock pin 0.106 ns (``build/back/reports/clock_slow.txt``). The routed
-figures of that pass are in ``runs/closure_pass.rst``.
+the largest clock-net fanout 8, the slowest clock pin 0.106 ns (``build/back/reports/clock_slow.txt``). On the
+routed and extracted layout of that pass (``make clock-final``, ``build/back/reports/clock_final_*.txt``): ``clk``
+3.049 / 3.613 / 4.825 ns at slow, 1.969 / 2.306 / 3.028 ns at typical and 1.355 / 1.564 / 2.011 ns at fast; ``reg_clk``
+mean 0.972 / 0.615 / 0.410 ns; port registers -0.550 / +0.250 ns from the mean at slow; the slowest clock pin
+0.118 ns at slow, none over 0.150 ns; the largest clock-net fanout 8.
 
 Targets and what limits them. The plan asks for an arrival spread of at most 0.5 ns at the registers at slow and
 an insertion delay of at most about 3.5 ns. The structure balances the branches' means to 0.09 ns, but the spread
 inside a branch remains: registers behind a clock gate come later than the ungated registers of the same branch by
 the gate's delay and the depth of the gate's own tree, which the tool builds and does not balance against the
-branch (with ``-clk_nets`` it balances no separately listed nets, ``signoff help closing``). The spread of 1.653 ns
-and the mean insertion of 3.803 ns on placement parasitics miss both targets. This is the first attempt with a
-designed structure; the earlier tree over every sink spread 3.540 ns after routing.
+branch (with ``-clk_nets`` it balances no separately listed nets, ``signoff help closing``). The spread of 1.777 ns
+and the mean insertion of 3.613 ns after routing (1.653 ns and 3.803 ns on placement parasitics) miss both targets,
+and one port register lies 0.524 ns below the mean at slow against sign-off's 0.5 ns. This is the first attempt with
+a designed structure; the earlier tree over every sink spread 3.540 ns after routing.
 
 Port budgets count from the mean arrival. The latest ``clk`` port registers lie 0.487 ns above the mean at the slow
 corner, 13 ps inside the 0.500 ns that sign-off allows with macros (``runs/back_clock_split.rst``).
@@ -932,10 +936,10 @@ A_ADDR, so at the slow corner about 6.26 ns remains for logic and wire after the
      - 0.50
      - 0.32
      - 0.21
-   * - advance measured, ``runs/back_unfenced_placement.rst``, least / mean / most (ns)
-     - 0.703 / 0.786 / 0.926
-     - 0.423 / 0.504 / 0.601
-     - 0.269 / 0.345 / 0.419
+   * - advance on the mean of each macro's registers, routed, ``runs/closure_pass.rst``, least / mean / most (ns)
+     - 1.115 / 1.503 / 1.943
+     - 0.705 / 0.948 / 1.210
+     - 0.471 / 0.633 / 0.794
    * - A_DOUT clock-to-output t_CO, Liberty (ns)
      - 6.31 to 6.73
      - 3.77 to 4.03
@@ -955,22 +959,22 @@ A_ADDR, so at the slow corner about 6.26 ns remains for logic and wire after the
 
 The Liberty figures are the macro's own views at the three corners. Its fast view is characterized at -55 C, and the
 standard cells' at -40 C. The least advance and the read path slack are computed from these figures, not timed. The
-measured advance comes from the tree of ``runs/back_unfenced_placement.rst`` with placement parasitics, so it is an
-early figure. It has not been measured on routed parasitics.
+routed advance comes from ``make clock-final`` on the extracted layout of ``runs/closure_pass.rst``, against the mean
+of each macro's 155 registers. On that mean every macro's advance is above the least advance for A_DIN at every
+corner. Against the earliest register that drives a macro's inputs the advance is smaller by the spread inside the
+branch: hold repair put 3 delay cells on A_DIN[51], A_DIN[56] and A_DIN[57] of bank 15, whose tap was 0.45 ns early
+against its earliest register on placement estimates. The plan's target, SRAM input hold met at every corner by the
+advance alone, is therefore missed at those three pins (``signoff/pending``, ``sram_input_delay_cells``).
 
-At the slow corner every macro's advance is above the least advance for A_DIN (0.695 ns unrounded), by at least 8
-ps. At the typical corner the least measured advance (0.423 ns) equals the least advance for A_DIN (0.42 ns) within
-the table's rounding. At the fast corner the least measured advance (0.269 ns) falls short of it (0.28 ns). Hold
-repair covers the difference with delay cells.
+``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree as a root of its own. Its 64 flops stand
+beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935 to 1.012 ns at slow after routing
+(``build/back/reports/clock_final_slow.txt`` of ``runs/closure_pass.rst``).
 
-``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree. In the placement of that run its 64 flops
-stand beside the ``reg_*`` pins at the band's east end, so the tree stays local. Its latency and skew at each corner
-are in the table of clock arrival above.
-
-Open. The tree above has been timed on placement parasitics only. The global route of
-``runs/back_unfenced_placement.rst`` read a tree rebuilt at 14:41 from the placement of that time (133,928 instances).
-On its global-route parasitics, hold repair found 1,295 failing endpoints, the worst at -1.567 ns at the fast corner
-on a shift path. Hold repair did not finish there, and the clock paths of those endpoints have not been read.
+Open. The structure's spread inside a branch (registers behind clock gates against ungated ones) is not balanced:
+``clk`` spreads 1.777 ns at slow after routing against the plan's 0.5 ns, one port register is 0.524 ns early
+against sign-off's 0.5 ns, and the mean insertion is 3.613 ns against about 3.5 ns. Balancing each gated group
+against its branch's mean, by delay ahead of the early gates and a shallower tree below the late ones, is the next
+attempt.
 
 Power grid
 ----------

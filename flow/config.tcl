@@ -47,7 +47,7 @@ set utilization [setting PNR_UTILIZATION 0.53]
 # synthesized (runs/back_frozen.rst). The outline is sized so that the routed cells fill the
 # planned utilization; the floorplan then holds utilization / cell_growth.
 set cell_growth 1.263
-# The outline is fixed for chip integration: 3,506.40 by 2,506.14 um (8,787,548 um2, 1.3991:1), the
+# The outline is fixed for chip integration: 3,506.40 by 2,506.14 um (8,787,529 um2, 1.3991:1), the
 # die that the frozen RTL's routed cells fill to 53% (runs/back_outline.rst), within the limits' goal
 # of 8,840,000 um2. The taps and pins that the top level uses stay put. An empty setting sizes the
 # outline from the netlist and cell_growth instead.

@@ -316,3 +316,33 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/exceptions_count.rst``
+   * - global-route capacity probes on the placement of ``runs/back_outline.rst`` (three nets routed)
+     - frozen RTL, 120,689 placed
+     - global route of three nets
+     - n/m
+     - n/m
+     - n/m
+     - usage before routing: Metal5 13.6 of 17 over a macro, 5.1 without its Metal4 obstruction
+     - n/m
+     - n/m
+     - ``runs/closure_grt_capacity.rst``
+   * - closure pass on the fixed outline, RTL of e44b654, flow of 74f88d0 and 78e4e92: placement
+     - 92,649 cells; 119,376 placed
+     - placement
+     - +0.061 (slow, func)
+     - 0
+     - n/m
+     - 239 (5 rounds)
+     - n/m
+     - 2,693,490 (47.2% of rows)
+     - ``runs/closure_pass.rst``
+   * - same, through the ECO and sign-off
+     - 134,187 placed after routing
+     - ECO, GDS, views, whole sign-off run
+     - -0.126 (slow, func and bist)
+     - -0.384
+     - -0.013 (typical and fast)
+     - 229 after the tree; detailed route 0, 14 after the ECO
+     - 21 markers
+     - 3,060,093 (52.55%)
+     - ``runs/closure_pass.rst``
