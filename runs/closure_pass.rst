@@ -151,4 +151,8 @@ Own checks
   169 arcs: the models' setup and hold at the inputs carry no derate and read up to 211 ps better than flat timing
   with the SDC's derates at slow (``scan_in[0]``); clock-to-output and the underated figures match within 1 ps. The
   moved arc fails as it must.
-* ``make em-check``: @EM@
+* ``make em-check`` (sign-off's drop analysis of this run, currents at 1.25 times 257.8 mW): EM PASS, 2,107,816
+  strap and via segments within 70% of the limit, worst 57.9% on a VSS Metal5 strap of the macro grid at (2,925.5,
+  2,480.6) um under the north 5W/6 VSS tap; 118,940 segments on instance pins only are not judged (worst 76.5%, a
+  macro's Metal4 pin beside that strap). ``make ir-maps``: ``runs/closure_ir_VDD.png``, ``runs/closure_ir_VSS.png``.
+  ``make power-sources-check`` passes: the feed points of ``signoff/shorebird_xpt.toml`` are the present die's taps.

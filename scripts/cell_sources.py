@@ -7,19 +7,22 @@ import sys
 
 REPORTS = [
     ("scan", "scan_cells.txt", ["placed", "scan"]),
-    ("clock tree", "cts_cells.txt", ["scan", "tree", "split", "repair_design", "repair_setup", "repair_hold",
+    ("clock tree", "cts_cells.txt", ["scan", "tree", "split", "trunk", "repair_design", "repair_setup", "repair_hold",
                                      "legalized"]),
     ("global route", "grt_cells.txt", ["cts", "repair_design", "repair_setup", "repair_hold", "antennas"]),
     ("detailed route", "route_cells.txt", ["routed"]),
     ("ECO", "eco_cells.txt", ["routed", "repair_design", "repair_setup", "repair_hold", "repaired"]),
 ]
+# The clock stage writes a trunk line only when it builds the designed clock structure (BACK_CLOCK_STRUCTURE=trunk).
+OPTIONAL_LABELS = {"trunk"}
 KINDS = ["all", "buffers", "inverters", "delay", "clock_gates", "flops", "ties", "antennas", "fill", "macros"]
 STEPS = {
     "netlist": "synthesized netlist (``build/synth/stat.txt``)",
     "placed": "placement: port buffers, ties, electrical and timing repair, reset and scan-enable trees",
     "scan": "scan stitching: scan port buffers; unused ties and buffers removed",
-    "tree": "clock tree: placement buffers on clock nets removed, tree built",
+    "tree": "clock tree: placement buffers on clock nets removed, branch drivers, trees, trunk",
     "split": "clock nets cut to 8 loads and 250 um",
+    "trunk": "delay buffers that balance the clock branches",
     "repair_design": "electrical repair",
     "repair_setup": "setup repair",
     "repair_hold": "hold repair",
@@ -35,7 +38,8 @@ STEPS = {
 # are sorted further by the net that their tree starts from.
 NAMED = [
     ("antenna", re.compile(r"ANTENNA_\d+$")),
-    ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w+|clock_split_\d+|.*\.u_macro_clock_tap)$")),
+    ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
+                         r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+)$")),
     ("hold", re.compile(r"hold\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
     ("port", re.compile(r"input\d+$|output\d+$|scan_in_buffer_\d+$|scan_out_buffer_\d+$")),
@@ -53,8 +57,9 @@ SOURCES = [
      "``repair_design`` at placement (the reset nets' own pass) and after it"),
     ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port",
      "``repair_design`` at placement (the scan enable's own pass) and after it"),
-    ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``",
-     "clock tree stage (tool's tree, net cuts, SRAM clock taps)"),
+    ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
+     "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``",
+     "clock tree stage (branch drivers, trunk, branch delay buffers, tool's tree, net cuts, SRAM clock taps)"),
     ("setup", "``rebufferN``, ``splitN``", "``repair_timing -setup`` at placement, clock tree, global route and ECO"),
     ("hold", "``holdN``", "``repair_timing -hold`` at clock tree, global route and ECO"),
     ("antenna", "``ANTENNA_N``", "``repair_antennas`` at global route and in the ECO's antenna round"),
@@ -123,10 +128,10 @@ def read_report(path, labels):
         if len(pairs) != 2 * len(KINDS) or pairs[0::2] != KINDS or not all(value.isdigit() for value in pairs[1::2]):
             fail(f"{path}:{number}: line not parsed: {line}")
         rows[label] = dict(zip(KINDS, map(int, pairs[1::2])))
-    missing = [label for label in labels if label not in rows]
+    missing = [label for label in labels if label not in rows and label not in OPTIONAL_LABELS]
     if missing:
         fail(f"{path}: no line for {', '.join(missing)}")
-    return [(label, rows[label]) for label in labels]
+    return [(label, rows[label]) for label in labels if label in rows]
 
 
 # LIBRARY PINS
