@@ -26,6 +26,18 @@ limit at 1.25 times that power, worst 60.1% on a VSS Metal5 strap of the macro g
 the north 5W/6 VSS tap, and 43.4% on the TopVia1 array beside it (``build/power/em/em_check.txt``). The tables below
 are of the frozen outline.
 
+Closure pass on the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of ``runs/closure_pass.rst`` (RTL of commit e44b654, the same die and grid), the whole
+``signoff run signoff/shorebird_xpt.toml --record`` measured 257.8 mW on the workload and a drop of 0.350% (4.19 mV,
+at ``clkbuf_0_g_slice[3].u_slice.g_input[1].u_tracker.count_clk``, (638.16, 1,270.59) um) on VDD and 0.359% (4.31
+mV, at ``clock_trunk_west_2``, (407.76, 1,251.57) um) on VSS, against 1.6%. At 1.25 times that power the drop is
+1.25 times as large: 0.437% and 0.449%, against 2%. ``make em-check`` passed: 2,107,816 strap and via segments within
+70% of the limit at 1.25 times 257.8 mW, worst 57.9% on a VSS Metal5 strap of the macro grid at (2,925.5, 2,480.6) um
+under the north 5W/6 VSS tap; 118,940 segments that lie only on instance pins are not judged (worst 76.5%, a
+macro's Metal4 pin beside that strap). Drop maps: ``runs/closure_ir_VDD.png``, ``runs/closure_ir_VSS.png``.
+
 Drop and current runs
 ~~~~~~~~~~~~~~~~~~~~~
 
