@@ -458,6 +458,12 @@ has taken it. ``sram_bank`` asserts that no access meets a change of A_BIST_EN. 
 window, two idle cycles before a change to one after it, at all 16 macros, in its BIST bench and in the top-level
 bench's BIST case.
 
+``tests/own/bist_kit`` (``make bist-kit``) runs the BIST on a gate-level netlist with the kit's SRAM and cell models,
+read from the kit's path, in Icarus Verilog 13. In it every macro shows A_BIST_EN high for 10,244 cycles and 10,240
+consecutive accesses in the order and data of March C-, both backgrounds, and BIST_CTRL reads done and pass. On the
+final netlist of ``runs/closure_pass.rst`` it passes on all 16 banks (364 s); ``make bist-kit-fault``, the same run
+with one cell of bank 5 stuck at 0 (``tests/cases/bist_kit_stuck.txt``), fails and names bank 5 alone.
+
 Size
 ----
 
