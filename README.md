@@ -44,17 +44,17 @@ signoff/shorebird_xpt.toml --record` on its final database (`runs/signoff.csv`).
 | SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.115 / 0.705 / 0.471 ns least at slow / typical / fast; 3 delay cells on bank 15's A_DIN | `make clock-final`, closure pass | open |
 | port register skew | 0.5 ns with macros | 0.524 ns (one register of bank 15's tracker early) | signoff clocks, closure pass | open |
 | clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, closure pass | met |
-| timing, routed | setup and hold met in every mode and corner | setup -0.126 ns (slow, func and bist, 5 endpoints at one read side's ``rd_row``); hold -0.013 ns (typical and fast, 2 packer endpoints) | signoff slack, closure pass | open |
+| timing, routed | setup and hold met in every mode and corner | setup -0.126 ns (slow, func and bist, 5 endpoints at one read side's `rd_row`); hold -0.013 ns (typical and fast, 2 packer endpoints) | signoff slack, closure pass | open |
 | electrical | no slew, capacitance or fanout miss | 22 slew misses at slow (worst A_DIN[8] of bank 13, 0.680 ns against the macro's 0.595 ns), 1 capacitance miss (315.5 fF) | signoff electrical, closure pass | open |
 | antennas | none | 3 nets (worst ratio 482 against 200) | signoff antenna, closure pass | open |
 | routing, DRC, LVS | no marker, LVS clean | routing 11 markers and 6 shorts; DRC 21 spacing markers (19 M5.b, 2 M2.b); LVS 3 shorted groups of signal nets, no supply short (the VDD-to-VSS short of the previous pass is gone) | signoff routing, drc, lvs, closure pass | open |
 | static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.19 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.8 mW | signoff ir, closure pass | met |
 | supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: every strap and via within 70% of the limit at 1.25 times the workload's 257.8 mW; worst 57.9% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.5%) | `make em-check`, closure pass | met |
 | BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, closure pass | met |
-| mutants | 85% of 30, 70% of 20 in control | passed (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, closure pass | met |
-| coverage | 90% of lines and branches | passed | signoff coverage, closure pass | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, closure pass | met |
+| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, closure pass | met |
 | power | measured on the peak workload | 257.8 mW at typical (clock network 80.3 mW, macros 81.5 mW) | signoff power, closure pass | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; the Liberty models' setup and hold at the inputs carry no derate (up to 205 ps below flat timing at slow on the earlier layout) | `make views`, `make views-check`, closure pass | open |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; the Liberty models' setup and hold at the inputs carry no derate (up to 211 ps below flat timing with the SDC's derates at slow); LEF and SDC checks pass | `make views`, `make views-check`, closure pass | open |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run: 22 checks pass; clocks failed on one port register (0.524 ns against 0.5 ns), which no pending row named at the time (the row is there now); open: routing, antenna, drc, lvs, slack, electrical | `runs/signoff.csv`, `signoff/pending` | open |
 
 ## Closed and open
