@@ -20,12 +20,13 @@ define BACK_STAGE
 	$(BACK_EXPORT) $(2) $(BACK_OPENROAD) -no_init -exit -log $(BACK_DIR)/$(1).log flow/$(3).tcl
 endef
 
-.PHONY: scan cts route eco finish views scan-flush scan-flush-broken clock-tree clock-final
+.PHONY: scan cts route eco eco2 finish views scan-flush scan-flush-broken clock-tree clock-final
 
 scan: $(BACK_DIR)/scan.odb
 cts: $(BACK_DIR)/cts.odb
 route: $(BACK_DIR)/route.odb
 eco: $(BACK_DIR)/eco.odb
+eco2: $(BACK_DIR)/eco2.odb
 finish: $(BACK_FINAL).gds
 views: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 
@@ -50,9 +51,14 @@ $(BACK_DIR)/eco.odb: $(BACK_DIR)/eco.inputs
 	$(call BACK_STAGE,eco,,eco)
 $(eval $(call content_stamp,$(BACK_DIR)/eco.inputs,flow/eco.tcl $(BACK_COMMON) $(BACK_DIR)/route.odb,))
 
+# The closing ECO: the last violations, on the extraction of the first ECO's routes.
+$(BACK_DIR)/eco2.odb: $(BACK_DIR)/eco2.inputs
+	$(call BACK_STAGE,eco2,,eco2)
+$(eval $(call content_stamp,$(BACK_DIR)/eco2.inputs,flow/eco2.tcl $(BACK_COMMON) $(BACK_DIR)/eco.odb,))
+
 $(BACK_FINAL).gds: $(BACK_DIR)/finish.inputs
 	$(call BACK_STAGE,finish,,finish)
-$(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco.odb,))
+$(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco2.odb,))
 
 # Block views in one session; each corner's timing model and parasitics in a session of its own.
 $(BACK_VIEWS_DIR)/$(BACK_TOP).lef: $(BACK_DIR)/views.inputs

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] back_common.tcl]
 set final_dir [setting BACK_FINAL_DIR $root_dir/build/final]
 file mkdir $final_dir
 
-read_db $back_dir/eco.odb
+read_db $back_dir/eco2.odb
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b beside some cells.

@@ -12,9 +12,14 @@ REPORTS = [
     ("global route", "grt_cells.txt", ["cts", "repair_design", "repair_setup", "repair_hold", "antennas"]),
     ("detailed route", "route_cells.txt", ["routed"]),
     ("ECO", "eco_cells.txt", ["routed", "repair_design", "repair_setup", "repair_hold", "repaired"]),
+    ("closing ECO", "eco2_cells.txt", [f"round{n}_{step}" for n in (1, 2, 3)
+                                       for step in ("extracted", "repair_design", "repair_setup", "repair_hold")
+                                       if n < 3 or step == "extracted"]),
 ]
 # The clock stage writes a trunk line only when it builds the designed clock structure (BACK_CLOCK_STRUCTURE=trunk).
-OPTIONAL_LABELS = {"trunk"}
+# The closing ECO ends after the first round that finds nothing to repair: its later rounds may be absent.
+OPTIONAL_LABELS = {"trunk"} | {f"round{n}_{step}" for n in (2, 3)
+                               for step in ("extracted", "repair_design", "repair_setup", "repair_hold")}
 KINDS = ["all", "buffers", "inverters", "delay", "clock_gates", "flops", "ties", "antennas", "fill", "macros"]
 STEPS = {
     "netlist": "synthesized netlist (``build/synth/stat.txt``)",
@@ -32,6 +37,13 @@ STEPS = {
     "routed": "detailed route",
     "repaired": "edited nets routed again, antenna round",
 }
+for _round in (1, 2, 3):
+    STEPS[f"round{_round}_extracted"] = f"round {_round}: database as extracted" + (
+        "" if _round == 1 else ", after the last round's routes and antenna rounds")
+    STEPS[f"round{_round}_repair_design"] = f"round {_round}: port register clock delays, SRAM input buffers, " \
+        "electrical repair"
+    STEPS[f"round{_round}_repair_setup"] = f"round {_round}: setup repair"
+    STEPS[f"round{_round}_repair_hold"] = f"round {_round}: hold repair"
 
 # SOURCES BY NAME
 # The names that each stage gives to the instances that it adds. Buffers of electrical repair
@@ -39,30 +51,34 @@ STEPS = {
 NAMED = [
     ("antenna", re.compile(r"ANTENNA_\d+$")),
     ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
-                         r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+)$")),
+                         r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+|eco2_port_clk_\d+)$")),
     ("hold", re.compile(r"hold\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
     ("port", re.compile(r"input\d+$|output\d+$|scan_in_buffer_\d+$|scan_out_buffer_\d+$")),
     ("tie", re.compile(r"tie_iehi_\d+$|tie_ielo_\d+$")),
-    ("electrical", re.compile(r"fanout\d+$|wire\d+$|load_slew\d+$|max_cap\d+$|max_length\d+$")),
+    ("electrical", re.compile(r"fanout\d+$|wire\d+$|load_slew\d+$|max_cap\d+$|max_length\d+$|eco2_sram_in_\d+$")),
 ]
 SOURCES = [
     ("synthesis", "names of the synthesized netlist", "synthesis"),
     ("tie", "``tie_iehi_N``, ``tie_ielo_N``", "placement (one tie cell for at most 8 neighbouring loads)"),
     ("port", "``inputN``, ``outputN``; ``scan_in_buffer_N``, ``scan_out_buffer_N``",
      "placement (``buffer_ports``); scan stitching"),
-    ("electrical", "``fanoutN``, ``wireN``, ``load_slewN``, ``max_capN``, ``max_lengthN`` not on the trees below",
-     "``repair_design`` at placement, clock tree, global route and ECO"),
+    ("electrical", "``fanoutN``, ``wireN``, ``load_slewN``, ``max_capN``, ``max_lengthN`` not on the trees below; "
+     "``eco2_sram_in_N``",
+     "``repair_design`` at placement, clock tree, global route, ECO and closing ECO; the closing ECO's buffers at "
+     "SRAM inputs over their slew limit"),
     ("reset", "as electrical repair, on a net from ``u_rst_core`` or ``u_rst_reg``",
      "``repair_design`` at placement (the reset nets' own pass) and after it"),
     ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port",
      "``repair_design`` at placement (the scan enable's own pass) and after it"),
     ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
-     "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``",
-     "clock tree stage (branch drivers, trunk, branch delay buffers, tool's tree, net cuts, SRAM clock taps)"),
-    ("setup", "``rebufferN``, ``splitN``", "``repair_timing -setup`` at placement, clock tree, global route and ECO"),
-    ("hold", "``holdN``", "``repair_timing -hold`` at clock tree, global route and ECO"),
-    ("antenna", "``ANTENNA_N``", "``repair_antennas`` at global route and in the ECO's antenna round"),
+     "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``; ``eco2_port_clk_N``",
+     "clock tree stage (branch drivers, trunk, branch delay buffers, tool's tree, net cuts, SRAM clock taps); "
+     "closing ECO (delay at the clock pins of early port registers)"),
+    ("setup", "``rebufferN``, ``splitN``",
+     "``repair_timing -setup`` at placement, clock tree, global route, ECO and closing ECO"),
+    ("hold", "``holdN``", "``repair_timing -hold`` at clock tree, global route, ECO and closing ECO"),
+    ("antenna", "``ANTENNA_N``", "``repair_antennas`` at global route and in the antenna rounds of both ECO stages"),
 ]
 RESET_ROOTS = re.compile(r"(u_rst_core|u_rst_reg)\.")
 SCAN_ENABLE_PORT = "scan_en"
