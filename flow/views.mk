@@ -1,15 +1,31 @@
-# HAND-OFF VIEWS: RESOLVED SDC AND THE VIEWS' OWN CHECKS
+# HAND-OFF VIEWS: LIBERTY MODELS, RESOLVED SDC AND THE VIEWS' OWN CHECKS
 # Included by the top Makefile beside flow/back.mk, whose views target writes the LEF, netlist, SPEF and
-# Liberty; these rules are kept apart from flow/back.mk so that the back-end stages' stamps, which hold
-# flow/back.mk, do not change with them.
-#   shorebird_xpt_MODE.sdc   resolved SDC of func, shift, bist, each mode in a session of its own, with
-#                            the three corners' parasitics of the views
+# each corner's tool model with its setup and hold figures (build/back/liberty); these rules are kept
+# apart from flow/back.mk so that the back-end stages' stamps, which hold flow/back.mk, do not change
+# with them.
+#   shorebird_xpt_CORNER.lib  the corner's timing model: the tool's, with its setup and hold replaced by
+#                             the figures with the SDC's derates (scripts/liberty_merge_checks.py)
+#   shorebird_xpt_MODE.sdc    resolved SDC of func, shift, bist, each mode in a session of its own, with
+#                             the three corners' parasitics of the views
 VIEWS_SAVED_GOAL := $(.DEFAULT_GOAL)
 VIEWS_MODES := func shift bist
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(BACK_VIEWS_DIR)/$(BACK_TOP)_$(mode).sdc)
+VIEWS_CORNERS := slow typ fast
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(BACK_VIEWS_DIR)/$(BACK_TOP)_$(corner).lib)
+VIEWS_MODEL_DIR := $(BACK_DIR)/liberty
+VIEWS_TOLERANCE := --tolerance-ps 1
 
-.PHONY: views-sdc
-views: views-sdc
+.PHONY: views-liberty views-sdc
+views: views-liberty views-sdc
+
+# The merge first holds the figures without derates to the tool's arcs, within the views' tolerance.
+views-liberty: $(VIEWS_LIBERTY)
+$(VIEWS_LIBERTY): $(BACK_VIEWS_DIR)/$(BACK_TOP)_%.lib: $(BACK_DIR)/views_liberty.inputs $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
+	python3 scripts/liberty_merge_checks.py $(VIEWS_MODEL_DIR)/$(BACK_TOP)_$*_tool.lib \
+	  $(VIEWS_MODEL_DIR)/$(BACK_TOP)_$*_checks.txt $@ $(VIEWS_TOLERANCE) | tee $(VIEWS_MODEL_DIR)/merge_$*.txt; \
+	  exit $${PIPESTATUS[0]}
+$(eval $(call content_stamp,$(BACK_DIR)/views_liberty.inputs,flow/views.mk scripts/liberty_merge_checks.py,))
+
 views-sdc: $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc
 $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc: $(BACK_DIR)/views_sdc.inputs $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	$(call BACK_STAGE,views_sdc_func,BACK_VIEW=sdc BACK_MODE=func,views)
@@ -23,19 +39,19 @@ $(eval $(call content_stamp,$(BACK_DIR)/views_sdc.inputs,flow/views.tcl flow/vie
 # TopMetal2 taps for each rail (three north and two south, flow/config.tcl). SDC: no file
 # sourced, the budgets' clock arrivals stated. Liberty: each corner's model against flat timing
 # of the final database at that corner, one session a corner, for up to four inputs and four
-# outputs on each edge: setup, hold and clock-to-output within 1 ps of flat timing without
-# derates (as write_timing_model makes the model), and within 1 ps of flat timing with the SDC's
-# derates as a top level reads the model (derates on its clock-to-output, none on its checks).
+# outputs on each edge, within 1 ps: setup and hold against flat timing with the SDC's derates
+# and clock-to-output against flat timing without (what the model holds), and every figure as a
+# top level reads the model with the same derates (on its clock-to-output, none on its checks)
+# against flat timing with them.
 VIEWS_CHECK_DIR ?= $(BACK_DIR)/views_check
 VIEWS_KEEPOUT ?= build/pnr/reports/floorplan.txt
 VIEWS_LAYERS := $(shell sed -n 's/^set keepout_layers {\(.*\)}/\1/p' flow/config.tcl | tr ' ' ,)
-VIEWS_TOLERANCE := --tolerance-ps 1
-VIEWS_CORNERS := slow typ fast
-VIEWS_LIBERTY_CHECK = python3 scripts/check_liberty_model.py $(1) $(VIEWS_CHECK_DIR)/flat_$(2).txt $(VIEWS_TOLERANCE)
+VIEWS_LIBERTY_CHECK = python3 scripts/check_liberty_model.py $(1) $(VIEWS_CHECK_DIR)/flat_$(2).txt $(VIEWS_TOLERANCE) \
+  --derated-checks
 
 .PHONY: views-check views-check-lef views-check-sdc views-check-liberty views-check-broken
 
-views-check: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc
+views-check: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc $(VIEWS_LIBERTY)
 	status=0; \
 	$(MAKE) -k -o $< views-check-lef views-check-sdc views-check-liberty || status=1; \
 	$(MAKE) -o $< views-check-broken || status=1; \

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] back_common.tcl]
 set final_dir [setting BACK_FINAL_DIR $root_dir/build/final]
 set views_dir [setting BACK_VIEWS_DIR $root_dir/build/views]
-# block: LEF abstract and netlist; slow, typ, fast: that corner's SPEF and Liberty;
+# block: LEF abstract and netlist; slow, typ, fast: that corner's SPEF, and the tool's timing model
+# with the setup and hold figures (build/back/liberty) from which flow/views.mk makes its Liberty;
 # sdc: the resolved SDC of the mode BACK_MODE (func, shift, bist), after the three corners.
 set view [setting BACK_VIEW block]
 file mkdir $views_dir
@@ -133,12 +134,108 @@ set ::clock_tree_built 1
 # As sign-off extracts them (flow/back_common.tcl), for this corner alone.
 set spef [extract_corner_spefs $views_dir/$top [list $corner]]
 
-# TIMING MODEL
-# The model counts no port driver, so that the top level's own driver is not counted twice.
-rename set_driving_cell set_driving_cell_unused
+# CONSTRAINTS
+# The model counts no port driver, so that the top level's own driver is not counted twice. The
+# SDC's port delays and loads are left out as well: write_timing_model sets them aside, and the
+# measurement below sets its own. The derates are kept and recorded for the figures' header.
+set sdc_derates {}
+foreach command {set_driving_cell set_input_delay set_output_delay set_load set_timing_derate} {
+  rename $command sdc_$command
+}
 proc set_driving_cell {args} {}
+proc set_input_delay {args} {}
+proc set_output_delay {args} {}
+proc set_load {args} {}
+proc set_timing_derate {args} {
+  lappend ::sdc_derates "set_timing_derate $args"
+  sdc_set_timing_derate {*}$args
+}
 read_sdc $root_dir/constraints/func.sdc
+foreach command {set_driving_cell set_input_delay set_output_delay set_load set_timing_derate} {
+  rename $command {}
+  rename sdc_$command $command
+}
+if {![llength $sdc_derates]} { error "views: constraints/func.sdc sets no derate" }
 read_spef $spef
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+
+# TIMING MODEL
+# The tool's model, with every arc timed without derates: write_timing_model sets the SDC's
+# derates aside. scripts/liberty_merge_checks.py (flow/views.mk) makes the hand-off model from it.
+set model_dir $back_dir/liberty
+file mkdir $model_dir
+write_timing_model -library_name ${top}_$corner -cell_name $top $model_dir/${top}_${corner}_tool.lib
 report_worst_slack -max
 report_worst_slack -min
+
+# SETUP AND HOLD WITH DERATES
+# A top level derates a model's delay arcs but never its setup and hold, so the block's own derates
+# on the paths behind each input belong in those arcs. Each input's setup and hold against each
+# clock edge, as write_timing_model defines them: input delay 0 on the port, worst over the
+# endpoints of (data arrival - capture clock latency + check margin) for setup and of (capture
+# clock latency - data arrival + check margin) for hold, for a rising and a falling input. The
+# search runs only to the port's fanout endpoints: at the slow corner that gave the figures and
+# endpoint counts of a search to every endpoint in a twentieth of the time.
+proc input_checks {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
+  }
+  set figures {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set_input_delay 0 -clock $clock $inputs
+    foreach port $inputs {
+      set endpoints [get_fanout -from $port -endpoints_only -flat]
+      if {![llength $endpoints]} continue
+      foreach rf {rise fall} {
+        foreach end [find_timing_paths -${rf}_from $port -to $endpoints -path_delay min_max \
+                       -group_path_count 1000000 -endpoint_path_count 1] {
+          if {[$end is_output_delay] || [$end is_unconstrained]} continue
+          set edge [$end target_clk_edge]
+          if {$edge eq "NULL" || [get_name [$edge clock]] ne $clock_name} continue
+          set arrival [$end data_arrival_time]
+          set latency [$end target_clk_delay]
+          if {[$end min_max] eq "max"} {
+            set kind setup
+            set value [expr {$arrival - $latency + [$end margin]}]
+          } else {
+            set kind hold
+            set value [expr {$latency - $arrival + [$end margin]}]
+          }
+          set edge_rf [expr {[$edge transition] eq "^" ? "rise" : "fall"}]
+          set key [list [get_full_name $port] $kind $rf $clock_name $edge_rf]
+          if {[dict exists $figures $key]} {
+            lassign [dict get $figures $key] worst count
+            dict set figures $key [list [expr {max($worst, $value)}] [incr count]]
+          } else {
+            dict set figures $key [list $value 1]
+          }
+        }
+      }
+    }
+    unset_input_delay -clock $clock_name $inputs
+  }
+  return $figures
+}
+set derated [input_checks]
+unset_timing_derate
+set plain [input_checks]
+if {[lsort [dict keys $plain]] ne [lsort [dict keys $derated]]} {
+  error "views: setup and hold measured with and without derates on different inputs or clocks"
+}
+set stream [open $model_dir/${top}_${corner}_checks.txt w]
+puts $stream "# Setup and hold of every input of $final_dir/$top.odb at $corner, as write_timing_model defines them,"
+puts $stream "# written by flow/views.tcl, without and with the derates of constraints/func.sdc."
+puts $stream "# derates: [join $sdc_derates {; }]"
+puts $stream "# port kind transition clock clock_edge value_ns value_with_derates_ns endpoints"
+dict for {key figure} $plain {
+  lassign $figure value endpoints
+  puts $stream [format "%s %.5f %.5f %d" [join $key] [expr {$value * 1e9}] \
+    [expr {[lindex [dict get $derated $key] 0] * 1e9}] $endpoints]
+}
+close $stream
+puts "views: [dict size $plain] setup and hold figures at $corner in $model_dir/${top}_${corner}_checks.txt"

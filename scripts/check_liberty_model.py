@@ -10,7 +10,10 @@ interpolated linearly along the load axis. The model has one clock-to-output, wh
 takes for the late and the early arrival.
 
 Each figure is judged twice, within the same tolerance:
-  model     against flat timing without derates, which is how write_timing_model makes the model;
+  model     against flat timing as the model holds it: without derates, as write_timing_model
+            writes every arc; with --derated-checks, setup and hold against flat timing with the
+            SDC's derates (the project's models, flow/views.tcl and scripts/liberty_merge_checks.py)
+            and clock-to-output without;
   top level against flat timing with the SDC's derates, as a top level reads the model with the
             same derates: on its delay arcs (clock-to-output times the late or early factor), not
             on its check arcs (setup and hold as written).
@@ -20,7 +23,7 @@ The Liberty reader knows the group and attribute syntax and stops on anything el
 than ns and ps for time and pF and fF for capacitance stop it too. A check that cannot read its
 inputs fails.
 
-Usage: check_liberty_model.py MODEL.lib FLAT.txt [--tolerance-ps 1.0]
+Usage: check_liberty_model.py MODEL.lib FLAT.txt [--tolerance-ps 1.0] [--derated-checks]
 Exit status 0 when every figure lies within the tolerance, 1 when one does not, 2 when an input
 cannot be read.
 """
@@ -273,7 +276,7 @@ TYPES = {"setup": ("setup_rising", "rise_constraint", "fall_constraint"),
          "clock_to_output": ("rising_edge", "cell_rise", "cell_fall")}
 
 
-def compare(model, load, derates, rows, tolerance_ps):
+def compare(model, load, derates, rows, tolerance_ps, derated_checks=False):
     failures = []
     lines = []
     worst = {}
@@ -301,18 +304,22 @@ def compare(model, load, derates, rows, tolerance_ps):
         else:
             value = model.scalar(arc, table, where)
             at_top = value
+        held_derated = derated_checks and table_kind != "clock_to_output"
+        held = derated if held_derated else plain
         results = []
-        for judgement, modelled, flat in (("model", value, plain), ("top level", at_top, derated)):
+        for judgement, modelled, flat, with_derates in (("model", value, held, held_derated),
+                                                        ("top level", at_top, derated, True)):
             diff_ps = 1e3 * (modelled - flat)
             ok = abs(diff_ps) <= tolerance_ps
             worst[(judgement, kind)] = max(worst.get((judgement, kind), 0.0), abs(diff_ps))
             results.append((ok, diff_ps))
             if not ok:
                 failures.append(f"{port} {kind} {rf} {clock} ({judgement}): {modelled:.4f} ns against flat "
-                                f"{flat:.4f} ns{' with derates' if judgement == 'top level' else ''}, "
+                                f"{flat:.4f} ns{' with derates' if with_derates else ''}, "
                                 f"{diff_ps:.2f} ps off")
         state = "ok" if all(ok for ok, _ in results) else "FAIL"
-        lines.append(f"{state:<5} {port:<16} {edge:<5} {kind:<19} {rf:<4} {clock:<7} model {value:9.4f} flat {plain:9.4f} "
+        lines.append(f"{state:<5} {port:<16} {edge:<5} {kind:<19} {rf:<4} {clock:<7} model {value:9.4f} "
+                     f"flat{' with derates' if held_derated else ''} {held:9.4f} "
                      f"diff {results[0][1]:8.2f} ps | top level {at_top:9.4f} flat with derates {derated:9.4f} "
                      f"diff {results[1][1]:8.2f} ps | endpoints {endpoints}")
     # arcs that the model gives a measured port and flat timing does not see
@@ -329,15 +336,18 @@ def main():
     parser.add_argument("model")
     parser.add_argument("flat")
     parser.add_argument("--tolerance-ps", type=float, default=1.0, help="largest difference, in ps")
+    parser.add_argument("--derated-checks", action="store_true",
+                        help="the model's setup and hold arcs carry the SDC's derates")
     args = parser.parse_args()
     try:
         model = Model(parse_liberty(args.model), args.model)
         load, derates, rows = read_flat(args.flat)
-        lines, failures, worst = compare(model, load, derates, rows, args.tolerance_ps)
+        lines, failures, worst = compare(model, load, derates, rows, args.tolerance_ps, args.derated_checks)
     except Unreadable as error:
         print(f"FAIL cannot read: {error}")
         return 2
-    print(f"model {args.model} (cell {model.cell}) against {args.flat}: load {load:.4f} pF, derates early "
+    held = "setup and hold with derates, clock-to-output without" if args.derated_checks else "no derates"
+    print(f"model {args.model} (cell {model.cell}, {held}) against {args.flat}: load {load:.4f} pF, derates early "
           f"{derates[0]:g} late {derates[1]:g}, tolerance {args.tolerance_ps:g} ps; times in ns")
     for line in lines:
         print(line)

@@ -9,8 +9,9 @@
 #   clock_to_output latest arrival at the output after the clock edge at the clock port, with
 #                   the SDC's port load on the output (the early arrival is written as
 #                   clock_to_output_min)
-# for each transition at the port and each clock (the launching clock for outputs), both without derates (as the model is made)
-# and with the SDC's derates. Writes a header with the load and the derates, then one line a figure:
+# for each transition at the port and each clock (the launching clock for outputs), both without derates (as the model's
+# clock-to-output is made) and with the SDC's derates (as its setup and hold are made, flow/views.tcl). Writes a header
+# with the load and the derates, then one line a figure:
 #   port edge kind transition clock value_ns value_with_derates_ns endpoints
 # Settings (environment): LIBERTY_CORNER (slow, typ, fast), LIBERTY_DB, LIBERTY_SPEF,
 # LIBERTY_FLAT (output), LIBERTY_THREADS (default 2), LIBERTY_PER_EDGE (default 4).
