@@ -1,4 +1,4 @@
-# HAND-OFF VIEWS: LIBERTY MODELS, RESOLVED SDC AND THE VIEWS' OWN CHECKS
+# HAND-OFF VIEWS: LIBERTY MODELS, RESOLVED SDC, COMMITTED COPIES AND THE VIEWS' OWN CHECKS
 # Included by the top Makefile beside flow/back.mk, whose views target writes the LEF, netlist, SPEF and
 # each corner's tool model with its setup and hold figures (build/back/liberty); these rules are kept
 # apart from flow/back.mk so that the back-end stages' stamps, which hold flow/back.mk, do not change
@@ -32,6 +32,21 @@ $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc: $(BACK_DIR)/views_sdc.inputs $(BACK_VIEW
 	$(call BACK_STAGE,views_sdc_shift,BACK_VIEW=sdc BACK_MODE=shift,views)
 	$(call BACK_STAGE,views_sdc_bist,BACK_VIEW=sdc BACK_MODE=bist,views)
 $(eval $(call content_stamp,$(BACK_DIR)/views_sdc.inputs,flow/views.tcl flow/views.mk scripts/lef_cut_keepout.py $(BACK_COMMON) constraints/bist.sdc $(BACK_FINAL).gds,))
+
+# COMMITTED VIEWS
+# The LEF, the three Liberty models and the three resolved SDC files, copied into views/ to be
+# committed. signoff's [[rebuilt]] entries hold each committed file equal to the one built.
+VIEWS_COMMIT_DIR := views
+VIEWS_COMMITTED := $(BACK_VIEWS_DIR)/$(BACK_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SDC)
+
+.PHONY: views-commit
+views-commit: $(BACK_VIEWS_DIR)/$(BACK_TOP).lef $(VIEWS_LIBERTY) $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(VIEWS_COMMITTED) $(VIEWS_COMMIT_DIR)/
+
+# The rebuilt check of signoff's run compares the committed views with the built ones, so make
+# signoff builds them first.
+signoff: $(VIEWS_LIBERTY) $(BACK_VIEWS_DIR)/$(BACK_TOP)_func.sdc
 
 # OWN CHECKS OF THE VIEWS
 # LEF: no obstruction or pin shape in the keep-out of the floorplan's report, obstructions over
