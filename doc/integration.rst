@@ -170,6 +170,84 @@ Every minimum delay is 0 ns. Setup uncertainty is 0.25 ns on ``clk`` and 0.75 ns
 The top level's drivers and loads must stay within these assumptions, or the budgets must be timed again with its
 own.
 
+Timing models
+-------------
+
+Each corner has a Liberty model of the block in functional mode: ``build/views/shorebird_xpt_slow.lib`` (1.08 V,
+125 C), ``shorebird_xpt_typ.lib`` (1.2 V, 25 C) and ``shorebird_xpt_fast.lib`` (1.32 V, -40 C, with the SRAM's view at
+-55 C). Each holds one
+cell, ``shorebird_xpt``, and is made in an OpenROAD session of its own with that corner's Liberty and the
+parasitics that sign-off extracts (``flow/views.tcl``, ``make views``). The model counts no driver on any port, so
+the top level's own drivers are counted once.
+
+.. list-table:: Arcs of each model
+   :header-rows: 1
+
+   * - arc
+     - ports
+     - derates
+   * - setup and hold against the rising edge of ``clk`` or ``reg_clk`` (scalar, for a rising and a falling input)
+     - every input that reaches a register, a macro pin or a clock gate
+     - the SDC's: 0.95 early and 1.05 late on cells and nets
+   * - setup against ``clk`` and ``reg_clk``, no hold
+     - ``rst_n``, whose paths have a maximum delay and no hold check in the SDC
+     - the SDC's
+   * - clock-to-output from the rising edge of ``clk`` or ``reg_clk``, as a table over the output load
+     - every output
+     - none
+   * - minimum and maximum clock tree path (insertion delay)
+     - ``clk``, ``reg_clk``
+     - none
+
+``scan_en`` and ``test_mode`` are held at 0 in functional mode and have no arc, and neither have the unread
+``reg_wdata[11]`` to ``reg_wdata[31]``.
+
+A top level reads the models with the same derates as the block, ``set_timing_derate -early 0.95`` and ``-late
+1.05`` on cell and net delays. It applies them to the clock-to-output arcs and to its own paths up to the block's
+pins. It applies no derate to the setup and hold arcs, which carry the block's own derates on the paths behind each
+input. The top level must not add a check derate (``-cell_check``) on the block.
+
+``write_timing_model`` sets the SDC's derates aside while it times the block, so every arc that it writes is
+without derates. The corner session therefore also measures the setup and hold of every input against every clock
+edge as the tool defines these arcs, once with the SDC's derates and once without.
+``scripts/liberty_merge_checks.py`` first holds the figures without derates to the tool's arcs within 1 ps. It
+then replaces each setup and hold value by the figure with derates and leaves every other arc as the tool wrote
+it. The library's comment states the derates. On the final database of ``runs/closure_pass.rst``, all 2,858 setup
+and hold arcs of each corner agreed with the tool's within 0.01 ps. The derates made them 38 to 218 ps larger at
+slow, 25 to 138 ps at typical and 17 to 93 ps at fast (``build/back/liberty/merge_CORNER.txt``).
+
+``make views-check`` times the final database flat at each corner and compares each model with it, for up to four
+inputs and four outputs on each edge. The tolerance is 1 ps. Setup and hold are compared with flat timing with the
+SDC's derates and clock-to-output with flat timing without them. Every figure is also compared as a top level reads
+the model with the same derates (clock-to-output times 1.05 late or 0.95 early) against flat timing with them. A
+copy of the slow model with one setup arc moved by 50 ps must fail the same comparison. The check's flat figures and
+the corner session's figures follow the same definition of setup and hold. Their agreement shows that the figures
+reach the model whole, and the agreement without derates on all 2,858 arcs holds that definition to the tool's.
+
+.. list-table:: Largest difference from flat timing with the SDC's derates, as a top level reads the model, ``make views-check`` on the final database of ``runs/closure_pass.rst``
+   :header-rows: 1
+
+   * - corner
+     - setup and hold, models without derates (ps)
+     - setup and hold, present models (ps)
+     - clock-to-output, present models (ps)
+   * - slow
+     - 211.02
+     - 0.00
+     - 0.24
+   * - typical
+     - 134.16
+     - 0.00
+     - 0.23
+   * - fast
+     - 91.00
+     - 0.00
+     - 0.21
+
+``make views-commit`` copies the LEF, the three models and the three resolved SDC files from ``build/views`` into
+``views/``, from where they are committed. Sign-off's ``rebuilt`` check then holds each committed file equal to the
+one built from the same layout, with Liberty figures within 1% or 0.5 ps. No view is committed at present.
+
 Reset
 -----
 
@@ -366,8 +444,5 @@ time; the items below stand in ``signoff/pending``:
 
 Open beside that list, for integration:
 
-- The Liberty models' setup and hold arcs at the inputs carry no derate: with the SDC's 5% derates, flat timing of
-  the block reads up to 211 ps worse at slow (``make views-check``). A top level that reads the models must add that
-  margin at the block's inputs until the views carry it.
 - Power in shift and BIST mode is not measured.
 - Capture cycles have no constraint file of their own (see Modes).
