@@ -108,6 +108,9 @@ run liberty_model_derated bash -c "python3 scripts/check_liberty_model.py $LIB_C
   && ! grep -q '(model)' build/own/liberty_derated.txt"
 run liberty_model_unparsed bash -c "python3 scripts/check_liberty_model.py $LIB_CASES/unparsed.lib $LIB_CASES/flat.txt \
   > build/own/liberty_unparsed.txt; test \$? -eq 2 && grep -q 'not understood: pg_pin' build/own/liberty_unparsed.txt"
+# The derated model: the merge of the tool's arcs with the derated setup and hold meets flat timing
+# with derates; a figure off the tool's arc stops the merge; the tool's model alone fails.
+run liberty_model_merge bash tests/own/liberty_model/run.sh
 
 echo "own tests failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
