@@ -17,9 +17,10 @@ REPORTS = [
                                        if n < 3 or step == "extracted"]),
 ]
 # The clock stage writes a trunk line only when it builds the designed clock structure (BACK_CLOCK_STRUCTURE=trunk).
-# The closing ECO ends after the first round that finds nothing to repair: its later rounds may be absent.
-OPTIONAL_LABELS = {"trunk"} | {f"round{n}_{step}" for n in (2, 3)
-                               for step in ("extracted", "repair_design", "repair_setup", "repair_hold")}
+# The closing ECO ends after the first round that finds nothing to repair: only its first extraction is sure.
+OPTIONAL_LABELS = {"trunk"} | {f"round{n}_{step}" for n in (1, 2, 3)
+                               for step in ("extracted", "repair_design", "repair_setup", "repair_hold")
+                               if (n, step) != (1, "extracted")}
 KINDS = ["all", "buffers", "inverters", "delay", "clock_gates", "flops", "ties", "antennas", "fill", "macros"]
 STEPS = {
     "netlist": "synthesized netlist (``build/synth/stat.txt``)",
