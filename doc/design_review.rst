@@ -119,7 +119,7 @@ design as it stands.
        keeps all its tracks in the router's count.
      - ``runs/closure_pass.rst``: overflow 239 on the placement and 229 after the tree, all over the macros;
        detailed route 0 violations after 8 rounds
-     - open: the cause is removed from the router's count and the detailed route ends clean, but 239 and 229 remain over the macros, and the ECO's antenna round left 14 violations there
+     - open for the overflow: 239 and 229 remain over the macros; the markers are closed: the closing ECO's routes end with 0 violations, and sign-off's routing, drc and lvs pass in ``runs/closure_eco2.rst``
    * - K2
      - The plan's clock structure was not built: the tool's tree over every sink gave routed ``clk`` arrivals of
        2.615 to 6.155 ns at slow, a clock gate 400 um from its tree (531 fF), and bank 14's SRAM clock on a leaf
@@ -129,7 +129,7 @@ design as it stands.
        at the channel mouths, the tool's tree below each, a buffered trunk along the band, delay buffers that
        balance the branches, SRAM taps from their own branch.
      - ``runs/closure_pass.rst``, ``make clock-final``
-     - open: built; routed ``clk`` spread 1.777 ns at slow against 0.5 ns, mean insertion 3.613 ns, one port register 0.524 ns early, 3 delay cells on bank 15's A_DIN
+     - open: built; routed ``clk`` spread 1.671 ns at slow against 0.5 ns, mean insertion 3.614 ns, 3 delay cells on bank 15's A_DIN; the early port register is mended by the closing ECO (port skew 0.422 ns, ``runs/closure_eco2.rst``)
    * - K3
      - LVS found a short from VDD to VSS through ``g_slice[11].u_slice.g_input[1].u_read.stale`` on Metal4 at the
        north edge of bank 11's macro, among 6 shorted groups from the routing shorts at the macros' edges
@@ -137,7 +137,7 @@ design as it stands.
      - high
      - The routing shorts came from the overflow of K1; with its cause removed the detailed route ends clean.
      - signoff lvs and routing of ``runs/closure_pass.rst``
-     - closed for the supply short: no supply net is shorted in ``runs/closure_pass.rst``; 3 shorts between signal nets remain from the ECO's routes (routing, lvs)
+     - closed: no supply net is shorted in ``runs/closure_pass.rst``, and LVS is clean in ``runs/closure_eco2.rst``
    * - K4
      - The setup misses of that pass (-0.115 ns at slow) were the active-map clock-gate enables of out lanes 14
        and 12, from one flop (the reference's pop tick) that fanned out across the die to 32 read sides and 16 out

@@ -6,9 +6,10 @@ drives 16 outputs on its south edge, and has its clocks, resets, test controls a
 It holds 16 SRAM macros and its own power grid, and it takes its supply only at ten TopMetal2 taps. These notes give
 what the top level must connect, budget and check. The ports and registers are specified in ``doc/interface.rst``.
 
-The figures come from the closure pass of ``runs/closure_pass.rst`` (RTL of commit e44b654, flow of commits 74f88d0
-and 78e4e92) unless a sentence names another source. That layout is not signed off (section "Not signed off" below). Figures
-that must come from a closed layout are marked as such.
+The figures come from the closing ECO of ``runs/closure_eco2.rst`` (RTL of commit e44b654; the layout of the closure
+pass, ``runs/closure_pass.rst``, through its first ECO, then the closing ECO of commit 940e9cf and the finish of commit
+55cc440) unless a sentence names another source. A whole ``signoff run`` on that layout ends SIGNOFF PASS. It is not
+release 1.0 (section "Not signed off" below).
 
 Outline
 -------
@@ -83,7 +84,7 @@ earliest register that drives the macro's inputs, at the slow corner), so that
 the macros' long input hold is met (specification, clock tree section). The advance is internal. The top level
 sees only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of ``runs/closure_pass.rst`` (not closed)
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of ``runs/closure_eco2.rst``
    :header-rows: 1
 
    * - quantity
@@ -92,14 +93,14 @@ sees only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.613
-     - 2.306
+     - 3.614
+     - 2.307
      - 1.564
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.049, 4.825
-     - 1.969, 3.028
-     - 1.355, 2.011
+     - 3.155, 4.827
+     - 2.025, 3.061
+     - 1.381, 2.057
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
      - 0.972
@@ -107,14 +108,15 @@ sees only the registers' insertion delay.
      - 0.410
      - same, line ``reg_clk``
    * - SRAM clock advance against each macro's registers' mean, least / mean / most (ns)
-     - 1.115 / 1.503 / 1.943
-     - 0.705 / 0.948 / 1.210
+     - 1.116 / 1.504 / 1.943
+     - 0.706 / 0.948 / 1.210
      - 0.471 / 0.633 / 0.794
      - same, line ``sram_advance_ns``
 
-The layout of ``runs/closure_pass.rst`` is not signed off; its figures change with the next pass. The resolved SDC
+The closing ECO delayed the clock of 33 early port flops by one buffer each; the rest of the tree is that of
+``runs/closure_pass.rst``. The resolved SDC
 of each mode (``build/views/shorebird_xpt_MODE.sdc``) states the arrival at the register that the port budgets take
-as reference: ``clk`` 3.443 / 2.194 / 1.486 ns and ``reg_clk`` 0.952 / 0.604 / 0.400 ns at slow / typical / fast
+as reference: ``clk`` 3.444 / 2.196 / 1.490 ns and ``reg_clk`` 0.952 / 0.604 / 0.400 ns at slow / typical / fast
 (``make views-check``). The earlier tree over every sink (``runs/back_outline.rst``) spread ``clk`` from 2.615 to
 6.155 ns at slow.
 
@@ -246,7 +248,10 @@ reach the model whole, and the agreement without derates on all 2,858 arcs holds
 
 ``make views-commit`` copies the LEF, the three models and the three resolved SDC files from ``build/views`` into
 ``views/``, from where they are committed. Sign-off's ``rebuilt`` check then holds each committed file equal to the
-one built from the same layout, with Liberty figures within 1% or 0.5 ps. No view is committed at present.
+one built from the same layout, with Liberty figures within 1% or 0.5 ps. The committed views are those of the
+layout of ``runs/closure_eco2.rst``. On it the merge again found all 2,858 arcs of each corner within 0.01 ps of the
+tool's (38.34 to 217.88 ps larger with derates at slow), ``make views-check`` compared 60 figures twice at each
+corner with none off, and ``signoff run signoff/shorebird_xpt.toml --only rebuilt`` passed 7 of 7.
 
 Reset
 -----
@@ -367,9 +372,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 257.8 mW (internal 211.9 mW, switching 45.8 mW, leakage 0.05 mW), of which the clock network takes 80.3 mW
+     - 257.9 mW (internal 212.0 mW, switching 45.9 mW, leakage 0.05 mW), of which the clock network takes 80.4 mW
        and the macros 81.5 mW
-     - ``signoff run``, ``runs/closure_pass.rst``, ``runs/signoff.csv`` (``power_mw`` 257.8)
+     - ``signoff run``, ``runs/closure_eco2.rst``, ``runs/signoff.csv`` (``power_mw`` 257.938)
    * - scan shift
      - not measured
      -
@@ -377,41 +382,41 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - not measured
      -
 
-The figure is of the layout of ``runs/closure_pass.rst``, which is not closed; the layout of ``runs/back_outline.rst``
-drew 268.1 mW. 1.25 times 257.8 mW is 322.3 mW.
+The figure is of the layout of ``runs/closure_eco2.rst``; the layout of ``runs/closure_pass.rst`` drew 257.8 mW and
+that of ``runs/back_outline.rst`` 268.1 mW. 1.25 times 257.9 mW is 322.4 mW.
 
 IR drop and electromigration
 ----------------------------
 
-Each rail is fed only at its five taps. The drop and the grid currents come from ``signoff run ... --only
-power,ir`` on the final database with the taps of the present die (``build/out/signoff_ir``,
-``doc/grid_results.rst``). The drop of a resistive grid scales with its current, so the drop at 1.25 times the
-workload's power is 1.25 times the drop measured at it. ``make em-check`` scales every strap and via current by
-1.25 and judges it against 70% of the technology LEF's DC limit (``build/power/em/em_check.txt``).
+Each rail is fed only at its five taps. The drop and the grid currents come from the whole ``signoff run`` on the
+final database of ``runs/closure_eco2.rst`` (``build/out/signoff``, ``doc/grid_results.rst``). The drop of a
+resistive grid scales with its current, so the drop at 1.25 times the workload's power is 1.25 times the drop
+measured at it. ``make em-check`` scales every strap and via current by 1.25 and judges it against 70% of the
+technology LEF's DC limit (``build/power/em/em_check.txt``).
 
-.. list-table:: Both rails at 1.25 times the peak workload's power (335.1 mW)
+.. list-table:: Both rails at 1.25 times the peak workload's power (322.4 mW)
    :header-rows: 1
 
    * - rail
-     - drop at 268.1 mW (measured)
-     - drop at 335.1 mW (scaled)
+     - drop at 257.9 mW (measured)
+     - drop at 322.4 mW (scaled)
      - limit
-     - worst strap or via at 335.1 mW, share of the DC limit (limit 70%)
+     - worst strap or via at 322.4 mW, share of the DC limit (limit 70%)
    * - VDD
-     - 5.10 mV, 0.425%
-     - 6.38 mV, 0.531%
+     - 4.20 mV, 0.350%
+     - 5.25 mV, 0.437%
      - 2%, 24 mV
-     - 34.5%, Metal1 rail at (2,904.44, 22.68) um, beside the south 5W/6 VDD tap
+     - 28.4%, Via4 at (2,898.3, 2,486.8) um, at the north edge
    * - VSS
-     - 4.87 mV, 0.406%
-     - 6.09 mV, 0.508%
+     - 4.31 mV, 0.359%
+     - 5.39 mV, 0.449%
      - 2%, 24 mV
-     - 60.1%, Metal5 strap of the macro grid at (2,925.51, 2,480.57) um, under the north 5W/6 VSS tap
+     - 58.0%, Metal5 strap of the macro grid at (2,925.51, 2,480.57) um, under the north 5W/6 VSS tap
 
-``make em-check`` judges 2,148,410 strap and via segments. It does not judge the 128,270 segments that lie on
-instance pins only (cell and macro metal). The worst of them carries 93.2% of the Metal1 limit, at (1,399.95,
-695.89) um (``build/power/em/em_check.txt``). The drop maps are ``runs/outline_ir_VDD.png`` and
-``runs/outline_ir_VSS.png``.
+``make em-check`` judges 2,110,254 strap and via segments. It does not judge the 119,646 segments that lie on
+instance pins only (cell and macro metal). The worst of them carries 76.6% of the Metal4 limit, a macro's pin at
+(2,923.35, 2,480.57) um beside that strap (``build/power/em/em_check.txt``). The drop maps are
+``runs/closure_eco2_ir_VDD.png`` and ``runs/closure_eco2_ir_VSS.png``.
 
 Spare cells and ECOs
 --------------------
@@ -425,21 +430,16 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-The block is not signed off. The last whole ``signoff run`` (``runs/closure_pass.rst``) ended in SIGNOFF FAIL: 22
-checks pass; clocks failed on one port register 0.524 ns early against 0.5 ns, which no pending row named at the
-time; the items below stand in ``signoff/pending``:
+The whole ``signoff run`` on the layout of ``runs/closure_eco2.rst`` ends SIGNOFF PASS (29 checks pass; frozen,
+rebuilt, levels, faults and record not applicable). The block is not released: release 1.0, the run of ``make
+signoff`` and ``signoff run --release`` from a clean checkout with an empty ``build/``, has not been made, and that
+layout reuses the closure pass through its first ECO. The project's own targets that stay open (``signoff/pending``):
 
-- Routing: 14 violations after the ECO's antenna round (0 after detailed route): 9 Metal5 shorts and 2 Metal2
-  spacing markers over the macros of banks 0 and 3/6.
-- LVS: 3 groups of shorted signal nets from those shorts. No supply net is shorted.
-- DRC: 21 spacing markers (19 M5.b, 2 M2.b) at the same places.
-- Antennas: 3 nets over the ratio (worst 482 against 200).
-- Timing: setup -0.126 ns at slow in func and bist (5 endpoints of one read side), hold -0.013 ns at typical and
-  fast (2 packer endpoints).
-- Electrical: 22 pins over the slew limit at slow (worst an SRAM data input, 0.680 ns against 0.595 ns) and 1 over
-  the capacitance limit (315.5 fF against 300 fF). No clock net is over a limit.
-- Clocks: port register skew 0.524 ns against 0.5 ns; ``clk`` arrivals spread 1.777 ns at slow against the plan's
-  0.5 ns; 3 hold delay cells on SRAM data inputs of bank 15.
+- Clocks: ``clk`` arrivals spread 1.671 ns at slow against the plan's 0.5 ns, mean insertion 3.614 ns against about
+  3.5 ns; 3 hold delay cells on SRAM data inputs of bank 15.
+- Global route: 229 units of overflow after the tree over the macros; the detailed route ends clean.
+- Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
+  Metal5.
 - Size: 92,649 synthesized cells against the specification's estimate of 34,000.
 
 Open beside that list, for integration:

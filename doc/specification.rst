@@ -461,8 +461,9 @@ bench's BIST case.
 ``tests/own/bist_kit`` (``make bist-kit``) runs the BIST on a gate-level netlist with the kit's SRAM and cell models,
 read from the kit's path, in Icarus Verilog 13. In it every macro shows A_BIST_EN high for 10,244 cycles and 10,240
 consecutive accesses in the order and data of March C-, both backgrounds, and BIST_CTRL reads done and pass. On the
-final netlist of ``runs/closure_pass.rst`` it passes on all 16 banks (364 s); ``make bist-kit-fault``, the same run
-with one cell of bank 5 stuck at 0 (``tests/cases/bist_kit_stuck.txt``), fails and names bank 5 alone.
+final netlists of ``runs/closure_pass.rst`` (364 s) and ``runs/closure_eco2.rst`` it passes on all 16 banks;
+``make bist-kit-fault``, the same run with one cell of bank 5 stuck at 0 (``tests/cases/bist_kit_stuck.txt``), fails
+and names bank 5 alone on both.
 
 Size
 ----
@@ -852,14 +853,22 @@ routed and extracted layout of that pass (``make clock-final``, ``build/back/rep
 mean 0.972 / 0.615 / 0.410 ns; port registers -0.550 / +0.250 ns from the mean at slow; the slowest clock pin
 0.118 ns at slow, none over 0.150 ns; the largest clock-net fanout 8.
 
+Port registers. Sign-off allows port registers 0.5 ns from the mean arrival with macros. The closing ECO
+(``flow/eco2.tcl``) puts one ``sg13g2_buf_2`` at the clock pin of each port flop that arrives more than 0.35 ns
+before the mean at slow in the flow's extraction, which reads some of them up to 0.147 ns later than sign-off's. In
+``runs/closure_eco2.rst`` it delayed 33 flops by about 0.12 ns each. After it: ``clk`` 3.155 / 3.614 / 4.827 ns at
+slow, 2.025 / 2.307 / 3.061 ns at typical and 1.381 / 1.564 / 2.057 ns at fast; port registers -0.443 / +0.252 ns
+from the mean at slow (``make clock-final``); sign-off's port skew 0.422 ns at slow.
+
 Targets and what limits them. The plan asks for an arrival spread of at most 0.5 ns at the registers at slow and
 an insertion delay of at most about 3.5 ns. The structure balances the branches' means to 0.09 ns, but the spread
 inside a branch remains: registers behind a clock gate come later than the ungated registers of the same branch by
 the gate's delay and the depth of the gate's own tree, which the tool builds and does not balance against the
 branch (with ``-clk_nets`` it balances no separately listed nets, ``signoff help closing``). The spread of 1.777 ns
 and the mean insertion of 3.613 ns after routing (1.653 ns and 3.803 ns on placement parasitics) miss both targets,
-and one port register lies 0.524 ns below the mean at slow against sign-off's 0.5 ns. This is the first attempt with
-a designed structure; the earlier tree over every sink spread 3.540 ns after routing.
+and one port register lay 0.524 ns below the mean at slow against sign-off's 0.5 ns, which the closing ECO mended
+(above). This is the first attempt with a designed structure; the earlier tree over every sink spread 3.540 ns
+after routing.
 
 Port budgets count from the mean arrival. The latest ``clk`` port registers lie 0.487 ns above the mean at the slow
 corner, 13 ps inside the 0.500 ns that sign-off allows with macros (``runs/back_clock_split.rst``).
@@ -977,8 +986,8 @@ beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935
 (``build/back/reports/clock_final_slow.txt`` of ``runs/closure_pass.rst``).
 
 Open. The structure's spread inside a branch (registers behind clock gates against ungated ones) is not balanced:
-``clk`` spreads 1.777 ns at slow after routing against the plan's 0.5 ns, one port register is 0.524 ns early
-against sign-off's 0.5 ns, and the mean insertion is 3.613 ns against about 3.5 ns. Balancing each gated group
+``clk`` spreads 1.671 ns at slow after the closing ECO against the plan's 0.5 ns, and the mean insertion is 3.614 ns
+against about 3.5 ns (``runs/closure_eco2.rst``). Balancing each gated group
 against its branch's mean, by delay ahead of the early gates and a shallower tree below the late ones, is the next
 attempt.
 

@@ -346,3 +346,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 21 markers
      - 3,060,093 (52.55%)
      - ``runs/closure_pass.rst``
+   * - closing ECO on the closure pass, flow of 940e9cf and 55cc440
+     - 134,475 placed after routing
+     - closing ECO (three rounds), GDS, views, whole sign-off run
+     - +0.017 (slow, func)
+     - 0
+     - +0.017 (fast)
+     - 229 after the tree (closure pass); detailed route 0
+     - 0 markers
+     - 3,063,836 (52.61%)
+     - ``runs/closure_eco2.rst``

@@ -85,3 +85,32 @@ sources.VSS = [
   ["TopMetal2", 604.400, 10.000],
   ["TopMetal2", 2942.000, 10.000],
 ]
+
+# Committed hand-off views (make views-commit copies them from build/views into views/).
+[[rebuilt]]
+committed = "views/shorebird_xpt.lef"
+built = "build/views/shorebird_xpt.lef"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_slow.lib"
+built = "build/views/shorebird_xpt_slow.lib"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_typ.lib"
+built = "build/views/shorebird_xpt_typ.lib"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_fast.lib"
+built = "build/views/shorebird_xpt_fast.lib"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_func.sdc"
+built = "build/views/shorebird_xpt_func.sdc"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_shift.sdc"
+built = "build/views/shorebird_xpt_shift.sdc"
+
+[[rebuilt]]
+committed = "views/shorebird_xpt_bist.sdc"
+built = "build/views/shorebird_xpt_bist.sdc"

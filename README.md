@@ -8,11 +8,13 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/closure_layout.png" alt="Routed layout" width="480">
+<img src="runs/closure_eco2_layout.png" alt="Routed layout" width="480">
 
-The routed layout (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge) after the ECO stage,
-from the closure pass of `runs/closure_pass.rst` (RTL of commit e44b654, flow of commits 74f88d0 and 78e4e92). It
-is not signed off: the targets table says what is open.
+The routed layout (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge) after the closing
+ECO, from `runs/closure_eco2.rst` (RTL of commit e44b654; flow of commits 74f88d0 and 78e4e92 through the ECO,
+940e9cf for the closing ECO and 55cc440 for the finish). A whole `signoff run` on it ends `SIGNOFF PASS`. It is not
+release 1.0: the release run from a clean checkout has not been made, and the own targets below that are open stay
+open.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -21,81 +23,74 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from the closure pass of `runs/closure_pass.rst` unless the source column names another run: the RTL of
-commit e44b654 and the flow of commits 74f88d0 and 78e4e92, run by make in `build/`, and `signoff run
-signoff/shorebird_xpt.toml --record` on its final database (`runs/signoff.csv`).
+Figures come from the closing ECO of `runs/closure_eco2.rst` unless the source column names another run: the RTL
+of commit e44b654, the layout of the closure pass (`runs/closure_pass.rst`) through its ECO, then the closing ECO
+and the finish, run by make in `build/`, and `signoff run signoff/shorebird_xpt.toml --record` on its final
+database (`runs/signoff.csv`).
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, closure pass, e44b654 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, closure pass | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, closure pass | met |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, closure pass | met |
-| utilization after routing | 53% (52 to 54%) | 52.55% (3,060,093 um2 of cells) | `make final-check`, closure pass | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, closure pass | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, closure pass | met |
-| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 134,187 placed after routing | `make cell-count`, closure pass | open |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, closing ECO, e44b654 | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, closing ECO | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, closing ECO | met |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, closing ECO | met |
+| utilization after routing | 53% (52 to 54%) | 52.61% (3,063,836 um2 of cells) | `make final-check`, closing ECO | met |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, closing ECO | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, closing ECO | met |
+| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 134,475 placed after routing | `make cell-count`, closing ECO | open |
 | region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass | met |
 | placed setup at slow | within about 5% of the period | +0.061 ns after timing repair | closure pass | met |
 | global-route overflow | none before detailed routing | 239 on the placement, 229 after the tree, all over the macros | closure pass, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after 8 rounds; 14 after the ECO's antenna round (12 Metal5 shorts over the macros of banks 0 and 6, 2 Metal2 spacing) | closure pass | open |
-| clock arrival spread | at most 0.5 ns at slow | 3.049 to 4.825 ns (1.777 ns) after routing | `make clock-final`, closure pass | open |
-| clock insertion | at most about 3.5 ns at slow | mean 3.613 ns | `make clock-final`, closure pass | open |
-| SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.115 / 0.705 / 0.471 ns least at slow / typical / fast; 3 delay cells on bank 15's A_DIN | `make clock-final`, closure pass | open |
-| port register skew | 0.5 ns with macros | 0.524 ns (one register of bank 15's tracker early) | signoff clocks, closure pass | open |
-| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, closure pass | met |
-| timing, routed | setup and hold met in every mode and corner | setup -0.126 ns (slow, func and bist, 5 endpoints at one read side's `rd_row`); hold -0.013 ns (typical and fast, 2 packer endpoints) | signoff slack, closure pass | open |
-| electrical | no slew, capacitance or fanout miss | 22 slew misses at slow (worst A_DIN[8] of bank 13, 0.680 ns against the macro's 0.595 ns), 1 capacitance miss (315.5 fF) | signoff electrical, closure pass | open |
-| antennas | none | 3 nets (worst ratio 482 against 200) | signoff antenna, closure pass | open |
-| routing, DRC, LVS | no marker, LVS clean | routing 11 markers and 6 shorts; DRC 21 spacing markers (19 M5.b, 2 M2.b); LVS 3 shorted groups of signal nets, no supply short (the VDD-to-VSS short of the previous pass is gone) | signoff routing, drc, lvs, closure pass | open |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.19 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.8 mW | signoff ir, closure pass | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: every strap and via within 70% of the limit at 1.25 times the workload's 257.8 mW; worst 57.9% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.5%) | `make em-check`, closure pass | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, closure pass | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, closure pass | met |
-| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, closure pass | met |
-| power | measured on the peak workload | 257.8 mW at typical (clock network 80.3 mW, macros 81.5 mW) | signoff power, closure pass | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; the Liberty models' setup and hold at the inputs carry no derate (up to 211 ps below flat timing with the SDC's derates at slow); LEF and SDC checks pass | `make views`, `make views-check`, closure pass | open |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run: 22 checks pass; clocks failed on one port register (0.524 ns against 0.5 ns), which no pending row named at the time (the row is there now); open: routing, antenna, drc, lvs, slack, electrical | `runs/signoff.csv`, `signoff/pending` | open |
+| detailed route | no violation | 0 after the closing ECO's routes and antenna round; sign-off's routing check finds no marker and no short | closing ECO, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow | 3.155 to 4.827 ns (1.671 ns) after routing | `make clock-final`, closing ECO | open |
+| clock insertion | at most about 3.5 ns at slow | mean 3.614 ns | `make clock-final`, closing ECO | open |
+| SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.116 / 0.706 / 0.471 ns least at slow / typical / fast; 3 hold delay cells on bank 15's A_DIN | `make clock-final`, closing ECO | open |
+| port register skew | 0.5 ns with macros | 0.422 ns at slow (`g_out[13].u_out.tx_valid_reg`); 33 early port flops delayed by one clock buffer each in the closing ECO | signoff clocks, closing ECO | met |
+| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, closing ECO | met |
+| timing, routed | setup and hold met in every mode and corner | setup +0.017 ns (slow), hold +0.017 ns (fast) | signoff slack, closing ECO | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, closing ECO | met |
+| antennas | none | none | signoff antenna, closing ECO | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (the 19 M5.b markers of the grid's same-net gaps filled in the finish) | signoff routing, drc, lvs, closing ECO | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.20 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.9 mW | signoff ir, closing ECO | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,110,254 straps and vias within 70% of the limit at 1.25 times the workload's 257.9 mW; worst 58.0% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.6%) | `make em-check`, closing ECO | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, closing ECO | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, closing ECO | met |
+| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, closing ECO | met |
+| power | measured on the peak workload | 257.9 mW at typical | signoff power, closing ECO | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; LEF, Liberty (setup and hold with the SDC's derates) and SDC checks pass; LEF, Liberty and SDC committed in `views/` and held equal by `[[rebuilt]]` (`signoff run --only rebuilt`: 7 of 7) | `make views`, `make views-check`, closing ECO | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on the whole run: 29 checks pass; frozen, rebuilt, levels, faults and record not applicable (the `[[rebuilt]]` entries were added after the run) | `runs/closure_eco2_signoff_summary.txt`, `runs/signoff.csv` | met |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | not run | | open |
 
 ## Closed and open
 
-Closed in the closure pass (`runs/closure_pass.rst`):
+Closed in the closing ECO (`runs/closure_eco2.rst`):
 
-- The cause of the global-route overflow over the macros is found and recorded (`runs/closure_grt_capacity.rst`):
-  the global router charges the turned macros' Metal4 obstruction stripes against Metal5, the only horizontal
-  layer over a macro. With Metal5's adjustment removed, the overflow fell from 692 to 239 on the placement and from
-  902 to 229 after the tree, and the detailed route ended with 0 violations (65 before).
-- The outline is fixed (3,506.40 by 2,506.14 um) and utilization after routing is 52.55%.
-- The clock is a designed structure (`flow/clock_structure.tcl`): gates at their registers, 13 branch drivers at
-  the channel mouths and region centres, the tool's tree below each, a buffered trunk along the band, branches
-  balanced to 0.09 ns, each SRAM tap on its own branch. No clock net breaks a limit; the gated clock net of 531 fF is
-  gone. The routed `clk` spread fell from 3.540 to 1.777 ns at slow.
-- The pop tick is registered in each bank slice and out lane (RTL change e44b654): the clock-gate enables that
-  missed setup by 0.115 ns meet it.
-- Each SRAM output register sits at its pin: no A_DOUT pin is over the macro's capacitance limit.
-- The LEF abstract leaves the keep-out free on every layer; each mode's SDC is written resolved; the BIST of the
-  final netlist passes with the kit's SRAM model.
-- The proof that the read side's `lost` flag never rises is committed and runs in the own tests; the logic stays as
-  a guard (specification, Alignment).
+- A closing ECO stage (`flow/eco2.tcl`, `make eco2`) works on extracted parasitics in rounds: port flops more than
+  0.35 ns before the mean clock arrival get a clock buffer, SRAM inputs within 10% of their slew limit get a buffer
+  beside their driver, then electrical, setup and hold repair, rerouting of the touched nets and antenna rounds. Its
+  third round found nothing to repair.
+- Setup, hold, the SRAM inputs' slew limit, capacitance, antennas, port register skew, routing, DRC and LVS pass in
+  sign-off. The 19 M5.b markers, which the closure pass put down to routing, were same-net gaps of 0.135 to 0.205
+  um between the macro grid's Metal5 straps and the rails' via landings; the finish joins them.
+- The Liberty models carry the SDC's derates in their setup and hold arcs (`make views-check`: 0 of 60 figures off
+  at each corner); the views are committed in `views/`.
 
-Open, each in `signoff/pending` or the own checks:
+Closed in the closure pass (`runs/closure_pass.rst`): the cause of the global-route overflow over the macros
+(`runs/closure_grt_capacity.rst`), the fixed outline, the designed clock structure, the pop tick registered in each
+bank slice and out lane (RTL change e44b654), the SRAM output registers at their pins, the LEF keep-out, the
+resolved SDC, the BIST with the kit's SRAM model, and the proof of the read side's `lost` flag.
 
-- Routing, DRC and LVS: the ECO's antenna round routed 266 diodes and 4 jumpers and left 14 violations over the
-  macros of banks 0 and 3/6, in the tile columns where the global route still overflows (239 on the placement, 229
-  after the tree). A second ECO round that routes the diodes' nets with the overflowing columns avoided is the next
-  step.
-- Antennas: 3 nets.
-- Timing: setup -0.126 ns (5 endpoints of one read side's row address, from the reference's line counter across
-  the die), hold -0.013 ns (2 endpoints), after the ECO's antenna round.
-- Electrical: 22 slew misses at SRAM data inputs and 1 capacitance miss.
-- Clock structure: spread 1.777 ns against 0.5 ns, mean insertion 3.613 ns against about 3.5 ns, a port register
-  0.524 ns early, 3 delay cells on bank 15's A_DIN (first attempt; the tool does not balance the gated groups inside
-  a branch).
-- Views: the Liberty models' input setup and hold carry no derate (up to 211 ps at slow, `make views-check`).
+Open, each in `signoff/pending` (own rows) or below:
+
+- Clock structure: spread 1.671 ns against 0.5 ns, mean insertion 3.614 ns against about 3.5 ns, 3 hold delay
+  cells on bank 15's A_DIN (first attempt; the tool does not balance the gated groups inside a branch).
+- Global-route overflow: 239 on the placement and 229 after the tree, all over the macros; the detailed route ends
+  clean.
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
-
-Release 1.0 is not made: the layout is not closed, and `signoff run --release` would fail on every open item.
-
+- The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
+  them, and the grid stage is to be fixed in the next full pass.
+- Release 1.0: the run of `make signoff` and `signoff run --release` from a clean checkout with an empty `build/` has
+  not been made. The layout of `runs/closure_eco2.rst` reuses the stages of the closure pass through its ECO.
 
 ## Building
 
@@ -105,9 +100,10 @@ their dates: each database has a stamp of its inputs' checksums beside it (`*.in
 | command | builds |
 |---|---|
 | `make` | synthesis, floorplan, grid and placement (`build/synth`, `build/pnr`) |
-| `make cts`, `make build/back/grt.odb`, `make route`, `make eco` | scan and clock tree, global route with repair and antenna cells, detailed route, the ECO stage (`build/back`) |
-| `make finish` | fill, the final database and the GDS streamed by KLayout (`build/final`) |
+| `make cts`, `make build/back/grt.odb`, `make route`, `make eco`, `make eco2` | scan and clock tree, global route with repair and antenna cells, detailed route, the ECO stage, the closing ECO (`build/back`) |
+| `make finish` | fill, the joined supply gaps on Metal5, the final database and the GDS streamed by KLayout (`build/final`) |
 | `make views` | the hand-off views in `build/views`: LEF abstract with the keep-out free, netlist, SPEF and Liberty of slow, typical and fast (one session a corner), resolved SDC of func, shift and bist |
+| `make views-commit` | copies the LEF, the three Liberty models and the three resolved SDC files into `views/`, which `[[rebuilt]]` holds equal to the built ones |
 | `make views-check` | the LEF keep-out check, the SDC check and each corner's Liberty model against flat timing (1 ps), with a moved arc that must fail |
 | `make signoff` | every stage above, `signoff run signoff/shorebird_xpt.toml`, then the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), current density (`em-check`), drop maps, scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, and the views' checks |
 | `make doc-tables` | the generated tables of the documents (pins, scan chains, exceptions by mode, cell sources) from the build |
@@ -156,10 +152,19 @@ Weaknesses found and not fixed:
   reset (specification, Alignment). The logic stays as a guard.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
   the flow works round it with Metal5's adjustment at 0, and 229 units of overflow remain over the macros.
-- The ECO's antenna round repeats the router's first passes and leaves shorts where the global route overflows.
-- The build of the closure pass (`build/`, in `/var/cache`) predates one comment correction in `flow/config.tcl`
-  (the outline's area), which is part of the stamp of every stage after synthesis: `make` redoes those stages from that build.
+- The first ECO's antenna round repeats the router's first passes and left shorts where the global route
+  overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
+  violations.
+- The flow's extraction reads some port registers' clock up to 0.147 ns later than sign-off's; the closing ECO
+  therefore delays port flops from 0.35 ns before the mean, against sign-off's 0.5 ns.
+- The stages through the first ECO of `runs/closure_eco2.rst` are those of the closure pass: their stamps were
+  rewritten by hand for a comment in `flow/config.tcl` and the new rule in `flow/back.mk`, which change none of
+  them. make redid floorplan, grid, placement and scan in that build once and gave a bit-identical `scan.odb`; the
+  clock tree stage, redone in a folder of its own to restore two reports that a stopped start had cut short, gave a
+  bit-identical `cts.odb`.
+- OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
+  one-character name (seen once, in the second round's incremental global route); it is not committed.
 
-The last clean-clone run of `.ci/run` written down here passed on commit 05aea33 (1,652 s), before the closure
-pass's records; the commits after it change the documents, the records, the pending list, `scripts/cell_sources.py`
-(the clock structure's cell names) and a comment of `flow/config.tcl`.
+The last clean-clone run of `.ci/run` written down here passed on commit 55cc440 (1,545 s), the flow of the closing
+ECO; the commits after it change the documents, the records, the pending list, the committed views and the
+`[[rebuilt]]` entries of `signoff/shorebird_xpt.toml`.
