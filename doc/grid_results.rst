@@ -6,8 +6,26 @@ peak workload's power, which is the specification's 2% at 1.25 times that power,
 grid scales with its current. Straps and vias are held to 70% of the technology's DC current limit at 1.25 times
 the workload's power.
 
-The figures below come from the sign-off run of the final database of ``runs/back_frozen.rst`` (RTL of commit
-678fe05, flow of commit 82e9192, ``build/out/signoff``). In the first whole sign-off run (``runs/signoff_first.rst``)
+Signed-off layout: closing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of ``runs/closure_eco2.rst`` (the closure pass's layout after the closing ECO; the same die and
+grid, with 30 same-net gaps on Metal5 joined in the finish), the whole ``signoff run signoff/shorebird_xpt.toml
+--record`` measured 257.9 mW on the workload and a drop of 0.350% (4.20 mV, at
+``clkbuf_0_g_slice[3].u_slice.g_input[1].u_tracker.count_clk``, (638.16, 1,270.59) um) on VDD and 0.359% (4.31 mV, at
+``clock_trunk_west_2``, (407.76, 1,251.57) um) on VSS, against 1.6%. At 1.25 times that power the drop is 1.25 times
+as large: 0.437% and 0.449%, against 2%. ``make em-check`` passed: 2,110,254 strap and via segments within 70% of the
+limit at 1.25 times 257.9 mW, worst 58.0% on the VSS Metal5 strap of the macro grid at (2,925.5, 2,480.6) um under
+the north 5W/6 VSS tap; 119,646 segments that lie only on instance pins are not judged (worst 76.6%, a macro's
+Metal4 pin beside that strap). Drop maps: ``runs/closure_eco2_ir_VDD.png``, ``runs/closure_eco2_ir_VSS.png``. These
+are the figures of the signed-off layout.
+
+Earlier passes
+~~~~~~~~~~~~~~
+
+The subsections below keep the figures of earlier passes for comparison. The tables further below come from the
+sign-off run of the final database of ``runs/back_frozen.rst`` (RTL of commit 678fe05, flow of commit 82e9192,
+``build/out/signoff``). In the first whole sign-off run (``runs/signoff_first.rst``)
 the ``power`` and ``ir`` checks did not run, because the parasitics did not fit the layout. The estimates at the
 assumed power, from the grid and placement stages of ``build/pnr`` (commit 678fe05), are in ``doc/grid.rst`` and in
 the specification's power grid section; they assumed 525.5 to 633.7 mW, against the 263.2 mW measured on the
@@ -37,20 +55,6 @@ mV, at ``clock_trunk_west_2``, (407.76, 1,251.57) um) on VSS, against 1.6%. At 1
 70% of the limit at 1.25 times 257.8 mW, worst 57.9% on a VSS Metal5 strap of the macro grid at (2,925.5, 2,480.6) um
 under the north 5W/6 VSS tap; 118,940 segments that lie only on instance pins are not judged (worst 76.5%, a
 macro's Metal4 pin beside that strap). Drop maps: ``runs/closure_ir_VDD.png``, ``runs/closure_ir_VSS.png``.
-
-Closing ECO
-~~~~~~~~~~~
-
-On the final database of ``runs/closure_eco2.rst`` (the closure pass's layout after the closing ECO; the same die and
-grid, with 30 same-net gaps on Metal5 joined in the finish), the whole ``signoff run signoff/shorebird_xpt.toml
---record`` measured 257.9 mW on the workload and a drop of 0.350% (4.20 mV, at
-``clkbuf_0_g_slice[3].u_slice.g_input[1].u_tracker.count_clk``, (638.16, 1,270.59) um) on VDD and 0.359% (4.31 mV, at
-``clock_trunk_west_2``, (407.76, 1,251.57) um) on VSS, against 1.6%. At 1.25 times that power the drop is 1.25 times
-as large: 0.437% and 0.449%, against 2%. ``make em-check`` passed: 2,110,254 strap and via segments within 70% of the
-limit at 1.25 times 257.9 mW, worst 58.0% on the VSS Metal5 strap of the macro grid at (2,925.5, 2,480.6) um under
-the north 5W/6 VSS tap; 119,646 segments that lie only on instance pins are not judged (worst 76.6%, a macro's
-Metal4 pin beside that strap). Drop maps: ``runs/closure_eco2_ir_VDD.png``, ``runs/closure_eco2_ir_VSS.png``. These
-are the figures of the signed-off layout; the subsections above hold those of earlier passes.
 
 Drop and current runs
 ~~~~~~~~~~~~~~~~~~~~~
