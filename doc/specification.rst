@@ -987,7 +987,8 @@ beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935
 
 Open. The structure's spread inside a branch (registers behind clock gates against ungated ones) is not balanced:
 ``clk`` spreads 1.671 ns at slow after the closing ECO against the plan's 0.5 ns, and the mean insertion is 3.614 ns
-against about 3.5 ns (``runs/closure_eco2.rst``). Balancing each gated group
+against about 3.5 ns (``runs/closure_eco2.rst``). The ungated flops alone spread 0.464 ns; the flops behind clock
+gates spread 1.625 ns and arrive 0.378 ns later on average (``runs/closure_eco2_clock_groups.rst``). Balancing each gated group
 against its branch's mean, by delay ahead of the early gates and a shallower tree below the late ones, is the next
 attempt.
 
