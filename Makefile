@@ -37,17 +37,24 @@ check-mutants:
 check-coverage:
 	signoff run $(CONFIG) --only design,bench,coverage --out $(OUT)/coverage
 
-# Every stage to the GDS and the views, signoff's run, then the own checks of the final layout:
+# Every stage to the GDS and the views, then signoff's run beside the own checks of the final layout:
 # floorplan targets and region table, clock latency and skew, current density, drop maps, scan flush (and
 # its broken copy, which must fail), the drop analysis's feed points, the memory BIST of the final netlist
 # with the kit's SRAM model (and its stuck-at cell, which must fail) and the hand-off views (LEF keep-out,
 # resolved SDC, Liberty against flat timing, and a moved arc, which must fail). Every check runs even
-# when one before it fails.
+# when one before it fails. By default signoff's run applies the release bars and writes its figures to
+# runs/signoff.csv; SIGNOFF_FLAGS= gives a plain run. Its log is $(OUT)/signoff.log.
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_CORES ?= 10
+SIGNOFF_OWN_CHECKS := final-check clock-final em-check ir-maps scan-flush scan-flush-broken \
+  power-sources-check bist-kit bist-kit-fault views-check
 signoff: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
+	@mkdir -p $(OUT)
 	status=0; \
-	signoff run $(CONFIG) --out $(OUT)/signoff || status=1; \
-	$(MAKE) -k final-check clock-final em-check ir-maps scan-flush scan-flush-broken power-sources-check \
-	  bist-kit bist-kit-fault views-check || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff > $(OUT)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	wait $$run || status=1; \
+	tail -n 80 $(OUT)/signoff.log; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
