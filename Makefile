@@ -24,6 +24,14 @@ endef
 include $(sort $(wildcard flow/*.mk))
 include $(wildcard tb/bench.mk)
 
+# THREAD COUNTS
+# A stage's result can depend on its thread count, so each is pinned: the routing, first ECO and
+# closing ECO stages run at 12 threads and the finish at 8, as the signed-off layout of
+# runs/closure_eco2.rst was made; the other stages at BACK_THREADS (4). The later assignment in
+# BACK_EXPORT wins.
+$(BACK_DIR)/route.odb $(BACK_DIR)/eco.odb $(BACK_DIR)/eco2.odb: private BACK_EXPORT += BACK_THREADS=12
+$(BACK_FINAL).gds: private BACK_EXPORT += BACK_THREADS=8
+
 # SIGN-OFF CHECKS
 check-lock:
 	signoff lock
