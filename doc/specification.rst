@@ -988,9 +988,15 @@ beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935
 Open. The structure's spread inside a branch (registers behind clock gates against ungated ones) is not balanced:
 ``clk`` spreads 1.671 ns at slow after the closing ECO against the plan's 0.5 ns, and the mean insertion is 3.614 ns
 against about 3.5 ns (``runs/closure_eco2.rst``). The ungated flops alone spread 0.464 ns; the flops behind clock
-gates spread 1.625 ns and arrive 0.378 ns later on average (``runs/closure_eco2_clock_groups.rst``). Balancing each gated group
-against its branch's mean, by delay ahead of the early gates and a shallower tree below the late ones, is the next
-attempt.
+gates spread 1.625 ns and arrive 0.378 ns later on average (``runs/closure_eco2_clock_groups.rst``). Two further
+attempts act on that cause and were judged at the clock tree stage on placement parasitics (``runs/clock_gate_roots.rst``;
+the flow holds them behind ``BACK_GATE_ADVANCE`` and ``BACK_GATE_CLONE_REACH``, off by default). Attempt 2 gives each
+branch's clock gates roots of their own, balances the branches on their ungated registers with 0.45 ns of headroom,
+and moves each root up its branch's delay buffers until its registers meet the branch's ungated mean. Attempt 3 adds
+a copy of each clock gate for each further cluster of its registers more than 250 um apart (498 copies of 209
+gates). At the clock tree stage attempt 3 spreads 0.865 ns with a mean of 4.126 ns, against 1.653 ns and 3.803 ns
+for attempt 1 at the same stage. Both targets stay missed: the branches and the roots move in steps of one delay
+buffer (0.13 ns), and the roots' headroom lifts the insertion.
 
 Power grid
 ----------

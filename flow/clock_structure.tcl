@@ -15,6 +15,81 @@ proc point_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# CLOCK GATE COPIES FOR SEPARATE CLUSTERS
+# A clock gate whose registers lie in clusters more than reach_um apart (the packers' head, slot
+# and record gates: up to 930 um from their centre, build/back/reports/cts_gates.tsv) gets a copy
+# for each further cluster: the same master with the same inputs, its gated clock driving that
+# cluster's clock pins. Clusters are cut at the largest gap along the longer side of their box
+# until each spans at most reach_um (width plus height). Returns the number of copies.
+proc load_clusters {points reach_dbu} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || $width + $height <= $reach_dbu} { return [list $points] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [load_clusters [lrange $points 0 [expr {$cut - 1}]] $reach_dbu] \
+    [load_clusters [lrange $points $cut end] $reach_dbu]]
+}
+proc clone_clock_gates {reach_um report_file} {
+  global block dbu
+  set reach_dbu [expr {int($reach_um * $dbu)}]
+  set stream [open $report_file w]
+  puts $stream "gate\tloads\tclusters"
+  set copies 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend gates $inst }
+  }
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lappend points [list {*}[point_of [[$iterm getInst] getBBox]] $iterm]
+    }
+    if {[llength $points] < 2} continue
+    set clusters [load_clusters $points $reach_dbu]
+    puts $stream "[$inst getName]\t[llength $points]\t[llength $clusters]"
+    if {[llength $clusters] < 2} continue
+    set master [$inst getMaster]
+    set k 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr k
+      set copy [odb::dbInst_create $block $master [$inst getName]_copy_$k]
+      set copy_net [odb::dbNet_create $block [$net getName]_copy_$k]
+      $copy_net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" && [$iterm getSigType] ne "CLOCK"} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $cluster {
+        set load [lindex $point 2]
+        $load disconnect
+        $load connect $copy_net
+      }
+      $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  close $stream
+  return $copies
+}
+
 # CLOCK GATES AT THEIR REGISTERS
 # Each clock gate moves to the centre of the pins that its gated clock drives. The report lists
 # each gate with its loads and their spread (the largest distance from the centre, um).
@@ -272,14 +347,17 @@ proc mean_arrival {pins} {
 }
 
 # BALANCE
-# Delay buffers ahead of each branch driver whose registers' mean arrival is early. The first
+# Delay buffers ahead of each branch driver whose registers' mean arrival is early; pins_of gives
+# the registers (all, or the ungated ones when the gates are fed ahead of their registers), and
+# headroom (ns) sets the target that much after the latest branch, so that every branch has delay
+# buffers at which its gate roots can hang. The first
 # pass adds one to each early branch and measures what it adds; the next passes add the rest.
-proc balance_branches {branches master_name tolerance passes report_file} {
+proc balance_branches {branches master_name tolerance passes report_file {pins_of branch_register_pins} {headroom 0.0}} {
   global block
   set master [[ord::get_db] findMaster $master_name]
   foreach branch $branches {
     lassign $branch name inst net
-    set pins($name) [branch_register_pins $net]
+    set pins($name) [$pins_of $net]
     set added($name) 0
   }
   set per_buffer ""
@@ -292,6 +370,11 @@ proc balance_branches {branches master_name tolerance passes report_file} {
       set name [lindex $branch 0]
       set mean($name) [mean_arrival $pins($name)]
       set target [expr {max($target, $mean($name))}]
+    }
+    # a headroom counts from the latest branch before any delay buffer
+    if {$headroom > 0} {
+      if {$pass == 0} { set floor [expr {$target + $headroom}] }
+      set target [expr {max($target, $floor)}]
     }
     if {$pass == 1} {
       set rise {}
@@ -319,7 +402,9 @@ proc balance_branches {branches master_name tolerance passes report_file} {
       for {set i 0} {$i < $count} {incr i} {
         set input [$inst findITerm A]
         set feed [$input getNet]
+        # a later balance continues the numbering of an earlier one
         set index $added($name)
+        while {[$block findInst clock_delay_${name}_$index] ne "NULL"} { incr index }
         set delay [odb::dbInst_create $block $master clock_delay_${name}_$index]
         set delay_net [odb::dbNet_create $block clock_delay_${name}_${index}_net]
         $delay_net setSigType CLOCK
@@ -336,5 +421,148 @@ proc balance_branches {branches master_name tolerance passes report_file} {
     detailed_placement -max_displacement $::legal_reach
   }
   puts $stream "per_buffer_ns\t[expr {$per_buffer eq "" ? "-" : [format %.3f $per_buffer]}]"
+  close $stream
+}
+
+# UNGATED REGISTERS OF A BRANCH
+# The clock pins of the flops that the net reaches through buffers alone, not through a clock gate.
+proc ungated_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} continue
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell ne "" && [$cell is_buffer]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[ungated_register_pins $output] }
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins "[$inst getName]/CLK" }
+  }
+  return $pins
+}
+
+proc clock_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm getIoType] ne "OUTPUT"} { incr loads } }
+  return $loads
+}
+proc driver_of_net {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return ""
+}
+proc clock_pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# GATE ROOTS
+# A register behind a clock gate is clocked through the gate and the gate's own tree. On the
+# tool's tree every gate hung on a leaf of its branch, and its registers came 0.48 to 0.94 ns after
+# the gate's clock pin (0.49 ns for gates of 5 to 21 registers, 0.74 to 0.94 ns for 60 to 72), so
+# that they were 0.38 ns later than the ungated registers on average and up to 1.2 ns in the tail
+# (runs/closure_eco2_clock_groups.rst). Each branch's clock gates therefore get roots of their
+# own beside the branch driver, one for the gates of up to class_loads registers and one for the
+# larger gates; the tool builds a tree below each root, and the roots hang on the trunk with their
+# branch. Returns {name inst net} for each root.
+proc build_gate_roots {branches master_name class_loads} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set roots {}
+  foreach branch $branches {
+    lassign $branch name inst net
+    set members(small) {}
+    set members(large) {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set gate [$iterm getInst]
+      if {[[$gate getMaster] findMTerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set gated [[$gate findITerm GCLK] getNet]
+      set loads [expr {$gated eq "NULL" ? 0 : [clock_net_loads $gated]}]
+      lappend members([expr {$loads > $class_loads ? "large" : "small"}]) $iterm
+    }
+    set box [$inst getBBox]
+    set feed [[$inst findITerm A] getNet]
+    foreach class {small large} {
+      if {[llength $members($class)] == 0} continue
+      set root [odb::dbInst_create $block $master clock_gates_${name}_$class]
+      set root_net [odb::dbNet_create $block clock_gates_${name}_${class}_net]
+      $root_net setSigType CLOCK
+      $root setLocation [$box xMin] [$box yMin]
+      $root setPlacementStatus PLACED
+      [$root findITerm A] connect $feed
+      [$root findITerm X] connect $root_net
+      foreach iterm $members($class) {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      puts "clock structure: gate root ${name}_$class, [llength $members($class)] gates"
+      lappend roots [list ${name}_$class $root $root_net $name]
+    }
+  }
+  return $roots
+}
+
+# GATE ROOTS ON THEIR BRANCH
+# After the branches are balanced on their ungated registers, each gate root's input moves from
+# the branch driver's output up its branch's delay buffers to the point at which the mean arrival of its registers comes closest to the branch's
+# ungated mean; the move is predicted to shift them by the difference of the two points'
+# arrivals. Each pass measures again. A point takes a root only while its net has fewer than 8
+# loads.
+proc feed_gate_roots {branches roots passes report_file} {
+  foreach branch $branches {
+    lassign $branch name inst net
+    set branch_of($name) $branch
+  }
+  set stream [open $report_file w]
+  puts $stream "pass\troot\tgated_registers\ttarget_ns\tmean_before_ns\tfeed\tpredicted_ns"
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    foreach root $roots {
+      lassign $root label root_inst root_net name
+      lassign $branch_of($name) name inst net
+      set target [mean_arrival [ungated_register_pins $net]]
+      set pins [branch_register_pins $root_net]
+      set mean [mean_arrival $pins]
+      # the branch's feed: the branch driver and its delay buffers. Roots on trunk nodes load the
+      # trunk, which feeds every branch after them: with them the branches' ungated means spread
+      # from 3.196 to 3.995 ns after the stage, against 3.118 to 3.212 ns after the balance.
+      set points [list [$inst findITerm X]]
+      set upstream [driver_of_net [[$inst findITerm A] getNet]]
+      while {$upstream ne "" && [string match "clock_delay_${name}_*" [[$upstream getInst] getName]]} {
+        lappend points $upstream
+        set upstream [driver_of_net [[[$upstream getInst] findITerm A] getNet]]
+      }
+      set input [$root_inst findITerm A]
+      set current [driver_of_net [$input getNet]]
+      set now [clock_pin_arrival $current]
+      set best $current
+      set best_error [expr {abs($mean - $target)}]
+      foreach point $points {
+        if {$point ne $current && [clock_net_loads [$point getNet]] >= 8} continue
+        set predicted [expr {$mean + [clock_pin_arrival $point] - $now}]
+        if {abs($predicted - $target) < $best_error} {
+          set best $point
+          set best_error [expr {abs($predicted - $target)}]
+        }
+      }
+      set predicted [expr {$mean + [clock_pin_arrival $best] - $now}]
+      if {$best ne $current} {
+        $input disconnect
+        $input connect [$best getNet]
+      }
+      puts $stream [format "%d\t%s\t%d\t%.3f\t%.3f\t%s\t%.3f" $pass $label [llength $pins] $target $mean \
+        "[[$best getInst] getName]/[[$best getMTerm] getName]" $predicted]
+    }
+  }
+  estimate_parasitics -placement
+  foreach root $roots {
+    lassign $root label root_inst root_net name
+    puts $stream [format "final\t%s\t-\t-\t%.3f\t-\t-" $label [mean_arrival [branch_register_pins $root_net]]]
+  }
   close $stream
 }

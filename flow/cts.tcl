@@ -86,13 +86,27 @@ set cts_args [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8}
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 -balance_levels \
   -distance_between_buffers [setting BACK_CTS_BUFFER_DISTANCE 500] -repair_clock_nets -apply_ndr none]
 if {$clock_structure eq "trunk"} {
+  # BACK_GATE_CLONE_REACH (um, 0 for none): a gate whose registers lie in clusters further apart
+  # gets a copy for each further cluster (clone_clock_gates in flow/clock_structure.tcl).
+  set clone_reach [setting BACK_GATE_CLONE_REACH 0]
+  if {$clone_reach > 0} {
+    puts "cts: [clone_clock_gates $clone_reach $back_dir/reports/cts_gate_copies.tsv] clock gate copies"
+  }
   puts "cts: [place_clock_gates $back_dir/reports/cts_gates.tsv] clock gates placed at their registers"
   detailed_placement -max_displacement $legal_reach
   set clock_region_list [clock_regions]
   set branches [build_branches $clk_port_net $clock_region_list sg13g2_buf_16]
-  # Each branch net, reg_clk and every gated clock is a root of its own tree.
+  # With BACK_GATE_ADVANCE=1 each branch's clock gates hang on roots of their own (build_gate_roots
+  # in flow/clock_structure.tcl), which are fed ahead of the branch's registers once the tree is
+  # balanced; with 0 they stay loads of the branch's tree.
+  set gate_advance [setting BACK_GATE_ADVANCE 0]
+  set gate_roots {}
+  if {$gate_advance} {
+    set gate_roots [build_gate_roots $branches sg13g2_buf_16 [setting BACK_GATE_CLASS_LOADS 48]]
+  }
+  # Each branch net, each gate root's net, reg_clk and every gated clock is a root of its own tree.
   set roots {}
-  foreach branch $branches { lappend roots [[lindex $branch 2] getName] }
+  foreach branch [concat $branches $gate_roots] { lappend roots [[lindex $branch 2] getName] }
   lappend roots [[[$block findBTerm reg_clk] getNet] getName]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
@@ -111,6 +125,15 @@ set_propagated_clock [all_clocks]
 # branch drivers.
 if {$clock_structure eq "trunk"} {
   set trunk [build_trunk $clk_port_net $branches [setting BACK_TRUNK_STEP 600] sg13g2_buf_16]
+  # Each gate root hangs on its branch driver's output until the branches are balanced: on the
+  # trunk's nets the roots had raised the fanout over 8, and the cut nets put a buffer into every
+  # trunk step.
+  foreach root $gate_roots {
+    lassign $root label root_inst root_net name
+    set input [$root_inst findITerm A]
+    $input disconnect
+    $input connect [$block findNet clock_branch_${name}_net]
+  }
 }
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
@@ -223,10 +246,37 @@ estimate_parasitics -placement
 report_cell_counts $back_dir/reports/cts_cells.txt split
 
 # BALANCE
+# With gate roots the branches are balanced on their ungated registers, and each gate root then
+# moves along its branch's feed to the point that brings its registers to the branch's ungated
+# mean (feed_gate_roots in flow/clock_structure.tcl); without them, on all registers.
 if {$clock_structure eq "trunk"} {
-  balance_branches $branches sg13g2_buf_2 [setting BACK_BRANCH_TOLERANCE 0.04] 3 $back_dir/reports/cts_branches.tsv
+  set balance_pins [expr {$gate_advance ? "ungated_register_pins" : "branch_register_pins"}]
+  # With a gate root on its branch driver's output, the root's registers came 0.17 to 0.66 ns
+  # after the branch's ungated mean (runs/clock_gate_roots.rst): every branch keeps a headroom
+  # of delay ahead of its driver, up which its roots can move.
+  set headroom [expr {$gate_advance ? [setting BACK_GATE_HEADROOM 0.45] : 0.0}]
+  # The delay buffers then also drive gate roots and SRAM clock taps up to 660 um away: an
+  # sg13g2_buf_2 with such a load took 0.19 to 0.36 ns instead of 0.11 ns (placement parasitics).
+  set delay_master [expr {$gate_advance ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  balance_branches $branches $delay_master [setting BACK_BRANCH_TOLERANCE 0.04] 3 $back_dir/reports/cts_branches.tsv \
+    $balance_pins $headroom
   puts [read [open $back_dir/reports/cts_branches.tsv]]
   report_cell_counts $back_dir/reports/cts_cells.txt trunk
+  if {$gate_advance} {
+    # The roots leave the branch drivers' nets, which speeds those branches up, and a root on a
+    # delay buffer slows its branch by up to 0.2 ns: the branches are balanced again and the roots
+    # fed again. This balance takes a tolerance of about half a delay buffer: with 0.04 ns every
+    # branch took one more buffer of 0.133 ns, and the target rose with each pass, by 0.18 ns in
+    # all (placement parasitics).
+    feed_gate_roots $branches $gate_roots 3 $back_dir/reports/cts_gate_roots.tsv
+    puts [read [open $back_dir/reports/cts_gate_roots.tsv]]
+    balance_branches $branches $delay_master [setting BACK_BRANCH_TOLERANCE_AGAIN 0.07] 3 \
+      $back_dir/reports/cts_branches_again.tsv $balance_pins
+    puts [read [open $back_dir/reports/cts_branches_again.tsv]]
+    feed_gate_roots $branches $gate_roots 3 $back_dir/reports/cts_gate_roots_again.tsv
+    puts [read [open $back_dir/reports/cts_gate_roots_again.tsv]]
+    report_cell_counts $back_dir/reports/cts_cells.txt gate_roots
+  }
 }
 set time_tree [expr {[clock seconds] - $start}]
 

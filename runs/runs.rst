@@ -356,3 +356,23 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers
      - 3,063,836 (52.61%)
      - ``runs/closure_eco2.rst``
+   * - clock attempt 2 (gate roots) on the closure pass's scan database
+     - 128,949 at the stage
+     - clock tree and repair
+     - +0.038 (slow)
+     - 0
+     - +0.058 (fast)
+     - n/m
+     - n/m
+     - n/m
+     - ``runs/clock_gate_roots.rst``
+   * - clock attempt 3 (gate roots and 498 gate copies), same
+     - 129,042 at the stage
+     - clock tree and repair
+     - +0.053 (slow)
+     - 0
+     - +0.057 (fast)
+     - n/m
+     - n/m
+     - n/m
+     - ``runs/clock_gate_roots.rst``

@@ -83,7 +83,10 @@ resolved SDC, the BIST with the kit's SRAM model, and the proof of the read side
 Open, each in `signoff/pending` (own rows) or below:
 
 - Clock structure: spread 1.671 ns against 0.5 ns, mean insertion 3.614 ns against about 3.5 ns, 3 hold delay
-  cells on bank 15's A_DIN (first attempt; the tool does not balance the gated groups inside a branch).
+  cells on bank 15's A_DIN (attempt 1, routed). Attempts 2 and 3 (gate roots fed ahead of their registers, and gate
+  copies per cluster of registers) were judged at the clock tree stage: the best spreads 0.865 ns there with a mean
+  of 4.126 ns, against 1.653 ns and 3.803 ns for attempt 1 (`runs/clock_gate_roots.rst`). Both targets stay missed
+  after three attempts; the flow keeps attempts 2 and 3 behind settings that are off.
 - Global-route overflow: 239 on the placement and 229 after the tree, all over the macros; the detailed route ends
   clean.
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
