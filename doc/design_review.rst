@@ -129,7 +129,7 @@ design as it stands.
        at the channel mouths, the tool's tree below each, a buffered trunk along the band, delay buffers that
        balance the branches, SRAM taps from their own branch.
      - ``runs/closure_pass.rst``, ``make clock-final``
-     - open: built; routed ``clk`` spread 1.671 ns at slow against 0.5 ns, mean insertion 3.614 ns, 3 delay cells on bank 15's A_DIN; the early port register is mended by the closing ECO (port skew 0.422 ns, ``runs/closure_eco2.rst``)
+     - open: built; routed ``clk`` spread 1.671 ns at slow against 0.5 ns, mean insertion 3.614 ns, 3 delay cells on bank 15's A_DIN; the early port register is mended by the closing ECO (port skew 0.422 ns, ``runs/closure_eco2.rst``). Two further attempts (gate roots fed ahead of their registers, and gate copies per cluster) were judged at the clock tree stage: the best spreads 0.865 ns there with a mean of 4.126 ns and no delay cell on an SRAM pin, against 1.653 ns and 3.803 ns for the built structure (``runs/clock_gate_roots.rst``); both targets stay missed after three attempts
    * - K3
      - LVS found a short from VDD to VSS through ``g_slice[11].u_slice.g_input[1].u_read.stale`` on Metal4 at the
        north edge of bank 11's macro, among 6 shorted groups from the routing shorts at the macros' edges

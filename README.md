@@ -111,8 +111,9 @@ their dates: each database has a stamp of its inputs' checksums beside it (`*.in
 | `make signoff` | every stage above, then `signoff run signoff/shorebird_xpt.toml --release --record` (`SIGNOFF_FLAGS=` for a plain run) beside the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), current density (`em-check`), drop maps, scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, and the views' checks |
 | `make doc-tables` | the generated tables of the documents (pins, scan chains, exceptions by mode, cell sources) from the build |
 
-The thread counts are pinned on the command line (`PNR_THREADS`, `BACK_THREADS`); a stage repeats exactly at the
-same count.
+The thread counts are pinned: the Makefile runs the route, first ECO and closing ECO stages at 12 threads and the
+finish at 8, as the signed-off layout was made, and the other stages at `PNR_THREADS` and `BACK_THREADS` (4). A
+stage repeats exactly at the same count.
 
 ## Test command
 
