@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/shorebird_xpt.toml
 OUT := build/out
 
-.PHONY: all ci check-lock check-bench check-mutants check-coverage signoff clean
+.PHONY: all ci check-lock check-bench check-mutants check-coverage signoff signoff-record clean
 
 all: place
 
@@ -46,24 +46,34 @@ check-coverage:
 	signoff run $(CONFIG) --only design,bench,coverage --out $(OUT)/coverage
 
 # Every stage to the GDS and the views, then signoff's run beside the own checks of the final layout:
-# floorplan targets and region table, clock latency and skew, current density, drop maps, scan flush (and
-# its broken copy, which must fail), the drop analysis's feed points, the memory BIST of the final netlist
-# with the kit's SRAM model (and its stuck-at cell, which must fail) and the hand-off views (LEF keep-out,
-# resolved SDC, Liberty against flat timing, and a moved arc, which must fail). Every check runs even
-# when one before it fails. By default signoff's run applies the release bars and writes its figures to
-# runs/signoff.csv; SIGNOFF_FLAGS= gives a plain run. Its log is $(OUT)/signoff.log.
-SIGNOFF_FLAGS ?= --release --record
+# floorplan targets and region table, clock latency and skew, scan flush (and its broken copy, which must
+# fail), the drop analysis's feed points, the memory BIST of the final netlist with the kit's SRAM model
+# (and its stuck-at cell, which must fail) and the hand-off views (LEF keep-out, resolved SDC, Liberty
+# against flat timing, and a moved arc, which must fail). The current-density check and the drop maps
+# read signoff's drop analysis, so they run after signoff's run ends. Every check runs even when one
+# before it fails. By default signoff's run applies the release bars; signoff refuses --record together
+# with --release, so the figures of runs/signoff.csv come from a plain run with --record of their own
+# (signoff-record). Its log is $(OUT)/signoff.log.
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 10
-SIGNOFF_OWN_CHECKS := final-check clock-final em-check ir-maps scan-flush scan-flush-broken \
+SIGNOFF_OWN_CHECKS := final-check clock-final scan-flush scan-flush-broken \
   power-sources-check bist-kit bist-kit-fault views-check
+SIGNOFF_DROP_CHECKS := em-check ir-maps
 signoff: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	@mkdir -p $(OUT)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff > $(OUT)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	wait $$run || status=1; \
+	$(MAKE) -k $(SIGNOFF_DROP_CHECKS) || status=1; \
 	tail -n 80 $(OUT)/signoff.log; \
 	exit $$status
+
+# signoff's figures of the final layout written to runs/signoff.csv, in a plain run of their own.
+signoff-record: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
+	@mkdir -p $(OUT)
+	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES) --out $(OUT)/signoff_record > $(OUT)/signoff_record.log 2>&1; \
+	status=$$?; tail -n 80 $(OUT)/signoff_record.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -68,12 +68,18 @@ proc port_register_clock_pins {} {
   foreach port [get_ports * -filter "direction == output"] {
     lappend registers {*}[get_fanin -to $port -flat -startpoints_only -only_cells]
   }
+  # Sorted by name, so that the order in which buffers are added (and so their names and places)
+  # does not depend on where the timer's objects lie in memory.
+  set names {}
+  foreach register $registers {
+    lappend names [get_full_name $register]
+  }
   set pins {}
-  foreach register [lsort -unique $registers] {
+  foreach name [lsort -unique $names] {
     # Flops only: a clock gate's clock pin is early by design, and a delay there would move its
     # registers.
-    set pin [get_pins -quiet [get_full_name $register]/CLK]
-    if {[llength $pin] == 0 || [llength [get_pins -quiet [get_full_name $register]/GCLK]] > 0} continue
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] == 0 || [llength [get_pins -quiet $name/GCLK]] > 0} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_property $clocks name] ne "clk"} continue
     lappend pins $pin

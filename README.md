@@ -108,7 +108,8 @@ their dates: each database has a stamp of its inputs' checksums beside it (`*.in
 | `make views` | the hand-off views in `build/views`: LEF abstract with the keep-out free, netlist, SPEF and Liberty of slow, typical and fast (one session a corner), resolved SDC of func, shift and bist |
 | `make views-commit` | copies the LEF, the three Liberty models and the three resolved SDC files into `views/`, which `[[rebuilt]]` holds equal to the built ones |
 | `make views-check` | the LEF keep-out check, the SDC check and each corner's Liberty model against flat timing (1 ps), with a moved arc that must fail |
-| `make signoff` | every stage above, then `signoff run signoff/shorebird_xpt.toml --release --record` (`SIGNOFF_FLAGS=` for a plain run) beside the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), current density (`em-check`), drop maps, scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, and the views' checks |
+| `make signoff` | every stage above, then `signoff run signoff/shorebird_xpt.toml --release` (`SIGNOFF_FLAGS=` for a plain run) beside the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, and the views' checks; after signoff's run, the current density (`em-check`) and the drop maps, which read its drop analysis |
+| `make signoff-record` | `signoff run signoff/shorebird_xpt.toml --record` on the final layout, which writes its figures to `runs/signoff.csv` (signoff refuses `--record` together with `--release`) |
 | `make doc-tables` | the generated tables of the documents (pins, scan chains, exceptions by mode, cell sources) from the build |
 
 The thread counts are pinned: the Makefile runs the route, first ECO and closing ECO stages at 12 threads and the
