@@ -13,7 +13,7 @@ reads the status.
 The routed layout (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge) after the closing
 ECO, from `runs/closure_eco2.rst` (RTL of commit e44b654; flow of commits 74f88d0 and 78e4e92 through the ECO,
 940e9cf for the closing ECO and 55cc440 for the finish). A whole `signoff run` on it ends `SIGNOFF PASS`. It is not
-release 1.0: the release run from a clean checkout has not been made, and the own targets below that are open stay
+release 1.0: no release run from a clean checkout has ended, and the own targets below that are open stay
 open.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -59,7 +59,7 @@ database (`runs/signoff.csv`).
 | power | measured on the peak workload | 257.9 mW at typical | signoff power, closing ECO | measured |
 | hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; LEF, Liberty (setup and hold with the SDC's derates) and SDC checks pass; LEF, Liberty and SDC committed in `views/` and held equal by `[[rebuilt]]` (`signoff run --only rebuilt`: 7 of 7) | `make views`, `make views-check`, closing ECO | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on the whole run: 29 checks pass; frozen, rebuilt, levels, faults and record not applicable (the `[[rebuilt]]` entries were added after the run) | `runs/closure_eco2_signoff_summary.txt`, `runs/signoff.csv` | met |
-| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | not run | | open |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | no such run has ended | | open |
 
 ## Closed and open
 
@@ -92,8 +92,15 @@ Open, each in `signoff/pending` (own rows) or below:
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
   them, and the grid stage is to be fixed in the next full pass.
-- Release 1.0: the run of `make signoff` and `signoff run --release` from a clean checkout with an empty `build/` has
-  not been made. The layout of `runs/closure_eco2.rst` reuses the stages of the closure pass through its ECO.
+- Release 1.0: no run of `make signoff` with `signoff run --release` from a clean checkout with an empty `build/` has
+  ended. The layout of `runs/closure_eco2.rst` reuses the stages of the closure pass through its ECO. A rebuild from
+  a clean checkout of commit b542d72 gave scan, clock tree, route and first-ECO databases byte-identical to those of
+  the closure build; its global-route database differed in bytes only (4 threads against 8, with equal logs and
+  reports), and its closing ECO added the port clock buffers in another order, since it listed the port registers
+  in the timer's memory order. Commit fee0d6b sorts them by name. That rebuild's `make signoff` stopped at once:
+  signoff refuses `--record` together with `--release`, and `make signoff` now runs `--release` alone. The release
+  bars compare the run's main figures with `runs/signoff.csv` within 2%, so a rebuilt layout needs its own
+  `make signoff-record` and `make views-commit` before the `--release` run.
 
 ## Building
 
