@@ -8,8 +8,10 @@ what the top level must connect, budget and check. The ports and registers are s
 
 The figures come from the closing ECO of ``runs/closure_eco2.rst`` (RTL of commit e44b654; the layout of the closure
 pass, ``runs/closure_pass.rst``, through its first ECO, then the closing ECO of commit 940e9cf and the finish of commit
-55cc440) unless a sentence names another source. A whole ``signoff run`` on that layout ends SIGNOFF PASS. It is not
-release 1.0 (section "Not signed off" below).
+55cc440) unless a sentence names another source. Release 1.0 (commit c4e89a2, ``runs/release_1_0.rst``) rebuilt that
+layout from a clean checkout: its own checks give the same figures for the outline, the clocks, the SRAM advance,
+the drop and the current density, and sign-off's setup slack is +0.066 ns instead of +0.017 ns. Its Liberty models
+are those in ``views/``. ``signoff run --release`` on it ends SIGNOFF PASS (section "Not signed off" below).
 
 Outline
 -------
@@ -430,14 +432,15 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-The whole ``signoff run`` on the layout of ``runs/closure_eco2.rst`` ends SIGNOFF PASS (29 checks pass; frozen,
-rebuilt, levels, faults and record not applicable). The block is not released: release 1.0, the run of ``make
-signoff`` and ``signoff run --release`` from a clean checkout with an empty ``build/``, has not been made, and that
-layout reuses the closure pass through its first ECO. The project's own targets that stay open (``signoff/pending``):
+Release 1.0 is commit c4e89a2: ``make signoff`` on a clean clone with an empty ``build/`` built every stage and ran
+``signoff run signoff/shorebird_xpt.toml --release``, which ends SIGNOFF PASS (31 checks pass; frozen, levels and
+faults not applicable; ``runs/release_1_0.rst``). It is not signed off on the project's own targets that stay open
+(``signoff/pending``):
 
 - Clocks: ``clk`` arrivals spread 1.671 ns at slow against the plan's 0.5 ns, mean insertion 3.614 ns against about
   3.5 ns; 3 hold delay cells on SRAM data inputs of bank 15.
-- Global route: 229 units of overflow after the tree over the macros; the detailed route ends clean.
+- Global route: 229 units of overflow after the tree in the congestion report (267 in the router's layer table),
+  over the macros; the detailed route ends clean.
 - Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
   Metal5.
 - Size: 92,649 synthesized cells against the specification's estimate of 34,000.

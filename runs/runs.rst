@@ -376,3 +376,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/clock_gate_roots.rst``
+   * - release 1.0: every stage from a clean clone of b3a798a, views of c4e89a2
+     - 134,475 placed after routing
+     - synthesis to views, make signoff with signoff run --release, signoff run --record
+     - +0.066 (slow, func and bist)
+     - 0
+     - +0.017 (fast)
+     - 229 after the tree (congestion report; 267 in the layer table); detailed route 0
+     - 0 markers
+     - 3,063,836 (52.61%)
+     - ``runs/release_1_0.rst``

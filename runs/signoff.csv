@@ -7,11 +7,11 @@ shorebird_xpt,core_area_um2,8.65794e+06
 shorebird_xpt,die_area_um2,8.78753e+06
 shorebird_xpt,excepted_endpoints,21264
 shorebird_xpt,exceptions,13
-shorebird_xpt,hold_slack_ns,0.017441
+shorebird_xpt,hold_slack_ns,0.01744
 shorebird_xpt,max_delays_ns,8.333
 shorebird_xpt,period_ns,8.333
 shorebird_xpt,power_mw,257.938
-shorebird_xpt,setup_slack_ns,0.016916
+shorebird_xpt,setup_slack_ns,0.066447
 shorebird_xpt,synth_cells,92649
 shorebird_xpt,timed_endpoints,193806
 shorebird_xpt,wire_length_um,1.18228e+07

@@ -72,6 +72,14 @@ run cell_sources_unparsed fails_with "line not parsed" python3 scripts/cell_sour
   --def $docs_cases/cell_sources/final.def --netlist $docs_cases/cell_sources/netlist.v \
   --stat $docs_cases/cell_sources/stat.txt --reports $docs_cases/cell_sources/reports_unparsed $cell_lefs \
   --out build/own/cell_sources_unparsed.rst
+# no_status.json is report.json with the lock check's status taken out
+excerpt_cases=$docs_cases/signoff_excerpt
+run signoff_excerpt_case python3 scripts/signoff_excerpt.py $excerpt_cases/report.json --summary --items slack \
+  --title case
+run signoff_excerpt_no_status fails_with "field missing in the report: 'status'" \
+  python3 scripts/signoff_excerpt.py $excerpt_cases/no_status.json --summary --title case
+run signoff_excerpt_no_check fails_with "no check clocks" \
+  python3 scripts/signoff_excerpt.py $excerpt_cases/report.json --items clocks --title case
 
 # VIEW CHECKS ON THEIR CASES
 # LEF keep-out: the cut abstract passes; the tool's whole-block obstruction, a pin in the keep-out

@@ -8,13 +8,13 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/closure_eco2_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_0_layout.png" alt="Routed layout" width="480">
 
-The routed layout (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge) after the closing
-ECO, from `runs/closure_eco2.rst` (RTL of commit e44b654; flow of commits 74f88d0 and 78e4e92 through the ECO,
-940e9cf for the closing ECO and 55cc440 for the finish). A whole `signoff run` on it ends `SIGNOFF PASS`. It is not
-release 1.0: no release run from a clean checkout has ended, and the own targets below that are open stay
-open.
+The routed layout of release 1.0 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_0.rst`. **Release 1.0 is commit c4e89a2.** `make signoff` on a clean clone with an empty `build/`
+built every stage and ran `signoff run signoff/shorebird_xpt.toml --release`, which ended `SIGNOFF PASS` (31 checks
+pass; frozen, levels and faults not applicable). The project's own targets that are open below are not met by
+release 1.0; they are not among signoff's checks, and release 1.0 is not signed off on them.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -23,52 +23,65 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from the closing ECO of `runs/closure_eco2.rst` unless the source column names another run: the RTL
-of commit e44b654, the layout of the closure pass (`runs/closure_pass.rst`) through its ECO, then the closing ECO
-and the finish, run by make in `build/`, and `signoff run signoff/shorebird_xpt.toml --record` on its final
-database (`runs/signoff.csv`).
+Figures come from release 1.0 (`runs/release_1_0.rst`, commit c4e89a2) unless the source column names another
+run: every stage run by make from a clean clone with an empty `build/`, `signoff run signoff/shorebird_xpt.toml
+--release` and the own checks of `make signoff` on its final database, and `signoff run
+signoff/shorebird_xpt.toml --record` on the same database (`runs/signoff.csv`).
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, closing ECO, e44b654 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, closing ECO | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, closing ECO | met |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, closing ECO | met |
-| utilization after routing | 53% (52 to 54%) | 52.61% (3,063,836 um2 of cells) | `make final-check`, closing ECO | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, closing ECO | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, closing ECO | met |
-| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 134,475 placed after routing | `make cell-count`, closing ECO | open |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.0, c4e89a2 | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.0 | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, release 1.0 | met |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.0 | met |
+| utilization after routing | 53% (52 to 54%) | 52.61% (3,063,836 um2 of cells) | `make final-check`, release 1.0 | met |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.0 | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.0 | met |
+| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 134,459 standard cells and 16 macros placed after routing | `make cell-count`, `make cell-sources`, release 1.0 | open |
 | region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass | met |
 | placed setup at slow | within about 5% of the period | +0.061 ns after timing repair | closure pass | met |
-| global-route overflow | none before detailed routing | 239 on the placement, 229 after the tree, all over the macros | closure pass, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the closing ECO's routes and antenna round; sign-off's routing check finds no marker and no short | closing ECO, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow | 3.155 to 4.827 ns (1.671 ns) after routing | `make clock-final`, closing ECO | open |
-| clock insertion | at most about 3.5 ns at slow | mean 3.614 ns | `make clock-final`, closing ECO | open |
-| SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.116 / 0.706 / 0.471 ns least at slow / typical / fast; 3 hold delay cells on bank 15's A_DIN | `make clock-final`, closing ECO | open |
-| port register skew | 0.5 ns with macros | 0.422 ns at slow (`g_out[13].u_out.tx_valid_reg`); 33 early port flops delayed by one clock buffer each in the closing ECO | signoff clocks, closing ECO | met |
-| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, closing ECO | met |
-| timing, routed | setup and hold met in every mode and corner | setup +0.017 ns (slow), hold +0.017 ns (fast) | signoff slack, closing ECO | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, closing ECO | met |
-| antennas | none | none | signoff antenna, closing ECO | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (the 19 M5.b markers of the grid's same-net gaps filled in the finish) | signoff routing, drc, lvs, closing ECO | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.20 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.9 mW | signoff ir, closing ECO | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,110,254 straps and vias within 70% of the limit at 1.25 times the workload's 257.9 mW; worst 58.0% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.6%) | `make em-check`, closing ECO | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, closing ECO | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, closing ECO | met |
-| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, closing ECO | met |
-| power | measured on the peak workload | 257.9 mW at typical | signoff power, closing ECO | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built; LEF, Liberty (setup and hold with the SDC's derates) and SDC checks pass; LEF, Liberty and SDC committed in `views/` and held equal by `[[rebuilt]]` (`signoff run --only rebuilt`: 7 of 7) | `make views`, `make views-check`, closing ECO | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on the whole run: 29 checks pass; frozen, rebuilt, levels, faults and record not applicable (the `[[rebuilt]]` entries were added after the run) | `runs/closure_eco2_signoff_summary.txt`, `runs/signoff.csv` | met |
-| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | no such run has ended | | open |
+| global-route overflow | none before detailed routing | 239 on the placement (closure pass); after the tree 229 in the congestion report (161 edges), 267 in the router's layer table (Metal4 43, Metal5 224), all but 1 over the macros; three attempts | release 1.0, `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the closing ECO's routes and antenna round; sign-off's routing check finds no marker and no short | release 1.0, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow | 3.155 to 4.827 ns (1.671 ns) after routing; three attempts | `make clock-final`, release 1.0 | open |
+| clock insertion | at most about 3.5 ns at slow | mean 3.614 ns | `make clock-final`, release 1.0 | open |
+| SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.116 / 0.706 / 0.471 ns least at slow / typical / fast; 3 hold delay cells on bank 15's A_DIN | `make clock-final`, release 1.0 | open |
+| port register skew | 0.5 ns with macros | 0.422 ns at slow (`g_out[13].u_out.tx_valid_reg`); 33 early port flops delayed by one clock buffer each in the closing ECO | signoff clocks, release 1.0 | met |
+| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, release 1.0 | met |
+| timing, routed | setup and hold met in every mode and corner | setup +0.066 ns (slow), hold +0.017 ns (fast) | signoff slack, release 1.0 | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, release 1.0 | met |
+| antennas | none | none | signoff antenna, release 1.0 | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (the grid's same-net gaps on Metal5 filled in the finish) | signoff routing, drc, lvs, release 1.0 | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.20 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.9 mW | signoff ir, `make ir-maps`, release 1.0 | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,110,254 straps and vias within 70% of the limit at 1.25 times the workload's 257.9 mW; worst 58.0% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.6%) | `make em-check`, release 1.0 | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.0 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, release 1.0 | met |
+| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, release 1.0 | met |
+| power | measured on the peak workload | 257.9 mW at typical | signoff power, release 1.0 | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built by `make views`; LEF 6 of 6, SDC 3 of 3 and Liberty (60 figures a corner, none off by more than 1 ps) checks pass; LEF, Liberty and SDC committed in `views/` and held equal by `[[rebuilt]]` (7 of 7) | `make views`, `make views-check`, signoff rebuilt, release 1.0 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`; frozen, levels and faults not applicable | `runs/release_1_0_signoff_summary.txt`, release 1.0 | met |
+| record | `signoff run --record` on the rebuilt layout | SIGNOFF PASS: 30 checks pass; frozen, levels, faults and record not applicable; 16 figures written | `runs/release_1_0_record_summary.txt`, `runs/signoff.csv`, release 1.0 | met |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | SIGNOFF PASS; commit c4e89a2; every stage and the views in 2 h 22 min, signoff's run in 2,041 s | `runs/release_1_0.rst` | met |
 
 ## Closed and open
+
+Closed in release 1.0 (`runs/release_1_0.rst`):
+
+- The whole flow from a clean checkout: a clean clone of commit b3a798a with an empty `build/` ran every stage to
+  the views by make in 2 h 22 min. The scan and clock tree databases are byte-identical to those of the closure
+  pass, and the first ECO's figures equal that pass's. The closing ECO now adds its port clock buffers in the port
+  registers' name order; its three rounds end clean as in `runs/closure_eco2.rst`, with the same instance count.
+- The rebuilt Liberty models differed from the committed ones on the arcs of one port whose clock buffer moved
+  (`rx_data[596]`, 12 ps at typical); `make views-commit` renewed them (commit c4e89a2, release 1.0).
+- `make signoff` on that build: `signoff run --release` ends SIGNOFF PASS with the record's 18 figures within 2% of
+  `runs/signoff.csv`, and every own check of the final layout passes, with the broken copies failing as they must.
+- `signoff run --record` on the same database writes `runs/signoff.csv` (SIGNOFF PASS; setup slack +0.066 ns instead of +0.017 ns, the other figures as before).
 
 Closed in the closing ECO (`runs/closure_eco2.rst`):
 
 - A closing ECO stage (`flow/eco2.tcl`, `make eco2`) works on extracted parasitics in rounds: port flops more than
   0.35 ns before the mean clock arrival get a clock buffer, SRAM inputs within 10% of their slew limit get a buffer
   beside their driver, then electrical, setup and hold repair, rerouting of the touched nets and antenna rounds. Its
-  third round found nothing to repair.
+  third round finds nothing to repair.
 - Setup, hold, the SRAM inputs' slew limit, capacitance, antennas, port register skew, routing, DRC and LVS pass in
   sign-off. The 19 M5.b markers, which the closure pass put down to routing, were same-net gaps of 0.135 to 0.205
   um between the macro grid's Metal5 straps and the rails' via landings; the finish joins them.
@@ -80,27 +93,23 @@ Closed in the closure pass (`runs/closure_pass.rst`): the cause of the global-ro
 bank slice and out lane (RTL change e44b654), the SRAM output registers at their pins, the LEF keep-out, the
 resolved SDC, the BIST with the kit's SRAM model, and the proof of the read side's `lost` flag.
 
-Open, each in `signoff/pending` (own rows) or below:
+Open, each in `signoff/pending` (own rows). Release 1.0 is not signed off on these targets:
 
 - Clock structure: spread 1.671 ns against 0.5 ns, mean insertion 3.614 ns against about 3.5 ns, 3 hold delay
-  cells on bank 15's A_DIN (attempt 1, routed). Attempts 2 and 3 (gate roots fed ahead of their registers, and gate
-  copies per cluster of registers) were judged at the clock tree stage: the best spreads 0.865 ns there with a mean
-  of 4.126 ns, against 1.653 ns and 3.803 ns for attempt 1 (`runs/clock_gate_roots.rst`). Both targets stay missed
-  after three attempts; the flow keeps attempts 2 and 3 behind settings that are off.
-- Global-route overflow: 239 on the placement and 229 after the tree, all over the macros; the detailed route ends
-  clean.
+  cells on bank 15's A_DIN (attempt 1, routed, release 1.0). Attempts 2 and 3 (gate roots fed ahead of their
+  registers, and gate copies per cluster of registers) were judged at the clock tree stage: the best spreads 0.865
+  ns there with a mean of 4.126 ns, against 1.653 ns and 3.803 ns for attempt 1 (`runs/clock_gate_roots.rst`). Both
+  targets stay missed after three attempts; the flow keeps attempts 2 and 3 behind settings that are off.
+- Global-route overflow after the tree: 229 in the congestion report (223 horizontal, 6 vertical, on 161 edges),
+  267 in the router's final layer table (Metal4 43, Metal5 224), all but 1 unit over the macros; the detailed
+  route ends clean. The earlier records give the congestion report's sum. Three attempts, each at its cause:
+  default vias for the router (`runs/grt_default_vias.rst`), a 100 um channel (`runs/trial_channel100.rst`) and
+  Metal5's adjustment at 0 (`runs/closure_grt_capacity.rst`). What remains is the router counting the turned
+  macros' Metal4 obstruction against Metal5.
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
-  them, and the grid stage is to be fixed in the next full pass.
-- Release 1.0: no run of `make signoff` with `signoff run --release` from a clean checkout with an empty `build/` has
-  ended. The layout of `runs/closure_eco2.rst` reuses the stages of the closure pass through its ECO. A rebuild from
-  a clean checkout of commit b542d72 gave scan, clock tree, route and first-ECO databases byte-identical to those of
-  the closure build; its global-route database differed in bytes only (4 threads against 8, with equal logs and
-  reports), and its closing ECO added the port clock buffers in another order, since it listed the port registers
-  in the timer's memory order. Commit fee0d6b sorts them by name. That rebuild's `make signoff` stopped at once:
-  signoff refuses `--record` together with `--release`, and `make signoff` now runs `--release` alone. The release
-  bars compare the run's main figures with `runs/signoff.csv` within 2%, so a rebuilt layout needs its own
-  `make signoff-record` and `make views-commit` before the `--release` run.
+  them (30 gaps in release 1.0), and sign-off's drc finds no marker. Placing the landings clear of the straps in
+  the grid stage would change every stage after it, so it waits for the next full pass.
 
 ## Building
 
@@ -169,14 +178,9 @@ Weaknesses found and not fixed:
   violations.
 - The flow's extraction reads some port registers' clock up to 0.147 ns later than sign-off's; the closing ECO
   therefore delays port flops from 0.35 ns before the mean, against sign-off's 0.5 ns.
-- The stages through the first ECO of `runs/closure_eco2.rst` are those of the closure pass: their stamps were
-  rewritten by hand for a comment in `flow/config.tcl` and the new rule in `flow/back.mk`, which change none of
-  them. make redid floorplan, grid, placement and scan in that build once and gave a bit-identical `scan.odb`; the
-  clock tree stage, redone in a folder of its own to restore two reports that a stopped start had cut short, gave a
-  bit-identical `cts.odb`.
+- Two signoff runs side by side on this machine (47 GB of memory, no swap) ran out of memory: the kernel stopped a
+  13 GB process in each (`runs/release_1_0.rst`). `make signoff` and `make signoff-record` run one after the other.
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
-  one-character name (seen once, in the second round's incremental global route); it is not committed.
+  one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-The last clean-clone run of `.ci/run` written down here passed on commit 55cc440 (1,545 s), the flow of the closing
-ECO; the commits after it change the documents, the records, the pending list, the committed views and the
-`[[rebuilt]]` entries of `signoff/shorebird_xpt.toml`.
+The last clean-clone run of `.ci/run` written down here passed on commit fee0d6b (1,805 s), the last commit before release 1.0 that changes what CI runs.
