@@ -61,7 +61,8 @@ Stage figures
   antenna cells. These equal the figures of ``runs/closure_pass.rst``. The router's final report (GRT-0096) gives a
   total overflow of 267, by layer: Metal4 43, Metal5 224. The congestion report lists 161 edges with an overflow
   of 229 (223 horizontal, 6 vertical), 228 of it over the macros (``scripts/congestion_map.py``,
-  ``runs/release_1_0_grt_congestion.png``). The records before this one give the congestion report's sum (229).
+  ``runs/release_1_0_grt_congestion.png``). ``runs/closure_pass.rst`` gives the congestion report's sum of its
+global route at 8 threads: 229 (224 horizontal, 5 vertical). The stage runs at 4 threads here.
 * Detailed route (``back/route.log``): 0 violations.
 * First ECO (``back/eco.log``): before any edit setup +0.140 ns at slow, hold -0.175 ns at slow and -0.041 ns at
   fast on extracted parasitics; after repair setup +0.080 ns, hold +0.082 / +0.050 ns on estimates. These equal
@@ -89,14 +90,16 @@ Stage figures
        - clean: the stage ends
        -
 
-  The edits are those of ``runs/closure_eco2.rst``. The port clock buffers now follow the port registers in name
-  order, so their names and places differ from that record's; the instance count (134,475) is the same.
+  The edits are those of ``runs/closure_eco2.rst``, with the same counts in each round and the same instance count
+  (134,475). Since commit fee0d6b the stage lists the port registers in name order; in the build of that record the
+  order followed the timer's memory.
 * Finish (``back/finish.log``): 30 supply gaps joined on Metal5.
 * Views: the LEF and the three SDC files equal the committed ones of commit b3a798a. The Liberty models differ:
   ``signoff run signoff/shorebird_xpt.toml --only rebuilt`` on the committed models of b3a798a failed at typical and
-  fast on the setup and hold arcs of ``rx_data[596]`` (typical: -1.16844 ns committed against -1.15634 ns built),
-  whose port register has one of the moved clock buffers. ``make views-commit`` renewed the three models (commit
-  c4e89a2).
+  fast on the setup and hold arcs of ``rx_data[596]`` (typical: -1.16844 ns committed against -1.15634 ns built;
+  the tolerance is 1% or 0.5 ps). The stages before the closing ECO reproduce those of the closure pass, and the
+  closing ECO is the one stage whose code changed since that build, so the difference comes from it. ``make
+  views-commit`` renewed the three models (commit c4e89a2).
 
 ``runs/release_1_0_layout.png`` is the routed GDS (``scripts/layout_picture.py`` with the platform's layer
 properties, top metals hidden).

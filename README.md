@@ -70,11 +70,14 @@ Closed in release 1.0 (`runs/release_1_0.rst`):
   the views by make in 2 h 22 min. The scan and clock tree databases are byte-identical to those of the closure
   pass, and the first ECO's figures equal that pass's. The closing ECO now adds its port clock buffers in the port
   registers' name order; its three rounds end clean as in `runs/closure_eco2.rst`, with the same instance count.
-- The rebuilt Liberty models differed from the committed ones on the arcs of one port whose clock buffer moved
-  (`rx_data[596]`, 12 ps at typical); `make views-commit` renewed them (commit c4e89a2, release 1.0).
-- `make signoff` on that build: `signoff run --release` ends SIGNOFF PASS with the record's 18 figures within 2% of
-  `runs/signoff.csv`, and every own check of the final layout passes, with the broken copies failing as they must.
-- `signoff run --record` on the same database writes `runs/signoff.csv` (SIGNOFF PASS; setup slack +0.066 ns instead of +0.017 ns, the other figures as before).
+- The rebuilt Liberty models differed from the committed ones on the setup and hold arcs of one port
+  (`rx_data[596]`, 12 ps at typical), after the closing ECO, the one stage whose code changed since the closure
+  build; `make views-commit` renewed them (commit c4e89a2, release 1.0).
+- `make signoff` on that build: `signoff run --release` ends SIGNOFF PASS, its record check passing 18 of 18 items
+  against `runs/signoff.csv`, and every own check of the final layout passes, with the broken copies failing as they
+  must.
+- `signoff run --record` on the same database ends SIGNOFF PASS and writes `runs/signoff.csv`: setup slack +0.066 ns
+  instead of +0.017 ns, hold slack 0.01744 ns instead of 0.017441 ns, the other 14 figures unchanged.
 
 Closed in the closing ECO (`runs/closure_eco2.rst`):
 
@@ -183,4 +186,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-The last clean-clone run of `.ci/run` written down here passed on commit fee0d6b (1,805 s), the last commit before release 1.0 that changes what CI runs.
+The last clean-clone run of `.ci/run` written down here passed on commit aa84647 (733 s), which adds the own cases of `scripts/signoff_excerpt.py`; the commit after it changes only the README and `runs/release_1_0.rst`.
