@@ -406,3 +406,23 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/clock_leaf_structure.rst``
+   * - release 1.1 first pass: every stage from the clock tree on release 1.0's scan.odb, leaf-cell structure (commit 682791b)
+     - 130,435 placed after routing
+     - clock tree to views, make signoff with signoff run --release, signoff run --record on the finish's second database
+     - +0.090 (slow, func and bist)
+     - 0
+     - +0.008 (fast)
+     - 216 after the tree (congestion report; 236 in the layer table); detailed route 0
+     - 0 markers
+     - 2,923,717 (50.21%)
+     - ``runs/release_1_1_first_pass.rst``
+   * - routed wire load of the leaf clock nets (release 1.1 first pass, final database, typical SPEF)
+     - the first pass's final database
+     - analysis only
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - ``runs/leaf_wire_load.rst``

@@ -8,19 +8,29 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_0_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_1_first_pass_layout.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.0 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
-`runs/release_1_0.rst`. **Release 1.0 is commit c4e89a2.** `make signoff` on a clean clone with an empty `build/`
-built every stage and ran `signoff run signoff/shorebird_xpt.toml --release`, which ended `SIGNOFF PASS` (31 checks
-pass; frozen, levels and faults not applicable). The project's own targets that are open below are not met by
-release 1.0; they are not among signoff's checks, and release 1.0 is not signed off on them.
+The routed layout of the first pass of release 1.1 (commit 682791b; Metal1 to Metal5; the SRAM macros in yellow, the
+keep-out on the west edge), from `runs/release_1_1_first_pass.rst`.
 
-Release 1.1 (clock network power recovery) is in progress on this branch: the flow now builds a leaf-cell clock
-structure (`runs/clock_leaf_structure.rst`), judged at the clock tree stage against release 1.0's clock power split
-(`runs/release_1_0_clock_power.rst`). Its routed layout is not yet signed off: the figures below and the views in
-`views/` are release 1.0's. Release 1.0 rebuilds from its commit: `git checkout c4e89a2`, an empty `build/`, then
-`make signoff`.
+**Release 1.0 is commit c4e89a2** (`runs/release_1_0.rst`). It rebuilds from its commit: `git checkout c4e89a2`, an
+empty `build/`, then `make signoff`, which ends `SIGNOFF PASS` under `--release`. Its `runs/signoff.csv` and `views/`
+are those of that commit.
+
+**Release 1.1 (clock network power recovery) is in progress.** Its first pass (commit 682791b) rebuilt every stage
+from the clock tree on, on release 1.0's `scan.odb`, with the leaf-cell clock structure
+(`runs/clock_leaf_structure.rst`). `make signoff` on that build ran `signoff run signoff/shorebird_xpt.toml
+--release`, which ended `SIGNOFF PASS` (31 checks; record 18 of 18, goals 3 of 3; frozen, levels and faults not
+applicable). `make signoff` itself exited non-zero for one listed reason: `make final-check` fails on utilization
+(50.21% against 52% to 54%); every other own check passed. **The views in `views/` and the figures in
+`runs/signoff.csv` on this branch are the first pass's**, not release 1.0's. The first pass misses three targets
+(clock spread, `reg_clk` balance, utilization); a second pass of the clock tree stage and every stage after it is
+under way in the flow, and the first pass stays the record until it lands. The project's own targets that are open
+below are not among signoff's checks, and release 1.1 is not signed off on them.
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) still give release 1.0's clock latency and
+power; the first pass's clock figures per corner are in `runs/release_1_1_first_pass.rst`, and its resolved SDC in
+`views/` carries its latency.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -29,96 +39,82 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.0 (`runs/release_1_0.rst`, commit c4e89a2) unless the source column names another
-run: every stage run by make from a clean clone with an empty `build/`, `signoff run signoff/shorebird_xpt.toml
---release` and the own checks of `make signoff` on its final database, and `signoff run
-signoff/shorebird_xpt.toml --record` on the same database (`runs/signoff.csv`).
+Figures come from the first pass of release 1.1 (`runs/release_1_1_first_pass.rst`, commit 682791b) unless the
+source column names another run: every stage from the clock tree on run by make on release 1.0's placement,
+`signoff run signoff/shorebird_xpt.toml --release` and the own checks of `make signoff` on its final database.
+Release 1.0's figures (`runs/release_1_0.rst`, `runs/signoff.csv` at commit c4e89a2) stand beside them.
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.0, c4e89a2 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.0 | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, release 1.0 | met |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.0 | met |
-| utilization after routing | 53% (52 to 54%) | 52.61% (3,063,836 um2 of cells) | `make final-check`, release 1.0 | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.0 | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.0 | met |
-| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 134,459 standard cells and 16 macros placed after routing | `make cell-count`, `make cell-sources`, release 1.0 | open |
-| region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass | met |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, first pass | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, first pass | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, first pass | met |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, first pass | met |
+| utilization after routing | 53% (52 to 54%) | 50.21% (release 1.0: 52.61%): release 1.0's outline, which the top level fixes, held while 4,024 cells came out | `make final-check`, first pass | open (listed miss) |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, first pass | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, first pass | met |
+| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 130,435 standard cells and 16 macros placed after routing | `make cell-count`, first pass | open |
+| placed cells, release 1.1 | fewer than release 1.0's 134,459, groups reported | 130,435: 3,115 clock-tree cells (release 1.0: 9,679), 453 hold cells (4,232) | `runs/release_1_1_first_pass.rst` | met |
+| region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass (the placement of both releases) | met |
 | placed setup at slow | within about 5% of the period | +0.061 ns after timing repair | closure pass | met |
-| global-route overflow | none before detailed routing | 239 on the placement (closure pass); after the tree 229 in the congestion report (161 edges), 267 in the router's layer table (Metal4 43, Metal5 224), all but 1 over the macros; three attempts | release 1.0, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the closing ECO's routes and antenna round; sign-off's routing check finds no marker and no short | release 1.0, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow | 3.155 to 4.827 ns (1.671 ns) after routing; three attempts | `make clock-final`, release 1.0 | open |
-| clock insertion | at most about 3.5 ns at slow | mean 3.614 ns | `make clock-final`, release 1.0 | open |
-| SRAM clock advance | at least the macro's input hold (0.70 / 0.42 / 0.28 ns), no delay cell on an SRAM net | on the mean of each macro's registers 1.116 / 0.706 / 0.471 ns least at slow / typical / fast; 3 hold delay cells on bank 15's A_DIN | `make clock-final`, release 1.0 | open |
-| port register skew | 0.5 ns with macros | 0.422 ns at slow (`g_out[13].u_out.tx_valid_reg`); 33 early port flops delayed by one clock buffer each in the closing ECO | signoff clocks, release 1.0 | met |
-| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.118 ns at slow, largest fanout 8 | `make clock-final`, signoff electrical, release 1.0 | met |
-| timing, routed | setup and hold met in every mode and corner | setup +0.066 ns (slow), hold +0.017 ns (fast) | signoff slack, release 1.0 | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, release 1.0 | met |
-| antennas | none | none | signoff antenna, release 1.0 | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (the grid's same-net gaps on Metal5 filled in the finish) | signoff routing, drc, lvs, release 1.0 | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.350% (4.20 mV) VDD, 0.359% (4.31 mV) VSS at the workload's 257.9 mW | signoff ir, `make ir-maps`, release 1.0 | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,110,254 straps and vias within 70% of the limit at 1.25 times the workload's 257.9 mW; worst 58.0% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 76.6%) | `make em-check`, release 1.0 | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.0 | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors: the `lost` mutant, equivalent by `tests/proof/read_lost.sh`, and two scheduler mutants at the macro pins) | signoff mutants, release 1.0 | met |
-| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, release 1.0 | met |
-| power | measured on the peak workload | 257.9 mW at typical | signoff power, release 1.0 | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode | built by `make views`; LEF 6 of 6, SDC 3 of 3 and Liberty (60 figures a corner, none off by more than 1 ps) checks pass; LEF, Liberty and SDC committed in `views/` and held equal by `[[rebuilt]]` (7 of 7) | `make views`, `make views-check`, signoff rebuilt, release 1.0 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`; frozen, levels and faults not applicable | `runs/release_1_0_signoff_summary.txt`, release 1.0 | met |
-| record | `signoff run --record` on the rebuilt layout | SIGNOFF PASS: 30 checks pass; frozen, levels, faults and record not applicable; 16 figures written | `runs/release_1_0_record_summary.txt`, `runs/signoff.csv`, release 1.0 | met |
-| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout | SIGNOFF PASS; commit c4e89a2; every stage and the views in 2 h 22 min, signoff's run in 2,041 s | `runs/release_1_0.rst` | met |
+| global-route overflow | none before detailed routing | after the tree 216 in the congestion report (152 edges, 214 over the macros), 236 in the router's layer table (Metal4 24, Metal5 212); release 1.0: 229 and 267; three attempts | first pass, `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the finish's routes and antenna round; sign-off's routing check passes | first pass, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow, derated | 2.876 to 3.460 ns (0.583 ns) after routing; 0.471 ns without the two registers on the finish's copies (release 1.0: 1.671 ns) | `make clock-final`, first pass | open (attempt 1 of release 1.1) |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.243 ns (release 1.0: 3.614 ns) | `make clock-final`, first pass | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.942 / 0.577 / 0.376 ns least at slow / typical / fast; no delay cell drives a macro pin (release 1.0: 3 on bank 15's A_DIN) | `make clock-final`, first pass | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.353 to 0.943 ns at slow (release 1.0: 0.935 to 1.012 ns); the finish put one delay cell ahead of `reg_ack`'s output buffer | `make clock-final`, first pass | open |
+| clock network power | at most 68 mW (own goal), typical, workload | 64.16 mW (release 1.0: 80.40 mW) | signoff power and goals, first pass | met |
+| port register skew | 0.5 ns with macros | 0.280 ns; the closing ECO delays no port flop (release 1.0: 0.422 ns, 33 delayed) | signoff clocks, first pass | met |
+| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.1396 ns at typical against 0.150 ns | signoff electrical, `make clock-final`, first pass | met |
+| timing, routed | setup and hold met in every mode and corner | setup +0.090 ns (func and bist, slow), hold +0.008 ns (fast); release 1.0: +0.066 / +0.017 ns | signoff slack, first pass | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, first pass | met |
+| antennas | none | none | signoff antenna, first pass | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass | signoff routing, drc, lvs, first pass | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.333% (4.00 mV) VDD, 0.354% (4.25 mV) VSS at the workload's 242.4 mW | signoff ir, `make ir-maps`, first pass | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,961,314 strap and via segments within 70%; worst 54.7% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 72.3%) | `make em-check`, first pass | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation (signoff gatesim) and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, first pass | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, first pass | met |
+| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, first pass | met |
+| power | measured on the peak workload | 242.4 mW at typical (release 1.0: 257.9 mW) | signoff power, first pass | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.0's | LEF unchanged; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes; `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, first pass | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`, goals 3 of 3 | `runs/release_1_1_first_pass_signoff_summary.txt`, first pass | met |
+| record | `signoff run --record` before the release run | recorded on the finish's second database (`runs/release_1_1_record_summary.txt`); the final database differs from it by the finish's third run | `runs/signoff.csv`, first pass | met |
 
 ## Closed and open
 
-Closed in release 1.0 (`runs/release_1_0.rst`):
+Closed in the first pass of release 1.1 (`runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
+`runs/release_1_0_clock_power.rst`):
 
-- The whole flow from a clean checkout: a clean clone of commit b3a798a with an empty `build/` ran every stage to
-  the views by make in 2 h 22 min. The scan and clock tree databases are byte-identical to those of the closure
-  pass, and the first ECO's figures equal that pass's. The closing ECO now adds its port clock buffers in the port
-  registers' name order; its three rounds end clean as in `runs/closure_eco2.rst`, with the same instance count.
-- The rebuilt Liberty models differed from the committed ones on the setup and hold arcs of one port
-  (`rx_data[596]`, 12 ps at typical), after the closing ECO, the one stage whose code changed since the closure
-  build; `make views-commit` renewed them (commit c4e89a2, release 1.0).
-- `make signoff` on that build: `signoff run --release` ends SIGNOFF PASS, its record check passing 18 of 18 items
-  against `runs/signoff.csv`, and every own check of the final layout passes, with the broken copies failing as they
-  must.
-- `signoff run --record` on the same database ends SIGNOFF PASS and writes `runs/signoff.csv`: setup slack +0.066 ns
-  instead of +0.017 ns, hold slack 0.01744 ns instead of 0.017441 ns, the other 14 figures unchanged.
+- Release 1.0's clock network power was split cell by cell: `make clock-power` reproduces sign-off's 80.40 mW.
+- The leaf-cell clock structure: every `clk` register hangs on a leaf cell (a clock gate copy or a leaf buffer)
+  below its branch's tree. Clock network power 64.16 mW (80.40 mW), mean insertion 3.243 ns (3.614 ns), no delay
+  cell on an SRAM net, 130,435 cells (134,459). The LEF equals release 1.0's.
+- The finish stage judges the closing ECO's database one corner a session, as sign-off does, and fixes what it finds.
+- Why a rebuild's `back/grt.odb` differs from the recorded one while `back/route.odb` does not, and why the GDS
+  differs in bytes: `runs/release_1_1_first_pass.rst`.
 
-Closed in the closing ECO (`runs/closure_eco2.rst`):
+Closed in release 1.0 (`runs/release_1_0.rst`): the whole flow from a clean checkout, `make signoff` with
+`SIGNOFF PASS` under `--release`, and `runs/signoff.csv` as recorded at commit c4e89a2. Closed in the closing ECO
+(`runs/closure_eco2.rst`) and the closure pass (`runs/closure_pass.rst`): as those records say.
 
-- A closing ECO stage (`flow/eco2.tcl`, `make eco2`) works on extracted parasitics in rounds: port flops more than
-  0.35 ns before the mean clock arrival get a clock buffer, SRAM inputs within 10% of their slew limit get a buffer
-  beside their driver, then electrical, setup and hold repair, rerouting of the touched nets and antenna rounds. Its
-  third round finds nothing to repair.
-- Setup, hold, the SRAM inputs' slew limit, capacitance, antennas, port register skew, routing, DRC and LVS pass in
-  sign-off. The 19 M5.b markers, which the closure pass put down to routing, were same-net gaps of 0.135 to 0.205
-  um between the macro grid's Metal5 straps and the rails' via landings; the finish joins them.
-- The Liberty models carry the SDC's derates in their setup and hold arcs (`make views-check`: 0 of 60 figures off
-  at each corner); the views are committed in `views/`.
+Open, each in `signoff/pending` (own rows):
 
-Closed in the closure pass (`runs/closure_pass.rst`): the cause of the global-route overflow over the macros
-(`runs/closure_grt_capacity.rst`), the fixed outline, the designed clock structure, the pop tick registered in each
-bank slice and out lane (RTL change e44b654), the SRAM output registers at their pins, the LEF keep-out, the
-resolved SDC, the BIST with the kit's SRAM model, and the proof of the read side's `lost` flag.
-
-Open, each in `signoff/pending` (own rows). Release 1.0 is not signed off on these targets:
-
-- Clock structure: spread 1.671 ns against 0.5 ns, mean insertion 3.614 ns against about 3.5 ns, 3 hold delay
-  cells on bank 15's A_DIN (attempt 1, routed, release 1.0). Attempts 2 and 3 (gate roots fed ahead of their
-  registers, and gate copies per cluster of registers) were judged at the clock tree stage: the best spreads 0.865
-  ns there with a mean of 4.126 ns, against 1.653 ns and 3.803 ns for attempt 1 (`runs/clock_gate_roots.rst`). Both
-  targets stay missed after three attempts; the flow keeps attempts 2 and 3 behind settings that are off.
-- Global-route overflow after the tree: 229 in the congestion report (223 horizontal, 6 vertical, on 161 edges),
-  267 in the router's final layer table (Metal4 43, Metal5 224), all but 1 unit over the macros; the detailed
-  route ends clean. The earlier records give the congestion report's sum. Three attempts, each at its cause:
-  default vias for the router (`runs/grt_default_vias.rst`), a 100 um channel (`runs/trial_channel100.rst`) and
-  Metal5's adjustment at 0 (`runs/closure_grt_capacity.rst`). What remains is the router counting the turned
-  macros' Metal4 obstruction against Metal5.
+- Clock spread 0.583 ns against 0.5 ns (attempt 1 of release 1.1): the finish's two gate copies hung from upper tree
+  nets, because the nets at their level already drove 8 loads. The second pass caps every net that feeds leaf cells
+  at 7 loads and cuts leaf clusters with the routed leaf nets' wire load (`runs/leaf_wire_load.rst`).
+- `reg_clk` balance: gated registers up to 0.59 ns after the ungated ones; the second pass gives `reg_clk` leaf cells
+  as well.
+- Utilization 50.21% against 53% (52% to 54%): release 1.1 keeps release 1.0's outline, taps, keep-out, pins and LEF,
+  which the top level has fixed, and adds no cell for utilization; release 1.0 meets it at 52.61%. `make
+  final-check`, and so `make signoff`, fails on it.
+- The closing ECO's limit check counted antenna diodes as fanout (2 nets in the first pass), and its rounds ended
+  spent; sign-off counts diodes as capacitance.
+- Global-route overflow after the tree: 216 in the congestion report, 236 in the router's layer table, over the
+  macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
+  `runs/closure_grt_capacity.rst`); the detailed route ends clean.
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
-  them (30 gaps in release 1.0), and sign-off's drc finds no marker. Placing the landings clear of the straps in
-  the grid stage would change every stage after it, so it waits for the next full pass.
+  them, and sign-off's drc finds no marker.
 
 ## Building
 
@@ -182,12 +178,18 @@ Weaknesses found and not fixed:
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and 229 units of overflow remain over the macros.
+  the flow works round it with Metal5's adjustment at 0, and 216 units of overflow remain over the macros in release
+  1.1 (229 in release 1.0).
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
   overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
   violations.
 - The flow's extraction reads some port registers' clock up to 0.147 ns later than sign-off's; the closing ECO
   therefore delays port flops from 0.35 ns before the mean, against sign-off's 0.5 ns.
+- The closing ECO judges slow and fast in one session on the flow's constraints, and missed what sign-off then found
+  on the first release 1.1 layout (a clock net over the transition limit at typical, an output hold at fast); the
+  finish stage now judges one corner a session as sign-off does. The leaf stage's load estimate (0.15 fF a um of the
+  star to each pin) read 23 fF where the routed wire took 33 fF.
+- KLayout writes the date into the GDS, so a rebuilt GDS differs from the recorded one in its date stamps only.
 - Two signoff runs side by side on this machine (47 GB of memory, no swap) ran out of memory: the kernel stopped a
   13 GB process in each (`runs/release_1_0.rst`). `make signoff` and `make signoff-record` run one after the other.
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
