@@ -578,20 +578,32 @@ proc feed_gate_roots {branches roots passes report_file} {
 # gated or not. sg13g2_slgcp_1 is the kit's only clock gate with a test enable and cannot be
 # upsized; its GCLK reaches the 0.150 ns clock-pin transition limit at typical at about 35 fF, so a
 # copy drives a cluster cut by its estimated load. The estimate takes 3.0 fF a flop clock pin
-# (sg13g2_sdfrbpq_1: 2.94 fF at typical) and 0.15 fF a um of wire (Metal2 and Metal3 at typical,
-# flow/config.tcl's fitted capacitance over the slow corner's scale of 1.12).
+# (sg13g2_sdfrbpq_1: 2.94 fF at typical) and, for the wire, a capacitance per um of the star from
+# the cluster's centre to each pin that depends on the pin count. The figures are the 95th
+# percentile of routed wire capacitance over star length at typical on the gate copies' nets of
+# more than 60 um of star in the first pass of release 1.1 (runs/leaf_wire_load.rst, made by
+# scripts/leaf_wire_load.tcl and scripts/leaf_wire_load.py): a net of few pins detours more per um of
+# star. With the single figure of 0.15 fF/um used before, 9 routed leaf nets carried over 30 fF,
+# of which 4 needed a copy after routing.
 set leaf_pin_ff 3.0
-set leaf_wire_ff 0.15
-# Loads are {x y iterm}. A group's load is estimated as pin_ff for each clock pin plus wire_ff a um of
-# the star from its box's centre to each pin (the route is a tree, but it detours round the rows).
+set leaf_wire_ff_of_pins {1 0.212 2 0.212 3 0.179 4 0.151 5 0.146}
+set leaf_wire_ff_more 0.138
+proc leaf_wire_ff {count} {
+  global leaf_wire_ff_of_pins leaf_wire_ff_more
+  if {[dict exists $leaf_wire_ff_of_pins $count]} { return [dict get $leaf_wire_ff_of_pins $count] }
+  return $leaf_wire_ff_more
+}
+# Loads are {x y iterm}. A group's load is estimated as pin_ff for each clock pin plus the wire
+# figure for its pin count a um of the star from its box's centre to each pin.
 # A group is cut along the longer side of its box into two parts whose sizes fill whole clusters,
 # until each part has at most max_count loads and an estimated load of at most budget_ff.
 proc leaf_load_ff {loads} {
-  global dbu leaf_pin_ff leaf_wire_ff
+  global dbu leaf_pin_ff
   lassign [cluster_centre $loads] cx cy
   set star 0
   foreach load $loads { incr star [expr {abs([lindex $load 0] - $cx) + abs([lindex $load 1] - $cy)}] }
-  return [expr {[llength $loads] * $leaf_pin_ff + $leaf_wire_ff * $star / double($dbu)}]
+  set count [llength $loads]
+  return [expr {$count * $leaf_pin_ff + [leaf_wire_ff $count] * $star / double($dbu)}]
 }
 proc leaf_cut {loads max_count budget_ff} {
   set count [llength $loads]
@@ -696,8 +708,9 @@ proc build_gate_leaves {port_net regions max_count budget_ff report_file} {
 }
 
 # Leaf buffers. The port net's register clock pins are cut by region and then by leaf_cut; each
-# cluster gets a buffer of master_name at its centre. Returns the buffer count.
-proc build_register_leaves {port_net regions master_name max_count budget_ff} {
+# cluster gets a buffer of master_name at its centre, named from prefix and the region. Returns the
+# buffer count.
+proc build_register_leaves {port_net regions master_name max_count budget_ff {prefix clock_leaf}} {
   global block dbu
   set master [[ord::get_db] findMaster $master_name]
   foreach region $regions { set members([lindex $region 0]) {} }
@@ -715,8 +728,8 @@ proc build_register_leaves {port_net regions master_name max_count budget_ff} {
     if {[llength $members($name)] == 0} continue
     set k 0
     foreach cluster [leaf_cut $members($name) $max_count $budget_ff] {
-      set buffer [odb::dbInst_create $block $master clock_leaf_${name}_$k]
-      set net [odb::dbNet_create $block clock_leaf_${name}_${k}_net]
+      set buffer [odb::dbInst_create $block $master ${prefix}_${name}_$k]
+      set net [odb::dbNet_create $block ${prefix}_${name}_${k}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm X] connect $net

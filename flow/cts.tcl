@@ -83,6 +83,7 @@ source [file join $flow_dir clock_structure.tcl]
 set start [clock seconds]
 repair_clock_inverters
 set clock_structure [setting BACK_CLOCK_STRUCTURE leaf]
+set leaf_feed_loads [expr {$clock_structure eq "leaf" ? [setting BACK_LEAF_FEED_LOADS 7] : 8}]
 set clk_port_net [[$block findBTerm clk] getNet]
 set cts_args [list -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -129,6 +130,17 @@ if {$clock_structure eq "trunk"} {
   set leaves [build_register_leaves $clk_port_net $clock_region_list [setting BACK_LEAF_MASTER sg13g2_buf_4] \
     [setting BACK_LEAF_LOADS 8] [setting BACK_LEAF_FF 60]]
   puts "cts: $copies clock gate copies, $leaves leaf buffers"
+  # reg_clk takes the same leaf cells. Its tree built with the register port's clock gate for a
+  # sink and -no_insertion_delay left the gated registers up to 0.59 ns after the ungated ones at
+  # slow (0.353 to 0.943 ns after routing, runs/release_1_1_first_pass.rst), and reg_ack then
+  # missed output hold at fast. With a leaf cell at every register, gated or not, both hang one
+  # leaf cell below the tree.
+  set reg_clk_port_net [[$block findBTerm reg_clk] getNet]
+  set reg_copies [build_gate_leaves $reg_clk_port_net $clock_region_list [setting BACK_GATE_LEAF_LOADS 6] \
+    [setting BACK_GATE_LEAF_FF 30] $back_dir/reports/cts_reg_gate_leaves.tsv]
+  set reg_leaves [build_register_leaves $reg_clk_port_net $clock_region_list [setting BACK_LEAF_MASTER sg13g2_buf_4] \
+    [setting BACK_LEAF_LOADS 8] [setting BACK_LEAF_FF 60] reg_clock_leaf]
+  puts "cts: reg_clk: $reg_copies clock gate copies, $reg_leaves leaf buffers"
   detailed_placement -max_displacement $legal_reach
   set branches [build_branches $clk_port_net $clock_region_list sg13g2_buf_16]
   set gate_advance 0
@@ -140,6 +152,7 @@ if {$clock_structure eq "trunk"} {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
     set feed [[$inst findITerm CLK] getNet]
     if {$feed ne "NULL" && [string match clock_branch_* [$feed getName]]} continue
+    if {$feed eq $reg_clk_port_net} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend roots [$gated getName] }
   }
@@ -148,8 +161,13 @@ if {$clock_structure eq "trunk"} {
   # loads (release 1.0's took 4.40 mW, runs/release_1_0_clock_power.rst) nor the sinks' own
   # insertion delays. Its sink buffers are sg13g2_buf_4: with sg13g2_buf_8 the clock network took
   # 69.28 mW at the clock tree stage, with sg13g2_buf_4 64.37 mW (runs/clock_leaf_structure.rst).
+  # The tree's sink buffers drive at most 7 leaf cells (BACK_LEAF_FEED_LOADS), so that a gate copy
+  # that the finish adds after routing hangs on the net of the copy that it splits, at the same
+  # delay, within the Liberty's fanout limit of 8. In the first pass of release 1.1 these nets drove
+  # 8, and two such copies hung from upper tree nets, which spread clk by 0.583 ns against 0.471 ns
+  # without them (runs/release_1_1_first_pass.rst).
   set leaf_cts_args [list -root_buf [setting BACK_LEAF_ROOT_BUFFER sg13g2_buf_16] -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter [setting BACK_LEAF_CTS_DIAMETER 150] \
+    -sink_clustering_enable -sink_clustering_size $leaf_feed_loads -sink_clustering_max_diameter [setting BACK_LEAF_CTS_DIAMETER 150] \
     -sink_clustering_buffer [setting BACK_LEAF_SINK_BUFFER sg13g2_buf_4] -tree_buf sg13g2_buf_8 \
     -distance_between_buffers [setting BACK_CTS_BUFFER_DISTANCE 500] -repair_clock_nets -apply_ndr none]
   if {[setting BACK_LEAF_DUMMY_LOADS 0] == 0} { lappend leaf_cts_args -dont_use_dummy_load }
@@ -218,17 +236,39 @@ proc iterm_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A leaf cell is a cell whose output drives a register's clock pin; a net that feeds one keeps
+# leaf_feed_loads (7 with leaf cells) as its load limit, other clock nets the Liberty's 8.
+proc drives_register_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL"} { return 1 }
+  }
+  return 0
+}
+proc feeds_leaf_cells {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getIoType] ne "OUTPUT" || [$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+      if {[drives_register_clock [$other getNet]]} { return 1 }
+    }
+  }
+  return 0
+}
+proc load_limit {net} {
+  return [expr {[feeds_leaf_cells $net] ? $::leaf_feed_loads : 8}]
+}
 # Loads as {x y iterm}, halved along the longer side of their box until each part is small enough.
-proc cut_loads {loads reach_dbu} {
+proc cut_loads {loads reach_dbu {limit 8}} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 8 && $width + $height <= $reach_dbu} { return [list $loads] }
+  if {[llength $loads] <= $limit && $width + $height <= $reach_dbu} { return [list $loads] }
   set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
   set half [expr {[llength $loads] / 2}]
-  return [concat [cut_loads [lrange $loads 0 [expr {$half - 1}]] $reach_dbu] \
-    [cut_loads [lrange $loads $half end] $reach_dbu]]
+  return [concat [cut_loads [lrange $loads 0 [expr {$half - 1}]] $reach_dbu $limit] \
+    [cut_loads [lrange $loads $half end] $reach_dbu $limit]]
 }
 proc split_clock_net {net check_reach} {
   global block dbu clock_reach split_master split_count
@@ -250,9 +290,10 @@ proc split_clock_net {net check_reach} {
     if {[[[lindex $load 2] getMTerm] getName] ne "CLK"} continue
     if {abs([lindex $load 0] - $dx) + abs([lindex $load 1] - $dy) > $reach_dbu} { set far 1 }
   }
-  if {[llength $loads] <= 8 && !($check_reach && $far)} { return 0 }
+  set limit [load_limit $net]
+  if {[llength $loads] <= $limit && !($check_reach && $far)} { return 0 }
   # A net within reach is cut by fanout alone.
-  set groups [cut_loads $loads [expr {$far && $check_reach ? $reach_dbu : 1 << 30}]]
+  set groups [cut_loads $loads [expr {$far && $check_reach ? $reach_dbu : 1 << 30}] $limit]
   foreach group $groups {
     set xs [lmap load $group {lindex $load 0}]
     set ys [lmap load $group {lindex $load 1}]
@@ -377,9 +418,9 @@ proc distance_um {record x y} {
   lassign $record node time nx ny
   return [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
 }
-# A node takes a tap only while its net has room under the Liberty's fanout limit of 8, which
-# holds on clocks too: the tree's leaf nets may already drive 8 sinks. The node that feeds the
-# tap now (current) keeps it.
+# A node takes a tap only while its net has room under its load limit (load_limit: the Liberty's
+# fanout limit of 8, which holds on clocks too, or 7 on a net that feeds leaf cells). The node that
+# feeds the tap now (current) keeps it.
 proc loads_of_node {node} {
   set loads 0
   foreach iterm [[$node getNet] getITerms] { if {[$iterm getIoType] ne "OUTPUT"} { incr loads } }
@@ -391,7 +432,7 @@ proc pick_node {records target x y base {current ""}} {
   set best ""
   set best_score 1e9
   foreach record $records {
-    if {[lindex $record 0] ne $current && [loads_of_node [lindex $record 0]] >= 8} continue
+    if {[lindex $record 0] ne $current && [loads_of_node [lindex $record 0]] >= [load_limit [[lindex $record 0] getNet]]} continue
     set distance [distance_um $record $x $y]
     set predicted [expr {[lindex $record 1] + $base + $::tap_wire_ns_per_um * $distance}]
     set score [expr {abs($predicted - $target) + 0.0001 * $distance + ($predicted > $target ? 1.0 : 0.0)}]

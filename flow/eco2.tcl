@@ -34,7 +34,28 @@ proc summary {key value} {
   puts "eco2: $key $value"
 }
 
-# Pins over their slew or capacitance limit at either corner, as repair sees them.
+# Pins over their slew, capacitance or fanout limit at either corner. OpenSTA counts an antenna
+# diode (a cell with no output, sg13g2_antennanp) as a fanout load of 1, the Liberty's
+# default_fanout_load; sign-off counts diodes as capacitance and not as fanout, and so does this
+# check: a fanout miss stands only where the net drives more loads than the limit without its
+# diodes. In release 1.1's first pass two nets were over 8 only with their diodes, and the stage
+# ended with its rounds spent (runs/release_1_1_first_pass.rst). The pins set aside are listed
+# in the report after the tool's lines.
+proc fanout_without_diodes {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} { error "eco2: fanout miss on $pin_name, which is not a pin" }
+  set loads 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $load] ref_name]]
+    if {$master eq "NULL"} { error "eco2: [get_full_name $load] has no master in the database" }
+    set has_output 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} { set has_output 1 }
+    }
+    if {$has_output} { incr loads }
+  }
+  return $loads
+}
 proc limit_misses {label} {
   set file $::back_dir/reports/eco2_limits_$label.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
@@ -42,9 +63,26 @@ proc limit_misses {label} {
   set text [read $stream]
   close $stream
   set count 0
+  set section ""
+  set aside {}
   foreach line [split $text "\n"] {
-    if {[regexp {\(VIOLATED\)} $line]} { incr count }
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} { set section $kind }
+    if {![regexp {\(VIOLATED\)} $line]} continue
+    if {$section eq ""} { error "eco2: $file: a miss before any section: $line" }
+    if {$section eq "fanout"} {
+      if {![regexp {^(\S+)\s+(\d+)\s+(\d+)} $line -> pin limit fanout]} { error "eco2: $file: line not parsed: $line" }
+      set loads [fanout_without_diodes $pin]
+      if {$loads <= $limit} {
+        lappend aside "$pin $fanout $loads"
+        continue
+      }
+    }
+    incr count
   }
+  set stream [open $file a]
+  puts $stream "\n# fanout over the limit only with antenna diodes (pin, fanout, loads without diodes): [llength $aside]"
+  foreach entry $aside { puts $stream $entry }
+  close $stream
   return $count
 }
 

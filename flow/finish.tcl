@@ -7,7 +7,7 @@ file mkdir $final_dir
 # budgets (the register nearest the mean arrival), and holds the clock pins' transition to 0.150 ns
 # at typical. The closing ECO judges slow and fast in one session, on the flow's constraints. On
 # the first closing ECO of the leaf-cell clock structure sign-off found two misses that the flow did
-# not see (build/out/signoff_record of runs/release_1_1.rst): two clock pins at 0.164 ns at typical,
+# not see (build/out/signoff_record of runs/release_1_1_first_pass.rst): two clock pins at 0.164 ns at typical,
 # on a gate copy whose two registers lie 140 um apart (33 fF of routed wire against 23 fF on the
 # placement's estimate), and output hold at reg_ack, -0.021 ns at fast, against the reference
 # register of reg_clk, which lies behind the register port's clock gate. Each corner's judge runs

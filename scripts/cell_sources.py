@@ -54,7 +54,7 @@ NAMED = [
     ("antenna", re.compile(r"ANTENNA_\d+$")),
     ("clock_copy", re.compile(r".*\.u_cell_copy_\d+$")),
     ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
-                         r"|.*\.u_macro_clock_feed|clock_leaf_\w+|clock_late_\d+"
+                         r"|.*\.u_macro_clock_feed|clock_leaf_\w+|reg_clock_leaf_\w+|clock_late_\d+"
                          r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+|eco2_port_clk_\d+)$")),
     ("hold", re.compile(r"hold\d+$|finish_hold_\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
@@ -76,7 +76,7 @@ SOURCES = [
     ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port",
      "``repair_design`` at placement (the scan enable's own pass) and after it"),
     ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
-     "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``clock_late_N``, "
+     "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``reg_clock_leaf_*``, ``clock_late_N``, "
      "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``; ``eco2_port_clk_N``",
      "clock tree stage (leaf buffers, early-leaf buffers, branch drivers, trunk, branch delay buffers, tool's tree, "
      "net cuts, SRAM clock taps and their feeds); closing ECO (delay at the clock pins of early port registers)"),

@@ -139,6 +139,8 @@ set flow_roles {
   clock_gates_* {gate root}
   clock_split_* {net cut}
   clock_leaf_* {leaf buffer}
+  reg_clock_leaf_* {leaf buffer}
+  clock_late_* {early-leaf delay}
   *u_macro_clock_feed {SRAM tap feed}
   eco2_port_clk_* {port clock delay}
 }
