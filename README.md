@@ -25,7 +25,9 @@ applicable). `make signoff` itself exited non-zero for one listed reason: `make 
 (50.21% against 52% to 54%); every other own check passed. **The views in `views/` and the figures in
 `runs/signoff.csv` on this branch are the first pass's**, not release 1.0's. The first pass misses three targets
 (clock spread, `reg_clk` balance, utilization); a second pass of the clock tree stage and every stage after it is
-under way in the flow, and the first pass stays the record until it lands. The project's own targets that are open
+under way, and the first pass stays the record until it lands. The flow on this branch builds the second pass
+(commit b9100c8 on: at most 7 loads on nets that feed leaf cells, leaf cells on `reg_clk`, diodes not counted as
+fanout in the closing ECO); the first pass rebuilds from commit 682791b, release 1.0 from c4e89a2. The project's own targets that are open
 below are not among signoff's checks, and release 1.1 is not signed off on them.
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) still give release 1.0's clock latency and
