@@ -81,12 +81,12 @@ the east edge. The block has its own clock trees. The top level balances its tre
 delay, which is the mean clock arrival at the block's registers. The port budgets below count from that mean
 (``constraints/common.sdc`` takes as reference the register nearest the mean, ``at_mean_arrival``).
 
-Each SRAM's clock is tapped early from its branch of the ``clk`` structure by a designed advance (1.0 ns before the
-earliest register that drives the macro's inputs, at the slow corner), so that
-the macros' long input hold is met (specification, clock tree section). The advance is internal. The top level
-sees only the registers' insertion delay.
+Each SRAM's clock is tapped early from a node of its branch or of the trunk of the ``clk`` structure by a designed
+advance (1.0 ns before the earliest register that drives the macro's inputs, at the slow corner), so that the
+macros' long input hold is met (specification, clock tree section). The advance is internal. The top level sees
+only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of ``runs/closure_eco2.rst``
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.1 (``runs/release_1_1.rst``)
    :header-rows: 1
 
    * - quantity
@@ -95,32 +95,31 @@ sees only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.614
-     - 2.307
-     - 1.564
+     - 3.250
+     - 2.080
+     - 1.419
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.155, 4.827
-     - 2.025, 3.061
-     - 1.381, 2.057
+     - 3.003 to 3.472
+     - 1.905 to 2.239
+     - 1.298 to 1.543
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - 0.972
-     - 0.615
-     - 0.410
+     - 0.533 (0.508 to 0.595)
+     - 0.336 (0.317 to 0.375)
+     - 0.227 (0.213 to 0.250)
      - same, line ``reg_clk``
-   * - SRAM clock advance against each macro's registers' mean, least / mean / most (ns)
-     - 1.116 / 1.504 / 1.943
-     - 0.706 / 0.948 / 1.210
-     - 0.471 / 0.633 / 0.794
-     - same, line ``sram_advance_ns``
+   * - SRAM clock advance against each macro's earliest input register, least / mean / most (ns)
+     - 1.023 / 1.126 / 1.343
+     - 0.641 / 0.707 / 0.844
+     - 0.427 / 0.471 / 0.567
+     - same, line ``sram_advance_earliest_input_ns``
 
-The closing ECO delayed the clock of 33 early port flops by one buffer each; the rest of the tree is that of
-``runs/closure_pass.rst``. The resolved SDC
-of each mode (``build/views/shorebird_xpt_MODE.sdc``) states the arrival at the register that the port budgets take
-as reference: ``clk`` 3.444 / 2.196 / 1.490 ns and ``reg_clk`` 0.952 / 0.604 / 0.400 ns at slow / typical / fast
-(``make views-check``). The earlier tree over every sink (``runs/back_outline.rst``) spread ``clk`` from 2.615 to
-6.155 ns at slow.
+Release 1.0's ``clk`` insertion delay was 3.614 / 2.307 / 1.564 ns at slow / typical / fast, with arrivals from
+3.155 to 4.827 ns at slow (``runs/release_1_0.rst``); a top level balanced against release 1.0 moves by the
+difference. The resolved SDC of each mode (``build/views/shorebird_xpt_MODE.sdc``, committed in ``views/``) states the
+arrival at the register that the port budgets take as reference at each corner. The earlier tree over every sink
+(``runs/back_outline.rst``) spread ``clk`` from 2.615 to 6.155 ns at slow.
 
 Port budgets
 ------------
@@ -374,9 +373,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 257.9 mW (internal 212.0 mW, switching 45.9 mW, leakage 0.05 mW), of which the clock network takes 80.4 mW
-       and the macros 81.5 mW
-     - ``signoff run``, ``runs/closure_eco2.rst``, ``runs/signoff.csv`` (``power_mw`` 257.938)
+     - 243.3 mW, of which the clock network takes 65.08 mW
+     - ``signoff run --release`` of release 1.1 (``runs/release_1_1.rst``); release 1.0: 257.9 mW, of which the
+       clock network took 80.4 mW
    * - scan shift
      - not measured
      -
@@ -432,18 +431,19 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.0 is commit c4e89a2: ``make signoff`` on a clean clone with an empty ``build/`` built every stage and ran
-``signoff run signoff/shorebird_xpt.toml --release``, which ends SIGNOFF PASS (31 checks pass; frozen, levels and
-faults not applicable; ``runs/release_1_0.rst``). It is not signed off on the project's own targets that stay open
-(``signoff/pending``):
+Release 1.1 (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ends SIGNOFF PASS (31 checks
+pass, record 18 of 18, goals 3 of 3). It is not signed off on
+the project's own targets that stay open (``signoff/pending``):
 
-- Clocks: ``clk`` arrivals spread 1.671 ns at slow against the plan's 0.5 ns, mean insertion 3.614 ns against about
-  3.5 ns; 3 hold delay cells on SRAM data inputs of bank 15.
-- Global route: 229 units of overflow after the tree in the congestion report (267 in the router's layer table),
+- Utilization after routing: 50.25% against the specification's 53% (52% to 54%); release 1.1 keeps release 1.0's
+  outline, taps, keep-out, pins and LEF, which the top level has fixed, and adds no cell for utilization.
+- Global route: 221 units of overflow after the tree in the congestion report (242 in the router's layer table),
   over the macros; the detailed route ends clean.
 - Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
   Metal5.
 - Size: 92,649 synthesized cells against the specification's estimate of 34,000.
+
+Release 1.0 is commit c4e89a2 (``runs/release_1_0.rst``); it rebuilds from its commit.
 
 Open beside that list, for integration:
 

@@ -561,6 +561,42 @@ placement replaces. The flow adds the other 44,266: 16,223 for electrical repair
 for hold repair, 4,723 for the scan-enable tree, 3,633 tie cells, 1,843 for the reset trees, 1,585 antenna diodes,
 1,085 port buffers and 61 for setup repair.
 
+Release 1.0 holds 134,459 placed standard cells after routing, the core instances other than fill cells
+(``runs/release_1_0.rst``, ``doc/cell_sources.rst``). Release 1.1 keeps its RTL, outline, pins, grid and placement
+and rebuilds the clock network. The table gives both after routing.
+
+.. list-table:: Placed standard cells after routing, release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - cells
+     - release 1.0
+     - release 1.1
+   * - placed standard cells, fill cells aside
+     - 134,459
+     - 130,736
+   * - clock-tree cells
+     - 9,679
+     - 3,204
+   * - clock gates and their copies
+     - 675
+     - 5,157
+   * - hold repair cells
+     - 4,232
+     - 424
+
+The counts are queries on ``final/shorebird_xpt.odb`` (``runs/release_1_0_clock_power.rst``). The clock network is
+every instance with an output pin that carries a clock, the set of sign-off's power groups (``make clock-power``,
+``scripts/clock_power.tcl``). The clock-tree cells are the clock network less the clock gates and their copies.
+Release 1.0's count also leaves out the nine repair buffers ``wire23302`` to ``wire23310`` on the ``clk`` port net,
+which ``doc/cell_sources.rst`` counts as electrical repair: 10,363 less 675 less 9. The hold repair cells are the
+instances named ``holdN`` (release 1.0: 4,227 ``sg13g2_dlygate4sd3_1``, 2 ``sg13g2_buf_8`` and 3 ``sg13g2_buf_16``).
+The release 1.1 counts are those of its final database (``runs/release_1_1.rst``); its first pass held 130,435
+standard cells, 3,115 clock-tree cells, 5,150 gates and copies and 453 hold cells
+(``runs/release_1_1_first_pass.rst``). At the clock tree stage release 1.1 holds 127,873 instances, macros included,
+with 5,157 clock gates and copies and 381 hold delay cells, against 131,039, 675 and 3,430 for release 1.0's
+structure. Release 1.1 keeps release 1.0's outline, so its utilization after routing is 50.25% against the 53% of
+Floorplan; ``signoff/pending`` lists it (``utilization_after_routing``).
+
 Nothing was padded or cut to meet the estimate. No cell was added to reach a size, and no function was removed or
 narrowed to shrink one. The netlist is the RTL at the smallest allowed read-ahead depth. It still holds the
 read side's ``lost`` logic, which a proof shows never acts; removing it is an RTL change after the freeze. The
@@ -766,112 +802,200 @@ Clock tree
 north channel and down each south channel, and clocks each macro early by a designed skew. ``reg_clk`` has a small
 tree of its own at the east end.
 
-What the flow builds. ``flow/cts.tcl`` with ``flow/clock_structure.tcl`` (``BACK_CLOCK_STRUCTURE=trunk``, the
-default) builds ``clk`` as a designed structure, in these steps. Each step finds its objects by query: the macros by
-master, the pin edges by orientation, the band between the macro rows, the keep-out by its placement blockage.
+What the flow builds. ``flow/cts.tcl`` with ``flow/clock_structure.tcl`` (``BACK_CLOCK_STRUCTURE=leaf``, the
+default) builds ``clk`` as the designed structure of release 1.1, in these steps. Each step finds its objects by
+query: the macros by master, the pin edges by orientation, the band between the macro rows, the keep-out by its
+placement blockage, the clock gates by their GCLK pin. The runs that chose each setting are in
+``runs/clock_leaf_structure.rst`` (clock tree stage, slow corner, placement parasitics). The counts below are those
+of the clock tree stage of the release 1.1 pass in that record (``build/back/cts.log`` and ``build/back/reports/``).
 
 * It walks each clock from its port through buffers and clock gates and removes every buffer that placement left on
   a clock net (``runs/back_placed_clock_buffers.rst``), and takes A_CLK and A_BIST_CLK of the 16 macros off the
   clock net.
-* Each of the 675 clock gates moves to the centre of the registers that its gated clock drives, before any tree is
-  built (``build/back/reports/cts_gates.tsv`` lists each gate, its loads and their spread). No gate is cloned.
 * The floorplan gives 13 regions: north channel k and south channel k between the pin edges, band column k between
-  the south channels' middles (east of the keep-out for column 0), and the corner north of the keep-out. Each
-  region gets a ``sg13g2_buf_16`` branch driver: at the channel's mouth on the band for a channel, at the box's centre
-  otherwise. Every ``clk`` sink (register or clock gate) moves to the branch of the region it lies in, or the nearest
-  one.
-* The tool's clock tree synthesis builds a tree below each branch driver, below each clock gate and for ``reg_clk``
-  (``-clk_nets``, 689 roots), with ``sg13g2_buf_4`` and ``sg13g2_buf_8``, registers clustered by 8 within 60 um, levels
-  balanced and one buffer per 500 um of wire. Clock wires are routed on Metal3 to Metal5.
+  the south channels' middles (east of the keep-out for column 0), and the corner north of the keep-out.
+* Every ``clk`` register gets a leaf cell at the centre of a small cluster of registers. A gated register's leaf
+  cell is its clock gate or a copy of that gate. An ungated register's leaf cell is a leaf buffer. The registers of
+  each clock gate, and the ungated registers, are first split by the region that holds them (or the nearest one).
+  Each group is then halved along the longer side of its box, in parts that fill whole clusters, until every part
+  is within its register count and its estimated load. The estimate takes 3.0 fF for each flop clock pin
+  (``sg13g2_sdfrbpq_1``: 2.94 fF at typical) and, for the wire, a capacitance for each um of the star from the
+  cluster's centre to each pin that depends on the pin count: 0.212, 0.179, 0.151 and 0.146 fF/um for 2, 3, 4 and 5
+  pins, 0.138 fF/um for more. These are the 95th percentiles of routed wire capacitance over star length at typical
+  on the gate copies' nets of the first pass of release 1.1 (``runs/leaf_wire_load.rst``); a net of few pins detours
+  more per um of star. The first pass took 0.15 fF/um for every net, and 9 of its routed leaf nets carried over
+  30 fF.
+* A clock gate's clusters hold at most 6 registers and 30 fF (``BACK_GATE_LEAF_LOADS``, ``BACK_GATE_LEAF_FF``).
+  The gate sets this limit. ``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable and cannot be
+  upsized, and its GCLK reaches the 0.150 ns clock-pin transition limit at typical at about 35 fF. The gate moves to
+  the centre of its first cluster, and a copy (``<gate>_copy_<k>``) drives each further cluster from its centre. A
+  copy has the gate's master and its CLK, GATE and SCE nets. Every copy therefore opens in shift, and the scan
+  chains and their order do not change. ``build/back/reports/cts_gate_leaves.tsv`` lists each gate with its
+  registers and clusters.
+* The ungated registers' clusters hold at most 8 registers and 60 fF (``BACK_LEAF_LOADS``, ``BACK_LEAF_FF``). Each
+  is driven by an ``sg13g2_buf_4`` leaf buffer (``BACK_LEAF_MASTER``, ``clock_leaf_<region>_<k>``) at its centre.
+  With budgets of 30 fF for a copy and 40 fF for a leaf buffer (run leaf 2), the clock-pin transition at typical was
+  at most 0.142 ns behind a copy and 0.056 ns behind a leaf buffer, so the leaf buffers take 60 fF.
+* The stage makes 4,477 copies of the 675 clock gates and 1,715 leaf buffers (first pass: 4,471 and 1,789). Clusters cut by span alone (40 um for
+  a copy, run leaf 1) gave 6,912 copies of 2.3 registers each, because the registers of one gate lie far apart
+  (median box width plus height 177 um, ``runs/release_1_0_clock_gates.tsv``).
+* ``reg_clk`` takes the same leaf cells: the register port's clock gate and 5 copies drive its 32 gated registers,
+  and 4 leaf buffers (``reg_clock_leaf_<region>_<k>``) its 32 ungated ones. In the first pass the ``reg_clk`` tree
+  had the gate for a sink and ``-no_insertion_delay``, and its gated registers arrived up to 0.59 ns after the
+  ungated ones at slow (``runs/release_1_1_first_pass.rst``).
+* Each region gets an ``sg13g2_buf_16`` branch driver: at the channel's mouth on the band for a channel, at the
+  box's centre otherwise. Every leaf cell moves to the branch of the region that holds it, or the nearest one.
+* The tool's clock tree synthesis builds one tree below each branch driver, with the leaf cells for its sinks, and
+  the tree of ``reg_clk`` (``-clk_nets``, 14 roots: 13 branches and ``reg_clk``). The copies' gated nets are leaf
+  nets and get no tree. Every register therefore lies one leaf cell below its branch's tree,
+  gated or not. The arguments are ``-root_buf sg13g2_buf_16``, ``-buf_list {sg13g2_buf_4 sg13g2_buf_8}``,
+  ``-tree_buf sg13g2_buf_8``, ``-sink_clustering_enable`` with 7 sinks within 150 um (``BACK_LEAF_FEED_LOADS``) and an
+  ``sg13g2_buf_4`` sink buffer, ``-distance_between_buffers 500``, ``-repair_clock_nets``, ``-apply_ndr none``, ``-dont_use_dummy_load``
+  and ``-no_insertion_delay``. Every sink is a leaf cell of about 4 to 5 fF at its clock input, so the tree needs
+  neither dummy loads (release 1.0's took 4.40 mW, ``runs/release_1_0_clock_power.rst``) nor the sinks' insertion
+  delays. ``sg13g2_buf_4`` sink buffers instead of ``sg13g2_buf_8`` took the clock network from 69.284 mW to
+  64.371 mW (runs leaf 6 and leaf 7). An ``sg13g2_buf_8`` root saved 2.2 mW more but raised the mean arrival by
+  0.124 ns and the spread to 0.495 ns (run leaf 7b), so it is not used. Clock wires are routed on Metal3 to Metal5.
 * A trunk of ``sg13g2_buf_16`` runs from a root buffer at the ``clk`` pin west along the band's middle (y = 1,252.19
   um) to the middle of the branch drivers' span, and from there west and east, one buffer per 600 um at most
   (``BACK_TRUNK_STEP``): 8 buffers and 5 nodes. Each branch driver hangs on the trunk node nearest it in x, so that
   the branches are balanced by construction to within the trunk's east-west spread.
+* The tree builder's repair of long clock wires buffers the port net while that net still runs across the die to
+  the branch drivers. Once the trunk feeds the branch drivers, those buffers drive nothing. Every buffer below the
+  port net whose output reaches no load is removed with its output net. The release 1.1 pass removes 9. Release
+  1.0 kept 9 such ``sg13g2_buf_16``, which took 0.37 mW (``runs/release_1_0_clock_power.rst``).
 * It cuts the clock nets that break the fanout or transition limits, as described below.
-* Delay buffers (``sg13g2_buf_2``) ahead of each branch driver balance the branches' mean register arrival: one
-  buffer on each early branch, then as many as its deficit over the measured delay of one buffer, then a third pass.
-* It hangs each macro's clock pins on a tap buffer fed from its own branch, as described under SRAM clock advance.
+* Delay buffers (``sg13g2_buf_2``) ahead of each branch driver balance the branches' mean register arrival to
+  within 0.04 ns (``BACK_BRANCH_TOLERANCE``): one buffer on each early branch, then as many as its deficit over the
+  measured delay of one buffer, then a third pass.
+* It hangs each macro's clock pins on a tap buffer, driven by a feed buffer at a node of the macro's branch or of
+  the trunk, as described under SRAM clock advance.
+* The feed buffers load their nodes, so the branches are balanced a second time, to within 0.06 ns
+  (``BACK_BRANCH_TOLERANCE_AGAIN``). That is about half a delay buffer, so the target does not rise with each pass.
+* The tool's tree reaches a few leaf cells through fewer buffers than the rest. Each leaf cell whose registers'
+  mean arrival lies more than 0.12 ns (``BACK_EARLY_LEAF``) before the mean of all ``clk`` registers gets an
+  ``sg13g2_buf_2`` ahead of its clock input (``clock_late_<n>``, ``build/back/reports/cts_early_leaves.txt``). Run
+  leaf 7 had no such buffers, and 43 of its 25,708 registers came more than 0.15 ns before the mean. The release
+  1.1 pass delays 57 leaf cells (first pass: 12).
+* Three passes correct the SRAM taps with the tap delay measured on each macro.
 * It repairs timing and hold with margins of 0.1 ns for setup and 0.06 ns for hold. Legalization may move a new
-  cell up to 600 um in x and in y.
+  cell up to 600 um in x and in y. In the release 1.1 pass the repair adds 381 hold delay cells (first pass: 361), where
+  release 1.0's clock tree stage added 3,430. It ends with setup +0.042 ns at slow and hold +0.065 / +0.059 ns at slow
+  / fast on placement parasitics (``build/back/reports/cts_timing.txt``).
+
+Release 1.0's structure. ``BACK_CLOCK_STRUCTURE=trunk`` builds the structure of release 1.0
+(``runs/closure_eco2.rst``). Each of the 675 clock gates moves to the centre of its registers and is not copied.
+The tool builds a tree below each branch driver and below each clock gate (689 roots), with ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, registers clustered by 8 within 60 um, dummy loads and balanced levels. The trunk, the net cuts
+(222 nets with 564 buffers), one balance of the branches (69 delay buffers) and SRAM taps hung directly on nodes of
+their own branch follow. After routing and the closing ECO its ``clk`` arrivals are 3.155 / 3.614 / 4.827 ns (min /
+mean / max) at slow, a spread of 1.671 ns (``make clock-final``). The ungated flops alone spread 0.464 ns. The flops
+behind clock gates spread 1.625 ns and arrive 0.378 ns later on average, because each gate roots a tree that the
+tool does not balance against its branch (``runs/closure_eco2_clock_groups.rst``). ``BACK_GATE_ADVANCE`` and
+``BACK_GATE_CLONE_REACH`` add the gate roots and gate copies of two further attempts on that structure
+(``runs/clock_gate_roots.rst``). At the clock tree stage the better of them spread 0.865 ns with a mean of
+4.126 ns. Both settings are off by default.
 
 ``BACK_CLOCK_STRUCTURE=tool`` builds one tree over every sink instead, as every run before
 ``runs/closure_pass.rst`` did. After routing that tree's ``clk`` arrivals spread from 2.615 to 6.155 ns at slow,
 and one clock gate stood 400 um from the first buffer of its tree, so that it drove 531 fF (``runs/back_outline.rst``).
 
 Clock nets over the limits. The Liberty's fanout limit of 8 holds on clock nets too. Sign-off allows 0.150 ns of
-transition at a clock pin at the typical corner. The tree builder gave gated trees of 60 to 72 registers a root
-buffer that drives 16 loads, and left leaf nets whose registers lie 550 to 1,080 um from their driver
-(``runs/back_clock_split.rst``). The flow therefore cuts every clock net with more than 8 loads, and every net that
-reaches a clock pin more than 250 um from its driver (``BACK_CLOCK_REACH``, Manhattan distance between cell centres).
-The net's loads are cut by location into groups of at most 8 loads that span at most 250 um (width plus height).
-Each group gets a ``sg13g2_buf_8`` at its centre, so every load of the net stays one stage deep. A net that still
-drives more than 8 group buffers is cut again by fanout alone. In the pass of ``runs/closure_pass.rst`` 222 nets
-were cut with 564 buffers.
+transition at a clock pin at the typical corner. The flow cuts every clock net with more than 8 loads, and every
+net that reaches a clock pin more than 250 um from its driver (``BACK_CLOCK_REACH``, Manhattan distance between cell
+centres). The net's loads are cut by location into groups of at most 8 loads that span at most 250 um (width plus
+height). Each group gets a ``sg13g2_buf_8`` at its centre, so every load of the net stays one stage deep. A net that
+still drives more than 8 group buffers is cut again by fanout alone. In release 1.0 the tree builder left gated
+trees of 60 to 72 registers with a root buffer that drives 16 loads, and leaf nets whose registers lie 550 to
+1,080 um from their driver (``runs/back_clock_split.rst``), and 222 nets were cut with 564 buffers
+(``runs/closure_pass.rst``). Leaf clusters hold at most 8 registers within their load budget. A net that feeds
+leaf cells is cut at 7 loads instead of 8 (``BACK_LEAF_FEED_LOADS``), so that a gate copy that the finish adds after
+routing hangs on the net of the copy that it splits, at the same delay, within the fanout limit. In the first pass
+those nets drove 8 loads, and the finish hung two copies on upper tree nets, which came 0.32 to 0.37 ns early
+(``runs/release_1_1_first_pass.rst``). The second pass cuts 6 nets with 12 buffers (first pass: 3 with 6).
 
 Branch balance. The table gives the branches' mean register arrival at the slow corner, on placement parasitics,
-before and after the delay buffers (``build/back/reports/cts_branches.tsv`` of ``runs/closure_pass.rst``; one
-delay buffer adds 0.111 ns there).
+at the clock tree stage of the release 1.1 pass: before the first balance, after it, after the SRAM taps and
+their feed buffers, and after the second balance (``build/back/reports/cts_branches.tsv`` and
+``cts_branches_taps.tsv``).
 
-.. list-table:: Branches of ``clk``, ``runs/closure_pass.rst``, slow corner, placement parasitics
+.. list-table:: Branches of ``clk``, release 1.1 second pass, clock tree stage, slow corner, placement parasitics
    :header-rows: 1
 
    * - branch
      - registers
      - mean before (ns)
-     - delay buffers
+     - delay buffers, first balance
+     - mean after (ns)
+     - mean after the taps (ns)
+     - delay buffers, second balance
      - mean after (ns)
    * - north channels 0 to 3
-     - 1,380 / 1,467 / 1,516 / 1,443
-     - 2.952 / 2.592 / 3.042 / 3.414
-     - 6 / 10 / 6 / 3
-     - 3.618 / 3.663 / 3.649 / 3.683
+     - 1,279 / 1,418 / 1,427 / 1,324
+     - 2.766 / 2.396 / 2.793 / 2.975
+     - 4 / 8 / 4 / 2
+     - 3.183 / 3.254 / 3.207 / 3.189
+     - 3.286 / 3.358 / 3.325 / 3.232
+     - 1 / 1 / 1 / 2
+     - 3.391 / 3.464 / 3.448 / 3.450
    * - south channels 0 to 3
-     - 1,585 / 2,115 / 2,072 / 1,949
-     - 3.166 / 3.123 / 2.834 / 3.618
-     - 4 / 5 / 8 / 1
-     - 3.594 / 3.620 / 3.667 / 3.686
+     - 1,565 / 2,220 / 1,981 / 1,931
+     - 3.016 / 2.923 / 2.970 / 3.228
+     - 2 / 3 / 3 / 0
+     - 3.238 / 3.217 / 3.275 / 3.201
+     - 3.266 / 3.302 / 3.342 / 3.243
+     - 2 / 1 / 1 / 2
+     - 3.467 / 3.407 / 3.444 / 3.485
    * - band columns 0 to 3
-     - 1,284 / 3,323 / 3,349 / 3,261
-     - 3.023 / 2.900 / 2.910 / 3.344
-     - 6 / 7 / 6 / 3
-     - 3.661 / 3.638 / 3.649 / 3.651
+     - 1,337 / 3,368 / 3,487 / 3,386
+     - 2.879 / 2.766 / 2.809 / 3.053
+     - 3 / 4 / 4 / 1
+     - 3.208 / 3.196 / 3.253 / 3.190
+     - 3.236 / 3.201 / 3.278 / 3.236
+     - 2 / 2 / 2 / 2
+     - 3.448 / 3.405 / 3.483 / 3.438
    * - corner
-     - 964
-     - 3.249
-     - 4
-     - 3.660
+     - 985
+     - 3.007
+     - 2
+     - 3.212
+     - 3.238
+     - 2
+     - 3.439
 
-The branches' means before balancing differ by up to 1.03 ns. The trunk adds up to about 0.4 ns of that; the rest
-is the depth of the tool's tree below each branch driver. After balancing they lie within 0.092 ns.
+The branches' means before balancing differ by up to 0.832 ns, from the trunk's east-west spread and the depth of
+the tool's tree below each branch driver. The first balance brings them within 0.092 ns with 40 delay buffers. The
+feed buffers spread them to 0.157 ns, and the second balance brings them within 0.094 ns with 21 more. One delay
+buffer adds 0.115 ns in the first balance and 0.106 ns in the second (first pass: 0.976 ns before, 45 and 18 delay
+buffers).
 
-Measured tree. ``scripts/clock_report.tcl`` (one session a corner) gives the arrivals at the registers. After the
-tree stage of ``runs/closure_pass.rst``, on placement parasitics at slow: ``clk`` 3.324 / 3.803 / 4.977 ns (min /
-mean / max) at 25,708 flops, ``reg_clk`` 0.881 / 0.938 / 0.994 ns, port registers -0.414 / +0.233 ns from the mean,
-the largest clock-net fanout 8, the slowest clock pin 0.106 ns (``build/back/reports/clock_slow.txt``). On the
-routed and extracted layout of that pass (``make clock-final``, ``build/back/reports/clock_final_*.txt``): ``clk``
-3.049 / 3.613 / 4.825 ns at slow, 1.969 / 2.306 / 3.028 ns at typical and 1.355 / 1.564 / 2.011 ns at fast; ``reg_clk``
-mean 0.972 / 0.615 / 0.410 ns; port registers -0.550 / +0.250 ns from the mean at slow; the slowest clock pin
-0.118 ns at slow, none over 0.150 ns; the largest clock-net fanout 8.
+Measured tree. ``scripts/clock_report.tcl`` (one session a corner) gives the arrivals at the registers. At the clock
+tree stage of the release 1.1 second pass, after the stage's repair, on placement parasitics at slow: ``clk`` 3.272
+/ 3.436 / 3.619 ns (min / mean / max), a spread of 0.347 ns; ``reg_clk`` 0.563 / 0.592 / 0.659 ns; port registers
+0.162 ns below and 0.104 ns above the mean (``make clock-tree``, ``runs/release_1_1.rst``). The first pass spread
+0.337 ns with a mean of 3.419 ns there (``runs/clock_leaf_structure.rst``).
+Release 1.0's structure spreads 1.653 ns with a mean of 3.803 ns at the same stage. On the routed and extracted
+layout of release 1.1 (``make clock-final``, ``build/back/reports/clock_final_*.txt``): ``clk`` 3.003 / 3.250 /
+3.472 ns (min / mean / max) at slow, 1.905 / 2.080 / 2.239 ns at typical and 1.298 / 1.419 / 1.543 ns at fast;
+``reg_clk`` 0.508 / 0.533 / 0.595 ns at slow; port registers 0.242 ns below and 0.146 ns above the mean at slow; the
+slowest clock pin 0.217 ns at slow and 0.136 ns at typical; the largest clock-net fanout 10 on two trunk nets, of
+which 5 and 6 are cells and the rest antenna diodes. Before the finish delayed one early leaf buffer of branch
+``south_0`` (below), ``clk`` spread 0.522 ns at slow (2.950 to 3.472 ns, ``runs/release_1_1.rst``).
 
-Port registers. Sign-off allows port registers 0.5 ns from the mean arrival with macros. The closing ECO
-(``flow/eco2.tcl``) puts one ``sg13g2_buf_2`` at the clock pin of each port flop that arrives more than 0.35 ns
-before the mean at slow in the flow's extraction, which reads some of them up to 0.147 ns later than sign-off's. In
-``runs/closure_eco2.rst`` it delayed 33 flops by about 0.12 ns each. After it: ``clk`` 3.155 / 3.614 / 4.827 ns at
-slow, 2.025 / 2.307 / 3.061 ns at typical and 1.381 / 1.564 / 2.057 ns at fast; port registers -0.443 / +0.252 ns
-from the mean at slow (``make clock-final``); sign-off's port skew 0.422 ns at slow.
+Early leaf cells after routing. The clock tree stage balances on placement parasitics. After routing, the finish
+(``flow/finish.tcl``) judges the closing ECO's database at slow on its own extraction: a leaf cell whose registers
+arrive more than 0.47 ns (``BACK_FINISH_CLOCK_SPREAD``) before the latest ``clk`` register gets an ``sg13g2_buf_2``
+(``finish_late_<n>``) ahead of its clock input, on the same net, where the paths that its registers launch keep
+0.15 ns of setup slack at slow and the paths that they capture keep 0.08 ns of hold slack at fast. In release 1.1
+it delays one leaf buffer (``clock_leaf_south_0_85``, 8 registers at 2.950 ns; setup 3.299 ns, hold 0.198 ns at
+fast).
 
-Targets and what limits them. The plan asks for an arrival spread of at most 0.5 ns at the registers at slow and
-an insertion delay of at most about 3.5 ns. The structure balances the branches' means to 0.09 ns, but the spread
-inside a branch remains: registers behind a clock gate come later than the ungated registers of the same branch by
-the gate's delay and the depth of the gate's own tree, which the tool builds and does not balance against the
-branch (with ``-clk_nets`` it balances no separately listed nets, ``signoff help closing``). The spread of 1.777 ns
-and the mean insertion of 3.613 ns after routing (1.653 ns and 3.803 ns on placement parasitics) miss both targets,
-and one port register lay 0.524 ns below the mean at slow against sign-off's 0.5 ns, which the closing ECO mended
-(above). This is the first attempt with a designed structure; the earlier tree over every sink spread 3.540 ns
-after routing.
-
-Port budgets count from the mean arrival. The latest ``clk`` port registers lie 0.487 ns above the mean at the slow
-corner, 13 ps inside the 0.500 ns that sign-off allows with macros (``runs/back_clock_split.rst``).
+Port registers. Sign-off allows port registers 0.5 ns from the mean arrival with macros. Port budgets count from the
+mean arrival. The closing ECO (``flow/eco2.tcl``) puts one ``sg13g2_buf_2`` at the clock pin of each port flop that
+arrives more than 0.35 ns before the mean at slow in the flow's extraction, which reads some of them up to 0.147 ns
+later than sign-off's. In release 1.0 it delayed 33 flops by about 0.12 ns each, and sign-off's port skew was
+0.422 ns at slow (``runs/closure_eco2.rst``). In release 1.1 it delays no flop, and sign-off's port skew is
+0.231 ns at slow.
 
 SRAM clock advance. The macro's input hold is long. At the slow corner its Liberty asks 1.06 ns at A_DIN and 0.87 ns
 at A_ADDR, at a clock transition of 0.029 ns and a data transition of 0.008 ns. With 0.008 ns on both, A_ADDR asks
@@ -883,22 +1007,42 @@ early by an advance a. The hold check at a macro input passes when::
 
 where 0.95 is the early derate and 0.05 ns the hold uncertainty. So a must be at least t_hold - 0.95 t_CQ + 0.05 ns,
 before wire. The 5% derate of the clock paths that a macro and its registers do not share takes up to 0.1 ns more at
-the slow corner (5% of up to 2 ns). We set the advance at 0.8 ns at the slow corner (``BACK_SRAM_ADVANCE``).
+the slow corner (5% of up to 2 ns). The taps land within about 0.2 ns of their target on placement parasitics. The
+flow therefore aims each macro's clock pins 1.0 ns before the earliest register that drives its inputs at slow
+(``BACK_SRAM_ADVANCE``): 0.70 ns for A_DIN, 0.1 ns for the derate and 0.2 ns for the landing.
 
 How the flow sets it. After the trunk is built and the branches are balanced, ``flow/cts.tcl`` finds for each macro
 the registers that drive its inputs and their earliest clock arrival at the slow corner. It hangs A_CLK and
-A_BIST_CLK on a ``sg13g2_buf_8`` beside the macro's clock pin. The buffer is fed from a node of the macro's own
-branch (the branch of the region that holds the clock pin): the branch driver, the delay and trunk buffers upstream
-of it, or a buffer of the branch's tree whose net drives no register. Only nodes within 800 um of the clock pin
-count (``BACK_TAP_REACH``): a tap on a trunk node across the die drove 3 mm of wire and came 0.3 to 0.7 ns later than
-its target in the first run of the structure. Of those nodes, and of those whose net drives fewer than 8 loads, the
-one whose arrival, plus the buffer's delay and 0.4 ns per millimetre of wire, comes closest to the earliest register
-less 1.0 ns (``BACK_SRAM_ADVANCE``) is taken. The target allows about 0.2 ns over the least advance for A_DIN at slow
-(0.70 ns), since the taps came within 0.2 ns of their targets on placement parasitics. Three passes replace the
-estimated buffer delay by the one measured on each macro. A_BIST_CLK shares the buffer, so the BIST inputs get the
-same advance. The node is chosen at the slow corner, and the advance shrinks with the tree's delays at the other
-corners. ``build/back/reports/cts_sram_taps.tsv`` gives each macro's node, its advance on the mean of its 155
-registers and on the earliest register that drives its inputs.
+A_BIST_CLK on an ``sg13g2_buf_8`` tap beside the macro's clock pin. A feed buffer beside the chosen node drives the
+wire to the tap: an ``sg13g2_buf_16`` on a trunk node, an ``sg13g2_buf_8`` on a node of the branch. The tap's wire
+therefore loads the feed buffer and not the branch. In run leaf 2, taps hung directly on the branches'
+``sg13g2_buf_2`` delay buffers drove up to 800 um of wire, and branch ``south_0`` came 0.49 ns later than at its
+balance.
+
+* The candidates are the nodes of the macro's own branch (the branch of the region nearest its clock pin) and every
+  trunk node. A branch's nodes are its driver, the delay and trunk buffers upstream of it, and the buffers of its
+  tree that do not drive registers. In run leaf 4 the first delay buffer of bank 2's branch landed its pin 0.25 ns
+  late. A trunk node 1,066 um away came in time (``flow/cts.tcl``).
+* Only nodes within 1,200 um of the clock pin (``BACK_TAP_REACH``) count, and only while their net drives fewer than
+  8 loads, or fewer than 7 on a net that feeds leaf cells.
+* The predicted pin arrival is the node's arrival, plus the tap's delay (0.25 ns before it is measured), plus
+  0.25 ns a millimetre of wire from the node to the tap. With 0.4 ns a millimetre (run leaf 6) the trunk nodes
+  1,000 um away were rejected, and banks 2, 3, 12 and 13 stayed late.
+* The node whose predicted arrival comes closest to the target is taken, and of two nodes alike the nearer. The
+  advance is a floor, so a node that would land the pin later than its target is taken only when no other is left.
+* After the second balance and the early-leaf buffers, three passes replace the estimated tap delay by the one
+  measured on each macro, and set each macro's target again from its earliest input register as it now arrives. A
+  tap that moves to another node takes a feed buffer of that node's size.
+
+A_BIST_CLK shares the tap, so the BIST inputs get the same advance. The node is chosen at the slow corner, and the
+advance shrinks with the tree's delays at the other corners. ``build/back/reports/cts_sram_taps.tsv`` gives each
+macro's node, its advance on the mean of its 155 registers and on the earliest register that drives its inputs. In
+the release 1.1 pass six taps hang on trunk nodes and ten on delay buffers of their own branch. Their advance on
+the earliest input register is 0.962 to 1.238 ns at slow on placement parasitics (``runs/clock_leaf_structure.rst``).
+
+Release 1.0's taps (``BACK_CLOCK_STRUCTURE=trunk``) hang directly on a node of their own branch within 800 um, with
+0.4 ns a millimetre of wire and no preference for early nodes. There each tap sat on a delay buffer of its branch,
+with an advance of 0.45 to 1.25 ns on the earliest register that drives its inputs (``runs/closure_pass.rst``).
 
 Read path. A read leaves A_DOUT 6.31 to 6.73 ns after the macro clock at the slow corner (the Liberty's range over
 input transition and load). It is registered in the read-data register next to the macro's pins, with no logic
@@ -951,10 +1095,15 @@ A_ADDR, so at the slow corner about 6.26 ns remains for logic and wire after the
      - 0.50
      - 0.32
      - 0.21
-   * - advance on the mean of each macro's registers, routed, ``runs/closure_pass.rst``, least / mean / most (ns)
+   * - advance on the mean of each macro's registers, routed, release 1.0's structure (``runs/closure_pass.rst``),
+       least / mean / most (ns)
      - 1.115 / 1.503 / 1.943
      - 0.705 / 0.948 / 1.210
      - 0.471 / 0.633 / 0.794
+   * - advance on each macro's earliest input register, routed, release 1.1, least / mean / most (ns)
+     - 1.023 / 1.126 / 1.343
+     - 0.641 / 0.707 / 0.844
+     - 0.427 / 0.471 / 0.567
    * - A_DOUT clock-to-output t_CO, Liberty (ns)
      - 6.31 to 6.73
      - 3.77 to 4.03
@@ -967,36 +1116,82 @@ A_ADDR, so at the slow corner about 6.26 ns remains for logic and wire after the
      - 0.68
      - 3.65
      - 5.35
-   * - read path slack with the mean measured advance (ns)
+   * - read path slack with the mean measured advance of release 1.0's structure (ns)
      - 1.46
      - 4.15
      - 5.69
 
 The Liberty figures are the macro's own views at the three corners. Its fast view is characterized at -55 C, and the
 standard cells' at -40 C. The least advance and the read path slack are computed from these figures, not timed. The
-routed advance comes from ``make clock-final`` on the extracted layout of ``runs/closure_pass.rst``, against the mean
-of each macro's 155 registers. On that mean every macro's advance is above the least advance for A_DIN at every
-corner. Against the earliest register that drives a macro's inputs the advance is smaller by the spread inside the
-branch: hold repair put 3 delay cells on A_DIN[51], A_DIN[56] and A_DIN[57] of bank 15, whose tap was 0.45 ns early
-against its earliest register on placement estimates. The plan's target, SRAM input hold met at every corner by the
-advance alone, is therefore missed at those three pins (``signoff/pending``, ``sram_input_delay_cells``).
+routed advance on the mean comes from ``make clock-final`` on the extracted layout of ``runs/closure_pass.rst``,
+against the mean of each macro's 155 registers. On that mean every macro's advance is above the least advance for
+A_DIN at every corner. Against the earliest register that drives a macro's inputs the advance is smaller by the
+spread of those registers. In release 1.0, hold repair put 3 delay cells on A_DIN[51], A_DIN[56] and A_DIN[57] of
+bank 15, whose tap was 0.45 ns early against its earliest register on placement estimates (``runs/closure_pass.rst``,
+``runs/release_1_0.rst``, ``signoff/pending``, ``sram_input_delay_cells``). At the clock tree stage of the release 1.1
+pass no delay cell drives a macro pin (``runs/clock_leaf_structure.rst``). On the routed layout of
+release 1.1, no delay cell drives a macro input pin (the same query on ``final/shorebird_xpt.odb``).
 
-``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree as a root of its own. Its 64 flops stand
-beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935 to 1.012 ns at slow after routing
-(``build/back/reports/clock_final_slow.txt`` of ``runs/closure_pass.rst``).
+``reg_clk``. The same clock tree synthesis run builds the ``reg_clk`` tree as a root of its own, with the arguments
+above. Its 64 flops stand beside the ``reg_*`` pins at the band's east end, so the tree stays local: 0.935 to
+1.012 ns at slow after routing in release 1.0 (``runs/release_1_0_clock_final_slow.txt``). Release 1.1 gives
+``reg_clk`` the leaf cells of ``clk``: 0.508 to 0.595 ns at slow after routing.
 
-Open. The structure's spread inside a branch (registers behind clock gates against ungated ones) is not balanced:
-``clk`` spreads 1.671 ns at slow after the closing ECO against the plan's 0.5 ns, and the mean insertion is 3.614 ns
-against about 3.5 ns (``runs/closure_eco2.rst``). The ungated flops alone spread 0.464 ns; the flops behind clock
-gates spread 1.625 ns and arrive 0.378 ns later on average (``runs/closure_eco2_clock_groups.rst``). Two further
-attempts act on that cause and were judged at the clock tree stage on placement parasitics (``runs/clock_gate_roots.rst``;
-the flow holds them behind ``BACK_GATE_ADVANCE`` and ``BACK_GATE_CLONE_REACH``, off by default). Attempt 2 gives each
-branch's clock gates roots of their own, balances the branches on their ungated registers with 0.45 ns of headroom,
-and moves each root up its branch's delay buffers until its registers meet the branch's ungated mean. Attempt 3 adds
-a copy of each clock gate for each further cluster of its registers more than 250 um apart (498 copies of 209
-gates). At the clock tree stage attempt 3 spreads 0.865 ns with a mean of 4.126 ns, against 1.653 ns and 3.803 ns
-for attempt 1 at the same stage. Both targets stay missed: the branches and the roots move in steps of one delay
-buffer (0.13 ns), and the roots' headroom lifts the insertion.
+Targets. The clock of release 1.1 is held to these targets. The locked limits of sign-off do not change.
+
+* The ``clk`` arrivals at all registers spread at most 0.5 ns, and their mean insertion is at most 3.5 ns, at slow
+  on the routed and extracted layout. Both are measured by ``make clock-final`` on late arrivals with the 1.05
+  derate, the basis of release 1.0's figures. Sign-off's own clock figures leave the derate out and read about 5%
+  lower (a mean of 3.442 ns against 3.614 ns in release 1.0, ``runs/release_1_0.rst``), so no sign-off goal is set
+  on them.
+* Each macro meets the hold inequality above at every corner, on its earliest input register, by the advance
+  alone. No delay cell drives an SRAM net.
+* The clock network takes at most 68 mW: sign-off's ``clock_power_mw``, typical corner, workload activity. That is
+  15% under release 1.0's 80.4 mW (``runs/release_1_0_clock_power.rst``). A goal in ``signoff/shorebird_xpt.toml``
+  holds it.
+* The block holds fewer placed standard cells than release 1.0's 134,459. The clock-tree and hold cells are
+  reported against release 1.0's 9,679 and 4,232 (see Size).
+
+.. list-table:: Clock targets of release 1.1
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0, routed
+     - release 1.1, clock tree stage
+     - release 1.1, routed
+   * - ``clk`` spread at slow, ``make clock-final`` (ns)
+     - at most 0.5
+     - 1.671
+     - 0.347
+     - 0.469
+   * - ``clk`` mean insertion at slow, ``make clock-final`` (ns)
+     - at most 3.5
+     - 3.614
+     - 3.436
+     - 3.250
+   * - delay cells on SRAM nets
+     - none
+     - 3 (bank 15)
+     - none
+     - none
+   * - clock network power, typical, workload (mW)
+     - at most 68
+     - 80.4
+     - 64.41 (clock-only estimate)
+     - 65.08
+   * - placed standard cells
+     - fewer than 134,459
+     - 134,459
+     - 127,857
+     - 130,736
+
+The clock tree stage figures are those of release 1.1's second pass (``runs/release_1_1.rst``), on placement
+parasitics, where release 1.0's structure gives 1.653 ns, 3.803 ns and 79.943 mW at the same stage and the first
+pass gave 0.337 ns, 3.419 ns and 62.573 mW (``runs/clock_leaf_structure.rst``). The cell count there is the stage's
+127,873 instances less the 16 macros (release 1.0's structure: 131,039 instances). The routed figures are those of
+release 1.1's final database; the first pass routed spread 0.583 ns with a mean of 3.243 ns
+(``runs/release_1_1_first_pass.rst``).
 
 Power grid
 ----------

@@ -15,6 +15,43 @@ file mkdir $final_dir
 # extraction, and writes what it finds; this session then edits, places and routes the fixes.
 set clock_slew_guard [setting BACK_FINISH_CLOCK_SLEW 0.140]
 set output_hold_guard [setting BACK_FINISH_OUTPUT_HOLD 0.02]
+# EARLY LEAF CELLS AFTER ROUTING
+# The clock tree stage delays leaf cells that come early on placement parasitics. After routing the
+# second pass of release 1.1 spread clk 0.522 ns at slow (make clock-final): one leaf buffer of
+# branch south_0 drove 8 registers at 2.950 ns, 0.30 ns before the mean of 3.250 ns, and the next
+# registers came at 3.003 ns. At slow, a leaf cell whose registers arrive more than
+# BACK_FINISH_CLOCK_SPREAD before the latest clk register gets an sg13g2_buf_2 ahead of its clock
+# input, in place of its input on the same net, so no net gains a load. It is delayed only where the
+# paths that its registers launch keep BACK_FINISH_LEAF_SETUP of setup slack at slow and the paths
+# that they capture keep BACK_FINISH_LEAF_HOLD of hold slack at fast, since the buffer moves both.
+set leaf_spread_guard [setting BACK_FINISH_CLOCK_SPREAD 0.47]
+set leaf_setup_guard [setting BACK_FINISH_LEAF_SETUP 0.15]
+set leaf_hold_guard [setting BACK_FINISH_LEAF_HOLD 0.08]
+# The clk registers, each with the database name of the leaf cell that drives its clock pin.
+proc clk_register_leaves {} {
+  set result {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks name] ne "clk"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set leaf [[$iterm getInst] getName] } }
+    if {$leaf eq ""} { error "finish: [get_full_name $pin] has no clock driver" }
+    lappend result [list $pin $cell $leaf]
+  }
+  if {[llength $result] == 0} { error "finish: no clk register found" }
+  return $result
+}
+proc numeric_min {values} {
+  set best ""
+  foreach value $values {
+    if {![string is double -strict $value] || abs($value) > 1e6} continue
+    if {$best eq "" || $value < $best} { set best $value }
+  }
+  return $best
+}
 if {[setting FINISH_JUDGE ""] ne ""} {
   set corner $::env(FINISH_JUDGE)
   read_liberty $cell_libs($corner)
@@ -32,6 +69,53 @@ if {[setting FINISH_JUDGE ""] ne ""} {
       set slew [get_property $pin slew_max]
       if {$slew > $clock_slew_guard} { puts $stream [format "clock_pin %s %.4f" [get_full_name $pin] $slew] }
     }
+  } elseif {$corner eq "slow"} {
+    # Early leaf cells, each with its registers' earliest arrival and the least setup slack of the
+    # paths that they launch.
+    set registers [clk_register_leaves]
+    set latest 0.0
+    foreach entry $registers {
+      lassign $entry pin cell leaf
+      set arrival [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      if {![info exists earliest($leaf)] || $arrival < $earliest($leaf)} { set earliest($leaf) $arrival }
+      lappend cells_of($leaf) $cell
+    }
+    foreach leaf [lsort [array names earliest]] {
+      if {$earliest($leaf) >= $latest - $leaf_spread_guard} continue
+      set slacks {}
+      foreach cell $cells_of($leaf) {
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] { lappend slacks [get_property $out slack_max] }
+      }
+      set slack [numeric_min $slacks]
+      if {$slack eq ""} { set slack 1e3 }
+      puts $stream [format "early_leaf %s %.4f %.4f %.4f" $leaf $earliest($leaf) $latest $slack]
+    }
+  } elseif {$corner eq "fast" && [info exists ::env(FINISH_EARLY)]} {
+    # The least hold slack at the data pins of each early leaf cell's registers.
+    set early {}
+    set stream_in [open $::env(FINISH_EARLY)]
+    foreach line [split [string trim [read $stream_in]] "\n"] {
+      if {[regexp {^early_leaf (\S+) } $line -> leaf]} { lappend early $leaf }
+    }
+    close $stream_in
+    foreach entry [clk_register_leaves] {
+      lassign $entry pin cell leaf
+      if {[lsearch -exact $early $leaf] < 0} continue
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input is_clock]} continue
+        lappend hold_of($leaf) [get_property $input slack_min]
+      }
+    }
+    foreach leaf $early {
+      set slack [expr {[info exists hold_of($leaf)] ? [numeric_min $hold_of($leaf)] : ""}]
+      if {$slack eq ""} { set slack 1e3 }
+      puts $stream [format "leaf_hold %s %.4f" $leaf $slack]
+    }
+    foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $output_hold_guard] {
+      puts $stream [format "output %s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
   } else {
     foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $output_hold_guard] {
@@ -42,19 +126,39 @@ if {[setting FINISH_JUDGE ""] ne ""} {
   exit
 }
 set judged {}
-foreach corner {typ fast} spef [extract_in_own_session $back_dir/eco2.odb $back_dir/finish {typ fast}] {
+set early_leaves {}
+foreach corner {slow typ fast} spef [extract_in_own_session $back_dir/eco2.odb $back_dir/finish {slow typ fast}] {
   set found $back_dir/reports/finish_found_$corner.txt
-  exec env FINISH_JUDGE=$corner FINISH_SPEF=$spef FINISH_FOUND=$found BACK_DIR=$back_dir BACK_THREADS=[setting BACK_THREADS 4] \
+  exec env FINISH_JUDGE=$corner FINISH_SPEF=$spef FINISH_FOUND=$found FINISH_EARLY=$back_dir/reports/finish_found_slow.txt \
+    BACK_DIR=$back_dir BACK_THREADS=[setting BACK_THREADS 4] \
     openroad -no_init -exit -log $back_dir/finish_judge_$corner.log [info script] >@ stdout 2>@ stderr
   set stream [open $found]
   foreach line [split [string trim [read $stream]] "\n"] {
     if {$line eq ""} continue
+    if {[regexp {^early_leaf (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.e+]+)$} $line -> leaf time latest setup]} {
+      set leaf_early($leaf) [list $time $latest $setup]
+      continue
+    }
+    if {[regexp {^leaf_hold (\S+) (-?[\d.e+]+)$} $line -> leaf hold]} {
+      set leaf_hold($leaf) $hold
+      continue
+    }
     if {![regexp {^(clock_pin|output) (\S+) (-?[\d.]+)$} $line -> kind name value]} {
       error "finish: $found: line not parsed: $line"
     }
     lappend judged [list $kind $name $value]
   }
   close $stream
+}
+foreach leaf [lsort [array names leaf_early]] {
+  lassign $leaf_early($leaf) time latest setup
+  if {![info exists leaf_hold($leaf)]} { error "finish: early leaf $leaf has no hold figure from the fast judge" }
+  set verdict "delayed"
+  if {$setup < $leaf_setup_guard} { set verdict "left: setup slack $setup ns" }
+  if {$leaf_hold($leaf) < $leaf_hold_guard} { set verdict "left: hold slack $leaf_hold($leaf) ns at fast" }
+  puts [format "finish: early leaf %s at %.3f ns against the latest %.3f ns at slow, setup %.3f ns, hold %.3f ns at fast: %s" \
+    $leaf $time $latest $setup $leaf_hold($leaf) $verdict]
+  if {$verdict eq "delayed"} { lappend judged [list early_leaf $leaf $time] }
 }
 puts "finish: [llength $judged] pins to fix: $judged"
 
@@ -171,6 +275,8 @@ if {[llength $judged] > 0} {
       if {[lsearch -exact $fixed_nets $net] >= 0} continue
       lappend fixed_nets $net
       lappend items [list clock_net $net $name]
+    } elseif {$kind eq "early_leaf"} {
+      lappend items [list early_leaf $name $value]
     } else {
       lappend items [list output $name $value]
     }
@@ -227,6 +333,25 @@ if {[llength $judged] > 0} {
       $copy setPlacementStatus PLACED
       lappend added [$copy getName]
       puts "finish: [$net getName]: [llength $moved] of [llength $loads] registers to [$copy getName]"
+    } elseif {$kind eq "early_leaf"} {
+      set leaf [$block findInst $net]
+      if {$leaf eq "NULL"} { error "finish: early leaf $net is not in the database" }
+      set input [$leaf findITerm [expr {[[$leaf getMaster] findMTerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+      set feed [$input getNet]
+      set index 0
+      while {[$block findInst finish_late_$index] ne "NULL"} { incr index }
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] finish_late_$index]
+      set delay_net [odb::dbNet_create $block finish_late_${index}_net]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $feed
+      [$delay findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      set box [$leaf getBBox]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      lappend added [$delay getName]
+      puts "finish: early leaf [$leaf getName]: [$delay getName] ahead of its clock input"
     } else {
       # A delay cell ahead of the port's output buffer lengthens only the path to the port.
       set name $net

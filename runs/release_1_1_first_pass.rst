@@ -148,7 +148,7 @@ Record run
 
 ``signoff run signoff/shorebird_xpt.toml --record --only bench,size,placement,routing,power,slack,exceptions,constrained
 -j 10 --out build/out/signoff_record`` ran from 09:28 to 09:50 on the database of the second finish run
-(``runs/release_1_1_record_summary.txt``). The record has to be written again before a release run, because
+(``runs/release_1_1_first_pass_record_summary.txt``). The record has to be written again before a release run, because
 sign-off's record check holds ``power_mw`` within 2% of ``runs/signoff.csv``, and this layout's power lies 6.0%
 below release 1.0's recorded 257.938 mW. The 8 checks that it ran pass. Its verdict is PARTIAL, since the other
 checks were not run. It wrote the 16 figures of ``runs/signoff.csv`` (commit 682791b): ``power_mw`` 242.447 mW, setup slack

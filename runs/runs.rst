@@ -426,3 +426,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - n/m
      - n/m
      - ``runs/leaf_wire_load.rst``
+   * - release 1.1 (second pass): every stage from the clock tree on release 1.0's scan.odb, 7 loads on leaf feeds, reg_clk leaf cells, finish early-leaf delay
+     - 130,736 placed after routing
+     - clock tree to views, signoff run --record, make signoff with signoff run --release
+     - +0.042 (slow, func and bist)
+     - 0
+     - +0.053 (fast)
+     - 221 after the tree (congestion report; 242 in the layer table); detailed route 0
+     - 0 markers
+     - 2,926,304 (50.25%)
+     - ``runs/release_1_1.rst``

@@ -54,7 +54,7 @@ NAMED = [
     ("antenna", re.compile(r"ANTENNA_\d+$")),
     ("clock_copy", re.compile(r".*\.u_cell_copy_\d+$")),
     ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
-                         r"|.*\.u_macro_clock_feed|clock_leaf_\w+|reg_clock_leaf_\w+|clock_late_\d+"
+                         r"|.*\.u_macro_clock_feed|clock_leaf_\w+|reg_clock_leaf_\w+|clock_late_\d+|finish_late_\d+"
                          r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+|eco2_port_clk_\d+)$")),
     ("hold", re.compile(r"hold\d+$|finish_hold_\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
@@ -76,10 +76,10 @@ SOURCES = [
     ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port",
      "``repair_design`` at placement (the scan enable's own pass) and after it"),
     ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
-     "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``reg_clock_leaf_*``, ``clock_late_N``, "
+     "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``reg_clock_leaf_*``, ``clock_late_N``, ``finish_late_N``, "
      "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``; ``eco2_port_clk_N``",
      "clock tree stage (leaf buffers, early-leaf buffers, branch drivers, trunk, branch delay buffers, tool's tree, "
-     "net cuts, SRAM clock taps and their feeds); closing ECO (delay at the clock pins of early port registers)"),
+     "net cuts, SRAM clock taps and their feeds); closing ECO (delay at the clock pins of early port registers); finish (delay ahead of an early leaf cell)"),
     ("clock_copy", "``*.u_cell_copy_N``", "clock tree stage (a copy of a clock gate for each further cluster of "
      "its registers)"),
     ("setup", "``rebufferN``, ``splitN``",
@@ -368,13 +368,18 @@ def main():
     counts = {key: len(names) for key, names in sources.items()}
     cells = sum(counts.values())
     masters = {key: [instances[name] for name in names] for key, names in sources.items()}
-    check(cells + len(macros) == last["all"], f"{cells} cells and {len(macros)} macros, report {last['all']}")
+    # The finish writes no count of its own: the cells that it adds by name (finish_late_N ahead of an early
+    # leaf cell, finish_hold_N ahead of an output buffer) come after the closing ECO's last report.
+    finish_added = sum(bool(re.match(r"finish_(late|hold)_\d+$", name)) for names in sources.values() for name in names)
+    finish_delay = sum(bool(re.match(r"finish_hold_\d+$", name)) for names in sources.values() for name in names)
+    check(cells - finish_added + len(macros) == last["all"],
+          f"{cells} cells ({finish_added} added by the finish) and {len(macros)} macros, report {last['all']}")
     check(len(macros) == last["macros"], f"{len(macros)} macros, report {last['macros']}")
     check(counts["antenna"] == last["antennas"], f"{counts['antenna']} antenna cells, report {last['antennas']}")
     check(counts["tie"] == last["ties"], f"{counts['tie']} tie cells, report {last['ties']}")
     delay = sum(master.startswith("sg13g2_dlygate") for names in masters.values() for master in names)
     hold_delay = sum(master.startswith("sg13g2_dlygate") for master in masters["hold"])
-    check(delay == hold_delay == last["delay"], f"{delay} delay cells, {hold_delay} of hold repair, "
+    check(delay == hold_delay == last["delay"] + finish_delay, f"{delay} delay cells, {hold_delay} of hold repair, "
                                                  f"report {last['delay']}")
     flops = sum(bool(re.match(r"sg13g2_s?df", master)) for master in masters["synthesis"])
     check(flops == last["flops"], f"{flops} synthesized flops, report {last['flops']}")

@@ -8,31 +8,22 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_1_first_pass_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_1_layout.png" alt="Routed layout" width="480">
 
-The routed layout of the first pass of release 1.1 (commit 682791b; Metal1 to Metal5; the SRAM macros in yellow, the
-keep-out on the west edge), from `runs/release_1_1_first_pass.rst`.
+The routed layout of release 1.1 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_1.rst`.
 
-**Release 1.0 is commit c4e89a2** (`runs/release_1_0.rst`). It rebuilds from its commit: `git checkout c4e89a2`, an
-empty `build/`, then `make signoff`, which ends `SIGNOFF PASS` under `--release`. Its `runs/signoff.csv` and `views/`
-are those of that commit.
+**Release 1.1 is the commit that adds `runs/release_1_1.rst`.** It rebuilds release 1.0's clock network on the same RTL, outline, taps, pins,
+grid and placement, and its LEF equals release 1.0's: every register hangs on a clock gate copy or a leaf buffer below
+its branch's tree. This is its second pass (`runs/release_1_1.rst`): the clock tree stage and every stage after it
+again on release 1.0's `scan.odb`, after a first pass (commit 682791b, `runs/release_1_1_first_pass.rst`) that signed
+off and missed three items. `make signoff` on its build ran `signoff run signoff/shorebird_xpt.toml --release`, which ended `SIGNOFF PASS` (31 checks pass, record 18 of 18, goals 3 of 3; frozen, levels and faults not applicable), after `signoff run --record` on the same database wrote `runs/signoff.csv`. `make signoff` itself exits non-zero for one listed reason: `make final-check` fails on utilization (50.25% against 52% to 54%, `signoff/pending`); every other part of `final-check` and every other own check passes. The views in `views/` and the figures in `runs/signoff.csv` are
+release 1.1's. The project's own targets that are open below are not among signoff's checks, and release 1.1 is not
+signed off on them.
 
-**Release 1.1 (clock network power recovery) is in progress.** Its first pass (commit 682791b) rebuilt every stage
-from the clock tree on, on release 1.0's `scan.odb`, with the leaf-cell clock structure
-(`runs/clock_leaf_structure.rst`). `make signoff` on that build ran `signoff run signoff/shorebird_xpt.toml
---release`, which ended `SIGNOFF PASS` (31 checks; record 18 of 18, goals 3 of 3; frozen, levels and faults not
-applicable). `make signoff` itself exited non-zero for one listed reason: `make final-check` fails on utilization
-(50.21% against 52% to 54%); every other own check passed. **The views in `views/` and the figures in
-`runs/signoff.csv` on this branch are the first pass's**, not release 1.0's. The first pass misses three targets
-(clock spread, `reg_clk` balance, utilization); a second pass of the clock tree stage and every stage after it is
-under way, and the first pass stays the record until it lands. The flow on this branch builds the second pass
-(commit b9100c8 on: at most 7 loads on nets that feed leaf cells, leaf cells on `reg_clk`, diodes not counted as
-fanout in the closing ECO); the first pass rebuilds from commit 682791b, release 1.0 from c4e89a2. The project's own targets that are open
-below are not among signoff's checks, and release 1.1 is not signed off on them.
-
-The integration notes ([doc/integration.rst](doc/integration.rst)) still give release 1.0's clock latency and
-power; the first pass's clock figures per corner are in `runs/release_1_1_first_pass.rst`, and its resolved SDC in
-`views/` carries its latency.
+Release 1.0 is commit c4e89a2 (`runs/release_1_0.rst`). It rebuilds from its commit: `git checkout c4e89a2`, an
+empty `build/`, then `make signoff`; its `runs/signoff.csv` and `views/` are those of that commit. The first pass of
+release 1.1 rebuilds the same way from commit 682791b.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -41,57 +32,68 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from the first pass of release 1.1 (`runs/release_1_1_first_pass.rst`, commit 682791b) unless the
-source column names another run: every stage from the clock tree on run by make on release 1.0's placement,
-`signoff run signoff/shorebird_xpt.toml --release` and the own checks of `make signoff` on its final database.
-Release 1.0's figures (`runs/release_1_0.rst`, `runs/signoff.csv` at commit c4e89a2) stand beside them.
+Figures come from release 1.1 (`runs/release_1_1.rst`) unless the source column names another
+run: every stage from the clock tree on run by make on release 1.0's placement, `signoff run
+signoff/shorebird_xpt.toml --record` and then `--release` with the own checks of `make signoff` on its final
+database. Release 1.0's figures (`runs/release_1_0.rst`, `runs/signoff.csv` at commit c4e89a2) and the first pass's
+(`runs/release_1_1_first_pass.rst`) stand beside them where they moved.
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, first pass | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, first pass | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, first pass | met |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, first pass | met |
-| utilization after routing | 53% (52 to 54%) | 50.21% (release 1.0: 52.61%): release 1.0's outline, which the top level fixes, held while 4,024 cells came out | `make final-check`, first pass | open (listed miss) |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, first pass | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, first pass | met |
-| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 130,435 standard cells and 16 macros placed after routing | `make cell-count`, first pass | open |
-| placed cells, release 1.1 | fewer than release 1.0's 134,459, groups reported | 130,435: 3,115 clock-tree cells (release 1.0: 9,679), 453 hold cells (4,232) | `runs/release_1_1_first_pass.rst` | met |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.1 | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.1 | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, release 1.1 | met |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.1 | met |
+| utilization after routing | 53% (52 to 54%) | 50.25% (first pass 50.21%, release 1.0 52.61%): release 1.0's outline, taps and LEF held (review M1), no cell added for utilization | `make final-check`, release 1.1 | open (listed miss) |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.1 | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.1 | met |
+| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 130,736 standard cells and 16 macros placed after routing | `make cell-count`, query of `runs/release_1_1.rst` | open |
+| placed cells, release 1.1 | fewer than release 1.0's 134,459, groups reported | 130,736 (first pass 130,435): 3,204 clock-tree cells (release 1.0 9,679, first pass 3,115), 5,157 clock gates and copies (675, 5,150), 424 hold cells (4,232, 453) | query of `runs/release_1_1.rst`, `make clock-power` | met |
 | region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass (the placement of both releases) | met |
 | placed setup at slow | within about 5% of the period | +0.061 ns after timing repair | closure pass | met |
-| global-route overflow | none before detailed routing | after the tree 216 in the congestion report (152 edges, 214 over the macros), 236 in the router's layer table (Metal4 24, Metal5 212); release 1.0: 229 and 267; three attempts | first pass, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the finish's routes and antenna round; sign-off's routing check passes | first pass, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow, derated | 2.876 to 3.460 ns (0.583 ns) after routing; 0.471 ns without the two registers on the finish's copies (release 1.0: 1.671 ns) | `make clock-final`, first pass | open (attempt 1 of release 1.1) |
-| clock insertion | at most 3.5 ns at slow, derated | mean 3.243 ns (release 1.0: 3.614 ns) | `make clock-final`, first pass | met |
-| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.942 / 0.577 / 0.376 ns least at slow / typical / fast; no delay cell drives a macro pin (release 1.0: 3 on bank 15's A_DIN) | `make clock-final`, first pass | met |
-| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.353 to 0.943 ns at slow (release 1.0: 0.935 to 1.012 ns); the finish put one delay cell ahead of `reg_ack`'s output buffer | `make clock-final`, first pass | open |
-| clock network power | at most 68 mW (own goal), typical, workload | 64.16 mW (release 1.0: 80.40 mW) | signoff power and goals, first pass | met |
-| port register skew | 0.5 ns with macros | 0.280 ns; the closing ECO delays no port flop (release 1.0: 0.422 ns, 33 delayed) | signoff clocks, first pass | met |
-| clock nets | no clock net over the slew or capacitance limit | slowest clock pin 0.1396 ns at typical against 0.150 ns | signoff electrical, `make clock-final`, first pass | met |
-| timing, routed | setup and hold met in every mode and corner | setup +0.090 ns (func and bist, slow), hold +0.008 ns (fast); release 1.0: +0.066 / +0.017 ns | signoff slack, first pass | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner | signoff electrical, first pass | met |
-| antennas | none | none | signoff antenna, first pass | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass | signoff routing, drc, lvs, first pass | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.333% (4.00 mV) VDD, 0.354% (4.25 mV) VSS at the workload's 242.4 mW | signoff ir, `make ir-maps`, first pass | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,961,314 strap and via segments within 70%; worst 54.7% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 72.3%) | `make em-check`, first pass | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation (signoff gatesim) and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, first pass | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, first pass | met |
-| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, first pass | met |
-| power | measured on the peak workload | 242.4 mW at typical (release 1.0: 257.9 mW) | signoff power, first pass | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.0's | LEF unchanged; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes; `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, first pass | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`, goals 3 of 3 | `runs/release_1_1_first_pass_signoff_summary.txt`, first pass | met |
-| record | `signoff run --record` before the release run | recorded on the finish's second database (`runs/release_1_1_record_summary.txt`); the final database differs from it by the finish's third run | `runs/signoff.csv`, first pass | met |
+| global-route overflow | none before detailed routing | after the tree 221 in the congestion report (160 edges, 218 over the macros), 242 in the router's layer table (Metal4 36, Metal5 206); release 1.0 229 and 267, first pass 216 and 236; three attempts | release 1.1, `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.1, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow, derated | 3.003 to 3.472 ns (0.469 ns) after routing; attempt 3 (release 1.0 1.671 ns; first pass 0.583 ns; second pass before the finish's early-leaf delay 0.522 ns) | `make clock-final`, release 1.1 | met |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.250 ns (release 1.0 3.614 ns, first pass 3.243 ns) | `make clock-final`, release 1.1 | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 1.023 / 0.641 / 0.427 ns least at slow / typical / fast; no delay cell drives a macro pin (release 1.0: 3 on bank 15's A_DIN) | `make clock-final`, query of `runs/release_1_1.rst` | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.508 to 0.595 ns at slow (0.087 ns; release 1.0 0.935 to 1.012 ns, first pass 0.353 to 0.943 ns); the finish found no output short of hold and added no delay cell | `make clock-final`, `build/back/finish.log`, release 1.1 | met |
+| clock network power | at most 68 mW (own goal), typical, workload | 65.08 mW (release 1.0 80.40 mW, first pass 64.16 mW) | signoff power and goals, release 1.1 | met |
+| port register skew | 0.5 ns with macros | 0.231 ns (first pass 0.280 ns, release 1.0 0.422 ns); the closing ECO delays no port flop (release 1.0: 33) | signoff clocks, release 1.1 | met |
+| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.136 ns at typical against 0.150 ns; nets that feed leaf cells at most 7 loads; two trunk nets over 8 only with antenna diodes (5 and 6 cells) | `make clock-final`, query of `runs/release_1_1.rst`, signoff electrical | met |
+| timing, routed | setup and hold met in every mode and corner | setup +0.042 ns (func and bist, slow), hold +0.053 ns (fast); release 1.0 +0.066 / +0.017 ns, first pass +0.090 / +0.008 ns | signoff slack, release 1.1 | met |
+| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.1 | met |
+| antennas | none | none | signoff antenna, release 1.1 | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass | signoff routing, drc, lvs, release 1.1 | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.334% (4.01 mV) VDD, 0.346% (4.15 mV) VSS at the workload's 243.3 mW | signoff ir, `make ir-maps`, release 1.1 | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,962,450 strap and via segments within 70% of the limit; worst 54.9% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 72.6%) | `make em-check`, release 1.1 | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.1 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, release 1.1 | met |
+| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, release 1.1 | met |
+| power | measured on the peak workload | 243.3 mW at typical (release 1.0 257.9 mW, first pass 242.4 mW) | signoff power, release 1.1 | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.0's | LEF equal to release 1.0's; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes (LEF 6 of 6, SDC 3 of 3, Liberty 60 figures a corner, none off by more than 1 ps; its moved arc fails as it must); `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, release 1.1 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`, goals 3 of 3; frozen, levels and faults not applicable | `runs/release_1_1_signoff_summary.txt`, release 1.1 | met |
+| record | `signoff run --record` on the final database before the release run | SIGNOFF PASS: 30 checks pass; frozen, levels, faults and record not applicable; 16 figures written (power 243.34 mW, setup +0.0415 ns, hold +0.0526 ns); compared with release 1.0's file at c4e89a2 in `runs/release_1_1.rst` | `runs/release_1_1_record_summary.txt`, `runs/signoff.csv` | met |
 
 ## Closed and open
 
-Closed in the first pass of release 1.1 (`runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
+Closed in release 1.1 (`runs/release_1_1.rst`, `runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
 `runs/release_1_0_clock_power.rst`):
 
 - Release 1.0's clock network power was split cell by cell: `make clock-power` reproduces sign-off's 80.40 mW.
-- The leaf-cell clock structure: every `clk` register hangs on a leaf cell (a clock gate copy or a leaf buffer)
-  below its branch's tree. Clock network power 64.16 mW (80.40 mW), mean insertion 3.243 ns (3.614 ns), no delay
-  cell on an SRAM net, 130,435 cells (134,459). The LEF equals release 1.0's.
-- The finish stage judges the closing ECO's database one corner a session, as sign-off does, and fixes what it finds.
+- The leaf-cell clock structure: every `clk` and `reg_clk` register hangs on a leaf cell (a clock gate copy or a leaf
+  buffer) below its branch's tree. After routing `clk` spreads 0.469 ns with a mean of 3.250 ns at slow (release 1.0:
+  1.671 and 3.614 ns; first pass 0.583 and 3.243 ns; this pass 0.522 ns before the finish delayed one early leaf
+  buffer, so the target was met at the third attempt), each macro's clock lands at least 1.023 / 0.641 / 0.427 ns
+  before its earliest input register at slow / typical / fast, and no delay cell drives an SRAM pin. Clock network
+  power 65.08 mW (release 1.0: 80.40 mW); 130,736 placed standard cells (134,459), of them 3,204 clock-tree cells
+  (9,679) and 424 hold cells (4,232). The LEF equals release 1.0's; the Liberty models, the resolved SDC and the
+  integration notes' clock latency are renewed.
+- Nets that feed leaf cells carry at most 7 loads, and the leaf clusters are cut with the routed leaf nets' wire
+  load of the first pass (`runs/leaf_wire_load.rst`): the finish needs no gate copy after routing (first pass: 4).
+- `reg_clk` is balanced: its registers arrive from 0.508 to 0.595 ns at slow (first pass: 0.353 to 0.943 ns); `reg_ack` needs no delay cell (first pass: one).
+- The closing ECO counts antenna diodes as capacitance and not as fanout, as sign-off does; its rounds end clean.
+- The finish stage judges the closing ECO's database one corner a session, as sign-off does, and delays a leaf cell
+  that comes early after routing.
 - Why a rebuild's `back/grt.odb` differs from the recorded one while `back/route.odb` does not, and why the GDS
   differs in bytes: `runs/release_1_1_first_pass.rst`.
 
@@ -99,24 +101,21 @@ Closed in release 1.0 (`runs/release_1_0.rst`): the whole flow from a clean chec
 `SIGNOFF PASS` under `--release`, and `runs/signoff.csv` as recorded at commit c4e89a2. Closed in the closing ECO
 (`runs/closure_eco2.rst`) and the closure pass (`runs/closure_pass.rst`): as those records say.
 
-Open, each in `signoff/pending` (own rows):
+Open, each in `signoff/pending` (own rows). Release 1.1 is not signed off on these targets:
 
-- Clock spread 0.583 ns against 0.5 ns (attempt 1 of release 1.1): the finish's two gate copies hung from upper tree
-  nets, because the nets at their level already drove 8 loads. The second pass caps every net that feeds leaf cells
-  at 7 loads and cuts leaf clusters with the routed leaf nets' wire load (`runs/leaf_wire_load.rst`).
-- `reg_clk` balance: gated registers up to 0.59 ns after the ungated ones; the second pass gives `reg_clk` leaf cells
-  as well.
-- Utilization 50.21% against 53% (52% to 54%): release 1.1 keeps release 1.0's outline, taps, keep-out, pins and LEF,
-  which the top level has fixed, and adds no cell for utilization; release 1.0 meets it at 52.61%. `make
-  final-check`, and so `make signoff`, fails on it.
-- The closing ECO's limit check counted antenna diodes as fanout (2 nets in the first pass), and its rounds ended
-  spent; sign-off counts diodes as capacitance.
-- Global-route overflow after the tree: 216 in the congestion report, 236 in the router's layer table, over the
-  macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
-  `runs/closure_grt_capacity.rst`); the detailed route ends clean.
+- Utilization after routing: 50.25% against the specification's 53% (52% to 54%). Release 1.1 is a drop-in
+  replacement for release 1.0: it keeps the outline, taps, keep-out, pins and LEF that the top level has fixed, takes
+  clock-tree and hold cells out and adds no cell for utilization (review M1); release 1.0 meets it at 52.61%. `make
+  final-check` fails on this one item, and so `make signoff` exits non-zero for this one listed reason; every other
+  part of `final-check` and every other own check passes (`runs/release_1_1.rst`).
+- Global-route overflow after the tree: 221 in the congestion report (160 edges, 218 over the macros), 242 in the router's final layer
+  table (Metal4 36, Metal5 206) over the macros; three attempts (`runs/grt_default_vias.rst`,
+  `runs/trial_channel100.rst`, `runs/closure_grt_capacity.rst`); the detailed route ends clean. What remains is the
+  router counting the turned macros' Metal4 obstruction against Metal5.
 - Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
-  them, and sign-off's drc finds no marker.
+  them (30 gaps), and sign-off's drc finds no marker. Both releases reuse the same grid; the fix in the grid stage
+  waits for a pass from the grid on.
 
 ## Building
 
@@ -180,8 +179,8 @@ Weaknesses found and not fixed:
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and 216 units of overflow remain over the macros in release
-  1.1 (229 in release 1.0).
+  the flow works round it with Metal5's adjustment at 0, and 221 units of overflow remain over the macros in
+  release 1.1 (229 in release 1.0).
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
   overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
   violations.
@@ -189,12 +188,18 @@ Weaknesses found and not fixed:
   therefore delays port flops from 0.35 ns before the mean, against sign-off's 0.5 ns.
 - The closing ECO judges slow and fast in one session on the flow's constraints, and missed what sign-off then found
   on the first release 1.1 layout (a clock net over the transition limit at typical, an output hold at fast); the
-  finish stage now judges one corner a session as sign-off does. The leaf stage's load estimate (0.15 fF a um of the
-  star to each pin) read 23 fF where the routed wire took 33 fF.
+  finish stage now judges one corner a session as sign-off does.
+- The clock tree stage balances on placement parasitics. After routing, one leaf buffer of branch `south_0` came
+  0.30 ns before the mean at slow in release 1.1's second pass (clk spread 0.522 ns); the finish now delays such a
+  leaf cell, one buffer ahead of its clock input, where its registers' setup and hold allow (`runs/release_1_1.rst`).
+- The clock report counts antenna diodes as loads: two trunk nets show 10 loads there, of which 5 and 6 are cells
+  (`runs/release_1_1.rst`); sign-off counts diodes as capacitance.
+- The second balance of the branches after the SRAM taps raises its target with each pass (3.358 to 3.485 ns at the
+  clock tree stage of release 1.1's second pass), since each pass aims at the latest branch.
 - KLayout writes the date into the GDS, so a rebuilt GDS differs from the recorded one in its date stamps only.
 - Two signoff runs side by side on this machine (47 GB of memory, no swap) ran out of memory: the kernel stopped a
   13 GB process in each (`runs/release_1_0.rst`). `make signoff` and `make signoff-record` run one after the other.
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-The last clean-clone run of `.ci/run` written down here passed on commit aa84647 (733 s), which adds the own cases of `scripts/signoff_excerpt.py`; the commit after it changes only the README and `runs/release_1_0.rst`.
+A clean-clone run of `.ci/run` passed on commit e807802 (892 s), which lands the first pass's records; the release commit is run the same way before it lands.
