@@ -431,7 +431,7 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.1 (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ends SIGNOFF PASS (31 checks
+Release 1.1 is commit 9136e2c (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ends SIGNOFF PASS (31 checks
 pass, record 18 of 18, goals 3 of 3). It is not signed off on
 the project's own targets that stay open (``signoff/pending``):
 

@@ -13,7 +13,7 @@ reads the status.
 The routed layout of release 1.1 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
 `runs/release_1_1.rst`.
 
-**Release 1.1 is the commit that adds `runs/release_1_1.rst`.** It rebuilds release 1.0's clock network on the same RTL, outline, taps, pins,
+**Release 1.1 is commit 9136e2c.** It rebuilds release 1.0's clock network on the same RTL, outline, taps, pins,
 grid and placement, and its LEF equals release 1.0's: every register hangs on a clock gate copy or a leaf buffer below
 its branch's tree. This is its second pass (`runs/release_1_1.rst`): the clock tree stage and every stage after it
 again on release 1.0's `scan.odb`, after a first pass (commit 682791b, `runs/release_1_1_first_pass.rst`) that signed
@@ -32,7 +32,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.1 (`runs/release_1_1.rst`) unless the source column names another
+Figures come from release 1.1 (`runs/release_1_1.rst`, commit 9136e2c) unless the source column names another
 run: every stage from the clock tree on run by make on release 1.0's placement, `signoff run
 signoff/shorebird_xpt.toml --record` and then `--release` with the own checks of `make signoff` on its final
 database. Release 1.0's figures (`runs/release_1_0.rst`, `runs/signoff.csv` at commit c4e89a2) and the first pass's
@@ -202,4 +202,5 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit e807802 (892 s), which lands the first pass's records; the release commit is run the same way before it lands.
+A clean-clone run of `.ci/run` passed on commit e807802 (892 s), which lands the first pass's records; the commit that names release 1.1 (the one after 9136e2c, which changes only this README, the
+integration notes and the release record) is run the same way before it lands.
