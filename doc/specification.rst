@@ -807,7 +807,8 @@ default) builds ``clk`` as the designed structure of release 1.1, in these steps
 query: the macros by master, the pin edges by orientation, the band between the macro rows, the keep-out by its
 placement blockage, the clock gates by their GCLK pin. The runs that chose each setting are in
 ``runs/clock_leaf_structure.rst`` (clock tree stage, slow corner, placement parasitics). The counts below are those
-of the clock tree stage of the release 1.1 pass in that record (``build/back/cts.log`` and ``build/back/reports/``).
+of the clock tree stage of release 1.1's second pass (``runs/release_1_1.rst``, ``build/back/cts.log`` and
+``build/back/reports/``); where the first pass differs, its figure is given beside them.
 
 * It walks each clock from its port through buffers and clock gates and removes every buffer that placement left on
   a clock net (``runs/back_placed_clock_buffers.rst``), and takes A_CLK and A_BIST_CLK of the 16 macros off the
@@ -862,7 +863,7 @@ of the clock tree stage of the release 1.1 pass in that record (``build/back/cts
   the branches are balanced by construction to within the trunk's east-west spread.
 * The tree builder's repair of long clock wires buffers the port net while that net still runs across the die to
   the branch drivers. Once the trunk feeds the branch drivers, those buffers drive nothing. Every buffer below the
-  port net whose output reaches no load is removed with its output net. The release 1.1 pass removes 9. Release
+  port net whose output reaches no load is removed with its output net. Release 1.1 removes 9. Release
   1.0 kept 9 such ``sg13g2_buf_16``, which took 0.37 mW (``runs/release_1_0_clock_power.rst``).
 * It cuts the clock nets that break the fanout or transition limits, as described below.
 * Delay buffers (``sg13g2_buf_2``) ahead of each branch driver balance the branches' mean register arrival to
@@ -879,7 +880,7 @@ of the clock tree stage of the release 1.1 pass in that record (``build/back/cts
   1.1 pass delays 57 leaf cells (first pass: 12).
 * Three passes correct the SRAM taps with the tap delay measured on each macro.
 * It repairs timing and hold with margins of 0.1 ns for setup and 0.06 ns for hold. Legalization may move a new
-  cell up to 600 um in x and in y. In the release 1.1 pass the repair adds 381 hold delay cells (first pass: 361), where
+  cell up to 600 um in x and in y. In release 1.1's second pass the repair adds 381 hold delay cells (first pass: 361), where
   release 1.0's clock tree stage added 3,430. It ends with setup +0.042 ns at slow and hold +0.065 / +0.059 ns at slow
   / fast on placement parasitics (``build/back/reports/cts_timing.txt``).
 
@@ -915,7 +916,7 @@ those nets drove 8 loads, and the finish hung two copies on upper tree nets, whi
 (``runs/release_1_1_first_pass.rst``). The second pass cuts 6 nets with 12 buffers (first pass: 3 with 6).
 
 Branch balance. The table gives the branches' mean register arrival at the slow corner, on placement parasitics,
-at the clock tree stage of the release 1.1 pass: before the first balance, after it, after the SRAM taps and
+at the clock tree stage of release 1.1's second pass: before the first balance, after it, after the SRAM taps and
 their feed buffers, and after the second balance (``build/back/reports/cts_branches.tsv`` and
 ``cts_branches_taps.tsv``).
 
@@ -1037,8 +1038,9 @@ balance.
 A_BIST_CLK shares the tap, so the BIST inputs get the same advance. The node is chosen at the slow corner, and the
 advance shrinks with the tree's delays at the other corners. ``build/back/reports/cts_sram_taps.tsv`` gives each
 macro's node, its advance on the mean of its 155 registers and on the earliest register that drives its inputs. In
-the release 1.1 pass six taps hang on trunk nodes and ten on delay buffers of their own branch. Their advance on
-the earliest input register is 0.962 to 1.238 ns at slow on placement parasitics (``runs/clock_leaf_structure.rst``).
+release 1.1's second pass six taps hang on trunk nodes and ten on delay buffers of their own branch. Their advance on
+the earliest input register is 0.989 to 1.330 ns at slow on placement parasitics (first pass: 0.962 to 1.238 ns,
+``runs/clock_leaf_structure.rst``).
 
 Release 1.0's taps (``BACK_CLOCK_STRUCTURE=trunk``) hang directly on a node of their own branch within 800 um, with
 0.4 ns a millimetre of wire and no preference for early nodes. There each tap sat on a delay buffer of its branch,
