@@ -10,8 +10,10 @@ The figures come from the closing ECO of ``runs/closure_eco2.rst`` (RTL of commi
 pass, ``runs/closure_pass.rst``, through its first ECO, then the closing ECO of commit 940e9cf and the finish of commit
 55cc440) unless a sentence names another source. Release 1.0 (commit c4e89a2, ``runs/release_1_0.rst``) rebuilt that
 layout from a clean checkout: its own checks give the same figures for the outline, the clocks, the SRAM advance,
-the drop and the current density, and sign-off's setup slack is +0.066 ns instead of +0.017 ns. Its Liberty models
-are those in ``views/``. ``signoff run --release`` on it ends SIGNOFF PASS (section "Not signed off" below).
+the drop and the current density, and sign-off's setup slack is +0.066 ns instead of +0.017 ns. ``signoff run
+--release`` on it ends SIGNOFF PASS. Release 1.1 (commit 9136e2c, ``runs/release_1_1.rst``) keeps release 1.0's
+outline, pins, grid, placement and LEF and rebuilds the clock network: the Liberty models and resolved SDC in
+``views/`` are release 1.1's, and the clock, power and latency figures below that name release 1.1 are its own.
 
 Outline
 -------

@@ -5,8 +5,9 @@ Release 1.1 rebuilds the clock network of release 1.0 (commit c4e89a2, ``runs/re
 outline, pins, grid and placement. Its first pass (commit 682791b, ``runs/release_1_1_first_pass.rst``) signed off
 and missed three items: utilization after routing, the ``clk`` spread and the balance of ``reg_clk``. This second
 pass runs the clock tree stage again on release 1.0's ``back/scan.odb``, and every stage after it, with four
-changes (commit b9100c8), and a fifth in the finish. Release 1.1 is commit 9136e2c; it rebuilds from that commit
-with an empty ``build/`` and ``make signoff``.
+changes (commit b9100c8), and a fifth in the finish. Release 1.1 is commit 9136e2c. Its build ran in the build folder of
+release 1.0, where make's content stamps kept synthesis to scan; ``make signoff`` from a clean checkout with an empty
+``build/`` was not run on release 1.1.
 
 Changes from the first pass
 ---------------------------

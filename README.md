@@ -18,7 +18,8 @@ grid and placement, and its LEF equals release 1.0's: every register hangs on a 
 its branch's tree. This is its second pass (`runs/release_1_1.rst`): the clock tree stage and every stage after it
 again on release 1.0's `scan.odb`, after a first pass (commit 682791b, `runs/release_1_1_first_pass.rst`) that signed
 off and missed three items. `make signoff` on its build ran `signoff run signoff/shorebird_xpt.toml --release`, which ended `SIGNOFF PASS` (31 checks pass, record 18 of 18, goals 3 of 3; frozen, levels and faults not applicable), after `signoff run --record` on the same database wrote `runs/signoff.csv`. `make signoff` itself exits non-zero for one listed reason: `make final-check` fails on utilization (50.25% against 52% to 54%, `signoff/pending`); every other part of `final-check` and every other own check passes. The views in `views/` and the figures in `runs/signoff.csv` are
-release 1.1's. The project's own targets that are open below are not among signoff's checks, and release 1.1 is not
+release 1.1's. Its build ran in release 1.0's build folder, where make's content stamps kept every stage up to scan;
+`make signoff` from a clean checkout with an empty `build/` has not been run on release 1.1 and stays open. The project's own targets that are open below are not among signoff's checks, and release 1.1 is not
 signed off on them.
 
 Release 1.0 is commit c4e89a2 (`runs/release_1_0.rst`). It rebuilds from its commit: `git checkout c4e89a2`, an
