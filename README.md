@@ -203,5 +203,5 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit e807802 (892 s), which lands the first pass's records; the commit that names release 1.1 (the one after 9136e2c, which changes only this README, the
-integration notes and the release record) is run the same way before it lands.
+A clean-clone run of `.ci/run` passed on commit 1897735 (703 s), after release 1.1 (9136e2c); the commit after it
+changes only this line.
