@@ -54,7 +54,9 @@
       "tests/cases/regport.txt",
       "tests/cases/bist.txt",
       "tests/cases/loss.txt",
-      "tests/cases/bist_fault.txt"
+      "tests/cases/bist_fault.txt",
+      "tests/cases/stop.txt",
+      "tests/cases/ln_lock.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -67,7 +69,9 @@
       "+test=regport",
       "+test=bist",
       "+test=loss",
-      "+test=bist_fault +sram_bridge_bank=2 +sram_bridge_addr=100 +sram_bridge_bit=12"
+      "+test=bist_fault +sram_bridge_bank=2 +sram_bridge_addr=100 +sram_bridge_bit=12",
+      "+test=stop",
+      "+test=ln_lock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -205,7 +205,8 @@ the top level's own drivers are counted once.
      - none
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional mode and have no arc, and neither have the unread
-``reg_wdata[11]`` to ``reg_wdata[31]``.
+``reg_wdata[11]`` to ``reg_wdata[31]``. ``scan_en``'s budget is timed in mode shift, whose SDC
+(``views/shorebird_xpt_shift.sdc``) a top level reads for its test timing.
 
 A top level reads the models with the same derates as the block, ``set_timing_derate -early 0.95`` and ``-late
 1.05`` on cell and net delays. It applies them to the clock-to-output arcs and to its own paths up to the block's
@@ -302,8 +303,10 @@ Modes
 
 Functional mode needs ``rst_n`` pulsed low and both clocks running. ``test_mode`` is static.
 
-Shift mode holds ``scan_en`` high, which opens every clock gate and holds A_MEN and A_BIST_MEN of every SRAM low,
-so shift makes no SRAM access. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
+Shift mode runs with ``scan_en`` high, which opens every clock gate and holds A_MEN and A_BIST_MEN of every SRAM
+low, so shift makes no SRAM access. ``constraints/shift.sdc`` does not hold ``scan_en``: it times ``scan_en`` as an
+input with its 4.2 ns budget at the 25 MHz shift clock, to the scan enables of the flops, the test enables of the
+clock gates and the logic before the SRAM enables, setup at slow and hold at fast. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
 every reset. Capture cycles (``scan_en`` low, ``test_mode`` high) have no constraint file of their own. Their data
 paths are those of functional mode, which ``constraints/func.sdc`` times at 120 MHz, and their resets come from the
 pin as in shift mode.

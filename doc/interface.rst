@@ -129,10 +129,13 @@ Outputs
 Let r be a cycle in which ``ref_word`` is high at the pin. ``tx_valid`` of every output is high in cycle r + 48
 (``OUTPUT_LATENCY``), whatever the output's source, and only then. In that cycle ``tx_data`` carries the word of
 the output's source for that reference slot: word w of reference line N, where w counts the ``ref_word`` slots
-from the line's ``ref_line`` slot (0) and N counts lines from the ``ref_frame`` line (1).
+from the line's ``ref_line`` slot (0) and N counts lines from the ``ref_frame`` line (1). Before the first
+``ref_line`` after reset, w counts from the first ``ref_word`` (1), in line 0.
 
 An output whose source is unlocked, out of range, or held by BIST carries ``BLACK_WORD`` (Y = 040h, C = 200h) for
-the whole reference line. The specification's alignment section says when an input is in range.
+the whole reference line. The specification's alignment section says when an input is in range. When an in-range
+source stops in mid-line, the output carries ``BLACK_WORD`` from the first ring row (three words) that the source
+did not complete to the end of that line.
 
 Each output takes its source from its ACTIVE register. In the slot of word 8 (``SWITCH_WORD``, the first word
 after CR1) of the reference line whose number equals SWITCH, ACTIVE takes the value of SHADOW. Word 8 and every
@@ -228,7 +231,8 @@ Addresses are word addresses on ``reg_addr``. Bits that a row does not list read
      -
      - 29
      - 0
-     - A ring row of input i was read with another lap than expected (sticky). Any write to STATUS_A clears it.
+     - A ring row of input i was read with another lap than expected (sticky); its words left as ``BLACK_WORD``.
+       This happens when the input stops in mid-line. Any write to STATUS_A clears it.
    * -
      -
      -
@@ -240,20 +244,23 @@ Addresses are word addresses on ``reg_addr``. Bits that a row does not list read
      -
      - 10:0
      - 0
-     - Line number adopted at the input's latest line start.
+     - Line number adopted at the input's latest line start, by the rules of the specification's tracker section.
+       While the input is unlocked, each valid EAV starts a line.
    * - 020h + i
      - STATUS_B
      - RO
      - 26:16
      - 7FFh
-     - Lead in words measured at the latest decision, saturating at 2,047; 7FFh when the lead was negative or
-       no valid record existed.
+     - Lead in words measured at the latest decision, saturating at 2,047 less the reference slots from the line
+       start to the decision (about 20 slots, so an old record reads about 2,027). 7FFh when the lead was
+       negative or no valid record existed.
    * -
      -
      -
      - 12:0
      - 0
-     - Line length in words: L while locked, else the latest measured distance between EAVs.
+     - Line length in words: L while locked, else the latest measured distance between valid EAVs, saturating at
+       8,191. After a loss of lock it keeps L until a new distance is measured.
    * - 040h + k
      - SHADOW
      - RW
@@ -373,13 +380,14 @@ Meeting requests
      - As for reads: the two writers alternate, input 2b first after reset. The other write waits.
    * - Row read and row write of one bank in one cycle
      - The read is served first. The write waits. A read of a row that has not yet been written finds an older lap
-       and sets the read side's stale flag; in an in-range segment this does not happen.
+       and sets the read side's stale flag; in an in-range segment of an input that keeps sending this does not
+       happen.
    * - BIST start while a run is busy
      - Ignored. The run goes on and BIST_CTRL keeps reading busy.
    * - BIST start under traffic
      - Traffic stops at ``hold``. A row that a packer completes during the run is dropped. Outputs are black until
        their inputs have new records after the run, as above.
    * - Register transfers during BIST
-     - Served as at any other time. SHADOW and SWITCH writes take effect, STATUS_B reads out of range.
+     - Served as at any other time. SHADOW and SWITCH writes take effect. STATUS_A bit 30 reads 0.
    * - Register transfer meeting a reset
      - As in the resets table of the register port.

@@ -60,8 +60,8 @@ Clocks, resets and modes
 
 ``clk`` runs at 120 MHz (8.333 ns). ``reg_clk`` runs at 40 MHz and is asynchronous to ``clk``. ``rst_n`` is
 asserted asynchronously and released through one ``reset_sync`` per clock. In test mode the pin drives both resets
-directly. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0), ``shift`` (both 1, both clocks at 25 MHz)
-and ``bist`` (as ``func``, with every macro's A_BIST_EN at 1).
+directly. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0), ``shift`` (``test_mode`` = 1, ``scan_en`` timed as
+an input with its budget, both clocks at 25 MHz) and ``bist`` (as ``func``, with every macro's A_BIST_EN at 1).
 
 Word format and input cadence
 -----------------------------
@@ -84,27 +84,60 @@ Tracker
 
 The input register captures ``rx_data`` and ``rx_valid`` next to the pins, with no logic ahead of it.
 
-Lock. An unlocked tracker measures the distance in words between valid EAVs. It locks when two consecutive
-distances are equal and lie between 64 and 4,125 words, at the third EAV. The line length L is that distance. A
-locked tracker counts words modulo L and predicts each EAV at count 0.
+Lock. An unlocked tracker measures the distance in words between valid EAVs, saturating at 8,191 words. It locks when
+two consecutive distances are equal and lie between 64 and 4,125 words, at the third EAV. The line length L is
+that distance. A locked tracker counts words modulo L and predicts each EAV at count 0. After leaving lock it
+measures afresh, from the valid EAV elsewhere that ended lock if one did, and otherwise from the next valid EAV.
+STATUS_B bits 12:0 keep L until a new distance is measured.
 
 Good and bad lines. A line is good when a valid EAV starts exactly at the predicted word. It is bad when no valid EAV
 starts there, or when a valid EAV starts at any other word. The tracker leaves lock after two consecutive bad
-lines. It also leaves lock when no word arrives for 6,700 cycles, which is longer than the longest line (4,125
-words, 6,667 cycles). Leaving lock pulses ``lock_lost``.
+lines, as soon as the second is known bad. A second bad line without its EAV ends lock at its predicted XYZ word
+and makes no record. One made bad by a valid EAV elsewhere ends lock at that EAV, and ``lock_lost`` clears the
+record that the line made. The tracker also leaves lock when no word arrives for 6,700 cycles, which is longer than
+the longest line (4,125 words, 6,667 cycles). Leaving lock pulses ``lock_lost``.
 
 Line number. While locked, the predicted number of a line is the previous line's number plus one, and 1 after the
-frame's last line. The tracker learns the last line as the number of the line before an adopted 1, or before a
-received 1 that the next line's received 2 confirms; a single errored LN word that reads 1 teaches nothing. At each
-line start it adopts:
+frame's last line. At each line start the tracker adopts:
 
 * the received number when it is valid and equals the prediction;
 * the received number when it is valid, differs from the prediction, and the previous line's received number was
   also valid, also differed from its prediction, and is one less (or the frame's last line before a 1);
+* a valid received number after a line without a valid received number, while the last line is not yet learned;
 * a received 1 while the last line is not yet learned;
 * the prediction in every other case, including a missing or errored EAV or LN word.
 
-So one errored LN bit, or a missing EAV on line 1, loses no line.
+A 1 adopted while the last line is not yet learned, by neither the first nor the second rule, is unconfirmed. On the
+next line the second rule then takes the number that follows the prediction that the 1 replaced, so the count from
+before the 1 goes on.
+
+Last line. The tracker learns the last line only while locked, in two ways. A received 2 adopted on the line after
+a valid received 1 teaches the number adopted on the line before that 1. A 1 adopted by the first or second rule
+teaches the number adopted on the line before it. An unconfirmed 1 teaches nothing. Reset and every loss of lock
+forget the last line, since the input may come back in another format.
+
+So one errored LN bit, or a missing EAV on line 1, loses no line once the last line is learned. Before that, a
+valid received 1 that differs from the prediction is either a frame wrap or an error, and nothing received before it
+tells the two apart. One errored LN bit that reads 1 then loses its own line, and a missing EAV on the first line 1
+after lock loses that line. Before the last line is learned, one fault can also lose lines after its own:
+
+* a first line 1 in lock whose LN reads a valid wrong number: line 2 adopts the prediction;
+* a genuine but unconfirmed 1 followed by a line 2 whose errored LN reads the count from before the 1 (frames of a
+  power of two lines): line 3 adopts the prediction;
+* an errored LN, or a missing TRS, on a line before lock, whose number the tracker adopts while unlocked: the lock
+  line's received 2 teaches a wrong last line, the next line 1 is lost, and the line 2 after it teaches the right
+  one;
+* an errored LN on the first EAV that reads a valid wrong number, from which a wrong last line is learned: later
+  lines are lost until a line 2 after a line 1 teaches the right one;
+* with frames of 3 lines, a lock line that reads 1: the next genuine 1 is unconfirmed and a wrong last line is
+  learned from the 2 after it.
+
+These follow from the rules above, which a model of them reproduces on every run of a simulated sweep of single
+faults around the first frames (``runs/release_1_2.rst``).
+
+While unlocked the tracker adopts by the same rules at each valid EAV. Its prediction after reset is 1. A line start
+taken while locked adopts its number when its LN words arrive, also after lock is lost. The valid EAV elsewhere that
+ends lock starts no line and adopts no number.
 
 Word stream to the packer. The tracker passes every valid word to the packer with ``word_valid``, delayed by a
 fixed number of cycles. ``word_first`` marks the first word of a line start: while locked, the word at count 0;
@@ -160,7 +193,7 @@ Reference timing
      - high in cycle r + ``OUTPUT_LATENCY`` - 4 (r + 44)
    * - ``pop_line_num``, ``pop_word_idx``
      - in a ``pop_tick`` cycle, the reference line number and word index (0 is the first EAV word) of the word that
-       pops
+       pops. Before the first ``line_tick`` after reset, the first reference word has index 1, in line 0.
    * - ``tx_tick``
      - high in cycle r + ``OUTPUT_LATENCY`` - 1 (r + 47)
 
@@ -201,9 +234,13 @@ finds the row register empty. ``rd_req`` stays high until ``rd_gnt``, unless a n
 ``force_out`` withdraws it (the lost-place term of the RTL never acts, see Faults). It rises no earlier than 4 cycles after it last rose, and this pace bounds
 the write wait. A request withdrawn before its grant does not count toward the pace. A row read lands in ``rd_data`` (the bank's
 read-data register) three cycles after its grant, with ``rd_valid``. Each row carries its lap in bits 63:60. A
-landing row of another lap than the read side expects sets ``stale`` (STATUS_A bit 29) and fails an assertion. That
-would mean a row read before its write was granted, or after the next lap's write. The scheduling section shows
-that it never happens for leads of 0 to 700 words.
+landing row of another lap than the read side expects was not written in this lap: the row register takes it as
+three ``BLACK_WORD``, and it sets ``stale`` (STATUS_A bit 29). For an input that keeps sending, such a row would be
+read before its write was granted, or after the next lap's write, and it fails an assertion. The scheduling section
+shows that this never happens for an input that keeps sending, at leads of 0 to 700 words. An input that stops in
+mid-line leaves its later rows unwritten: the rest of that line leaves as ``BLACK_WORD`` from the first row that it
+did not complete, bit 29 is set, and no assertion fails. The assertion tells the two apart by the input's word
+strobe, which a running input never holds low in two consecutive cycles.
 
 Output. In each ``pop_tick`` cycle the read side loads ``out_word`` with the next word of its stream. The word comes
 from the buffer's head, or from the row register when the buffer is empty. Word k of reference line N thus leaves
@@ -611,13 +648,17 @@ Each mode has its own constraint file: ``constraints/func.sdc``, ``constraints/s
 the clock crossings and the reset. Sign-off times the three modes (``signoff/shorebird_xpt.toml``), and the hand-off
 views take ``constraints/func.sdc``. The back end's repair sessions read a copy of the functional constraints with
 ``scan_en`` and ``test_mode`` free (``build/back/sdc/flow.sdc``, written by ``flow/cts.tcl``), so that their
-trees get buffered. That copy is the flow's own and is not a mode.
+trees get buffered. That copy is the flow's own and is not a mode. It removes every path from ``test_mode``, which
+each mode holds, and the setup check of every path from ``scan_en``: the flow repairs the hold of ``scan_en``'s
+paths, and mode shift times their setup at its 40 ns period.
 
-Exceptions. The files hold 13 timing exceptions, each with its reason in the comment beside it: seven case
+Exceptions. The files hold 12 timing exceptions, each with its reason in the comment beside it: six case
 analyses in the mode files, and three maximum delays and three hold false paths in ``common.sdc``. None is a
 multicycle path or a disabled timing arc, and no false path removes a setup check.
 
-- The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist and at 1 in shift.
+- The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist. Shift holds
+  ``test_mode`` at 1 and times ``scan_en`` as an input with its 0 to 4.2 ns budget: to the flops' scan enables,
+  the clock gates' test enables and the logic that holds the macros' enables low.
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop
@@ -627,7 +668,7 @@ multicycle path or a disabled timing arc, and no false path removes a setup chec
   the pin in test mode. Only its delay is bounded (8.333 ns), and it has no hold check.
 
 The table gives the endpoints that each exception covers in each mode, on the synthesized netlist of the RTL of
-commit e44b654 (``build/synth/shorebird_xpt.v``, ``make doc-tables``).
+release 1.2 (``build/synth/shorebird_xpt.v``, ``make doc-tables``).
 
 .. include:: exceptions_table.rst
 

@@ -3,8 +3,10 @@ file delete $back_dir/reports/cts_timing.txt $back_dir/reports/cts_cells.txt
 
 # FLOW CONSTRAINTS
 # The flow times the functional constraints with scan_en and test_mode free, so that their
-# trees get buffered and the scan shift paths get hold repair. Each mode holds them constant,
-# so no path starts at them there, and none does in the flow. A transition limit well under the
+# trees get buffered and the scan shift paths get hold repair. test_mode is held in every mode,
+# so no path starts at it. scan_en is timed in mode shift, at the tester's 40 ns: the flow
+# repairs its hold, which no clock period changes, and leaves its setup to that mode, whose
+# 40 ns less the 4.2 ns budget is left for its buffer tree. A transition limit well under the
 # Liberty's 2.5 ns makes repair_design buffer the reset tree, whose recovery paths repair_timing
 # left at -8.4 ns with 2.8 ns transitions. The routing and ECO stages read the same file.
 set sdc_dir [file dirname $flow_sdc]
@@ -17,7 +19,8 @@ set freed [regsub -all -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+(scan_
 if {$freed != 2} { error "cts: func.sdc holds scan_en and test_mode in $freed lines, not 2" }
 set stream [open $flow_sdc w]
 puts -nonewline $stream $text
-puts $stream "set_false_path -from \[get_ports {scan_en test_mode}\]"
+puts $stream "set_false_path -from \[get_ports test_mode\]"
+puts $stream "set_false_path -setup -from \[get_ports scan_en\]"
 puts $stream "set_max_transition [setting BACK_MAX_TRANSITION 1.0] \[current_design\]"
 close $stream
 

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from xpt_model import (BIST_BUSY, BIST_DONE, BIST_PASS, BIST_START, CYCLES, DONT, EITHER, ERR_EAV_MISSING,
                        ERR_EXTRA_EAV, ERR_LN0_FLIP, ERR_XYZ, HELD, IN, INPUTS, OUT, OUTPUTS, PKG, REC_COUNT_MAX, ROOT,
                        STATUS_LEAD_MASK, STATUS_LEAD_SHIFT, STATUS_LENGTH_MASK, STATUS_LINE_MASK, STATUS_LOCKED,
-                       SWITCH_RESET, WORD_MASK,
+                       STATUS_STALE, SWITCH_RESET, WORD_MASK,
                        Case, Input, Line, Model, RegOp, Reset, Timing, pulses_before)
 
 GENERATOR = "model/make_cases.py"
@@ -725,10 +725,92 @@ def loss_checked(model):
         expect(model, s, 4, (DONT, OUT))
 
 
+# INPUT STOP IN MID-LINE
+# Input 0 sends words 0 to STOP_WORD - 1 of the line that reference line STOP_LINE shows, and nothing after them.
+STOP_LEAD = 300
+STOP_LINE = 6
+STOP_WORD = 400
+
+
+def stop():
+    case = Case("stop", [
+        "Lines of 864 words in frames of 12 lines. Input 0 leads the reference by 300 words with clean TRS and LN.",
+        "It locks, is in range from line 5 at the latest (lines 3 and 4 are whole or black), and shows on output 0.",
+        "It sends words 0 to 399 of the line that reference line 6 shows and nothing after them. Output 0 carries",
+        "that line's words up to the first row that the input did not complete, BLACK_WORD from there to the end",
+        "of the line, and black lines after it. STATUS_A of input 0 reads stale 0 before the stop and 1 after it.",
+        "The other inputs run on with leads of 0 to 700 words."],
+        ref_length=864, ref_pre=2, ref_frame=12, ref_lines=10)
+    case.inputs.append(aligned(case, STOP_LEAD, 0))
+    for s in range(1, INPUTS):
+        case.inputs.append(aligned(case, round(s * 700 / 31), (s * 37) % CYCLES))
+    first = case.inputs[0]
+    first.stop = first.starts()[line_of(first, STOP_LINE)] + STOP_WORD
+    host = Host(case)
+    host.read(STOP_LINE - 1, 400, PKG["ADDR_STATUS_A"])
+    host.read(STOP_LINE + 1, 100, PKG["ADDR_STATUS_A"])
+    final_sweep(case, host)
+    return case
+
+
+def stop_checked(model):
+    case = model.case
+    for line in range(3, 5):
+        expect(model, 0, line, (IN, EITHER))
+    for line in range(5, STOP_LINE + 1):
+        expect(model, 0, line, (IN,))
+    state = model.status[0][STOP_LINE]
+    first = case.inputs[0]
+    q = first.starts()[line_of(first, STOP_LINE)]
+    black_from = first.stop - first.stop % 3 - q
+    if state.cut != black_from or not state.cut_certain or black_from > STOP_WORD:
+        raise ValueError(f"stop: line {STOP_LINE} is black from word {state.cut}, not from word {black_from}")
+    for line in range(STOP_LINE + 1, case.ref_lines):
+        expect(model, 0, line, (OUT,))
+    reads = [op for op in case.regs if not op.write and op.address == PKG["ADDR_STATUS_A"]]
+    stale = [(mask & STATUS_STALE, value & STATUS_STALE) for mask, value in map(model.status_read, reads)]
+    if stale != [(STATUS_STALE, 0), (STATUS_STALE, STATUS_STALE), (STATUS_STALE, STATUS_STALE)]:
+        raise ValueError(f"stop: STATUS_A of input 0 does not read stale 0, then 1, then 1: {stale}")
+
+
+# LINE NUMBER ERROR BEFORE THE LAST LINE IS LEARNED
+# Every input's first EAV is line 1's, so it locks at line 3 and meets its first line 1 in lock a frame later. LN0
+# bit 4 of the Y half (L2) of its line 5 is inverted, so that line reads a valid 1.
+LN_LOCK_FRAME = 8
+LN_LOCK_ERROR = 5
+
+
+def ln_lock():
+    case = Case("ln_lock", [
+        "Lines of 120 words in frames of 8 lines, every input aligned with a lead of 8 to 100 words, so its first",
+        "EAV is line 1's and it locks at line 3. LN0 bit 14 (L2) of line 5 is inverted, so line 5 reads a valid 1",
+        "before the last line is learned: line 5 is black, and lines 6 to 8, the next frame's line 1 and every line",
+        "after it are in range. Outputs keep their reset sources, inputs 0 to 15."],
+        ref_length=120, ref_pre=1, ref_frame=LN_LOCK_FRAME, ref_lines=1 + 2 * LN_LOCK_FRAME + 4)
+    for s in range(INPUTS):
+        case.inputs.append(aligned(case, 8 + (s * 29) % 93, (s * 53) % CYCLES))
+    for s in range(INPUTS):
+        case_input = case.inputs[s]
+        case_input.lines[line_of(case_input, frame_line(case, 0, LN_LOCK_ERROR))].errors.append((ERR_LN0_FLIP, 4))
+    host = Host(case)
+    final_sweep(case, host)
+    return case
+
+
+def ln_lock_checked(model):
+    case = model.case
+    for s in range(INPUTS):
+        expect(model, s, frame_line(case, 0, LN_LOCK_ERROR), (OUT,))
+        for line in range(frame_line(case, 0, LN_LOCK_ERROR + 1), case.ref_lines):
+            expect(model, s, line, (IN,))
+
+
 CASES = {"workload": workload, "leads": leads, "errors": errors, "lines": lines, "switch": switch,
-         "regport": regport, "bist": bist, "loss": loss, "bist_fault": bist_fault}
+         "regport": regport, "bist": bist, "loss": loss, "bist_fault": bist_fault, "stop": stop,
+         "ln_lock": ln_lock}
 CHECKS = {"leads": leads_checked, "errors": errors_checked, "lines": lines_checked, "switch": switch_checked,
-          "bist": bist_checked, "loss": loss_checked, "bist_fault": bist_fault_checked}
+          "bist": bist_checked, "loss": loss_checked, "bist_fault": bist_fault_checked, "stop": stop_checked,
+          "ln_lock": ln_lock_checked}
 
 
 def main():

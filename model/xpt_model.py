@@ -204,6 +204,8 @@ class Record:
     c5: int                   # cycle of LN1 at the pins
     number: int
     kind: int                 # IN, EITHER or DONT
+    black_from: int = -1      # first word of a reference line from this record that leaves black, -1 for none
+    words_kind: int = DONT    # kind of the words before black_from
 
 
 @dataclass
@@ -265,7 +267,6 @@ def track(timing, source, since=0, since_early=None):
     result = Track()
     position = since
     position_early = since if since_early is None else since_early
-    stale_last = None
     while True:
         base = find_lock(eavs, position)
         if base is None or base + 6 > stop:
@@ -276,7 +277,8 @@ def track(timing, source, since=0, since_early=None):
         for e in eavs:
             if early <= e < base and e + 6 <= stop:
                 valid, number = info[e]
-                result.records.append(Record(e, cycle(e), cycle(e + 5), number, EITHER if valid else DONT))
+                kind = EITHER if valid else DONT
+                result.records.append(Record(e, cycle(e), cycle(e + 5), number, kind, -1, kind))
         length = base - max(e for e in eavs if e < base)
         gain_early = cycle(early)
         gain_late = cycle(base)
@@ -285,6 +287,7 @@ def track(timing, source, since=0, since_early=None):
         previous_valid = False
         previous_differed = False
         previous_received = None
+        previous_next = None
         last_line = None
         uncertain = 2
         bad = 0
@@ -303,6 +306,7 @@ def track(timing, source, since=0, since_early=None):
             good = has_eav and not inside
             valid, number = info[p] if has_eav else (False, 0)
             kind = IN if uncertain == 0 else EITHER
+            unconfirmed = False
             if m == 0:
                 adopted = number if valid else None
                 differed = False
@@ -314,30 +318,43 @@ def track(timing, source, since=0, since_early=None):
                 else:
                     # the line number register has 11 bits
                     prediction = (previous_number + 1) % 2048
+                continued = (valid and previous_valid and previous_differed and
+                             (number == previous_next or (previous_received == last_line and number == 1)))
                 if valid and number == prediction:
                     adopted = number
-                elif (valid and previous_valid and previous_differed and
-                      (number == previous_received + 1 or (previous_received == last_line and number == 1))):
+                elif continued:
+                    adopted = number
+                elif valid and not previous_valid and last_line is None:
+                    # with one error, a valid number after a line without one is genuine
                     adopted = number
                 elif valid and number == 1 and last_line is None:
                     adopted = 1
-                    # A last line learned before the lock loss may still stand in the tracker.
-                    if stale_last is not None and stale_last != previous_number:
-                        kind = EITHER
                 else:
                     adopted = prediction
+                # a 1 that neither the prediction nor the previous line confirms teaches nothing
+                unconfirmed = valid and number == 1 and last_line is None and number != prediction and not continued
                 differed = valid and prediction is not None and number != prediction
-                # the last line is learned from an adopted 1, or from a received 1 that a received 2 confirms
-                if adopted == 1 and previous_number is not None:
+                # the last line is learned from a confirmed 1, or from a 2 that follows a received 1
+                if adopted == 1 and valid and number == 1 and not unconfirmed and previous_number is not None:
                     last_line = previous_number
-                elif valid and number == 2 and previous_valid and previous_received == 1 and before_number is not None:
+                elif (valid and adopted == number == 2 and previous_valid and previous_received == 1 and
+                      before_number is not None):
                     last_line = before_number
             bad = 0 if good else bad + 1
             if bad >= 2 or adopted is None:
                 kind = DONT
+            # Word q goes to position q % 3 of its row, and a row is written when its third word arrives. A row
+            # that an input stopped before completing holds the last lap, and its words leave black. The line
+            # number after the stop is not checked.
+            words_kind = kind
+            black_from = -1
             if p + ref_length + 2 > stop:
                 kind = DONT
-            result.records.append(Record(p, cycle(p), cycle(p + 5), adopted if adopted is not None else 0, kind))
+                black_from = stop - stop % 3 - p
+                if black_from >= ref_length:
+                    black_from = -1
+            result.records.append(Record(p, cycle(p), cycle(p + 5), adopted if adopted is not None else 0, kind,
+                                         black_from, words_kind))
             if bad >= 2:
                 detect = p if not has_eav else inside[0]
                 loss_late = cycle(min(p + length, stop - 1)) + 4
@@ -346,13 +363,15 @@ def track(timing, source, since=0, since_early=None):
                 result.lengths.append(length)
                 position_early = max([e for e in eavs if e < detect], default=0)
                 position = p + length
-                stale_last = last_line
                 break
             if uncertain and valid:
                 uncertain -= 1
             previous_valid = valid
             previous_differed = differed
             previous_received = number if valid else None
+            if valid:
+                # after an unconfirmed 1 the next line may continue the count from before it
+                previous_next = (prediction if unconfirmed else number) + 1
             before_number = previous_number
             previous_number = adopted
             m += 1
@@ -396,8 +415,10 @@ class Status:
     in_range: bool = False
     valid: bool = False       # a record stood at the decision
     pending: bool = False     # the next record may already stand at the decision
-    cut: int = -1             # first word made black by the next segment, -1 for none
+    cut: int = -1             # first word made black by the next segment or by a stop, -1 for none
     cut_certain: bool = True
+    stale_word: int = -1      # first word of the first row that the input never completed, -1 for none
+    stale: int = OUT          # a row of another lap lands in this line: OUT never, IN surely, EITHER maybe
 
 
 def line_span(case):
@@ -451,9 +472,17 @@ def decide(timing, case, track_result, bists, resets):
         state.valid = not cleared and not unsure
         state.pending = bool(pending)
         if in_range:
-            state.kind = record.kind
+            state.kind = record.words_kind
         if (pending or unsure) and in_range:
             state.kind = DONT
+        # The words of an in-range line from the first row that its input never completed leave black.
+        if record.black_from >= 0 and in_range:
+            state.stale_word = record.black_from
+            if state.kind in (IN, EITHER):
+                state.cut = record.black_from
+                state.stale = state.kind
+            else:
+                state.stale = EITHER
         for window in bists:
             if r0 + span + POP_DELAY < window.rise_early:
                 continue
@@ -474,9 +503,13 @@ def decide(timing, case, track_result, bists, resets):
         if new.kind in (IN, EITHER) and new.q == old.q + case.ref_length:
             continue
         decision = timing.decision(line + 1)
-        old.cut = next(k for k in range(case.ref_length + 1)
-                       if k == case.ref_length or timing.pop(line, k) > decision)
-        old.cut_certain = new.kind == IN
+        cut = next(k for k in range(case.ref_length + 1) if k == case.ref_length or timing.pop(line, k) > decision)
+        if old.cut < 0 or cut < old.cut:
+            old.cut = cut
+            old.cut_certain = new.kind == IN
+            # the fresh start may stop the reads before the first row that was not completed
+            if old.stale != OUT:
+                old.stale = EITHER
     return result[:case.ref_lines]
 
 
@@ -554,11 +587,62 @@ class Model:
                          for k in result.locks if k.gain_early < low] + after.locks
                 result = Track(kept + after.records, result.clears + [(low, high)] + after.clears, locks,
                                result.lengths + after.lengths)
+            # After a reset the packer's pointer starts again at row position 0, at a word that the model does not
+            # know exactly, so a line in which the input stops is not checked.
+            stop = case.inputs[source].stop
+            if stop >= 0 and any(low <= self.timing.input_cycle(source, stop) for low, _ in self.resets):
+                for record in result.records:
+                    if record.kind != record.words_kind or record.black_from >= 0:
+                        record.words_kind = DONT
+                        record.black_from = -1
             self.tracks.append(result)
         self.status = [decide(self.timing, case, self.tracks[s], self.bists, self.resets)
                        for s in range(len(case.inputs))]
+        self.stale_events = [self.stale_windows(s) for s in range(len(case.inputs))]
+        self.stale_clears = [self.resets + [(self.timing.line_cycle(op.line, op.word),
+                                             self.timing.line_cycle(op.due_line, op.due_word))
+                                            for op in case.regs if op.write and op.address == PKG["ADDR_STATUS_A"] + s]
+                             for s in range(len(case.inputs))]
         self.events = output_switches(self.timing, case)
         self.check()
+
+    # STALE FLAG
+    def stale_windows(self, source):
+        # (earliest, latest, certain) cycles in which the first row of another lap of a line lands. A row is asked
+        # for while the read side holds at most RAB_DEPTH words, so for depths 3 to 5 it lands less than 16 words
+        # ahead of its first word's pop, and never before the line's decision.
+        windows = []
+        for line, state in enumerate(self.status[source]):
+            if state.stale == OUT:
+                continue
+            latest = self.timing.pop(line, state.stale_word)
+            earliest = self.timing.decision(line)
+            if state.stale_word >= 16:
+                earliest = max(earliest, self.timing.pop(line, state.stale_word - 16))
+            windows.append((earliest, latest, state.stale == IN))
+        return windows
+
+    def stale_at(self, source, low, high):
+        # The stale flag for a read between cycles low and high: True, False, or None when it is not known.
+        events = self.stale_events[source]
+        if any(early <= high and low <= late for early, late, _ in events):
+            return None
+        events = [event for event in events if event[1] < low]
+        if not events:
+            return False
+        clears = [(first, last) for first, last in self.stale_clears[source] if first <= high]
+        if any(low <= last for _, last in clears):
+            return None
+        if clears:
+            first, last = max(clears, key=lambda clear: clear[1])
+            if any(early <= last and first <= late for early, late, _ in events):
+                return None
+            events = [event for event in events if event[0] > last]
+        if any(certain for _, _, certain in events):
+            return True
+        if events:
+            return None
+        return False
 
     def check(self):
         case = self.case
@@ -638,7 +722,10 @@ class Model:
                 if state is not None:
                     mask |= STATUS_IN_RANGE
                     value |= STATUS_IN_RANGE if state.kind == IN else 0
-                mask |= STATUS_STALE
+                stale = self.stale_at(source, low, high)
+                if stale is not None:
+                    mask |= STATUS_STALE
+                    value |= STATUS_STALE if stale else 0
                 number = self.number_at(source, low, high) if locked else None
                 if number is not None:
                     mask |= STATUS_LINE_MASK

@@ -170,6 +170,7 @@ module bank_slice #(
       .rec_pos(rec_pos[j]),
       .rec_line(rec_line[j]),
       .rec_count(rec_count[j]),
+      .in_word(word_valid[j]),
       .rd_req(rd_req[j]),
       .rd_row(rd_row[j]),
       .rd_gnt(rd_gnt[j]),

@@ -21,6 +21,8 @@ module read_side #(
   input  logic [1:0]  rec_pos,
   input  logic [10:0] rec_line,
   input  logic [10:0] rec_count,
+  // word strobe of the input, for the checks only
+  input  logic        in_word,
   // read port of the bank
   output logic        rd_req,
   output logic [7:0]  rd_row,
@@ -98,6 +100,8 @@ module read_side #(
   logic [1:0]  row_n;             // words to move; the words above them are kept
   logic        row_tag;
   logic        row_clk;
+  logic        row_lap_ok;        // the landing row carries the lap that the read side expects
+  logic        row_black;         // the row register holds a row of another lap
   logic [19:0] row_word;
   logic [1:0]  row_n_next;
   logic [1:0]  row_lo_next;
@@ -314,7 +318,8 @@ module read_side #(
   end
 
   // ROW REGISTER
-  assign row_word = row_data[20 * row_lo +: 20];
+  // A row of another lap was not written in this lap: its words leave as BLACK_WORD.
+  assign row_word = row_black ? BLACK_WORD : row_data[20 * row_lo +: 20];
   assign push = (row_n != 2'd0) && !take_row && ((32'(fill) < RAB_DEPTH) || take_buf);
   assign row_lo_next = row_lo + 2'(push || take_row);
   assign row_n_next = row_n - 2'(push || take_row);
@@ -326,8 +331,11 @@ module read_side #(
     .gated_clk(row_clk)
   );
 
+  assign row_lap_ok = (rd_data[63:60] == flight_lap);
+
   always_ff @(posedge row_clk) begin
     row_data <= rd_data[59:0];
+    row_black <= !row_lap_ok;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,7 +443,7 @@ module read_side #(
   end
 
   // STATUS
-  assign stale_hit = land && flight_keep && (rd_data[63:60] != flight_lap);
+  assign stale_hit = land && flight_keep && !row_lap_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -471,9 +479,35 @@ module read_side #(
   // while at most RAB_DEPTH words are held.
   assign collision = land && flight_keep && (row_n_next != 2'd0) && !flush;
 
+  // A stale row lands only from an input that stopped. A running input never leaves its word
+  // strobe low in two consecutive cycles; the check counts cycles since the last such pause
+  // while the input has a record. 16,384 cycles cover a lead of 700 words and two lines of
+  // 4,125 words after a stop, the longest that the reads of a stopped input's records go on. A
+  // pause without a record (before the first lock, or after lock is lost) starts no count.
+  // Only the assertion reads them.
+  logic        in_word_q;
+  logic [14:0] since_pause;
+  logic        paused;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_word_q <= 1'b0;
+      since_pause <= 15'h4000;
+    end else begin
+      in_word_q <= in_word;
+      if (!in_word && !in_word_q && rec_valid) begin
+        since_pause <= 15'd0;
+      end else if (!since_pause[14]) begin
+        since_pause <= since_pause + 15'd1;
+      end
+    end
+  end
+
+  assign paused = !since_pause[14];
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      no_stale_row: assert (!stale_hit);
+      no_stale_row: assert (!stale_hit || paused);
       no_underflow: assert (!underflow_hit);
       no_collision: assert (!collision);
     end

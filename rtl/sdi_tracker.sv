@@ -333,9 +333,12 @@ module sdi_tracker #(
   logic [10:0] before_one;
   logic        prepare;
 
+  logic        previous_valid;
   logic        received_one;
   logic        match_predicted;
   logic        match_previous;
+  logic        follows_missing;
+  logic        one_unconfirmed;
   logic        adopt_received;
   logic        learn_from_one;
   logic        learn_from_two;
@@ -343,19 +346,27 @@ module sdi_tracker #(
   assign received_one = received == LINE_ONE;
   assign match_predicted = received == predicted;
   assign match_previous = (received == previous_next) | (received_one & previous_last);
+  // Before the last line is learned, the prediction of a line without a valid number may be
+  // wrong; with one error, a valid number after such a line is genuine.
+  assign follows_missing = ~previous_valid & ~last_known;
+  // A received 1 adopted only because the last line is not yet learned is not confirmed.
+  assign one_unconfirmed = received_valid & received_one & ~last_known & ~match_predicted
+                         & ~(previous_differs & match_previous);
   assign adopt_received = received_valid
-                        & (match_predicted | (previous_differs & match_previous) | (received_one & ~last_known));
+                        & (match_predicted | (previous_differs & match_previous) | follows_missing
+                           | (received_one & ~last_known));
 
-  // The last line is learned only from an adopted 1, or from a 2 that confirms a received 1,
-  // so that one errored LN bit that reads 1 (line 3, 5, 9, ...) teaches nothing.
-  assign learn_from_one = locked & adopt_received & received_one;
-  assign learn_from_two = locked & adopt_received & ~match_predicted & previous_differs & previous_one
-                        & (received == LINE_TWO);
+  // The last line is learned from a 1 that the prediction or the previous line's received number
+  // confirms, or from a received 2 that confirms the previous line's received 1, so that one
+  // errored LN bit that reads 1 (line 3, 5, 9, ...) teaches nothing.
+  assign learn_from_one = locked & adopt_received & received_one & ~one_unconfirmed;
+  assign learn_from_two = locked & adopt_received & previous_one & (received == LINE_TWO);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_confirm <= 1'b0;
       prepare <= 1'b0;
+      previous_valid <= 1'b0;
       previous_differs <= 1'b0;
       previous_one <= 1'b0;
       previous_last <= 1'b0;
@@ -364,12 +375,16 @@ module sdi_tracker #(
       line_confirm <= received_ready & locked;
       prepare <= received_ready;
       if (received_ready) begin
+        previous_valid <= received_valid;
         previous_differs <= received_valid & ~match_predicted;
         previous_one <= received_valid & received_one;
         previous_last <= last_known & (received == last_line);
-        if (learn_from_one || learn_from_two) begin
-          last_known <= 1'b1;
-        end
+      end
+      // Leaving lock forgets the last line: the input may come back in another format.
+      if (lose) begin
+        last_known <= 1'b0;
+      end else if (received_ready && (learn_from_one || learn_from_two)) begin
+        last_known <= 1'b1;
       end
     end
   end
@@ -391,7 +406,8 @@ module sdi_tracker #(
       before_one <= '0;
     end else begin
       line_number <= adopt_received ? received : predicted;
-      previous_next <= received + 11'd1;
+      // After an unconfirmed 1 the next line may continue the count from before it.
+      previous_next <= (one_unconfirmed ? predicted : received) + 11'd1;
       if (learn_from_one) begin
         last_line <= line_number;
       end else if (learn_from_two) begin

@@ -83,6 +83,7 @@ module tb_tracker;
     int number;
     int first;
     int words_before;
+    int predicted;
   } confirm_t;
 
   int out_count = 0;
@@ -108,8 +109,9 @@ module tb_tracker;
         out_count++;
       end
       if (line_confirm) begin
+        // the prediction register still holds this line's prediction
         confirms.push_back('{cycle, int'(line_number), (first_index.size() > 0) ? first_index[$] : -1,
-                             words_before});
+                             words_before, int'(dut.predicted)});
       end
       if (lock_lost) begin
         lost_cycle.push_back(cycle);
@@ -174,27 +176,29 @@ module tb_tracker;
     check(other == 32'd0, "bus", $sformatf("%s other input's address answered", scenario));
   endtask
 
-  // Each confirm must name the line whose EAV its latest word_first marked, after that
-  // line's LN1 passed, with the expected number.
+  // Confirm i must name the line whose EAV its latest word_first marked, after that line's LN1
+  // passed, with the expected number. A negative number is not checked.
+  task automatic check_confirm(input string id, input int i, input int line, input int number);
+    check(confirms[i].first == source.starts[line], id,
+          $sformatf("%s confirm %0d: word_first at word %0d, line %0d starts at %0d", scenario, i,
+                    confirms[i].first, line, source.starts[line]));
+    check(confirms[i].words_before >= source.starts[line] + 6, id,
+          $sformatf("%s confirm %0d before LN1 passed", scenario, i));
+    if (number >= 0) begin
+      check(confirms[i].number == number, id,
+            $sformatf("%s source line %0d (number %0d) confirmed as %0d, expected %0d", scenario, line,
+                      source.numbers[line], confirms[i].number, number));
+    end
+  endtask
+
   task automatic check_confirms(input string id, input int first_line, input int last_line, input int numbers[$]);
     int expected;
-    int k;
     expected = last_line - first_line + 1;
     check(confirms.size() == expected, id,
           $sformatf("%s %0d confirms, expected %0d", scenario, confirms.size(), expected));
-    k = 0;
     foreach (confirms[i]) begin
-      int line;
-      line = first_line + i;
-      if (line > last_line) break;
-      check(confirms[i].first == source.starts[line], id,
-            $sformatf("%s confirm %0d: word_first at word %0d, line %0d starts at %0d", scenario, i,
-                      confirms[i].first, line, source.starts[line]));
-      check(confirms[i].words_before >= source.starts[line] + 6, id,
-            $sformatf("%s confirm %0d before LN1 passed", scenario, i));
-      check(confirms[i].number == numbers[line], id,
-            $sformatf("%s line %0d confirmed as %0d, expected %0d", scenario, line, confirms[i].number,
-                      numbers[line]));
+      if (first_line + i > last_line) break;
+      check_confirm(id, i, first_line + i, numbers[first_line + i]);
     end
   endtask
 
@@ -355,6 +359,89 @@ module tb_tracker;
     check_status("case 1", 1'b1, 3, 64);
   endtask
 
+  // Frames of 8 lines: the first EAV is line 1's and lock comes at line 3's. LN0 bit 14 (L2) of the
+  // first line 5 is inverted, so it reads a valid 1 before the last line is learned. Only that line
+  // may be lost. The errored 1 teaches no last line: the next line 1 is predicted 9 and adopts its 1.
+  task automatic ln_error_before_learning();
+    int expect_numbers[$];
+    start("LN error before the last line is learned", 0, 23);
+    for (int i = 0; i < 19; i++) begin
+      int n;
+      n = i % 8 + 1;
+      source.add_line(n, 120, 0, -1, (i == 4) ? 20'h04000 : 20'h00000);
+      expect_numbers.push_back((i == 4) ? -1 : n);
+    end
+    play(30);
+    check_confirms("LN error", 2, 18, expect_numbers);
+    check(lost_cycle.size() == 0, "LN error", $sformatf("%s lock lost", scenario));
+    if (confirms.size() == 17) begin
+      check(confirms[6].predicted == 9, "LN error",
+            $sformatf("%s second line 1 predicted %0d, expected 9", scenario, confirms[6].predicted));
+      check(confirms[14].predicted == 1, "LN error",
+            $sformatf("%s third line 1 predicted %0d, expected 1", scenario, confirms[14].predicted));
+    end
+  endtask
+
+  // Frames of 8 lines: the input starts in the middle of line 2, so its first EAV is line 3's and lock
+  // comes at line 5's. The first line 1 in lock has blanking in place of its TRS words and keeps its
+  // LN words. Only that line may be lost, and the line 2 after it adopts 2. Once the last line is
+  // learned, the third line 1 loses its TRS words too and keeps its number.
+  task automatic line_one_without_trs();
+    int expect_numbers[$];
+    start("line 1 without TRS", 0, 29);
+    source.add_line(2, 120, 0, -1, '0, '0, 60);
+    expect_numbers.push_back(2);
+    for (int i = 0; i < 25; i++) begin
+      int n;
+      n = (i + 2) % 8 + 1;
+      source.add_line(n, 120, (i == 6 || i == 22) ? NO_TRS : 0);
+      expect_numbers.push_back((i == 6) ? -1 : n);
+    end
+    play(30);
+    check_confirms("line 1 TRS", 3, 25, expect_numbers);
+    check(lost_cycle.size() == 0, "line 1 TRS", $sformatf("%s lock lost", scenario));
+  endtask
+
+  // The input sends 300-word lines in frames of 8 from line 5 on, locks at line 7, learns the last
+  // line 8 and is cut 150 words into the third line 4. It goes on 100 words into line 2 of 320-word
+  // lines in frames of 12, every LN word clean. It leaves lock once and locks again at the third EAV
+  // after the loss, and from there every line keeps its number (line 9 adopts 9, line 1 adopts 1).
+  task automatic format_change_numbers();
+    int relock;
+    int lines;
+    start("format change with clean LN words", 0, 31);
+    for (int i = 0; i < 15; i++) source.add_line((i + 4) % 8 + 1, 300);
+    source.add_line(4, 300, 0, -1, '0, '0, 0, 150);
+    source.add_line(2, 320, 0, -1, '0, '0, 100);
+    for (int i = 0; i < 25; i++) source.add_line((i + 2) % 12 + 1, 320);
+    play(30);
+    lines = source.starts.size();
+    check(lost_cycle.size() == 1, "format LN", $sformatf("%s lock lost %0d times", scenario, lost_cycle.size()));
+    check(confirms.size() > 14, "format LN", $sformatf("%s %0d confirms", scenario, confirms.size()));
+    if (lost_cycle.size() == 1 && confirms.size() > 14) begin
+      for (int i = 0; i < 14; i++) check_confirm("format LN", i, i + 2, source.numbers[i + 2]);
+      check(confirms[10].predicted == 1, "format LN",
+            $sformatf("%s last line not learned before the change (line 1 predicted %0d)", scenario,
+                      confirms[10].predicted));
+      relock = 16;
+      while (relock < lines && source.starts[relock] < lost_words[0]) relock++;
+      relock += 2;
+      check(source.numbers[relock] == 6 && source.lengths[relock] == 320, "format LN",
+            $sformatf("%s relock expected at line 6 of the new format", scenario));
+      for (int i = 0; i < confirms.size(); i++) begin
+        if (confirms[i].cycle > lost_cycle[0]) begin
+          check(confirms.size() - i == lines - relock, "format LN",
+                $sformatf("%s %0d confirms after the loss, expected %0d", scenario, confirms.size() - i,
+                          lines - relock));
+          for (int j = i; j < confirms.size() && relock + j - i < lines; j++) begin
+            check_confirm("format LN", j, relock + j - i, source.numbers[relock + j - i]);
+          end
+          break;
+        end
+      end
+    end
+  endtask
+
   // The slowest and fastest spacing of LN1 after the first EAV word.
   task automatic confirm_latency(input int mode, input int low, input int high);
     int line;
@@ -384,6 +471,9 @@ module tb_tracker;
     two_bad_lines();
     ones_at_lock();
     line_numbers();
+    ln_error_before_learning();
+    line_one_without_trs();
+    format_change_numbers();
     confirm_latency(1, 11, 12);
     confirm_latency(2, 14, 14);
     $display("tb_tracker: %0d checks, %0d failed", checks, errors);

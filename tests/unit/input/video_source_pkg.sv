@@ -7,6 +7,7 @@ package video_source_pkg;
   localparam int BAD_LN0 = 8;     // LN0 bit 9 equal to bit 8
   localparam int ADF = 16;        // ancillary data flag 000 3FF 3FF in both halves
   localparam int LN0_ONES = 32;   // LN0 replaced by 3FF in both halves
+  localparam int NO_TRS = 64;     // 3FF 000 000 XYZ replaced by blanking, LN words kept
 
   function automatic logic [9:0] xyz(input logic f, input logic v, input logic h);
     return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
@@ -50,15 +51,21 @@ package video_source_pkg;
       lengths.delete();
     endfunction
 
-    // One line: EAV, LN0, LN1, CR0, CR1, blanking, SAV, active video.
-    function void add_line(input int number, input int length, input int flaws = 0, input int ln_number = -1);
+    // One line: EAV, LN0, LN1, CR0, CR1, blanking, SAV, active video. The flip masks invert bits
+    // of the LN words. Only words first_word to end_word - 1 are sent; the line's start index is
+    // where word 0 would be.
+    function void add_line(input int number, input int length, input int flaws = 0, input int ln_number = -1,
+                           input logic [19:0] ln0_flip = '0, input logic [19:0] ln1_flip = '0,
+                           input int first_word = 0, input int end_word = -1);
       int sav;
       int shown;
+      int last;
       logic v;
       shown = (ln_number < 0) ? number : ln_number;
       v = (number <= 20);
       sav = length / 4;
-      starts.push_back(words.size());
+      last = (end_word < 0) ? length : end_word;
+      starts.push_back(words.size() - first_word);
       numbers.push_back(number);
       lengths.push_back(length);
       for (int k = 0; k < length; k++) begin
@@ -75,7 +82,8 @@ package video_source_pkg;
           if (k == 4) w = pair(ln0(shown) ^ (((flaws & LN0_LOW_BIT) != 0) ? 10'h004 : 10'h000)
                                ^ (((flaws & BAD_LN0) != 0) ? 10'h200 : 10'h000));
           if (k == 4 && (flaws & LN0_ONES) != 0) w = pair(10'h3FF);
-          if (k == 5) w = pair(ln1(shown));
+          if (k == 4) w = w ^ ln0_flip;
+          if (k == 5) w = pair(ln1(shown)) ^ ln1_flip;
           if (k == 6) w = pair(10'h200);
           if (k == 7) w = pair(10'h200);
         end
@@ -88,7 +96,8 @@ package video_source_pkg;
         if (k == sav + 1) w = pair(10'h000);
         if (k == sav + 2) w = pair(10'h000);
         if (k == sav + 3) w = pair(xyz(1'b0, v, 1'b0));
-        words.push_back(w);
+        if ((flaws & NO_TRS) != 0 && k < 4) w = {10'h040, 10'h200};
+        if (k >= first_word && k < last) words.push_back(w);
       end
     endfunction
 

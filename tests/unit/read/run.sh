@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-OUT=build/unit_read
+OUT=${UNIT_READ_OUT:-build/unit_read}
 THREADS=2
 mkdir -p "$OUT"
 
@@ -88,16 +88,32 @@ done
 run pass read5 "" +line_words=2200 +lead0=0 +lead1=768 +pos0=1 +want_in0=1 +burst=1 +cycles=20000
 grep '^burst' "$OUT"/read5.*burst=1*.log | sed 's/^.*burst:/  burst:/'
 
-# the stale flag, set by a row with a wrong lap and cleared by a write to STATUS_A
+# the stale flag, set by a row with a wrong lap and cleared by a write to STATUS_A; the row's words leave black
 run pass read4 "" +corrupt_at=20000 +stale_clear=25000 +cycles=30000 +verilator+error+limit+100
 grep -q "no_stale_row" "$OUT"/read4.*corrupt_at=20000*stale_clear=25000*.log \
   || { failed=$((failed + 1)); echo "FAIL  the spoiled row raised no assertion"; }
+
+# An input that stops in mid-line while in range: black from its first unwritten row to the end of the line,
+# stale set, no assertion. It stops after the line's decision at lead 0, before it at lead 700, 7 words into
+# a line, and before the line's last word.
+run pass read4 "" +stop_line0=4 +stop_word0=1000 +want_in0=1 +cycles=30000
+run pass read5 "" +lead0=700 +lead1=0 +stop_line0=4 +stop_word0=400 +want_in0=1 +cycles=30000
+run pass read3 "" +pos0=1 +stop_line0=5 +stop_word0=7 +want_in0=1 +cycles=30000
+run pass read4 "" +stop_line0=3 +stop_word0=2199 +want_in0=1 +cycles=30000
+
+# A lost write leaves a row of the previous lap while the input keeps sending: its words leave black, and the
+# assertion fires.
+run pass read4 "" +drop_at=20000 +cycles=30000 +verilator+error+limit+100
+grep -q "no_stale_row" "$OUT"/read4.*drop_at=20000*verilator*.log \
+  || { failed=$((failed + 1)); echo "FAIL  the row of the previous lap raised no assertion"; }
+run fail read4 "g_side\[0\]\.u_read\.no_stale_row" +drop_at=20000 +cycles=30000
 
 # bad inputs: each check fails once
 run fail read4 "no_stale_row" +corrupt_at=20000 +cycles=30000
 run fail read4 "expected 20000000" +corrupt_at=20000 +stale_clear=19000 +cycles=30000 +verilator+error+limit+100
 run fail read4 "no_underflow" +starve_from=20000 +cycles=30000
 run fail read4 "no_collision" +overfill_from=20000 +cycles=30000
+# Words 45 cycles behind their tracker timing reach the ring after the read of an input that keeps sending.
 run fail read4 "no_stale_row" +tracker_delay=45 +cycles=30000
 run fail read4 "never in range" +record_delay=40 +want_in0=1 +cycles=30000
 run fail read4 "FAIL cycle" +misplace=1 +cycles=30000

@@ -29,6 +29,9 @@ module tb_read_side;
   int starve_from;                // the scheduler grants nothing from here on
   int misplace;                   // records point this many words past their line start
   int overfill_from;              // input 0's read side ignores its held words from here on
+  int drop_at;                    // cycle from which the next row write of input 0 is not made
+  int stop_line [2];              // the input sends no word from word stop_word of its line stop_line on
+  int stop_word [2];
 
 
   // CLOCK AND RESET
@@ -103,6 +106,7 @@ module tb_read_side;
   logic [1:0][1:0]  rec_pos;
   logic [1:0][10:0] rec_line;
   logic [1:0][10:0] rec_count;
+  logic [1:0]       in_word;
   logic [1:0][19:0] out_word;
   logic             bus_we;
   logic             bus_re;
@@ -154,6 +158,7 @@ module tb_read_side;
       .rec_pos(rec_pos[j]),
       .rec_line(rec_line[j]),
       .rec_count(rec_count[j]),
+      .in_word(in_word[j]),
       .rd_req(rd_req[j]),
       .rd_row(rd_row[j]),
       .rd_gnt(rd_gnt[j]),
@@ -184,6 +189,7 @@ module tb_read_side;
   logic [63:0] macro_out;
   logic        read_done;
   int          write_cycle [512];
+  int          row_first [2][256];           // first word of the row last queued for each ring row
 
   // BOOKKEEPING
   int          t;
@@ -210,6 +216,13 @@ module tb_read_side;
   // INPUT LINE STARTS
   // Input line k starts at word first_word[j] + k * (line_words + step[j]) and carries line number k.
   int first_word [2];
+  int stop_at [2];                // first word that the input does not send, -1 for none
+
+  // Word n goes to position n % 3 of row n / 3. A row is written when its third word arrives, so the
+  // first row that a stopped input never completes starts at this word.
+  function automatic int unwritten_from(int j);
+    return stop_at[j] - stop_at[j] % 3;
+  endfunction
 
   function automatic int line_of_word(int j, int n);
     int length = line_words + step[j];
@@ -252,12 +265,21 @@ module tb_read_side;
     if (!$value$plusargs("starve_from=%d", starve_from)) starve_from = -1;
     if (!$value$plusargs("misplace=%d", misplace)) misplace = 0;
     if (!$value$plusargs("overfill_from=%d", overfill_from)) overfill_from = -1;
+    if (!$value$plusargs("drop_at=%d", drop_at)) drop_at = -1;
+    if (!$value$plusargs("stop_line0=%d", stop_line[0])) stop_line[0] = -1;
+    if (!$value$plusargs("stop_line1=%d", stop_line[1])) stop_line[1] = -1;
+    if (!$value$plusargs("stop_word0=%d", stop_word[0])) stop_word[0] = 0;
+    if (!$value$plusargs("stop_word1=%d", stop_word[1])) stop_word[1] = 0;
     for (int j = 0; j < 2; j++) begin
       // the first line start lands lead slots before the reference's, at row position first_pos
       first_word[j] = ref_start - lead[j];
       first_word[j] = first_word[j] - (first_word[j] % 3) + first_pos[j];
       if (first_word[j] > ref_start - lead[j]) begin
         first_word[j] = first_word[j] - 3;
+      end
+      stop_at[j] = -1;
+      if (stop_line[j] >= 0) begin
+        stop_at[j] = first_word[j] + stop_line[j] * (line_words + step[j]) + stop_word[j];
       end
     end
     $display("RAB_DEPTH %0d, lines of %0d words, leads %0d and %0d, steps %0d and %0d, first words %0d and %0d",
@@ -328,6 +350,7 @@ module tb_read_side;
     rec_pos = '0;
     rec_line = '0;
     rec_count = '0;
+    in_word = '0;
     bus_we = 1'b0;
     bus_re = 1'b0;
     bus_addr = '0;
@@ -337,15 +360,22 @@ module tb_read_side;
   end
 
   // ring and read-data register
-  logic corrupted = 1'b0;
+  logic spoiled = 1'b0;
+  int   spoiled_word = -1;        // first word of input 0's row that the ring spoiled or did not write
 
   always @(posedge clk) begin
     if (men && wen) begin
-      memory[addr] <= din;
-      if (corrupt_at >= 0 && t >= corrupt_at && !corrupted) begin
+      if (corrupt_at >= 0 && t >= corrupt_at && !spoiled && !addr[8]) begin
         // one row of input 0 gets a wrong lap, as if it had been overwritten
         memory[addr] <= din ^ {4'h5, 60'h0};
-        corrupted <= 1'b1;
+        spoiled <= 1'b1;
+        spoiled_word <= row_first[0][addr[7:0]];
+      end else if (drop_at >= 0 && t >= drop_at && !spoiled && !addr[8]) begin
+        // one row write of input 0 is lost, so the row keeps the previous lap
+        spoiled <= 1'b1;
+        spoiled_word <= row_first[0][addr[7:0]];
+      end else begin
+        memory[addr] <= din;
       end
       write_cycle[addr] <= t - 1;
     end
@@ -456,7 +486,7 @@ module tb_read_side;
         // input word n arrives with reference slot n + offset, phase cycles later
         offset[j] = (ref_start - lead[j]) - first_word[j];
         n = ref_slots - offset[j];
-        if (n >= 0) begin
+        if (n >= 0 && (stop_at[j] < 0 || n < stop_at[j])) begin
           in_cycle[j][n] = t + 1 + phase[j];
           in_words[j] = n + 1;
         end
@@ -473,6 +503,11 @@ module tb_read_side;
     for (int j = 0; j < 2; j++) begin
       pack(j);
       record(j);
+    end
+
+    // word strobe of each input at its packer in cycle t+1, as the tracker's word_valid
+    for (int j = 0; j < 2; j++) begin
+      in_word[j] <= (next_word[j] < in_words[j]) && (in_cycle[j][next_word[j]] + tracker_delay == t + 1);
     end
 
     if (hold_prev && !hold) begin
@@ -539,6 +574,7 @@ module tb_read_side;
           $display("FAIL cycle %0d input %0d: row %0d completes before row %0d is granted", t, j, rc, pending_row[j]);
         end else begin
           pending_row[j] = rc;
+          row_first[j][rc % 256] = n - 2;
           wr_req[j] <= 1'b1;
           wr_row[j] <= 8'(rc);
           wr_data[j] <= {4'(rc >> 8), fill[j][2], fill[j][1], fill[j][0]};
@@ -594,6 +630,10 @@ module tb_read_side;
     for (int j = 0; j < 2; j++) begin
       rec_next[j] = 0;
       cur_valid[j] = 1'b0;
+      stop_state[j] = 0;
+      stop_line_end[j] = -1;
+      stop_black_pops[j] = 0;
+      stale_reads[j] = 0;
       for (int r = 0; r < 256; r++) last_write[j][r] = -1;
     end
   end
@@ -602,12 +642,20 @@ module tb_read_side;
   int decide_cycle [4096];
   int read_mask [$];
 
+  // The stale flag of a stopped input: 0 before the in-range decision of the line in which it stops,
+  // 1 from that decision until the first word of its first unwritten row pops, 2 from then on.
+  int stop_state [2];
+  int stop_line_end [2];          // first word after the line in which the input stops
+  int stop_black_pops [2];
+  int stale_reads [2];            // STATUS_A reads that expect the stale flag set
+
   task automatic decide(int j, int k);
     int r0;
     int lead_now;
     logic in;
     logic [10:0] lead_field;
     int since;
+    logic spoil;
     if (k < 0) begin
       failures++;
       $display("FAIL cycle %0d: decide_tick with no reference line start %0d cycles before", t, DECISION_DELAY);
@@ -620,6 +668,10 @@ module tb_read_side;
     decided[j][k] = 1'b1;
     decided_in[j][k] = in;
     decided_word[j][k] = cur_n0[j];
+    if (in && stop_at[j] >= 0 && stop_state[j] == 0 && unwritten_from(j) < cur_n0[j] + line_words) begin
+      stop_state[j] = 1;
+      stop_line_end[j] = cur_n0[j] + line_words;
+    end
     if (in) begin
       in_range_lines[j]++;
       if (first_in_range[j] < 0) first_in_range[j] = t;
@@ -634,9 +686,15 @@ module tb_read_side;
     lead_field = (rec_valid[j] && lead_now >= 0) ? 11'(((lead_now + since > 2047) ? 2047 : lead_now + since) - since)
                                                  : 11'h7FF;
     if (debug) $display("decide t %0d input %0d line %0d: rec_valid %0d rec_line %0d number %0d lead %0d rec_count %0d slots %0d c0 %0d r0 %0d in %0d", t, j, k, rec_valid[j], rec_line[j], number_of(k), lead_now, rec_count[j], slots_since_line, cur_c0[j], r0, in);
+    // a spoiled row sets stale at a time that the bench does not predict
+    spoil = corrupt_at >= 0 || drop_at >= 0;
     read_queue.push_back(int'(ADDR_STATUS_A) + j);
-    read_expect.push_back(in ? (1 << STATUS_A_IN_RANGE) : 0);
-    read_mask.push_back((1 << STATUS_A_IN_RANGE) | (corrupt_at < 0 ? (1 << STATUS_A_STALE) | (1 << 28) : 0));
+    read_expect.push_back((in ? (1 << STATUS_A_IN_RANGE) : 0) | ((stop_state[j] == 2) ? (1 << STATUS_A_STALE) : 0));
+    read_mask.push_back((1 << STATUS_A_IN_RANGE) | (spoil ? 0 : (1 << 28))
+                        | ((spoil || stop_state[j] == 1) ? 0 : (1 << STATUS_A_STALE)));
+    if (!spoil && stop_state[j] == 2) begin
+      stale_reads[j]++;
+    end
     read_queue.push_back(int'(ADDR_STATUS_B) + j);
     read_expect.push_back(int'(lead_field) << STATUS_B_LEAD_LSB);
     read_mask.push_back(32'h7FF << STATUS_B_LEAD_LSB);
@@ -663,6 +721,7 @@ module tb_read_side;
   function automatic logic [19:0] expected(int j, int s, int c);
     int k;
     int i;
+    int n;
     if (s < 0 || ref_lines == 0 || s < line_start_slot[0]) begin
       return BLACK_WORD;
     end
@@ -681,7 +740,19 @@ module tb_read_side;
         && c > decide_cycle[k+1] && c < decide_cycle[k+1] + GAP) begin
       return BLACK_WORD;
     end
-    return value_of(j, decided_word[j][k] + i);
+    n = decided_word[j][k] + i;
+    // a row of another lap leaves as BLACK_WORD: the spoiled row, and every row that a stopped input never completed
+    if (j == 0 && spoiled_word >= 0 && n >= spoiled_word && n < spoiled_word + 3) begin
+      return BLACK_WORD;
+    end
+    if (stop_at[j] >= 0 && n >= unwritten_from(j)) begin
+      stop_state[j] = 2;
+      if (n < stop_line_end[j]) begin
+        stop_black_pops[j]++;
+      end
+      return BLACK_WORD;
+    end
+    return value_of(j, n);
   endfunction
 
   // READ BURST OF THE FIRST IN-RANGE LINE
@@ -725,6 +796,19 @@ module tb_read_side;
       if (want_in[j] == 0 && in_range_lines[j] != 0) begin
         failures++;
         $display("FAIL: input %0d in range", j);
+      end
+      if (stop_at[j] >= 0) begin
+        $display("input %0d: stops before word %0d, black from word %0d to %0d: %0d words, stale read %0d times", j,
+                 stop_at[j], unwritten_from(j), stop_line_end[j] - 1, stop_black_pops[j], stale_reads[j]);
+        if (stop_line_end[j] < 0 || stop_black_pops[j] != stop_line_end[j] - unwritten_from(j)) begin
+          failures++;
+          $display("FAIL: input %0d: %0d black words after its stop, expected %0d", j, stop_black_pops[j],
+                   stop_line_end[j] - unwritten_from(j));
+        end
+        if (stale_reads[j] == 0) begin
+          failures++;
+          $display("FAIL: input %0d: the stale flag was not read after its stop", j);
+        end
       end
     end
     if (pops_checked == 0 || ref_lines < 3) begin

@@ -13,6 +13,11 @@ reads the status.
 The routed layout of release 1.1 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
 `runs/release_1_1.rst`.
 
+**The RTL and constraints on main are ahead of release 1.1.** They repair three faults (State, below): the words of
+a stopped input's unwritten rows, the tracker's line-number flywheel around lock, and `scan_en`'s timing in mode
+shift. Their layout, release 1.2, is built from synthesis with release 1.1's outline, pins, taps, keep-out and flow;
+until its record lands, the layout figures below are release 1.1's, on release 1.1's RTL.
+
 **Release 1.1 is commit 9136e2c.** It rebuilds release 1.0's clock network on the same RTL, outline, taps, pins,
 grid and placement, and its LEF equals release 1.0's: every register hangs on a clock gate copy or a leaf buffer below
 its branch's tree. This is its second pass (`runs/release_1_1.rst`): the clock tree stage and every stage after it
@@ -166,6 +171,21 @@ the reference's pop tick in each bank slice and out lane (32 flops), because the
 `runs/back_outline.rst` were clock-gate enables fed by one flop across the die. The tick, the output latency and the
 switch point are unchanged; the unit benches and the sign-off bench pass on it. Any later RTL change needs a reason
 from a report, a review or a failing test.
+
+After release 1.1 the RTL changed for three faults, each with a test that fails before the change and passes after
+it:
+
+- A row of another lap (a row that a stopped input never wrote) leaves the read side as `BLACK_WORD` and sets
+  STATUS_A bit 29; its assertion fires only for an input that keeps sending (`rtl/read_side.sv`; read-side unit
+  tests with a stop and with a lost write; bench `test=stop`).
+- The tracker learns the last line only from a confirmed 1 or from a 2 that follows a received 1, continues the
+  count after an unconfirmed 1, adopts a valid number after a line without one before the last line is learned, and
+  forgets the last line when it leaves lock (`rtl/sdi_tracker.sv`; tracker unit cases of an LN error and a missing
+  EAV in the first frame and of a format change; bench `test=ln_lock`).
+- `constraints/shift.sdc` holds `test_mode` alone, so mode shift times `scan_en` with its 4.2 ns budget; the flow's
+  constraints keep `scan_en`'s hold paths for repair.
+
+The sign-off bench runs 11 cases, the 9 locked ones and `stop` and `ln_lock`.
 
 The RTL, the specification, the model and the bench are complete at full size: 32 trackers and packers, 16
 schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 out lanes, the BIST and the register
