@@ -306,7 +306,8 @@ Functional mode needs ``rst_n`` pulsed low and both clocks running. ``test_mode`
 Shift mode runs with ``scan_en`` high, which opens every clock gate and holds A_MEN and A_BIST_MEN of every SRAM
 low, so shift makes no SRAM access. ``constraints/shift.sdc`` does not hold ``scan_en``: it times ``scan_en`` as an
 input with its 4.2 ns budget at the 25 MHz shift clock, to the scan enables of the flops, the test enables of the
-clock gates and the logic before the SRAM enables, setup at slow and hold at fast. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
+clock gates and the logic before the SRAM enables, setup at slow and hold at fast. The budget counts from ``clk``
+for ``clk``'s registers and from ``reg_clk`` for the register port's, as for ``scan_in[15]``. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
 every reset. Capture cycles (``scan_en`` low, ``test_mode`` high) have no constraint file of their own. Their data
 paths are those of functional mode, which ``constraints/func.sdc`` times at 120 MHz, and their resets come from the
 pin as in shift mode.

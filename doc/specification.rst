@@ -507,9 +507,11 @@ Size
 
 The plan estimated about 34,000 placed standard cells: 10,600 for the trackers and packers, 9,000 for the read
 side, 8,600 for the crossbar and 5,700 for the schedulers, outputs, BIST and register port. The synthesized netlist
-of the RTL of commit e44b654 at ``RAB_DEPTH`` 3 (``build/synth/shorebird_xpt.v``) holds 92,649 standard cells and the 16
-macros, 2.72 times the estimate. The frozen RTL of commit 678fe05 gave 92,617; the 32 more flops are the bank slices' and
-out lanes' own copies of the pop tick. ``make cell-count`` (``scripts/cell_count.py``) groups the cells by the
+of the RTL of release 1.2 (commit b692cbf) at ``RAB_DEPTH`` 3 (``build/synth/shorebird_xpt.v``) holds 92,485 standard
+cells and the 16 macros, 2.72 times the estimate. The frozen RTL of commit 678fe05 gave 92,617, and that of releases
+1.0 and 1.1 (commit e44b654) 92,649 with 32 more flops, the bank slices' and out lanes' own copies of the pop tick.
+Release 1.2 adds 64 flops, the read sides' flag of a row of another lap and the trackers' flag of a valid received
+number, and its netlist holds 164 cells fewer. ``make cell-count`` (``scripts/cell_count.py``) groups the cells by the
 unit instance in their names.
 
 .. list-table:: Standard cells by unit group, synthesized netlist at ``RAB_DEPTH`` 3
@@ -522,14 +524,14 @@ unit instance in their names.
      - flops
    * - trackers and packers
      - 10,600
-     - 34,041
-     - 3.21
-     - 12,320
+     - 34,505
+     - 3.26
+     - 12,352
    * - read side
      - 9,000
-     - 42,861
-     - 4.76
-     - 7,776
+     - 42,233
+     - 4.69
+     - 7,808
    * - crossbar
      - 8,600
      - 5,796
@@ -542,11 +544,11 @@ unit instance in their names.
      - 4,044
    * - all
      - 34,000
-     - 92,649
+     - 92,485
      - 2.72
-     - 25,772
+     - 25,836
 
-Buffers and ties are 265 of the 92,649 cells. Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2 in the
+Buffers and ties are 265 of the 92,485 cells. Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2 in the
 Liberty), and the flops are 28% of the cells. The registers follow from the data widths of the specification. The
 largest register groups, counted over every instance and bit (``scripts/cell_count.py --registers 30``), are:
 
@@ -652,13 +654,17 @@ trees get buffered. That copy is the flow's own and is not a mode. It removes ev
 each mode holds, and the setup check of every path from ``scan_en``: the flow repairs the hold of ``scan_en``'s
 paths, and mode shift times their setup at its 40 ns period.
 
-Exceptions. The files hold 12 timing exceptions, each with its reason in the comment beside it: six case
-analyses in the mode files, and three maximum delays and three hold false paths in ``common.sdc``. None is a
-multicycle path or a disabled timing arc, and no false path removes a setup check.
+Exceptions. The files hold 14 timing exceptions, each with its reason in the comment beside it: six case
+analyses in the mode files, three maximum delays and three hold false paths in ``common.sdc``, and two false paths
+between the clocks in ``shift.sdc``. None is a multicycle path or a disabled timing arc. Only the two false paths of
+``shift.sdc`` remove setup checks, each from one clock to the other.
 
 - The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist. Shift holds
   ``test_mode`` at 1 and times ``scan_en`` as an input with its 0 to 4.2 ns budget: to the flops' scan enables,
   the clock gates' test enables and the logic that holds the macros' enables low.
+- ``scan_en`` reaches registers of both clocks. In shift its budget counts from each register's own clock, as
+  ``scan_in[15]``'s does: ``shift.sdc`` adds the budget against ``reg_clk`` and removes the two launches that cross
+  from one clock to the other, which would otherwise fall under the 8.333 ns bound of the clock crossings.
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop

@@ -51,6 +51,12 @@ from = ["u_reg.rdata_hold[*]_reg"]
 reason = "read data, held on clk from its capture until the acknowledge falls and taken on reg_clk through a clock gate opened by the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the pin drives every reset directly; rst_n stays high while the chains shift (doc/integration.rst, Modes), and the reset's delay is bounded by its maximum delay"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
