@@ -19,7 +19,9 @@ source [file join [file dirname [info script]] common.sdc]
 # register that takes it, as scan_in[15]'s does: reg_clk's for the register port's, clk's for the rest.
 set_input_delay {*}$register_port -max 4.2 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_port -min 0.0 -add_delay [get_ports scan_en]
-# scan_en counted from clk reaches reg_clk's registers timed from reg_clk above, not across the clocks.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en counted from reg_clk reaches clk's registers timed from clk in common.sdc, not across the clocks.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en counted from clk, across to reg_clk's registers: bounded to one shift period, since the
+# budget against reg_clk above times those registers.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# scan_en counted from reg_clk, across to clk's registers: bounded to one shift period, since the
+# budget against clk in common.sdc times those registers.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
