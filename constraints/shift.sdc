@@ -15,13 +15,8 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # SCAN ENABLE ON BOTH CLOCKS
-# scan_en reaches the flops and clock gates of both clocks. Its budget counts from the clock of the
-# register that takes it, as scan_in[15]'s does: reg_clk's for the register port's, clk's for the rest.
+# scan_en reaches the flops and clock gates of both clocks, so its budget stands against reg_clk as
+# well, as scan_in[15]'s does. Counted from clk, it also reaches the register port's registers across
+# the clocks, under the crossing bound of common.sdc.
 set_input_delay {*}$register_port -max 4.2 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_port -min 0.0 -add_delay [get_ports scan_en]
-# scan_en counted from clk, across to reg_clk's registers: bounded to one shift period, since the
-# budget against reg_clk above times those registers.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# scan_en counted from reg_clk, across to clk's registers: bounded to one shift period, since the
-# budget against clk in common.sdc times those registers.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]

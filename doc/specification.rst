@@ -654,17 +654,17 @@ trees get buffered. That copy is the flow's own and is not a mode. It removes ev
 each mode holds, and the setup check of every path from ``scan_en``: the flow repairs the hold of ``scan_en``'s
 paths, and mode shift times their setup at its 40 ns period.
 
-Exceptions. The files hold 14 timing exceptions, each with its reason in the comment beside it: six case
-analyses in the mode files, three maximum delays and three hold false paths in ``common.sdc``, and two maximum
-delays in ``shift.sdc``. None is a multicycle path or a disabled timing arc, and no false path removes a setup check.
+Exceptions. The files hold 12 timing exceptions, each with its reason in the comment beside it: six case
+analyses in the mode files, and three maximum delays and three hold false paths in ``common.sdc``. None is a
+multicycle path or a disabled timing arc, and no false path removes a setup check.
 
 - The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist. Shift holds
   ``test_mode`` at 1 and times ``scan_en`` as an input with its 0 to 4.2 ns budget: to the flops' scan enables,
   the clock gates' test enables and the logic that holds the macros' enables low.
-- ``scan_en`` reaches registers of both clocks. In shift its budget counts from each register's own clock, as
-  ``scan_in[15]``'s does: ``shift.sdc`` adds the budget against ``reg_clk``, and bounds the two launches that cross
-  from one clock to the other by one shift period (40 ns, clock latency not counted) in place of the 8.333 ns bound
-  of the clock crossings.
+- ``scan_en`` reaches registers of both clocks. In shift its budget stands against ``reg_clk`` as well as
+  ``clk``, as ``scan_in[15]``'s does against ``reg_clk``. Counted from ``clk`` it also reaches the register port's
+  ``reg_clk`` registers across the clocks, where the crossing bound of 8.333 ns holds it; release 1.2 misses that
+  bound (``signoff/pending``).
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop
