@@ -13,10 +13,3 @@ set_case_analysis 1 [get_ports test_mode]
 # SRAM is accessed.
 
 source [file join [file dirname [info script]] common.sdc]
-
-# SCAN ENABLE ON BOTH CLOCKS
-# scan_en reaches the flops and clock gates of both clocks, so its budget stands against reg_clk as
-# well, as scan_in[15]'s does. Counted from clk, it also reaches the register port's registers across
-# the clocks, under the crossing bound of common.sdc.
-set_input_delay {*}$register_port -max 4.2 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_port -min 0.0 -add_delay [get_ports scan_en]

@@ -14,6 +14,9 @@ the drop and the current density, and sign-off's setup slack is +0.066 ns instea
 --release`` on it ends SIGNOFF PASS. Release 1.1 (commit 9136e2c, ``runs/release_1_1.rst``) keeps release 1.0's
 outline, pins, grid, placement and LEF and rebuilds the clock network: the Liberty models and resolved SDC in
 ``views/`` are release 1.1's, and the clock, power and latency figures below that name release 1.1 are its own.
+Release 1.2 (``runs/release_1_2.rst``) lays out the repaired RTL from synthesis with the same outline, pins, grid
+settings, flow and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are release 1.2's, and so are the
+figures below that name it. Its placement differs from release 1.1's; the pin, tap and keep-out tables do not.
 
 Outline
 -------
@@ -88,7 +91,7 @@ advance (1.0 ns before the earliest register that drives the macro's inputs, at 
 macros' long input hold is met (specification, clock tree section). The advance is internal. The top level sees
 only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.1 (``runs/release_1_1.rst``)
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.2 (``runs/release_1_2.rst``)
    :header-rows: 1
 
    * - quantity
@@ -97,26 +100,28 @@ only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.250
-     - 2.080
-     - 1.419
+     - 3.246
+     - 2.085
+     - 1.421
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.003 to 3.472
-     - 1.905 to 2.239
-     - 1.298 to 1.543
+     - 3.014 to 3.478
+     - 1.938 to 2.238
+     - 1.320 to 1.533
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - 0.533 (0.508 to 0.595)
-     - 0.336 (0.317 to 0.375)
-     - 0.227 (0.213 to 0.250)
+     - 0.530 (0.488 to 0.581)
+     - 0.335 (0.305 to 0.368)
+     - 0.226 (0.206 to 0.248)
      - same, line ``reg_clk``
    * - SRAM clock advance against each macro's earliest input register, least / mean / most (ns)
-     - 1.023 / 1.126 / 1.343
-     - 0.641 / 0.707 / 0.844
-     - 0.427 / 0.471 / 0.567
+     - 0.979 / 1.093 / 1.242
+     - 0.618 / 0.682 / 0.793
+     - 0.407 / 0.451 / 0.540
      - same, line ``sram_advance_earliest_input_ns``
 
+Release 1.1's ``clk`` insertion delay was 3.250 / 2.080 / 1.419 ns at slow / typical / fast, with arrivals from
+3.003 to 3.472 ns at slow (``runs/release_1_1.rst``).
 Release 1.0's ``clk`` insertion delay was 3.614 / 2.307 / 1.564 ns at slow / typical / fast, with arrivals from
 3.155 to 4.827 ns at slow (``runs/release_1_0.rst``); a top level balanced against release 1.0 moves by the
 difference. The resolved SDC of each mode (``build/views/shorebird_xpt_MODE.sdc``, committed in ``views/``) states the
@@ -306,8 +311,9 @@ Functional mode needs ``rst_n`` pulsed low and both clocks running. ``test_mode`
 Shift mode runs with ``scan_en`` high, which opens every clock gate and holds A_MEN and A_BIST_MEN of every SRAM
 low, so shift makes no SRAM access. ``constraints/shift.sdc`` does not hold ``scan_en``: it times ``scan_en`` as an
 input with its 4.2 ns budget at the 25 MHz shift clock, to the scan enables of the flops, the test enables of the
-clock gates and the logic before the SRAM enables, setup at slow and hold at fast. The budget counts from ``clk``
-for ``clk``'s registers and from ``reg_clk`` for the register port's, as for ``scan_in[15]``. ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
+clock gates and the logic before the SRAM enables, setup at slow and hold at fast. The budget counts from ``clk``.
+To the register port's ``reg_clk`` registers it crosses the clocks under the 8.333 ns crossing bound, which release
+1.2 misses by 3.343 ns at slow (``signoff/pending``). ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
 every reset. Capture cycles (``scan_en`` low, ``test_mode`` high) have no constraint file of their own. Their data
 paths are those of functional mode, which ``constraints/func.sdc`` times at 120 MHz, and their resets come from the
 pin as in shift mode.

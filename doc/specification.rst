@@ -661,10 +661,10 @@ multicycle path or a disabled timing arc, and no false path removes a setup chec
 - The case analyses set the mode. ``scan_en`` and ``test_mode`` are held at 0 in func and bist. Shift holds
   ``test_mode`` at 1 and times ``scan_en`` as an input with its 0 to 4.2 ns budget: to the flops' scan enables,
   the clock gates' test enables and the logic that holds the macros' enables low.
-- ``scan_en`` reaches registers of both clocks. In shift its budget stands against ``reg_clk`` as well as
-  ``clk``, as ``scan_in[15]``'s does against ``reg_clk``. Counted from ``clk`` it also reaches the register port's
-  ``reg_clk`` registers across the clocks, where the crossing bound of 8.333 ns holds it; release 1.2 misses that
-  bound (``signoff/pending``).
+- ``scan_en`` reaches registers of both clocks, and its budget counts from ``clk``. To the register port's
+  ``reg_clk`` registers and clock gates it crosses the clocks, where the crossing bound of 8.333 ns (clock latency
+  not counted) holds it. The budget starts at the mean ``clk`` arrival, so the buffer tree from the port has
+  0.475 ns at slow; release 1.2's takes 3.818 ns and misses (``signoff/pending``).
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop
