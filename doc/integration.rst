@@ -385,9 +385,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 243.3 mW, of which the clock network takes 65.08 mW
-     - ``signoff run --release`` of release 1.1 (``runs/release_1_1.rst``); release 1.0: 257.9 mW, of which the
-       clock network took 80.4 mW
+     - 243.2 mW, of which the clock network takes 64.87 mW
+     - ``signoff run --record`` of release 1.2 (``runs/release_1_2.rst``); release 1.1: 243.3 mW and 65.08 mW;
+       release 1.0: 257.9 mW and 80.4 mW
    * - scan shift
      - not measured
      -
@@ -443,19 +443,25 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.1 is commit 9136e2c (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ends SIGNOFF PASS (31 checks
-pass, record 18 of 18, goals 3 of 3). It is not signed off on
-the project's own targets that stay open (``signoff/pending``):
+Release 1.2 (``runs/release_1_2.rst``) is not signed off. ``signoff run --record`` on its final database ends
+SIGNOFF OPEN: 29 checks pass, and slack is open on one listed item (``signoff/pending``):
 
-- Utilization after routing: 50.25% against the specification's 53% (52% to 54%); release 1.1 keeps release 1.0's
+- ``scan_en`` in mode shift: counted from ``clk``, its launch to the register port's ``reg_clk`` scan enables and
+  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 3.343 ns at slow (70
+  endpoints) and 0.482 ns at typical (37 endpoints). Every other endpoint of the three modes meets setup and hold.
+
+It also stays open on the project's own targets (``signoff/pending``):
+
+- Utilization after routing: 50.33% against the specification's 53% (52% to 54%); release 1.2 keeps release 1.0's
   outline, taps, keep-out, pins and LEF, which the top level has fixed, and adds no cell for utilization.
-- Global route: 221 units of overflow after the tree in the congestion report (242 in the router's layer table),
-  over the macros; the detailed route ends clean.
+- Global route: 184 units of overflow after the tree in the router's layer table (255 in the congestion report),
+  over the macros and in one column across the keep-out; the detailed route ends clean and the keep-out empty.
 - Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
   Metal5.
-- Size: 92,649 synthesized cells against the specification's estimate of 34,000.
+- Size: 92,485 synthesized cells against the specification's estimate of 34,000.
 
-Release 1.0 is commit c4e89a2 (``runs/release_1_0.rst``); it rebuilds from its commit.
+Release 1.1 is commit 9136e2c (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ended
+SIGNOFF PASS, on its own RTL and constraints, in which no mode timed ``scan_en``. Release 1.0 is commit c4e89a2 (``runs/release_1_0.rst``); it rebuilds from its commit.
 
 Open beside that list, for integration:
 

@@ -634,7 +634,9 @@ standard cells, 3,115 clock-tree cells, 5,150 gates and copies and 453 hold cell
 (``runs/release_1_1_first_pass.rst``). At the clock tree stage release 1.1 holds 127,873 instances, macros included,
 with 5,157 clock gates and copies and 381 hold delay cells, against 131,039, 675 and 3,430 for release 1.0's
 structure. Release 1.1 keeps release 1.0's outline, so its utilization after routing is 50.25% against the 53% of
-Floorplan; ``signoff/pending`` lists it (``utilization_after_routing``).
+Floorplan; ``signoff/pending`` lists it (``utilization_after_routing``). Release 1.2 lays out the repaired RTL with the
+same flow and outline: 129,846 standard cells after routing, 675 clock gates and 4,478 copies, 416 delay cells and
+50.33% utilization (``runs/release_1_2.rst``).
 
 Nothing was padded or cut to meet the estimate. No cell was added to reach a size, and no function was removed or
 narrowed to shrink one. The netlist is the RTL at the smallest allowed read-ahead depth. It still holds the
@@ -1201,7 +1203,7 @@ Targets. The clock of release 1.1 is held to these targets. The locked limits of
 * The block holds fewer placed standard cells than release 1.0's 134,459. The clock-tree and hold cells are
   reported against release 1.0's 9,679 and 4,232 (see Size).
 
-.. list-table:: Clock targets of release 1.1
+.. list-table:: Clock targets of releases 1.1 and 1.2
    :header-rows: 1
 
    * - figure
@@ -1209,19 +1211,23 @@ Targets. The clock of release 1.1 is held to these targets. The locked limits of
      - release 1.0, routed
      - release 1.1, clock tree stage
      - release 1.1, routed
+     - release 1.2, routed
    * - ``clk`` spread at slow, ``make clock-final`` (ns)
      - at most 0.5
      - 1.671
      - 0.347
      - 0.469
+     - 0.464
    * - ``clk`` mean insertion at slow, ``make clock-final`` (ns)
      - at most 3.5
      - 3.614
      - 3.436
      - 3.250
+     - 3.246
    * - delay cells on SRAM nets
      - none
      - 3 (bank 15)
+     - none
      - none
      - none
    * - clock network power, typical, workload (mW)
@@ -1229,18 +1235,21 @@ Targets. The clock of release 1.1 is held to these targets. The locked limits of
      - 80.4
      - 64.41 (clock-only estimate)
      - 65.08
+     - 64.87
    * - placed standard cells
      - fewer than 134,459
      - 134,459
      - 127,857
      - 130,736
+     - 129,846
 
 The clock tree stage figures are those of release 1.1's second pass (``runs/release_1_1.rst``), on placement
 parasitics, where release 1.0's structure gives 1.653 ns, 3.803 ns and 79.943 mW at the same stage and the first
 pass gave 0.337 ns, 3.419 ns and 62.573 mW (``runs/clock_leaf_structure.rst``). The cell count there is the stage's
 127,873 instances less the 16 macros (release 1.0's structure: 131,039 instances). The routed figures are those of
 release 1.1's final database; the first pass routed spread 0.583 ns with a mean of 3.243 ns
-(``runs/release_1_1_first_pass.rst``).
+(``runs/release_1_1_first_pass.rst``). Release 1.2 runs the same clock flow on its own placement
+(``runs/release_1_2.rst``).
 
 Power grid
 ----------

@@ -436,3 +436,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers
      - 2,926,304 (50.25%)
      - ``runs/release_1_1.rst``
+   * - release 1.2: repaired read side, tracker and shift constraints, every stage from synthesis with release 1.1's flow
+     - 92,485 synthesized; 129,846 placed after routing
+     - synthesis to views, make signoff with signoff run --record
+     - +0.025 (slow, func and bist); -3.343 (slow, shift, scan_en to the register port, listed)
+     - 70 (shift)
+     - +0.055 (fast)
+     - 184 after the tree (layer table; 255 in the congestion report); detailed route 0
+     - 0 markers
+     - 2,930,570 (50.33%)
+     - ``runs/release_1_2.rst``

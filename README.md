@@ -8,28 +8,26 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_1_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_2_layout.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.1 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
-`runs/release_1_1.rst`.
+The routed layout of release 1.2 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_2.rst`.
 
-**The RTL and constraints on main are ahead of release 1.1.** They repair three faults (State, below): the words of
-a stopped input's unwritten rows, the tracker's line-number flywheel around lock, and `scan_en`'s timing in mode
-shift. Their layout, release 1.2, is built from synthesis with release 1.1's outline, pins, taps, keep-out and flow;
-until its record lands, the layout figures below are release 1.1's, on release 1.1's RTL.
+**Release 1.2 is the layout of commit b692cbf's RTL, constraints and flow; its records and views land in the commit that names this line's run (`runs/release_1_2.rst`).** It
+repairs three faults of release 1.1 (State, below): the words of a stopped input's unwritten rows, the tracker's
+line-number flywheel around lock, and `scan_en`'s timing, which no mode checked. Every stage ran from synthesis in
+an empty build folder, with release 1.1's outline, pins, taps, keep-out, grid settings, clock structure and stage
+scripts, at the pinned thread counts; its LEF equals releases 1.0's and 1.1's. `make signoff SIGNOFF_FLAGS=--record`
+on its final database ran `signoff run signoff/shorebird_xpt.toml --record` with the own checks of the final
+layout: `SIGNOFF OPEN`, 29 checks pass and slack is open on its listed item (frozen, levels, faults and record not applicable), and every own check passes but `make final-check` on utilization (50.33%, listed), so make exits non-zero for that reason. Release 1.2 is not signed off: mode shift times `scan_en` now, and its launch counted from
+`clk` misses setup on the register port's `reg_clk` registers under the 8.333 ns clock-crossing bound, by 3.343 ns
+at slow (0.482 ns at typical); `signoff/pending` lists it, so `signoff run --release`, which admits nothing
+open, was not run. The views in `views/` and the figures in `runs/signoff.csv` are release 1.2's.
 
-**Release 1.1 is commit 9136e2c.** It rebuilds release 1.0's clock network on the same RTL, outline, taps, pins,
-grid and placement, and its LEF equals release 1.0's: every register hangs on a clock gate copy or a leaf buffer below
-its branch's tree. This is its second pass (`runs/release_1_1.rst`): the clock tree stage and every stage after it
-again on release 1.0's `scan.odb`, after a first pass (commit 682791b, `runs/release_1_1_first_pass.rst`) that signed
-off and missed three items. `make signoff` on its build ran `signoff run signoff/shorebird_xpt.toml --release`, which ended `SIGNOFF PASS` (31 checks pass, record 18 of 18, goals 3 of 3; frozen, levels and faults not applicable), after `signoff run --record` on the same database wrote `runs/signoff.csv`. `make signoff` itself exits non-zero for one listed reason: `make final-check` fails on utilization (50.25% against 52% to 54%, `signoff/pending`); every other part of `final-check` and every other own check passes. The views in `views/` and the figures in `runs/signoff.csv` are
-release 1.1's. Its build ran in release 1.0's build folder, where make's content stamps kept every stage up to scan;
-`make signoff` from a clean checkout with an empty `build/` has not been run on release 1.1 and stays open. The project's own targets that are open below are not among signoff's checks, and release 1.1 is not
-signed off on them.
-
-Release 1.0 is commit c4e89a2 (`runs/release_1_0.rst`). It rebuilds from its commit: `git checkout c4e89a2`, an
-empty `build/`, then `make signoff`; its `runs/signoff.csv` and `views/` are those of that commit. The first pass of
-release 1.1 rebuilds the same way from commit 682791b.
+Release 1.1 is commit 9136e2c (`runs/release_1_1.rst`): `signoff run --release` on its build ended `SIGNOFF PASS`,
+on release 1.1's RTL and constraints, in which no mode timed `scan_en`. Release 1.0 is commit c4e89a2
+(`runs/release_1_0.rst`). Each rebuilds from its commit: `git checkout`, an empty `build/`, then `make signoff`.
+The first pass of release 1.1 rebuilds the same way from commit 682791b.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -38,90 +36,85 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.1 (`runs/release_1_1.rst`, commit 9136e2c) unless the source column names another
-run: every stage from the clock tree on run by make on release 1.0's placement, `signoff run
-signoff/shorebird_xpt.toml --record` and then `--release` with the own checks of `make signoff` on its final
-database. Release 1.0's figures (`runs/release_1_0.rst`, `runs/signoff.csv` at commit c4e89a2) and the first pass's
-(`runs/release_1_1_first_pass.rst`) stand beside them where they moved.
+Figures come from release 1.2 (`runs/release_1_2.rst`): every stage from synthesis in an empty build folder, then
+`make signoff SIGNOFF_FLAGS=--record` on its final database (`signoff run signoff/shorebird_xpt.toml --record` with
+the own checks of the final layout). Release 1.1's figures (`runs/release_1_1.rst`, commit 9136e2c) stand beside
+them where they moved.
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.1 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.1 | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits | signoff sdc, constrained, release 1.1 | met |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.1 | met |
-| utilization after routing | 53% (52 to 54%) | 50.25% (first pass 50.21%, release 1.0 52.61%): release 1.0's outline, taps and LEF held (review M1), no cell added for utilization | `make final-check`, release 1.1 | open (listed miss) |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.1 | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.1 | met |
-| cells | about 34,000 (estimate) | 92,649 synthesized at RAB_DEPTH 3 (25,772 flops); 130,736 standard cells and 16 macros placed after routing | `make cell-count`, query of `runs/release_1_1.rst` | open |
-| placed cells, release 1.1 | fewer than release 1.0's 134,459, groups reported | 130,736 (first pass 130,435): 3,204 clock-tree cells (release 1.0 9,679, first pass 3,115), 5,157 clock gates and copies (675, 5,150), 424 hold cells (4,232, 453) | query of `runs/release_1_1.rst`, `make clock-power` | met |
-| region density | 60% before the clock tree | 58.0% densest (north channel 2) | `build/pnr/reports/regions.rst`, closure pass (the placement of both releases) | met |
-| placed setup at slow | within about 5% of the period | +0.061 ns after timing repair | closure pass | met |
-| global-route overflow | none before detailed routing | after the tree 221 in the congestion report (160 edges, 218 over the macros), 242 in the router's layer table (Metal4 36, Metal5 206); release 1.0 229 and 267, first pass 216 and 236; three attempts | release 1.1, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.1, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow, derated | 3.003 to 3.472 ns (0.469 ns) after routing; attempt 3 (release 1.0 1.671 ns; first pass 0.583 ns; second pass before the finish's early-leaf delay 0.522 ns) | `make clock-final`, release 1.1 | met |
-| clock insertion | at most 3.5 ns at slow, derated | mean 3.250 ns (release 1.0 3.614 ns, first pass 3.243 ns) | `make clock-final`, release 1.1 | met |
-| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 1.023 / 0.641 / 0.427 ns least at slow / typical / fast; no delay cell drives a macro pin (release 1.0: 3 on bank 15's A_DIN) | `make clock-final`, query of `runs/release_1_1.rst` | met |
-| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.508 to 0.595 ns at slow (0.087 ns; release 1.0 0.935 to 1.012 ns, first pass 0.353 to 0.943 ns); the finish found no output short of hold and added no delay cell | `make clock-final`, `build/back/finish.log`, release 1.1 | met |
-| clock network power | at most 68 mW (own goal), typical, workload | 65.08 mW (release 1.0 80.40 mW, first pass 64.16 mW) | signoff power and goals, release 1.1 | met |
-| port register skew | 0.5 ns with macros | 0.231 ns (first pass 0.280 ns, release 1.0 0.422 ns); the closing ECO delays no port flop (release 1.0: 33) | signoff clocks, release 1.1 | met |
-| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.136 ns at typical against 0.150 ns; nets that feed leaf cells at most 7 loads; two trunk nets over 8 only with antenna diodes (5 and 6 cells) | `make clock-final`, query of `runs/release_1_1.rst`, signoff electrical | met |
-| timing, routed | setup and hold met in every mode and corner | setup +0.042 ns (func and bist, slow), hold +0.053 ns (fast); release 1.0 +0.066 / +0.017 ns, first pass +0.090 / +0.008 ns | signoff slack, release 1.1 | met |
-| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.1 | met |
-| antennas | none | none | signoff antenna, release 1.1 | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass | signoff routing, drc, lvs, release 1.1 | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.334% (4.01 mV) VDD, 0.346% (4.15 mV) VSS at the workload's 243.3 mW | signoff ir, `make ir-maps`, release 1.1 | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,962,450 strap and via segments within 70% of the limit; worst 54.9% (VSS Metal5 strap of the macro grid under the north 5W/6 tap); segments on instance pins only are not judged (worst 72.6%) | `make em-check`, release 1.1 | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.1 | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, release 1.1 | met |
-| coverage | 90% of lines and branches | 99.39% lines, 98.58% branches | signoff coverage, release 1.1 | met |
-| power | measured on the peak workload | 243.3 mW at typical (release 1.0 257.9 mW, first pass 242.4 mW) | signoff power, release 1.1 | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.0's | LEF equal to release 1.0's; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes (LEF 6 of 6, SDC 3 of 3, Liberty 60 figures a corner, none off by more than 1 ps; its moved arc fails as it must); `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, release 1.1 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 31 checks pass, record 18 of 18 against `runs/signoff.csv`, goals 3 of 3; frozen, levels and faults not applicable | `runs/release_1_1_signoff_summary.txt`, release 1.1 | met |
-| record | `signoff run --record` on the final database before the release run | SIGNOFF PASS: 30 checks pass; frozen, levels, faults and record not applicable; 16 figures written (power 243.34 mW, setup +0.0415 ns, hold +0.0526 ns); compared with release 1.0's file at c4e89a2 in `runs/release_1_1.rst` | `runs/release_1_1_record_summary.txt`, `runs/signoff.csv` | met |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.2 | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.2 | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` and `reg_clk` | signoff sdc, constrained, release 1.2 | met |
+| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.055 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 3.343 ns at slow (70 endpoints) and 0.482 ns at typical (37) | signoff slack, release 1.2 | open (listed miss) |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.2 | met |
+| utilization after routing | 53% (52 to 54%) | 50.33% (release 1.1 50.25%, release 1.0 52.61%): release 1.0's outline, taps and LEF held (review M1), no cell added for utilization | `make final-check`, release 1.2 | open (listed miss) |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.2 | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.2 | met |
+| cells | about 34,000 (estimate) | 92,485 synthesized at RAB_DEPTH 3 (25,836 flops); 129,846 standard cells and 16 macros placed after routing | `synth/stat.txt`, query of `runs/release_1_2.rst` | open |
+| region density | 60% before the clock tree | 57.9% densest (north channel 2) | `build/pnr/reports/regions.rst`, release 1.2 | met |
+| global-route overflow | none before detailed routing | after the tree 184 in the router's layer table (Metal4 18, Metal5 165), 255 in the congestion report (222 edges: 167 over the macros, 86 in one column across the keep-out); release 1.1 242 and 221; three attempts | release 1.2, `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.2, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow, derated | 3.014 to 3.478 ns (0.464 ns) after routing, with the finish's early-leaf delay on three leaf cells (release 1.1 0.469 ns) | `make clock-final`, release 1.2 | met |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.246 ns (release 1.1 3.250 ns) | `make clock-final`, release 1.2 | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.979 / 0.618 / 0.407 ns least at slow / typical / fast (release 1.1 1.023 / 0.641 / 0.427 ns); no delay cell drives a macro pin | `make clock-final`, query of `runs/release_1_2.rst` | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.488 to 0.581 ns at slow (0.093 ns; release 1.1 0.508 to 0.595 ns) | `make clock-final`, release 1.2 | met |
+| clock network power | at most 68 mW (own goal), typical, workload | 64.87 mW (release 1.1 65.08 mW) | signoff power and goals, release 1.2 | met |
+| port register skew | 0.5 ns with macros | 0.221 ns (release 1.1 0.231 ns) | signoff clocks, release 1.2 | met |
+| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.137 ns at typical against 0.150 ns; 8,328 clock nets, none over 8 loads | `make clock-final`, signoff electrical, release 1.2 | met |
+| timing, routed | setup and hold met in every mode and corner | func and bist: setup +0.025 ns (slow), hold +0.055 ns (fast); shift: hold +0.055 ns, setup as the test-control row (release 1.1 +0.042 / +0.053 ns, with `scan_en` untimed) | signoff slack, release 1.2 | open (listed miss in shift) |
+| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.2 | met |
+| antennas | none | none | signoff antenna, release 1.2 | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations; LVS compared 397,809 instances, 130,024 nets) | signoff routing, drc, lvs, release 1.2 | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.337% (4.04 mV) VDD, 0.386% (4.64 mV) VSS at the workload's 243.2 mW | signoff ir, `make ir-maps`, release 1.2 | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,956,681 strap and via segments within 70% of the limit; worst 54.8% (VSS Metal5 strap under the north tap at x 2,925 um); segments on instance pins only are not judged (worst 72.4%) | `make em-check`, release 1.2 | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 22 of 22), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.2 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit b692cbf | met |
+| coverage | 90% of lines and branches | 99.40% lines, 98.61% branches | signoff coverage, release 1.2 | met |
+| power | measured on the peak workload | 243.2 mW at typical (release 1.1 243.3 mW) | signoff power, release 1.2 | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.1's | LEF equal to releases 1.0's and 1.1's; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes (LEF 6 of 6, SDC 3 of 3, Liberty 60 figures a corner, none off by more than 1 ps; its moved arc fails as it must); `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, release 1.2 | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN` under `--record`: 29 checks pass, slack open on the listed item; `--release` not run, since it admits nothing open | `runs/release_1_2_signoff_summary.txt`, release 1.2 | open |
+| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 243.16 mW, setup -3.343 ns from the shift item, hold +0.055 ns) | `runs/release_1_2_signoff_summary.txt`, `runs/signoff.csv` | met |
 
 ## Closed and open
 
-Closed in release 1.1 (`runs/release_1_1.rst`, `runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
-`runs/release_1_0_clock_power.rst`):
+Closed in release 1.2 (`runs/release_1_2.rst`), each with a test that fails on release 1.1's RTL and passes on
+release 1.2's:
 
-- Release 1.0's clock network power was split cell by cell: `make clock-power` reproduces sign-off's 80.40 mW.
-- The leaf-cell clock structure: every `clk` and `reg_clk` register hangs on a leaf cell (a clock gate copy or a leaf
-  buffer) below its branch's tree. After routing `clk` spreads 0.469 ns with a mean of 3.250 ns at slow (release 1.0:
-  1.671 and 3.614 ns; first pass 0.583 and 3.243 ns; this pass 0.522 ns before the finish delayed one early leaf
-  buffer, so the target was met at the third attempt), each macro's clock lands at least 1.023 / 0.641 / 0.427 ns
-  before its earliest input register at slow / typical / fast, and no delay cell drives an SRAM pin. Clock network
-  power 65.08 mW (release 1.0: 80.40 mW); 130,736 placed standard cells (134,459), of them 3,204 clock-tree cells
-  (9,679) and 424 hold cells (4,232). The LEF equals release 1.0's; the Liberty models, the resolved SDC and the
-  integration notes' clock latency are renewed.
-- Nets that feed leaf cells carry at most 7 loads, and the leaf clusters are cut with the routed leaf nets' wire
-  load of the first pass (`runs/leaf_wire_load.rst`): the finish needs no gate copy after routing (first pass: 4).
-- `reg_clk` is balanced: its registers arrive from 0.508 to 0.595 ns at slow (first pass: 0.353 to 0.943 ns); `reg_ack` needs no delay cell (first pass: one).
-- The closing ECO counts antenna diodes as capacitance and not as fanout, as sign-off does; its rounds end clean.
-- The finish stage judges the closing ECO's database one corner a session, as sign-off does, and delays a leaf cell
-  that comes early after routing.
-- Why a rebuild's `back/grt.odb` differs from the recorded one while `back/route.odb` does not, and why the GDS
-  differs in bytes: `runs/release_1_1_first_pass.rst`.
+- An input that stops in mid-line: the rest of the line leaves as `BLACK_WORD` from the first row that the input did
+  not complete, STATUS_A bit 29 is set, and no assertion fires; a row of another lap from an input that keeps
+  sending still fails `no_stale_row`.
+- The line-number flywheel around lock: one errored LN word reading 1, or a missing EAV on the first line 1, before
+  the last line is learned costs only that line; a format change keeps every line once the input is in range in the
+  new format. The specification lists what one fault can still cost before the last line is learned.
+- `scan_en` is timed: mode shift holds `test_mode` alone.
 
-Closed in release 1.0 (`runs/release_1_0.rst`): the whole flow from a clean checkout, `make signoff` with
-`SIGNOFF PASS` under `--release`, and `runs/signoff.csv` as recorded at commit c4e89a2. Closed in the closing ECO
-(`runs/closure_eco2.rst`) and the closure pass (`runs/closure_pass.rst`): as those records say.
+Open, each in `signoff/pending`. Release 1.2 is not signed off:
 
-Open, each in `signoff/pending` (own rows). Release 1.1 is not signed off on these targets:
-
-- Utilization after routing: 50.25% against the specification's 53% (52% to 54%). Release 1.1 is a drop-in
-  replacement for release 1.0: it keeps the outline, taps, keep-out, pins and LEF that the top level has fixed, takes
-  clock-tree and hold cells out and adds no cell for utilization (review M1); release 1.0 meets it at 52.61%. `make
-  final-check` fails on this one item, and so `make signoff` exits non-zero for this one listed reason; every other
-  part of `final-check` and every other own check passes (`runs/release_1_1.rst`).
-- Global-route overflow after the tree: 221 in the congestion report (160 edges, 218 over the macros), 242 in the router's final layer
-  table (Metal4 36, Metal5 206) over the macros; three attempts (`runs/grt_default_vias.rst`,
-  `runs/trial_channel100.rst`, `runs/closure_grt_capacity.rst`); the detailed route ends clean. What remains is the
-  router counting the turned macros' Metal4 obstruction against Metal5.
-- Size: 92,649 synthesized cells against the estimate of 34,000 (specification, Size).
+- `scan_en`'s setup in mode shift on the register port's `reg_clk` registers and clock gates: counted from `clk`, the
+  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 3.343 ns at slow (70 endpoints) and
+  0.482 ns at typical (37 endpoints); every other endpoint of mode shift meets setup. Three constraint changes
+  failed the locked limits or moved the miss to 27,562 `clk` endpoints (`runs/release_1_2.rst`). A repair needs a
+  path from the pin to those scan enables of under 0.475 ns at slow.
+- Utilization after routing: 50.33% against the specification's 53% (52% to 54%). Release 1.2 keeps release 1.0's
+  outline, taps, keep-out, pins and LEF, which the top level has fixed, and adds no cell for utilization (review
+  M1); release 1.0 meets it at 52.61%. `make final-check` fails on this one item.
+- Global-route overflow after the tree: 184 in the router's layer table (Metal4 18, Metal5 165), 255 in the
+  congestion report (222 edges: 167 over the macros, 86 in one column across the keep-out, where no cell stands);
+  three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`, `runs/closure_grt_capacity.rst`); the
+  detailed route ends clean and the keep-out empty.
+- Size: 92,485 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
-  them (30 gaps), and sign-off's drc finds no marker. Both releases reuse the same grid; the fix in the grid stage
-  waits for a pass from the grid on.
+  them (30 gaps), and sign-off's drc finds no marker. Release 1.2 ran the grid stage unchanged.
+
+Closed in release 1.1 (`runs/release_1_1.rst`, `runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
+`runs/release_1_0_clock_power.rst`): release 1.0's clock network power split cell by cell (`make clock-power`); the
+leaf-cell clock structure, with every register on a clock gate copy or a leaf buffer and at most 7 loads on each net
+that feeds leaf cells; `reg_clk` balanced; the closing ECO counting antenna diodes as capacitance; the finish judging
+one corner a session and delaying an early leaf cell. Release 1.2 runs the same flow. Closed in release 1.0
+(`runs/release_1_0.rst`): the whole flow from a clean checkout and `make signoff` with `SIGNOFF PASS` under
+`--release`. Closed in the closing ECO (`runs/closure_eco2.rst`) and the closure pass (`runs/closure_pass.rst`): as
+those records say.
 
 ## Building
 
@@ -199,9 +192,19 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
+- Mutant 23 of the sign-off draw (`sdi_tracker.sv` line 354, `match_previous` stuck at 1 in the unconfirmed-1
+  term) survives: it changes only the line on which the last line is learned, after a received 1 that follows a
+  valid number which differed from its prediction without continuing the number before it; no case with one fault
+  shows it.
+- Before the last line is learned, one fault can still cost lines after its own; the specification's line-number
+  paragraph lists the kinds, from a sweep of single faults whose bench is not committed (`runs/release_1_2.rst`).
+- The read side's stale-row assertion tells a stopped input from a running one by the input's word strobe, over a
+  window of 16,384 cycles after a pause with a record; a read-before-write fault within that window after a pause
+  sets STATUS_A bit 29 without failing the assertion.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and 221 units of overflow remain over the macros in
-  release 1.1 (229 in release 1.0).
+  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.2: 167 units
+  in the congestion report, release 1.1 218). In release 1.2 the router also reports 86 units in one column across
+  the keep-out, where no cell stands and the detailed route leaves no wire; the cause is not found.
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
   overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
   violations.
@@ -223,5 +226,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 1897735 (703 s), after release 1.1 (9136e2c); the commit after it
-changes only this line.
+A clean-clone run of `.ci/run` passed on commit b692cbf (1,143 s), the RTL, tests and constraints of release 1.2; `constraints/shift.sdc` on this commit equals b692cbf's.
