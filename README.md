@@ -13,7 +13,7 @@ reads the status.
 The routed layout of release 1.2 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
 `runs/release_1_2.rst`.
 
-**Release 1.2 is the layout of commit b692cbf's RTL, constraints and flow; its records and views land in the commit that names this line's run (`runs/release_1_2.rst`).** It
+**Release 1.2 lays out the RTL, constraints and flow of commit b692cbf; its views, `runs/signoff.csv` and run records are those of commit a1a0893.** It
 repairs three faults of release 1.1 (State, below): the words of a stopped input's unwritten rows, the tracker's
 line-number flywheel around lock, and `scan_en`'s timing, which no mode checked. Every stage ran from synthesis in
 an empty build folder, with release 1.1's outline, pins, taps, keep-out, grid settings, clock structure and stage
