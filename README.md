@@ -226,4 +226,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit b692cbf (1,143 s), the RTL, tests and constraints of release 1.2; `constraints/shift.sdc` on this commit equals b692cbf's.
+A clean-clone run of `.ci/run` passed on commit a1a0893 (779 s), which holds release 1.2's records; the commits after it change only this file.
