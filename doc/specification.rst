@@ -88,7 +88,8 @@ Lock. An unlocked tracker measures the distance in words between valid EAVs, sat
 two consecutive distances are equal and lie between 64 and 4,125 words, at the third EAV. The line length L is
 that distance. A locked tracker counts words modulo L and predicts each EAV at count 0. After leaving lock it
 measures afresh, from the valid EAV elsewhere that ended lock if one did, and otherwise from the next valid EAV.
-STATUS_B bits 12:0 keep L until a new distance is measured.
+STATUS_B bits 12:0 keep L until a new distance is measured. No word for 6,700 cycles also makes an unlocked
+tracker measure afresh, from the next valid EAV.
 
 Good and bad lines. A line is good when a valid EAV starts exactly at the predicted word. It is bad when no valid EAV
 starts there, or when a valid EAV starts at any other word. The tracker leaves lock after two consecutive bad
