@@ -56,7 +56,8 @@
       "tests/cases/loss.txt",
       "tests/cases/bist_fault.txt",
       "tests/cases/stop.txt",
-      "tests/cases/ln_lock.txt"
+      "tests/cases/ln_lock.txt",
+      "tests/cases/bist_stop.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -71,7 +72,8 @@
       "+test=loss",
       "+test=bist_fault +sram_bridge_bank=2 +sram_bridge_addr=100 +sram_bridge_bit=12",
       "+test=stop",
-      "+test=ln_lock"
+      "+test=ln_lock",
+      "+test=bist_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,20 +88,22 @@ Findings M1 to M3 are those of the plan of release 1.1's second pass, read after
        on line 1 makes the tracker predict 1,126. Each loses a whole line.
      - high
      - The tracker learns the frame's last line and predicts line numbers; it adopts a different received number
-       only after two consecutive lines agree on it. Before the last line is learned, the specification's
-       line-number paragraph lists the lines that one fault can still lose.
-     - bench ``test=errors`` and ``test=ln_lock``; tracker unit test (cases of an LN error and a missing EAV before
-       the last line is learned, and of a format change)
+       only when two sources agree on it, and learns the last line only from numbers on which two sources agree.
+       One fault loses no line but its own, and a fault before lock no line in lock.
+     - bench ``test=errors`` and ``test=ln_lock``; tracker unit test (cases of LN errors and a
+       missing EAV before the last line is learned, and of a format change) and its sweep of single faults
      - closed
    * - C2
      - The bound on the decision delay covered only the record latency. At lead 0 with a line starting at a row's
        second word, the first read-ahead burst can read the row holding word 7 before it is written.
      - high
      - The decision delay covers the last row that the first burst can request, with its packing time and the
-       longest write wait. Every row carries its lap. A row of another lap leaves as ``BLACK_WORD`` and sets
-       ``stale``; from an input that keeps sending it also fails an assertion.
-     - scheduling proof (``tests/proof``); bench ``test=leads`` (stale flags read back) and ``test=stop`` (an input
-       that stops in mid-line); read-side unit test
+       longest write wait. Every row carries its lap, and the packer tells the read side which rows it has written
+       since reset or the last BIST run. A row not written in this lap leaves as ``BLACK_WORD`` and sets ``stale``;
+       from an input that keeps sending it also fails an assertion.
+     - scheduling proof (``tests/proof``); bench ``test=leads`` (stale flags read back), ``test=stop`` (an input
+       that stops in mid-line) and ``test=bist_stop`` (an input that stops after a BIST run); read-side and packer
+       unit tests
      - closed
    * - C3
      - A line start that straddles BIST exit makes a valid record for a row that was never written, and the line

@@ -231,8 +231,8 @@ Addresses are word addresses on ``reg_addr``. Bits that a row does not list read
      -
      - 29
      - 0
-     - A ring row of input i was read with another lap than expected (sticky); its words left as ``BLACK_WORD``.
-       This happens when the input stops in mid-line. Any write to STATUS_A clears it.
+     - A ring row of input i was read that the input had not written in the expected lap (sticky); its words left
+       as ``BLACK_WORD``. This happens when the input stops in mid-line. Any write to STATUS_A clears it.
    * -
      -
      -

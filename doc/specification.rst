@@ -99,42 +99,37 @@ record that the line made. The tracker also leaves lock when no word arrives for
 the longest line (4,125 words, 6,667 cycles). Leaving lock pulses ``lock_lost``.
 
 Line number. While locked, the predicted number of a line is the previous line's number plus one, and 1 after the
-frame's last line. At each line start the tracker adopts:
+frame's last line. After reset the prediction is 1 and has no source, so no received number differs from it. At
+each line start the tracker adopts:
 
 * the received number when it is valid and equals the prediction;
-* the received number when it is valid, differs from the prediction, and the previous line's received number was
-  also valid, also differed from its prediction, and is one less (or the frame's last line before a 1);
+* the received number when it is valid, differs from the prediction, the previous line's received number was also
+  valid and also differed from its prediction, and the received number is one more than the previous line's (or 1
+  after a previous line that read the frame's last line), two more than the valid received number of the line
+  before the previous one, or 2;
 * a valid received number after a line without a valid received number, while the last line is not yet learned;
-* a received 1 while the last line is not yet learned;
+* a received 1 or 2 while the last line is not yet learned;
 * the prediction in every other case, including a missing or errored EAV or LN word.
 
 A 1 adopted while the last line is not yet learned, by neither the first nor the second rule, is unconfirmed. On the
 next line the second rule then takes the number that follows the prediction that the 1 replaced, so the count from
 before the 1 goes on.
 
-Last line. The tracker learns the last line only while locked, in two ways. A received 2 adopted on the line after
-a valid received 1 teaches the number adopted on the line before that 1. A 1 adopted by the first or second rule
-teaches the number adopted on the line before it. An unconfirmed 1 teaches nothing. Reset and every loss of lock
+Sure numbers. An adopted number is sure when two sources agree on it: a received number that equals the prediction
+(not on the first line after reset); a number that the second rule takes, other than the count from before an
+unconfirmed 1; or the prediction, once the last line is known, after a line whose number is sure. No other number
+is sure. With one fault, a sure number is the line's genuine number.
+
+Last line. The tracker learns the last line only while locked, from a sure 2: the line before it is then line 1, and
+the number adopted on the line before that one, when it is sure, is the last line. Reset and every loss of lock
 forget the last line, since the input may come back in another format.
 
-So one errored LN bit, or a missing EAV on line 1, loses no line once the last line is learned. Before that, a
-valid received 1 that differs from the prediction is either a frame wrap or an error, and nothing received before it
-tells the two apart. One errored LN bit that reads 1 then loses its own line, and a missing EAV on the first line 1
-after lock loses that line. Before the last line is learned, one fault can also lose lines after its own:
-
-* a first line 1 in lock whose LN reads a valid wrong number: line 2 adopts the prediction;
-* a genuine but unconfirmed 1 followed by a line 2 whose errored LN reads the count from before the 1 (frames of a
-  power of two lines): line 3 adopts the prediction;
-* an errored LN, or a missing TRS, on a line before lock, whose number the tracker adopts while unlocked: the lock
-  line's received 2 teaches a wrong last line, the next line 1 is lost, and the line 2 after it teaches the right
-  one;
-* an errored LN on the first EAV that reads a valid wrong number, from which a wrong last line is learned: later
-  lines are lost until a line 2 after a line 1 teaches the right one;
-* with frames of 3 lines, a lock line that reads 1: the next genuine 1 is unconfirmed and a wrong last line is
-  learned from the 2 after it.
-
-These follow from the rules above, which a model of them reproduces on every run of a simulated sweep of single
-faults around the first frames (``runs/release_1_2.rst``).
+So one errored or missing code (an LN word, a missing EAV or TRS, an errored XYZ) loses no line but its own, and a
+fault on a line before lock loses no line in lock. Before the last line is learned, a valid received 1 that
+differs from the prediction is either a frame wrap or an error, and nothing received before it tells the two
+apart. So the line whose number is in doubt is lost: an errored line that reads 1, a line 1 whose errored number
+reads its prediction, or a first line 1 in lock without its EAV. The tracker unit bench's sweep of single faults
+(``tests/unit/input/tb_tracker_sweep.sv``) checks this rule on every run.
 
 While unlocked the tracker adopts by the same rules at each valid EAV. Its prediction after reset is 1. A line start
 taken while locked adopts its number when its LN words arrive, also after lock is lost. The valid EAV elsewhere that
@@ -153,6 +148,13 @@ Each input owns 256 rows of its bank (768 words). The packer keeps a write point
 (lap in bits 11:8, row in bits 7:0) and a word position 0 to 2. Each valid word goes to bits 20p+19:20p of the row at
 position p. When position 2 is filled the row is queued for writing, and bits 63:60 carry the row's lap. The pointer
 runs free and never stops.
+
+Rows written. After reset no row holds the input's words, since the macros keep what they held, and after a BIST
+run every row holds the background of its last March element. The packer tells the read side which rows it has
+written since reset or since ``hold`` last fell: ``written_from`` is the row counter of the first row that
+completes after that, and ``written_rows`` counts the write grants from there, saturating at 256. Row counter r
+holds a row written since then when ``written_rows`` is 256 or when r - ``written_from`` (modulo 4,096) is less
+than ``written_rows``.
 
 Line-start record. At ``word_first`` the packer notes the write pointer (row counter and position) of that word and
 starts a count of ``word_tick`` pulses. At ``line_confirm`` this becomes the record: ``rec_row``, ``rec_pos``,
@@ -235,8 +237,10 @@ finds the row register empty. ``rd_req`` stays high until ``rd_gnt``, unless a n
 ``force_out`` withdraws it (the lost-place term of the RTL never acts, see Faults). It rises no earlier than 4 cycles after it last rose, and this pace bounds
 the write wait. A request withdrawn before its grant does not count toward the pace. A row read lands in ``rd_data`` (the bank's
 read-data register) three cycles after its grant, with ``rd_valid``. Each row carries its lap in bits 63:60. A
-landing row of another lap than the read side expects was not written in this lap: the row register takes it as
-three ``BLACK_WORD``, and it sets ``stale`` (STATUS_A bit 29). For an input that keeps sending, such a row would be
+landing row was written in this lap when, at its grant, the packer's rows written (Packer and ring) hold its row
+counter and its lap field equals the lap that the read side expects. Any other row was not written in this lap: a
+row of another lap, or a row that holds what the macro held after reset or the background of a BIST run, whatever
+its lap field. The row register takes it as three ``BLACK_WORD``, and it sets ``stale`` (STATUS_A bit 29). For an input that keeps sending, such a row would be
 read before its write was granted, or after the next lap's write, and it fails an assertion. The scheduling section
 shows that this never happens for an input that keeps sending, at leads of 0 to 700 words. An input that stops in
 mid-line leaves its later rows unwritten: the rest of that line leaves as ``BLACK_WORD`` from the first row that it
@@ -508,12 +512,9 @@ Size
 
 The plan estimated about 34,000 placed standard cells: 10,600 for the trackers and packers, 9,000 for the read
 side, 8,600 for the crossbar and 5,700 for the schedulers, outputs, BIST and register port. The synthesized netlist
-of the RTL of release 1.2 (commit b692cbf) at ``RAB_DEPTH`` 3 (``build/synth/shorebird_xpt.v``) holds 92,485 standard
-cells and the 16 macros, 2.72 times the estimate. The frozen RTL of commit 678fe05 gave 92,617, and that of releases
-1.0 and 1.1 (commit e44b654) 92,649 with 32 more flops, the bank slices' and out lanes' own copies of the pop tick.
-Release 1.2 adds 64 flops, the read sides' flag of a row of another lap and the trackers' flag of a valid received
-number, and its netlist holds 164 cells fewer. ``make cell-count`` (``scripts/cell_count.py``) groups the cells by the
-unit instance in their names.
+of the RTL of release 1.3 at ``RAB_DEPTH`` 3 (``build/synth/shorebird_xpt.v``) holds 101,724 standard cells and the
+16 macros, 2.99 times the estimate. ``make cell-count`` (``scripts/cell_count.py``) groups the cells by the unit
+instance in their names.
 
 .. list-table:: Standard cells by unit group, synthesized netlist at ``RAB_DEPTH`` 3
    :header-rows: 1
@@ -525,14 +526,14 @@ unit instance in their names.
      - flops
    * - trackers and packers
      - 10,600
-     - 34,505
-     - 3.26
-     - 12,352
+     - 39,651
+     - 3.74
+     - 13,856
    * - read side
      - 9,000
-     - 42,233
-     - 4.69
-     - 7,808
+     - 46,326
+     - 5.15
+     - 7,840
    * - crossbar
      - 8,600
      - 5,796
@@ -545,12 +546,12 @@ unit instance in their names.
      - 4,044
    * - all
      - 34,000
-     - 92,485
-     - 2.72
-     - 25,836
+     - 101,724
+     - 2.99
+     - 27,372
 
-Buffers and ties are 265 of the 92,485 cells. Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2 in the
-Liberty), and the flops are 28% of the cells. The registers follow from the data widths of the specification. The
+Buffers and ties are 265 of the 101,724 cells. Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2 in the
+Liberty), and the flops are 27% of the cells. The registers follow from the data widths of the specification. The
 largest register groups, counted over every instance and bit (``scripts/cell_count.py --registers 30``), are:
 
 .. list-table:: Largest register groups, synthesized netlist at ``RAB_DEPTH`` 3

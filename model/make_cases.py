@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from xpt_model import (BIST_BUSY, BIST_DONE, BIST_PASS, BIST_START, CYCLES, DONT, EITHER, ERR_EAV_MISSING,
                        ERR_EXTRA_EAV, ERR_LN0_FLIP, ERR_XYZ, HELD, IN, INPUTS, OUT, OUTPUTS, PKG, REC_COUNT_MAX, ROOT,
                        STATUS_LEAD_MASK, STATUS_LEAD_SHIFT, STATUS_LENGTH_MASK, STATUS_LINE_MASK, STATUS_LOCKED,
-                       STATUS_STALE, SWITCH_RESET, WORD_MASK,
+                       STATUS_IN_RANGE, STATUS_STALE, SWITCH_RESET, WORD_MASK,
                        Case, Input, Line, Model, RegOp, Reset, Timing, pulses_before)
 
 GENERATOR = "model/make_cases.py"
@@ -773,26 +773,136 @@ def stop_checked(model):
         raise ValueError(f"stop: STATUS_A of input 0 does not read stale 0, then 1, then 1: {stale}")
 
 
-# LINE NUMBER ERROR BEFORE THE LAST LINE IS LEARNED
-# Every input's first EAV is line 1's, so it locks at line 3 and meets its first line 1 in lock a frame later. LN0
-# bit 4 of the Y half (L2) of its line 5 is inverted, so that line reads a valid 1.
+# INPUT STOP AFTER A BIST RUN
+# After a BIST run every ring row holds the checkerboard background of the last March element: bits 63:60 read
+# 1010 (lap 10) at even row addresses and 0101 (lap 5) at odd ones, and bits 59:0 read AAAAAh or 55555h in each
+# word. A stop soon after a run leaves the rows after it as the run wrote them. Each stopped input is given as
+# (input, offset of its line starts, input line of the stop, first word of that line not sent). Each has a BIST
+# run of its own, timed so that the stop's line is the second line that starts after the run. The first row that
+# the input does not complete is an even row of a lap whose field is 10 (input 2) or 5 (input 0).
+BIST_STOP_LENGTH = 300
+BIST_STOPS = [(2, 150, 27, 43), (0, 221, 55, 60)]
+# The bank slices see hold fall this many cycles after the start write is issued: the write's register access
+# comes ENTRY_HOLD_DELAY - 2 cycles after the issue, and the slices see hold low 10,252 cycles after the access.
+BIST_EXIT_DELAY = ENTRY_HOLD_DELAY - 2 + 10252
+# BIST_CTRL is read this many reference lines after the start write, when the run (21.2 lines) is done.
+BIST_RUN_LINES = 23
+
+
+def bist_stop():
+    case = Case("bist_stop", [
+        "Lines of 300 words in frames of 8 lines, every input 0 to 260 words ahead of the reference. Input 0",
+        "leads by 221 words and input 2 by 150 words; outputs keep their reset sources, inputs 0 to 15. Two BIST",
+        "runs under traffic, each followed by the stop of one input in mid-line in the second line that starts",
+        "after the run, so the rows after the stop hold the run's checkerboard background. Input 2 sends words 0",
+        "to 42 of its line 27 (word 7,950 since reset, row 90 of ring lap 10, lap field 10): output 2 carries",
+        "BLACK_WORD from word 42 (row 104) to the end of that line. Input 0 sends words 0 to 59 of its line 55",
+        "(word 16,279, row 50 of lap 21, lap field 5): output 0 carries BLACK_WORD from word 59 (row 70). Every",
+        "later line of a stopped input is black. STATUS_A of each reads stale 0 in the line before its stop's",
+        "line and 1 after it."],
+        ref_length=BIST_STOP_LENGTH, ref_pre=2, ref_frame=8, ref_lines=60)
+    offsets = {source: offset for source, offset, _, _ in BIST_STOPS}
+    for s in range(INPUTS):
+        if s in offsets:
+            case.inputs.append(aligned(case, offsets[s], (s * 37) % CYCLES))
+        else:
+            case.inputs.append(aligned(case, round(s * 260 / 31), (s * 37) % CYCLES))
+    timing = Timing(case)
+    host = Host(case)
+    for source, _, line, word in BIST_STOPS:
+        case_input = case.inputs[source]
+        q = case_input.starts()[line]
+        case_input.stop = q + word
+        # hold falls at the bank slices halfway between the starts of the two lines before the stop's line
+        before = timing.input_cycle(source, q - 2 * BIST_STOP_LENGTH)
+        fall = (before + timing.input_cycle(source, q - BIST_STOP_LENGTH)) // 2
+        start, start_word = host.place(fall - BIST_EXIT_DELAY)
+        case.bist.append(host.write(start, start_word, PKG["ADDR_BIST_CTRL"], BIST_START))
+        host.read(start + BIST_RUN_LINES, 0, PKG["ADDR_BIST_CTRL"], WORD_MASK, BIST_DONE | BIST_PASS)
+        host.read(start + BIST_RUN_LINES, 0, PKG["ADDR_BIST_FAIL"], WORD_MASK, 0)
+        reference_line = line + case_input.shift
+        host.read(reference_line - 1, 30, PKG["ADDR_STATUS_A"] + source)
+        host.read(reference_line + 1, 30, PKG["ADDR_STATUS_A"] + source)
+    final_sweep(case, host)
+    return case
+
+
+def bist_stop_checked(model):
+    case = model.case
+    timing = model.timing
+    for index, window, (source, _, line, word) in zip(case.bist, model.bists, BIST_STOPS):
+        case_input = case.inputs[source]
+        q = case_input.starts()[line]
+        op = case.regs[index]
+        fall = timing.line_cycle(op.line, op.word) + BIST_EXIT_DELAY
+        # the stop's line is the second that starts after hold falls, and the model's window has ended by then
+        first_after = timing.input_cycle(source, q - BIST_STOP_LENGTH)
+        if not timing.input_cycle(source, q - 2 * BIST_STOP_LENGTH) < fall < first_after or \
+                not timing.input_cycle(source, q) > window.fall_late:
+            raise ValueError(f"bist_stop: the stop of input {source} is not in the second line after its run")
+        reference_line = line + case_input.shift
+        first_row = case_input.stop // 3
+        if first_row % 2 != 0 or (first_row >> 8) % 16 not in (5, 10) or first_row // 256 != (q + 299) // 768:
+            raise ValueError(f"bist_stop: input {source} stops before row {first_row}")
+        state = model.status[source][reference_line]
+        if state.kind != IN or state.cut != case_input.stop - case_input.stop % 3 - q or not state.cut_certain:
+            raise ValueError(f"bist_stop: line {reference_line} of input {source} is {state.kind}, black from "
+                             f"word {state.cut}")
+        # the first line after the run is in range or still black from the run
+        expect(model, source, reference_line - 1, (IN, HELD))
+        for later in range(reference_line + 1, case.ref_lines):
+            expect(model, source, later, (OUT,))
+        reads = [op for op in case.regs if not op.write and op.address == PKG["ADDR_STATUS_A"] + source]
+        stale = [(mask & STATUS_STALE, value & STATUS_STALE) for mask, value in map(model.status_read, reads)]
+        if stale != [(STATUS_STALE, 0), (STATUS_STALE, STATUS_STALE), (STATUS_STALE, STATUS_STALE)]:
+            raise ValueError(f"bist_stop: STATUS_A of input {source} does not read stale 0, then 1, then 1: {stale}")
+
+
+# ONE LINE NUMBER FAULT AROUND LOCK
+# Input line j carries reference line j's number, and reference line 3 is line 1 of the first frame, so input line
+# 0 is line 6 and line 1 is line 7. The inputs of scenario k are the inputs s with s % 5 = k. A scenario is the input
+# line of its first EAV, the input line of its LN0 error and the inverted bit of the Y half (argument of the error).
+# Lines before the first EAV carry no EAV.
 LN_LOCK_FRAME = 8
-LN_LOCK_ERROR = 5
+LN_LOCK_PRE = 3
+LN_LOCK_SCENARIOS = [
+    (3, LN_LOCK_PRE + LN_LOCK_FRAME, 4),          # first EAV line 1's, lock at line 3; the next line 1 reads 5
+    (3, LN_LOCK_PRE + LN_LOCK_FRAME + 1, 5),      # first EAV line 1's, lock at line 3; the next line 2 reads 10
+    (1, 1, 4),                                    # first EAV line 7's, which reads 3; lock at line 1
+    (2, 2, 4),                                    # first EAV line 8's, which reads 12; lock at line 2
+    (3, LN_LOCK_PRE + 4, 4),                      # first EAV line 1's, lock at line 3; line 5 reads 1
+]
+# Reference lines in which STATUS_A of inputs 16 to 31 is read, by scenario.
+LN_LOCK_READS = [(11, 12), (12, 13), (7,), (11,), (7, 8)]
 
 
 def ln_lock():
     case = Case("ln_lock", [
-        "Lines of 120 words in frames of 8 lines, every input aligned with a lead of 8 to 100 words, so its first",
-        "EAV is line 1's and it locks at line 3. LN0 bit 14 (L2) of line 5 is inverted, so line 5 reads a valid 1",
-        "before the last line is learned: line 5 is black, and lines 6 to 8, the next frame's line 1 and every line",
-        "after it are in range. Outputs keep their reset sources, inputs 0 to 15."],
-        ref_length=120, ref_pre=1, ref_frame=LN_LOCK_FRAME, ref_lines=1 + 2 * LN_LOCK_FRAME + 4)
+        "Lines of 300 words in frames of 8 lines, every input 0 to 260 words ahead of the reference, with one",
+        "LN0 bit of the Y half inverted on one line. Lines before an input's first EAV carry no EAV. The first EAV",
+        "of inputs 5k is line 1's, they lock at line 3, and the next line 1 reads 5 (bit 14, L2): only that line",
+        "is black. Inputs 5k + 1 start the same way, and the next line 2 reads 10 (bit 15, L3): only that line is",
+        "black. Inputs 5k + 2 start in mid-line 6, their first EAV (line 7's) reads 3 (bit 14), and they lock at",
+        "line 1. The first EAV of inputs 5k + 3 is line 8's and reads 12 (bit 14), and they lock at line 2. Inputs",
+        "5k + 4 start with line 1 and lock at line 3, and line 5 reads 1 (bit 14): only that line is black. The",
+        "lock line and the line after it are whole or black, and every later line is in range but the one named.",
+        "Outputs keep their reset sources, inputs 0 to 15. STATUS_A of inputs 16 to 31 is read in the lines",
+        "around their faults."],
+        ref_length=300, ref_pre=LN_LOCK_PRE, ref_frame=LN_LOCK_FRAME,
+        ref_lines=LN_LOCK_PRE + 3 * LN_LOCK_FRAME + 2)
     for s in range(INPUTS):
-        case.inputs.append(aligned(case, 8 + (s * 29) % 93, (s * 53) % CYCLES))
-    for s in range(INPUTS):
+        lead = round(s * 260 / 15) if s < OUTPUTS else (130 + (s - OUTPUTS) * 67) % 261
+        case.inputs.append(aligned(case, lead, (s * 53) % CYCLES))
+        first, error, bit = LN_LOCK_SCENARIOS[s % 5]
         case_input = case.inputs[s]
-        case_input.lines[line_of(case_input, frame_line(case, 0, LN_LOCK_ERROR))].errors.append((ERR_LN0_FLIP, 4))
+        for j in range(first):
+            case_input.lines[j].errors.append((ERR_EAV_MISSING, 0))
+        case_input.lines[error].errors.append((ERR_LN0_FLIP, bit))
     host = Host(case)
+    for line in sorted({line for reads in LN_LOCK_READS for line in reads}):
+        for s in range(OUTPUTS, INPUTS):
+            if line in LN_LOCK_READS[s % 5]:
+                host.read(line, 25, PKG["ADDR_STATUS_A"] + s)
     final_sweep(case, host)
     return case
 
@@ -800,17 +910,30 @@ def ln_lock():
 def ln_lock_checked(model):
     case = model.case
     for s in range(INPUTS):
-        expect(model, s, frame_line(case, 0, LN_LOCK_ERROR), (OUT,))
-        for line in range(frame_line(case, 0, LN_LOCK_ERROR + 1), case.ref_lines):
-            expect(model, s, line, (IN,))
+        first, error, _ = LN_LOCK_SCENARIOS[s % 5]
+        lock = first + 2
+        for line in range(case.ref_lines):
+            if line < lock or line == error:
+                expect(model, s, line, (OUT,))
+            elif line < lock + 2:
+                expect(model, s, line, (IN, EITHER))
+            else:
+                expect(model, s, line, (IN,))
+    # every read around the faults checks the in-range bit
+    for op in case.regs:
+        s = op.address - PKG["ADDR_STATUS_A"]
+        if not op.write and OUTPUTS <= s < INPUTS and op.line in LN_LOCK_READS[s % 5]:
+            mask, _ = model.status_read(op)
+            if not mask & STATUS_IN_RANGE:
+                raise ValueError(f"ln_lock: the read of input {s} in line {op.line} does not check the in-range bit")
 
 
 CASES = {"workload": workload, "leads": leads, "errors": errors, "lines": lines, "switch": switch,
          "regport": regport, "bist": bist, "loss": loss, "bist_fault": bist_fault, "stop": stop,
-         "ln_lock": ln_lock}
+         "ln_lock": ln_lock, "bist_stop": bist_stop}
 CHECKS = {"leads": leads_checked, "errors": errors_checked, "lines": lines_checked, "switch": switch_checked,
           "bist": bist_checked, "loss": loss_checked, "bist_fault": bist_fault_checked, "stop": stop_checked,
-          "ln_lock": ln_lock_checked}
+          "ln_lock": ln_lock_checked, "bist_stop": bist_stop_checked}
 
 
 def main():

@@ -258,6 +258,83 @@ def find_lock(eavs, first):
     return None
 
 
+# LINE NUMBER ADOPTION
+# The tracker's rules of adoption, one line start at a time, on the tracker's own registers. A number is sure when
+# two sources agree on it: the received number and the prediction, or the received numbers of this line and of the
+# previous line or the one before it. The last line is learned only from a sure 2 whose line before the previous
+# one is sure.
+LINE_NUMBER_MASK = 0x7FF
+
+
+class LineNumbers:
+    def __init__(self):
+        # values after reset
+        self.predicted = 1
+        self.numbered = False
+        self.line_number = 0
+        self.previous_valid = False
+        self.previous_differs = False
+        self.previous_counted = False
+        self.previous_last = False
+        self.previous_sure = False
+        self.previous_next = 0
+        self.previous_received = 0
+        self.two_valid = False
+        self.two_sure = False
+        self.two_next = 0
+        self.before_line = 0
+        self.last_line = 0
+        self.last_known = False
+
+    def lose(self):
+        # leaving lock forgets the last line
+        self.last_known = False
+
+    def adopt(self, valid, received, locked):
+        # One line start, with its received number and whether that is valid; locked when its LN words arrive in
+        # lock. Returns the adopted number. Every register takes its next value from the values before the line.
+        # An invalid received number is only compared under a flag that its line cleared.
+        received &= LINE_NUMBER_MASK
+        one = received == 1
+        two = received == 2
+        match_predicted = received == self.predicted
+        match_previous = received == self.previous_next or (one and self.previous_last)
+        match_two = self.two_valid and received == self.two_next
+        follows_missing = not self.previous_valid and not self.last_known
+        one_unconfirmed = (valid and one and not self.last_known and not match_predicted and
+                           not (self.previous_differs and match_previous))
+        adopt_received = valid and (match_predicted or
+                                    (self.previous_differs and (match_previous or match_two or two)) or
+                                    follows_missing or ((one or two) and not self.last_known))
+        adopt_sure = ((match_predicted and self.numbered) or
+                      (self.previous_differs and ((match_previous and not self.previous_counted) or match_two or two)))
+        number_sure = adopt_sure if adopt_received else (self.previous_sure and self.last_known)
+        learn = locked and adopt_received and adopt_sure and two and self.two_sure
+        adopted = received if adopt_received else self.predicted
+
+        self.previous_last = self.last_known and received == self.last_line
+        if learn:
+            self.last_line = self.before_line
+            self.last_known = True
+        self.previous_differs = valid and not match_predicted and self.numbered
+        self.numbered = True
+        self.two_valid = self.previous_valid
+        self.previous_valid = valid
+        self.previous_counted = one_unconfirmed
+        self.two_sure = self.previous_sure
+        self.previous_sure = number_sure
+        self.previous_next = ((self.predicted if one_unconfirmed else received) + 1) & LINE_NUMBER_MASK
+        self.two_next = (self.previous_received + 2) & LINE_NUMBER_MASK
+        self.previous_received = received
+        self.before_line = self.line_number
+        self.line_number = adopted
+        if self.last_known and adopted == self.last_line:
+            self.predicted = 1
+        else:
+            self.predicted = (adopted + 1) & LINE_NUMBER_MASK
+        return adopted
+
+
 def track(timing, source, since=0, since_early=None):
     case_input = timing.case.inputs[source]
     eavs, info, stop = received_codes(case_input)
@@ -265,6 +342,9 @@ def track(timing, source, since=0, since_early=None):
     ref_length = timing.case.ref_length
     cycle = lambda q: timing.input_cycle(source, q)
     result = Track()
+    numbers = LineNumbers()
+    # While unlocked the tracker adopts a number at every valid EAV after the last loss of lock.
+    unlocked_after = since - 1
     position = since
     position_early = since if since_early is None else since_early
     while True:
@@ -279,16 +359,12 @@ def track(timing, source, since=0, since_early=None):
                 valid, number = info[e]
                 kind = EITHER if valid else DONT
                 result.records.append(Record(e, cycle(e), cycle(e + 5), number, kind, -1, kind))
+        for e in eavs:
+            if unlocked_after < e < base:
+                numbers.adopt(*info[e], False)
         length = base - max(e for e in eavs if e < base)
         gain_early = cycle(early)
         gain_late = cycle(base)
-        previous_number = None
-        before_number = None
-        previous_valid = False
-        previous_differed = False
-        previous_received = None
-        previous_next = None
-        last_line = None
         uncertain = 2
         bad = 0
         m = 0
@@ -306,46 +382,17 @@ def track(timing, source, since=0, since_early=None):
             good = has_eav and not inside
             valid, number = info[p] if has_eav else (False, 0)
             kind = IN if uncertain == 0 else EITHER
-            unconfirmed = False
-            if m == 0:
-                adopted = number if valid else None
-                differed = False
-            else:
-                if previous_number is None:
-                    prediction = None
-                elif last_line is not None and previous_number == last_line:
-                    prediction = 1
-                else:
-                    # the line number register has 11 bits
-                    prediction = (previous_number + 1) % 2048
-                continued = (valid and previous_valid and previous_differed and
-                             (number == previous_next or (previous_received == last_line and number == 1)))
-                if valid and number == prediction:
-                    adopted = number
-                elif continued:
-                    adopted = number
-                elif valid and not previous_valid and last_line is None:
-                    # with one error, a valid number after a line without one is genuine
-                    adopted = number
-                elif valid and number == 1 and last_line is None:
-                    adopted = 1
-                else:
-                    adopted = prediction
-                # a 1 that neither the prediction nor the previous line confirms teaches nothing
-                unconfirmed = valid and number == 1 and last_line is None and number != prediction and not continued
-                differed = valid and prediction is not None and number != prediction
-                # the last line is learned from a confirmed 1, or from a 2 that follows a received 1
-                if adopted == 1 and valid and number == 1 and not unconfirmed and previous_number is not None:
-                    last_line = previous_number
-                elif (valid and adopted == number == 2 and previous_valid and previous_received == 1 and
-                      before_number is not None):
-                    last_line = before_number
             bad = 0 if good else bad + 1
-            if bad >= 2 or adopted is None:
+            # A second bad line without its EAV leaves lock at its XYZ word, before its LN words arrive.
+            lost_here = bad >= 2 and not has_eav
+            if lost_here:
+                numbers.lose()
+            adopted = numbers.adopt(valid, number, not lost_here)
+            if bad >= 2:
                 kind = DONT
             # Word q goes to position q % 3 of its row, and a row is written when its third word arrives. A row
-            # that an input stopped before completing holds the last lap, and its words leave black. The line
-            # number after the stop is not checked.
+            # that an input stopped before completing holds an older lap, or the background of a BIST run, and its
+            # words leave black. The line number after the stop is not checked.
             words_kind = kind
             black_from = -1
             if p + ref_length + 2 > stop:
@@ -353,10 +400,11 @@ def track(timing, source, since=0, since_early=None):
                 black_from = stop - stop % 3 - p
                 if black_from >= ref_length:
                     black_from = -1
-            result.records.append(Record(p, cycle(p), cycle(p + 5), adopted if adopted is not None else 0, kind,
-                                         black_from, words_kind))
+            result.records.append(Record(p, cycle(p), cycle(p + 5), adopted, kind, black_from, words_kind))
             if bad >= 2:
                 detect = p if not has_eav else inside[0]
+                numbers.lose()
+                unlocked_after = detect
                 loss_late = cycle(min(p + length, stop - 1)) + 4
                 result.clears.append((cycle(detect), loss_late))
                 result.locks.append(Lock(gain_early, gain_late, cycle(detect), loss_late))
@@ -366,14 +414,6 @@ def track(timing, source, since=0, since_early=None):
                 break
             if uncertain and valid:
                 uncertain -= 1
-            previous_valid = valid
-            previous_differed = differed
-            previous_received = number if valid else None
-            if valid:
-                # after an unconfirmed 1 the next line may continue the count from before it
-                previous_next = (prediction if unconfirmed else number) + 1
-            before_number = previous_number
-            previous_number = adopted
             m += 1
 
 

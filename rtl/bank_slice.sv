@@ -60,6 +60,8 @@ module bank_slice #(
   logic [1:0][1:0]  rec_pos;
   logic [1:0][10:0] rec_line;
   logic [1:0][10:0] rec_count;
+  logic [1:0][11:0] written_from;
+  logic [1:0][8:0]  written_rows;
 
   logic [1:0][31:0] tracker_rdata;
   logic [1:0][31:0] read_rdata;
@@ -147,7 +149,9 @@ module bank_slice #(
       .rec_row(rec_row[j]),
       .rec_pos(rec_pos[j]),
       .rec_line(rec_line[j]),
-      .rec_count(rec_count[j])
+      .rec_count(rec_count[j]),
+      .written_from(written_from[j]),
+      .written_rows(written_rows[j])
     );
 
     read_side #(
@@ -170,6 +174,8 @@ module bank_slice #(
       .rec_pos(rec_pos[j]),
       .rec_line(rec_line[j]),
       .rec_count(rec_count[j]),
+      .written_from(written_from[j]),
+      .written_rows(written_rows[j]),
       .in_word(word_valid[j]),
       .rd_req(rd_req[j]),
       .rd_row(rd_row[j]),

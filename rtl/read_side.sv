@@ -21,6 +21,9 @@ module read_side #(
   input  logic [1:0]  rec_pos,
   input  logic [10:0] rec_line,
   input  logic [10:0] rec_count,
+  // rows written since reset or the last BIST run, from the packer
+  input  logic [11:0] written_from,
+  input  logic [8:0]  written_rows,
   // word strobe of the input, for the checks only
   input  logic        in_word,
   // read port of the bank
@@ -92,6 +95,9 @@ module read_side #(
   logic [1:0]  flight_n;
   logic [3:0]  flight_lap;
   logic        flight_tag;
+  logic        flight_written;    // the row was written since reset or the last BIST run
+  logic [11:0] fetch_since;       // rows from written_from to the row asked for
+  logic        fetch_written;
   logic        land;
 
   // ROW REGISTER
@@ -100,8 +106,8 @@ module read_side #(
   logic [1:0]  row_n;             // words to move; the words above them are kept
   logic        row_tag;
   logic        row_clk;
-  logic        row_lap_ok;        // the landing row carries the lap that the read side expects
-  logic        row_black;         // the row register holds a row of another lap
+  logic        row_lap_ok;        // the landing row was written in the lap that the read side expects
+  logic        row_black;         // the row register holds a row not written in this lap
   logic [19:0] row_word;
   logic [1:0]  row_n_next;
   logic [1:0]  row_lo_next;
@@ -286,6 +292,10 @@ module read_side #(
 
   // ROW IN FLIGHT
   assign land = rd_valid && flight_valid;
+  // A running input's row is read only after its write is granted (Write before read), so the count at the
+  // grant holds that write.
+  assign fetch_since = fetch_row - written_from;
+  assign fetch_written = written_rows[8] || ((fetch_since[11:8] == 4'd0) && (fetch_since[7:0] < written_rows[7:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,6 +305,7 @@ module read_side #(
       flight_n <= 2'd0;
       flight_lap <= 4'd0;
       flight_tag <= 1'b0;
+      flight_written <= 1'b0;
     end else begin
       if (grant) begin
         flight_valid <= 1'b1;
@@ -303,6 +314,7 @@ module read_side #(
         flight_n <= grant_words;
         flight_lap <= fetch_row[11:8];
         flight_tag <= seg_tag;
+        flight_written <= fetch_written;
       end else begin
         if (rd_valid) begin
           flight_valid <= 1'b0;
@@ -318,7 +330,8 @@ module read_side #(
   end
 
   // ROW REGISTER
-  // A row of another lap was not written in this lap: its words leave as BLACK_WORD.
+  // A row that was not written in this lap leaves as BLACK_WORD: a row of another lap, and a row not
+  // written since reset or the last BIST run, whose lap field holds whatever the macro held.
   assign row_word = row_black ? BLACK_WORD : row_data[20 * row_lo +: 20];
   assign push = (row_n != 2'd0) && !take_row && ((32'(fill) < RAB_DEPTH) || take_buf);
   assign row_lo_next = row_lo + 2'(push || take_row);
@@ -331,7 +344,7 @@ module read_side #(
     .gated_clk(row_clk)
   );
 
-  assign row_lap_ok = (rd_data[63:60] == flight_lap);
+  assign row_lap_ok = flight_written && (rd_data[63:60] == flight_lap);
 
   always_ff @(posedge row_clk) begin
     row_data <= rd_data[59:0];

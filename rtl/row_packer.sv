@@ -24,7 +24,10 @@ module row_packer (
   output logic [11:0] rec_row,
   output logic [1:0]  rec_pos,
   output logic [10:0] rec_line,
-  output logic [10:0] rec_count
+  output logic [10:0] rec_count,
+  // rows written since reset or the last BIST run, to the read side
+  output logic [11:0] written_from,
+  output logic [8:0]  written_rows
 );
 
   localparam logic [10:0] COUNT_MAX = 11'd2047;
@@ -122,6 +125,22 @@ module row_packer (
   always_ff @(posedge head_clk) begin
     wr_row <= pointer_row[7:0];
     wr_data <= row_data;
+  end
+
+  // ROWS WRITTEN
+  // After reset and after a BIST run no ring row holds this input's words. The rows written since then are
+  // written_rows rows from written_from, in pointer order, and every row once written_rows reaches 256. A
+  // BIST run ends while hold is high, and the first row that completes after hold falls is written_from.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_from <= '0;
+      written_rows <= '0;
+    end else if (hold) begin
+      written_from <= pointer_row + 12'(row_done);
+      written_rows <= '0;
+    end else if (wr_gnt && !written_rows[8]) begin
+      written_rows <= written_rows + 9'd1;
+    end
   end
 
   // LINE-START RECORD

@@ -323,29 +323,46 @@ module sdi_tracker #(
   end
 
   // LINE NUMBER ADOPTION
+  // A number is sure when two sources agree on it: the received number and the prediction, or the
+  // received numbers of this line and of the previous line or the one before it. A prediction from a
+  // sure number is sure once the last line is known. With one fault, a sure number is the line's
+  // genuine number, and the last line is learned only from sure numbers.
   logic [10:0] predicted;
+  logic        numbered;          // a line number was adopted since reset, so the prediction has a source
   logic [10:0] previous_next;
+  logic        previous_counted;  // previous_next is the count from before an unconfirmed 1
   logic        previous_last;
   logic        previous_differs;
-  logic        previous_one;
+  logic        previous_sure;
+  logic [10:0] previous_received;
+  logic [10:0] two_next;          // the received number of the line before the previous one, plus two
+  logic        two_valid;
+  logic        two_sure;
+  logic [10:0] before_line;       // the number adopted on the line before the previous one
   logic [10:0] last_line;
   logic        last_known;
-  logic [10:0] before_one;
   logic        prepare;
 
   logic        previous_valid;
   logic        received_one;
+  logic        received_two;
   logic        match_predicted;
   logic        match_previous;
+  logic        match_two;
   logic        follows_missing;
   logic        one_unconfirmed;
   logic        adopt_received;
-  logic        learn_from_one;
+  logic        adopt_sure;
+  logic        number_sure;
   logic        learn_from_two;
 
   assign received_one = received == LINE_ONE;
+  assign received_two = received == LINE_TWO;
   assign match_predicted = received == predicted;
+  // After a line whose valid number differed from its prediction, the received number is taken when it
+  // continues the previous line's received number, or the received number of the line before that one.
   assign match_previous = (received == previous_next) | (received_one & previous_last);
+  assign match_two = two_valid & (received == two_next);
   // Before the last line is learned, the prediction of a line without a valid number may be
   // wrong; with one error, a valid number after such a line is genuine.
   assign follows_missing = ~previous_valid & ~last_known;
@@ -353,37 +370,53 @@ module sdi_tracker #(
   assign one_unconfirmed = received_valid & received_one & ~last_known & ~match_predicted
                          & ~(previous_differs & match_previous);
   assign adopt_received = received_valid
-                        & (match_predicted | (previous_differs & match_previous) | follows_missing
-                           | (received_one & ~last_known));
+                        & (match_predicted
+                           | (previous_differs & (match_previous | match_two | received_two))
+                           | follows_missing
+                           | ((received_one | received_two) & ~last_known));
+  // With one fault, a valid 2 after a line whose valid number differed from its prediction follows a
+  // frame wrap. Before the last line is learned, a 1 or a 2 may follow a wrap that the prediction does
+  // not know, also after a line 1 whose errored number reads the prediction; a 1 or a 2 taken for that
+  // reason alone is not sure.
+  assign adopt_sure = (match_predicted & numbered)
+                    | (previous_differs & ((match_previous & ~previous_counted) | match_two | received_two));
+  // A prediction taken with the last line known continues a sure number.
+  assign number_sure = adopt_received ? adopt_sure : (previous_sure & last_known);
 
-  // The last line is learned from a 1 that the prediction or the previous line's received number
-  // confirms, or from a received 2 that confirms the previous line's received 1, so that one
-  // errored LN bit that reads 1 (line 3, 5, 9, ...) teaches nothing.
-  assign learn_from_one = locked & adopt_received & received_one & ~one_unconfirmed;
-  assign learn_from_two = locked & adopt_received & previous_one & (received == LINE_TWO);
+  // A sure 2 makes the previous line line 1, so the line before it is the frame's last line.
+  assign learn_from_two = locked & adopt_received & adopt_sure & received_two & two_sure;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_confirm <= 1'b0;
       prepare <= 1'b0;
+      numbered <= 1'b0;
       previous_valid <= 1'b0;
       previous_differs <= 1'b0;
-      previous_one <= 1'b0;
+      previous_counted <= 1'b0;
       previous_last <= 1'b0;
+      previous_sure <= 1'b0;
+      two_valid <= 1'b0;
+      two_sure <= 1'b0;
       last_known <= 1'b0;
     end else begin
       line_confirm <= received_ready & locked;
       prepare <= received_ready;
       if (received_ready) begin
+        numbered <= 1'b1;
         previous_valid <= received_valid;
-        previous_differs <= received_valid & ~match_predicted;
-        previous_one <= received_valid & received_one;
+        // The prediction after reset has no source, so no number differs from it.
+        previous_differs <= received_valid & ~match_predicted & numbered;
+        previous_counted <= one_unconfirmed;
         previous_last <= last_known & (received == last_line);
+        previous_sure <= number_sure;
+        two_valid <= previous_valid;
+        two_sure <= previous_sure;
       end
       // Leaving lock forgets the last line: the input may come back in another format.
       if (lose) begin
         last_known <= 1'b0;
-      end else if (received_ready && (learn_from_one || learn_from_two)) begin
+      end else if (received_ready && learn_from_two) begin
         last_known <= 1'b1;
       end
     end
@@ -402,19 +435,19 @@ module sdi_tracker #(
     if (!rst_n) begin
       line_number <= '0;
       previous_next <= '0;
+      previous_received <= '0;
+      two_next <= '0;
+      before_line <= '0;
       last_line <= '0;
-      before_one <= '0;
     end else begin
       line_number <= adopt_received ? received : predicted;
       // After an unconfirmed 1 the next line may continue the count from before it.
       previous_next <= (one_unconfirmed ? predicted : received) + 11'd1;
-      if (learn_from_one) begin
-        last_line <= line_number;
-      end else if (learn_from_two) begin
-        last_line <= before_one;
-      end
-      if (received_valid && received_one) begin
-        before_one <= line_number;
+      previous_received <= received;
+      two_next <= previous_received + 11'd2;
+      before_line <= line_number;
+      if (learn_from_two) begin
+        last_line <= before_line;
       end
     end
   end

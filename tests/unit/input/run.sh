@@ -19,6 +19,7 @@ build_bench() {
     tb_tracker) units=("$rtl/sdi_tracker.sv") ;;
     tb_packer) units=("$rtl/row_packer.sv") ;;
     tb_input) units=("$rtl/sdi_tracker.sv" "$rtl/row_packer.sv") ;;
+    tb_tracker_sweep) units=("$rtl/sdi_tracker.sv") ;;
     *) echo "FAIL: unknown bench $bench"; return 1 ;;
   esac
   rm -rf "$out"
@@ -65,6 +66,34 @@ for bench in tb_tracker tb_packer tb_input; do
     failed=1
   fi
 done
+
+# SINGLE-FAULT SWEEP
+# Four processes: frames of 12 from EAV starts, frames of 12 from mid-line starts, frames of 8, and
+# frames of 4 then 3.
+sweep() {
+  run_bench tb_tracker_sweep "$build/tb_tracker_sweep" "$build/tb_tracker_sweep_$1_$2.log" "+frames=$1 +starts=$2"
+}
+if build_bench tb_tracker_sweep "$root/rtl" "$build/tb_tracker_sweep"; then
+  sweep 12 eav &
+  sweep 12 mid &
+  sweep 8 both &
+  (sweep 4 both; sweep 3 both) &
+  wait
+  for part in 3_both 4_both 8_both 12_eav 12_mid; do
+    log=$build/tb_tracker_sweep_$part.log
+    if grep -q "^tb_tracker_sweep PASS" "$log"; then
+      echo "PASS $(grep "^tb_tracker_sweep: " "$log") (starts: ${part#*_})"
+    else
+      echo "FAIL tb_tracker_sweep ${part/_/ } (see $log)"
+      grep "^tb_tracker_sweep: " "$log"
+      grep -m 10 "^LOSS\|Error" "$log"
+      failed=1
+    fi
+  done
+else
+  echo "FAIL build tb_tracker_sweep (see $build/tb_tracker_sweep.build.log)"
+  failed=1
+fi
 
 # MUTANTS
 if [ "${1:-}" = "mutants" ]; then

@@ -21,6 +21,8 @@ module tb_packer;
   logic [1:0]  rec_pos;
   logic [10:0] rec_line;
   logic [10:0] rec_count;
+  logic [11:0] written_from;
+  logic [8:0]  written_rows;
 
   always #4 clk = ~clk;
 
@@ -45,7 +47,9 @@ module tb_packer;
     .rec_row(rec_row),
     .rec_pos(rec_pos),
     .rec_line(rec_line),
-    .rec_count(rec_count)
+    .rec_count(rec_count),
+    .written_from(written_from),
+    .written_rows(written_rows)
   );
 
   // CHECKS
@@ -53,6 +57,9 @@ module tb_packer;
   int checks = 0;
   int failures[string];
   string scenario = "";
+
+  localparam string WRITTEN_IDS[6] = '{"written reset", "written hold", "written hold end", "written grant",
+                                        "written saturation", "written stop"};
 
   function automatic void check(input bit ok, input string id, input string message);
     checks++;
@@ -175,6 +182,23 @@ module tb_packer;
   int   model_c0;
   int   confirm_lines[$];
   int   record_lines[$];
+  int   written_checks[string];
+
+  // Rows written since reset or since hold fell. After a hold cycle no row counts, and the rows start at the row
+  // counter of the first row that completes after that cycle. Each write grant adds one row, up to 256.
+  function automatic void check_written(input int c, input int model_from, input int model_rows,
+                                        input bit stopped, input bit fresh);
+    string id;
+    if (c > 0 && plan_hold[c-1]) id = plan_hold[c] ? "written hold" : "written hold end";
+    else if (model_rows == 256) id = "written saturation";
+    else if (stopped) id = "written stop";
+    else if (fresh) id = "written reset";
+    else id = "written grant";
+    written_checks[id] = written_checks.exists(id) ? written_checks[id] + 1 : 1;
+    check(written_from == 12'(model_from) && written_rows == 9'(model_rows), id,
+          $sformatf("cycle %0d: %0d rows written from row counter %0d, expected %0d from %0d", c, written_rows,
+                    written_from, model_rows, model_from & 4095));
+  endfunction
 
   function automatic logic [63:0] row_value(input int row);
     return {4'(row >> 8), word_value(3 * row + 2), word_value(3 * row + 1), word_value(3 * row)};
@@ -195,6 +219,11 @@ module tb_packer;
     int c;
     bit previous_valid;
     logic [10:0] previous_line;
+    int words_in;
+    int model_from;
+    int model_rows;
+    int last_word_cycle;
+    bit fresh;
     scenario = name;
     sched_mode = mode;
     rst_n = 1'b0;
@@ -216,6 +245,12 @@ module tb_packer;
     foreach (plan_tick[i]) tick_sum.push_back(tick_sum[i] + int'(plan_tick[i]));
     previous_valid = 1'b0;
     previous_line = '0;
+    words_in = 0;
+    model_from = 0;
+    model_rows = 0;
+    fresh = 1'b1;
+    last_word_cycle = -1;
+    foreach (plan_valid[i]) if (plan_valid[i]) last_word_cycle = i;
     rst_n = 1'b1;
     for (c = 0; c < plan_valid.size(); c++) begin
       @(negedge clk);
@@ -230,10 +265,22 @@ module tb_packer;
       records_clear = plan_clear[c];
       lock_lost = plan_lost[c];
 
+      // rows written up to cycle c-1
+      check_written(c, model_from, model_rows, c > last_word_cycle && queue.size() == 0, fresh);
+
       // write port in cycle c
       check(wr_req == (queue.size() > 0), "queue",
             $sformatf("cycle %0d: wr_req %0d with %0d rows waiting", c, wr_req, queue.size()));
       wr_gnt = wr_req && !hold && grant_now(c);
+      if (plan_valid[c]) words_in = plan_word[c] + 1;
+      if (hold) begin
+        model_from = words_in / 3;
+        model_rows = 0;
+        fresh = 1'b0;
+      end else if (wr_gnt) begin
+        if (model_rows < 256) model_rows++;
+        fresh = 1'b0;
+      end
       if (wr_gnt) begin
         check(wr_row == 8'(queue[0].row) && wr_data == row_value(queue[0].row), "row",
               $sformatf("cycle %0d: row %0d data %h, expected row %0d data %h", c, wr_row, wr_data,
@@ -392,11 +439,41 @@ module tb_packer;
     end
   endtask
 
+  function automatic int cycle_of_word(input int index);
+    foreach (plan_word[c]) if (plan_word[c] == index) return c;
+    return -1;
+  endfunction
+
+  // Rows written: a hold whose last cycle brings the first word of row 50, 256 rows and more after it, a hold
+  // whose last cycle completes row 333, which is dropped, then 132 rows and a stop with two words of row 466.
+  task automatic rows_written();
+    int last;
+    clear_plan();
+    build(2, 700, 1, 6, 90);
+    last = cycle_of_word(150);
+    set_hold(last - 20, last);
+    last = cycle_of_word(1001);
+    set_hold(last - 40, last);
+    run("rows written", 0);
+    check(written_from == 12'd334 && written_rows == 9'd132, "written stop",
+          $sformatf("after the stop %0d rows written from row counter %0d, expected 132 from 334", written_rows,
+                    written_from));
+    repeat (100) @(negedge clk);
+    check(written_from == 12'd334 && written_rows == 9'd132, "written stop",
+          $sformatf("100 cycles after the stop %0d rows written from row counter %0d, expected 132 from 334",
+                    written_rows, written_from));
+  endtask
+
   initial begin
     rows_and_laps();
     counts_and_saturation();
     hold_drops_rows();
     straddles();
+    rows_written();
+    foreach (written_checks[id]) $display("%s: %0d checks", id, written_checks[id]);
+    foreach (WRITTEN_IDS[i]) begin
+      check(written_checks.exists(WRITTEN_IDS[i]), WRITTEN_IDS[i], "no cycle of this kind was checked");
+    end
     if ($test$plusargs("overflow")) begin
       clear_plan();
       build(2, 900, 1, 2, 80);

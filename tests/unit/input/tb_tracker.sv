@@ -442,6 +442,109 @@ module tb_tracker;
     end
   endtask
 
+  // One LN0 bit of the Y half inverted (or the flaws given) on one line of 300-word lines; every LN
+  // word stays valid. The input starts at the EAV of line first (half = 1: 150 words into the line
+  // before it). Every line_confirm from line lock of the input on carries the genuine number, except
+  // on line fault.
+  task automatic ln_case(input string id, input int frames, input int first, input bit half, input int fault,
+                         input logic [19:0] flip, input int lock, input int lines, input int seed,
+                         input int flaws = 0);
+    int expect_numbers[$];
+    start(id, 0, seed);
+    for (int i = 0; i < lines; i++) begin
+      int n;
+      n = (first - 1 + i - half + frames) % frames + 1;
+      source.add_line(n, 300, (i == fault) ? flaws : 0, -1, (i == fault) ? flip : 20'h00000, '0,
+                      (half && i == 0) ? 150 : 0);
+      expect_numbers.push_back((i == fault) ? -1 : n);
+    end
+    play(30);
+    check_confirms(id, lock, lines - 1, expect_numbers);
+    check(lost_cycle.size() == 0, id, $sformatf("%s lock lost", scenario));
+  endtask
+
+  // Frames of 8, lock at line 3. The next line 1 reads 5 (L2 inverted). Line 2 adopts 2 and
+  // teaches the last line 8, so the line 1 after it is predicted 1.
+  task automatic ln_case_1();
+    ln_case("LN case 1", 8, 1, 1'b0, 8, 20'h04000, 2, 19, 41);
+    if (confirms.size() == 17) begin
+      check(confirms[14].predicted == 1, "LN case 1",
+            $sformatf("%s third line 1 predicted %0d, expected 1", scenario, confirms[14].predicted));
+    end
+  endtask
+
+  // Frames of 8, lock at line 3. The next line 1 is clean and unconfirmed. Line 2 reads 10 (L3
+  // inverted), the count from before the 1. Line 3 adopts 3.
+  task automatic ln_case_2();
+    ln_case("LN case 2", 8, 1, 1'b0, 9, 20'h08000, 2, 19, 43);
+  endtask
+
+  // Frames of 8, the first EAV is line 7's and reads 3 (L2 inverted); lock at line 1.
+  task automatic ln_case_3();
+    ln_case("LN case 3", 8, 7, 1'b1, 1, 20'h04000, 3, 22, 47);
+  endtask
+
+  // Frames of 8, the first EAV is line 8's and reads 12 (L2 inverted); lock at line 2.
+  task automatic ln_case_4();
+    ln_case("LN case 4", 8, 8, 1'b0, 0, 20'h04000, 2, 20, 53);
+  endtask
+
+  // Frames of 3, the lock line 3 reads 1 (L1 inverted).
+  task automatic ln_case_5();
+    ln_case("LN case 5", 3, 1, 1'b0, 2, 20'h02000, 2, 15, 59);
+  endtask
+
+  // Frames of 8, lock at line 3. The next line 1 reads 9 (L3 inverted), which is its prediction, so
+  // it adopts 9. Line 2 adopts 2, which is not sure, so the last line is learned one frame later.
+  task automatic ln_case_6();
+    ln_case("LN case 6", 8, 1, 1'b0, 8, 20'h08000, 2, 27, 61);
+    if (confirms.size() == 25) begin
+      check(confirms[22].predicted == 1, "LN case 6",
+            $sformatf("%s fourth line 1 predicted %0d, expected 1", scenario, confirms[22].predicted));
+    end
+  endtask
+
+  // Frames of 7, lock at line 3. Line 6 reads 2 (L2 inverted) and adopts it. Line 7 adopts 7, two
+  // more than line 5's number, and is sure, so the line 2 after the next line 1 teaches the last line
+  // 7 and the line 1 after that is predicted 1.
+  task automatic ln_case_7();
+    ln_case("LN case 7", 7, 1, 1'b0, 5, 20'h04000, 2, 21, 67);
+    if (confirms.size() == 19) begin
+      check(confirms[12].predicted == 1, "LN case 7",
+            $sformatf("%s third line 1 predicted %0d, expected 1", scenario, confirms[12].predicted));
+    end
+  endtask
+
+  // Frames of 8. The input starts at the EAV of line 4, and line 6 has no EAV, so lock comes at
+  // line 1. While unlocked, line 6 starts no line, so line 7 reads 7 against a prediction of 6. Line 8
+  // continues it and is sure, so the line 2 in lock teaches the last line 8 and the next line 1 is
+  // predicted 1.
+  task automatic ln_case_8();
+    ln_case("LN case 8", 8, 4, 1'b0, 2, 20'h00000, 5, 16, 71, NO_EAV);
+    if (confirms.size() == 11) begin
+      check(confirms[8].predicted == 1, "LN case 8",
+            $sformatf("%s second line 1 predicted %0d, expected 1", scenario, confirms[8].predicted));
+    end
+  endtask
+
+  // Two faults in frames of 8, lock at line 3: line 4 has an invalid LN0 (C half bit 0 set) and line 5
+  // reads 1 (L2 inverted). Line 6 continues the count from before the unconfirmed 1 and adopts 6.
+  task automatic ln_case_9();
+    int expect_numbers[$];
+    start("LN case 9", 0, 73);
+    for (int i = 0; i < 19; i++) begin
+      int n;
+      logic [19:0] flip;
+      n = i % 8 + 1;
+      flip = (i == 3) ? 20'h00001 : (i == 4) ? 20'h04000 : 20'h00000;
+      source.add_line(n, 300, 0, -1, flip);
+      expect_numbers.push_back((i == 3 || i == 4) ? -1 : n);
+    end
+    play(30);
+    check_confirms("LN case 9", 2, 18, expect_numbers);
+    check(lost_cycle.size() == 0, "LN case 9", $sformatf("%s lock lost", scenario));
+  endtask
+
   // The slowest and fastest spacing of LN1 after the first EAV word.
   task automatic confirm_latency(input int mode, input int low, input int high);
     int line;
@@ -474,6 +577,15 @@ module tb_tracker;
     ln_error_before_learning();
     line_one_without_trs();
     format_change_numbers();
+    ln_case_1();
+    ln_case_2();
+    ln_case_3();
+    ln_case_4();
+    ln_case_5();
+    ln_case_6();
+    ln_case_7();
+    ln_case_8();
+    ln_case_9();
     confirm_latency(1, 11, 12);
     confirm_latency(2, 14, 14);
     $display("tb_tracker: %0d checks, %0d failed", checks, errors);

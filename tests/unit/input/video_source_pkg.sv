@@ -8,6 +8,7 @@ package video_source_pkg;
   localparam int ADF = 16;        // ancillary data flag 000 3FF 3FF in both halves
   localparam int LN0_ONES = 32;   // LN0 replaced by 3FF in both halves
   localparam int NO_TRS = 64;     // 3FF 000 000 XYZ replaced by blanking, LN words kept
+  localparam int NO_PREFIX = 128; // 3FF 000 000 replaced by blanking, XYZ and LN words kept
 
   function automatic logic [9:0] xyz(input logic f, input logic v, input logic h);
     return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
@@ -97,6 +98,7 @@ package video_source_pkg;
         if (k == sav + 2) w = pair(10'h000);
         if (k == sav + 3) w = pair(xyz(1'b0, v, 1'b0));
         if ((flaws & NO_TRS) != 0 && k < 4) w = {10'h040, 10'h200};
+        if ((flaws & NO_PREFIX) != 0 && k < 3) w = {10'h040, 10'h200};
         if (k >= first_word && k < last) words.push_back(w);
       end
     endfunction

@@ -31,7 +31,7 @@ build() {
 run() {
   local expect=$1 name=$2 pattern=$3
   shift 3
-  local log="$OUT/$name.$(echo "$*" | tr -c 'a-z0-9=\n' '_' | cut -c1-80).log"
+  local log="$OUT/$name.$(echo "$*" | tr -c 'a-z0-9=\n' '_' | cut -c1-200).log"
   timeout 600 "$OUT/$name/tb" "$@" > "$log" 2>&1
   local rc=$?
   if [ "$expect" = pass ]; then
@@ -100,6 +100,42 @@ run pass read4 "" +stop_line0=4 +stop_word0=1000 +want_in0=1 +cycles=30000
 run pass read5 "" +lead0=700 +lead1=0 +stop_line0=4 +stop_word0=400 +want_in0=1 +cycles=30000
 run pass read3 "" +pos0=1 +stop_line0=5 +stop_word0=7 +want_in0=1 +cycles=30000
 run pass read4 "" +stop_line0=3 +stop_word0=2199 +want_in0=1 +cycles=30000
+
+# Rows that the input has not written since reset or since hold fell leave black whatever their lap field, and
+# the stop raises no assertion. The bench counts reads of such rows that carry the expected lap and fails without
+# one (+want_unwritten=1).
+# BIST: a hold of 10,251 cycles, a BIST run's, leaves every row with March C-'s checkerboard background (lap
+# field 1010 at even rows, 0101 at odd ones). The input stops in mid-line, in a line that starts after the hold,
+# fewer than 256 rows after it. In lap 5 (row counters 5376 to 5631) it stops in rows 5500, 5551 and 5600 at row
+# positions 1, 0 and 2; in lap 10 (row counters 2560 to 2815) in row 2700 at lead 0 and in row 2569 at lead 700.
+B="+bist=1 +hold_cycles=10251 +want_in0=1 +want_unwritten=1"
+L5="+ref_start=800 +lead0=0 +hold_from=15850 +stop_line0=7 +cycles=34000"
+L10="+ref_start=1100 +lead0=0 +hold_from=2110 +stop_line0=3 +cycles=20000"
+L10A="+ref_start=1100 +lead0=700 +lead1=0 +hold_from=996 +stop_line0=3 +cycles=20000"
+run pass read4 "" $B $L5 +stop_word0=303
+run pass read3 "" $B $L5 +stop_word0=455
+run pass read5 "" $B $L5 +stop_word0=604
+run pass read4 "" $B $L10 +stop_word0=402
+run pass read3 "" $B $L10A +stop_word0=710
+# Reset: at reset every row holds lap field 0 and words 3C3C3h. The input stops in mid-line within its first 256
+# rows, at row positions 2 and 1.
+R0="+ref_start=300 +lead0=0 +lead1=200 +pos1=1 +reset_lap=0 +stop_line0=0 +want_in0=1 +want_unwritten=1 +cycles=30000"
+run pass read4 "" $R0 +stop_word0=200
+run pass read5 "" $R0 +stop_word0=301
+# bad inputs: with every row taken as written (written_rows 256 from reset on, so the read side checks the lap
+# field alone, as release 1.2's did) the unwritten rows' words leave; with written_from one row early the last
+# written row leaves black, and one row late the first unwritten row leaves.
+run fail read4 "out_word 55555, expected 10200" $B $L5 +stop_word0=303 +written_all=1
+run fail read3 "out_word 55555, expected 10200" $B $L5 +stop_word0=455 +written_all=1
+run fail read5 "out_word 55555, expected 10200" $B $L5 +stop_word0=604 +written_all=1
+run fail read4 "out_word aaaaa, expected 10200" $B $L10 +stop_word0=402 +written_all=1
+run fail read3 "out_word aaaaa, expected 10200" $B $L10A +stop_word0=710 +written_all=1
+run fail read4 "out_word 3c3c3, expected 10200" $R0 +stop_word0=200 +written_all=1
+run fail read5 "out_word 3c3c3, expected 10200" $R0 +stop_word0=301 +written_all=1
+run fail read4 "out_word 10200, expected 04071" $B $L5 +stop_word0=303 +written_from_error=-1
+run fail read3 "out_word 55555, expected 10200" $B $L5 +stop_word0=455 +written_from_error=1
+run fail read4 "out_word aaaaa, expected 10200" $B $L10 +stop_word0=402 +written_from_error=1
+run fail read4 "out_word 3c3c3, expected 10200" $R0 +stop_word0=200 +written_from_error=1
 
 # A lost write leaves a row of the previous lap while the input keeps sending: its words leave black, and the
 # assertion fires.

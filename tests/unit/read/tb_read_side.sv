@@ -32,6 +32,12 @@ module tb_read_side;
   int drop_at;                    // cycle from which the next row write of input 0 is not made
   int stop_line [2];              // the input sends no word from word stop_word of its line stop_line on
   int stop_word [2];
+  int bist;                       // the hold leaves every ring row with March C-'s checkerboard background
+  int reset_lap;                  // lap field of every ring row at reset, -1 for lap 14 with zero words
+  int written_all;                // written_rows reads 256 from reset on: every row counts as written
+  int written_from_error;         // bench fault: written_from is driven this many rows off the packer's
+  int want_unwritten;             // the run must read a row not written since reset or hold that carries the
+                                  // expected lap
 
 
   // CLOCK AND RESET
@@ -107,6 +113,8 @@ module tb_read_side;
   logic [1:0][10:0] rec_line;
   logic [1:0][10:0] rec_count;
   logic [1:0]       in_word;
+  logic [1:0][11:0] written_from;
+  logic [1:0][8:0]  written_rows;
   logic [1:0][19:0] out_word;
   logic             bus_we;
   logic             bus_re;
@@ -158,6 +166,8 @@ module tb_read_side;
       .rec_pos(rec_pos[j]),
       .rec_line(rec_line[j]),
       .rec_count(rec_count[j]),
+      .written_from(written_from[j]),
+      .written_rows(written_rows[j]),
       .in_word(in_word[j]),
       .rd_req(rd_req[j]),
       .rd_row(rd_row[j]),
@@ -190,6 +200,15 @@ module tb_read_side;
   logic        read_done;
   int          write_cycle [512];
   int          row_first [2][256];           // first word of the row last queued for each ring row
+
+  // Words of every ring row at reset with +reset_lap: not a word of either input.
+  localparam logic [19:0] RESET_WORD = 20'h3C3C3;
+
+  // After a BIST run every ring row holds the background of March C-'s last element: bit n of address a is
+  // (n + a) modulo 2, so bits 63:60 read 1010 at even addresses and 0101 at odd ones.
+  function automatic logic [63:0] background(int a);
+    return a[0] ? {16{4'h5}} : {16{4'hA}};
+  endfunction
 
   // BOOKKEEPING
   int          t;
@@ -270,6 +289,10 @@ module tb_read_side;
     if (!$value$plusargs("stop_line1=%d", stop_line[1])) stop_line[1] = -1;
     if (!$value$plusargs("stop_word0=%d", stop_word[0])) stop_word[0] = 0;
     if (!$value$plusargs("stop_word1=%d", stop_word[1])) stop_word[1] = 0;
+    if (!$value$plusargs("bist=%d", bist)) bist = 0;
+    if (!$value$plusargs("written_all=%d", written_all)) written_all = 0;
+    if (!$value$plusargs("written_from_error=%d", written_from_error)) written_from_error = 0;
+    if (!$value$plusargs("want_unwritten=%d", want_unwritten)) want_unwritten = 0;
     for (int j = 0; j < 2; j++) begin
       // the first line start lands lead slots before the reference's, at row position first_pos
       first_word[j] = ref_start - lead[j];
@@ -334,8 +357,10 @@ module tb_read_side;
       out_range_lines[j] = 0;
       cut_lines[j] = 0;
     end
+    // The macros keep what they held before reset.
+    if (!$value$plusargs("reset_lap=%d", reset_lap)) reset_lap = -1;
     for (int i = 0; i < 512; i++) begin
-      memory[i] = {4'hE, 60'h0};
+      memory[i] = (reset_lap < 0) ? {4'hE, 60'h0} : {4'(reset_lap), {3{RESET_WORD}}};
       write_cycle[i] = -1;
     end
     ref_word = 1'b0;
@@ -351,6 +376,8 @@ module tb_read_side;
     rec_line = '0;
     rec_count = '0;
     in_word = '0;
+    written_from = '0;
+    written_rows = '0;
     bus_we = 1'b0;
     bus_re = 1'b0;
     bus_addr = '0;
@@ -512,8 +539,14 @@ module tb_read_side;
 
     if (hold_prev && !hold) begin
       rec_valid <= '0;
+      // No write reaches the macro in the first cycle after hold, so the background is what the ring holds.
+      if (bist != 0) begin
+        for (int i = 0; i < 512; i++) memory[i] = background(i);
+      end
     end
     hold_prev = hold;
+
+    unwritten_watch();
 
     burst_watch();
 
@@ -553,10 +586,20 @@ module tb_read_side;
   // One completed row waits for its grant; a row that completes before the grant is an overflow.
   int last_write [2][256];
 
+  // ROWS WRITTEN
+  // The packer's rows written since reset or since hold fell: model_rows rows from row counter model_from. In
+  // a hold cycle no row counts, and model_from is the row counter of the first row that completes after that
+  // cycle. Each write grant outside hold adds one row, up to 256.
+  logic [11:0] model_from [2];
+  int          model_rows [2];
+  int          cleared_at;        // last hold cycle, -1 for reset: rows granted after it hold the input's words
+
   task automatic pack(int j);
     int n;
     int rc;
-    if (wr_req[j] && wr_gnt[j]) begin
+    logic granted;
+    granted = wr_req[j] && wr_gnt[j];
+    if (granted) begin
       last_write[j][wr_row[j]] = t;
       pending_row[j] = -1;
       wr_req[j] <= 1'b0;
@@ -584,6 +627,37 @@ module tb_read_side;
     if (hold) begin
       pending_row[j] = -1;
       wr_req[j] <= 1'b0;
+      cleared_at = t;
+      model_from[j] = 12'(next_word[j] / 3);
+      model_rows[j] = 0;
+    end else if (granted && model_rows[j] < 256) begin
+      model_rows[j]++;
+    end
+    written_from[j] <= model_from[j] + 12'(written_from_error);
+    written_rows[j] <= (written_all != 0) ? 9'd256 : 9'(model_rows[j]);
+  endtask
+
+  // Reads of rows that the input has not written since reset or hold, whose lap field equals the lap that the
+  // read side expects.
+  int unwritten_reads [2];
+
+  task automatic unwritten_watch();
+    int r;
+    logic [11:0] asked;
+    logic [63:0] content;
+    for (int j = 0; j < 2; j++) begin
+      if (rd_req[j] && rd_gnt[j]) begin
+        asked = (j == 0) ? g_side[0].u_read.fetch_row : g_side[1].u_read.fetch_row;
+        r = int'(rd_row[j]);
+        content = memory[{j[0], rd_row[j]}];
+        if (last_write[j][r] <= cleared_at && content[63:60] == asked[11:8]) begin
+          unwritten_reads[j]++;
+          if (unwritten_reads[j] == 1) begin
+            $display("input %0d: cycle %0d reads row counter %h, not written since cycle %0d, lap field %h", j, t,
+                     asked, cleared_at, content[63:60]);
+          end
+        end
+      end
     end
   endtask
 
@@ -627,6 +701,7 @@ module tb_read_side;
   endtask
 
   initial begin
+    cleared_at = -1;
     for (int j = 0; j < 2; j++) begin
       rec_next[j] = 0;
       cur_valid[j] = 1'b0;
@@ -634,6 +709,9 @@ module tb_read_side;
       stop_line_end[j] = -1;
       stop_black_pops[j] = 0;
       stale_reads[j] = 0;
+      unwritten_reads[j] = 0;
+      model_from[j] = '0;
+      model_rows[j] = 0;
       for (int r = 0; r < 256; r++) last_write[j][r] = -1;
     end
   end
@@ -809,7 +887,13 @@ module tb_read_side;
           failures++;
           $display("FAIL: input %0d: the stale flag was not read after its stop", j);
         end
+        $display("input %0d: %0d rows written from row counter %h, %0d reads of unwritten rows with the expected lap",
+                 j, model_rows[j], model_from[j], unwritten_reads[j]);
       end
+    end
+    if (want_unwritten != 0 && unwritten_reads[0] + unwritten_reads[1] == 0) begin
+      failures++;
+      $display("FAIL: no row read that was not written since reset or hold carries the expected lap");
     end
     if (pops_checked == 0 || ref_lines < 3) begin
       failures++;
