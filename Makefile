@@ -93,7 +93,8 @@ place-global: grid
 	  $(PNR_OPENROAD) -no_init -exit -log $(PNR_DIR)/place_global.log flow/place.tcl
 
 place-global-check:
-	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --growth $(PNR_CELL_GROWTH) --utilization 52.5 53.5
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --growth $(PNR_CHECK_GROWTH) \
+	  --utilization $(PNR_CHECK_UTILIZATION)
 	PNR_MOVE_IN=$(PNR_DIR)/grid.odb PNR_MOVE_OUT=$(PNR_DIR)/moved_pin.odb $(PNR_OPENROAD) -no_init -exit scripts/move_pin.tcl
 	if $(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/moved_pin.odb > $(PNR_DIR)/moved_pin.txt; then \
 	  echo "place-global-check: the check passed a moved pin"; exit 1; fi

@@ -153,7 +153,8 @@ Checks
 ------
 
 ``make place-check`` runs ``scripts/check_floorplan.py`` through OpenROAD's Python on the grid database
-(utilization 53% within 0.5 point) and on the placed one (52.5 to 65%). It checks the outline's proportions, the
+(utilization 52% to 54% with the growth measured on release 1.3, 1.198, ``flow/pnr.mk``) and on the placed one
+(52.5 to 65%). It checks the outline's proportions, the
 utilization as defined above, the keep-out (a blockage and an obstruction on every metal, no row, cell, wire, via
 or pin inside), the macros (turned, on the grid, fixed, inside the core, no overlap, banks in their channels with
 their pin edges facing it), the pins (edge, span of their channel or corner, input and output order), the taps,

@@ -741,8 +741,9 @@ The figures of the table come from the floorplan stage of ``runs/closure_pass.rs
 
 The plan's first outline of 2,510 by 1,795 um assumed 34,000 cells. The netlist has 2.7 times as many
 (``runs/cell_count.rst``), so the outline is larger, and the macros cover 27.7% of the core.
-``scripts/check_floorplan.py`` holds the floorplan, with the cell growth, to a utilization of 52.5% to 53.5%, and
-``make final-check`` holds the measured utilization after routing to 52% to 54%.
+``scripts/check_floorplan.py`` holds the floorplan, with the growth measured from the synthesized netlist to the
+routed layout of release 1.3 (1.198, ``flow/pnr.mk``), to a utilization of 52% to 54%, and ``make final-check``
+holds the measured utilization after routing to 52% to 54%.
 
 Keep-out. The keep-out lies on the west edge, W/5 deep and H/4 tall, from y = 0.525 H to 0.775 H. Its edges snap
 outward to the sites and rows, so it spans x = 0 to 701.28 um and y = 1,315.44 to 1,942.92 um (20.0% of W by 25.0%

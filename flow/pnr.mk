@@ -15,6 +15,12 @@ PNR_EXPORT := PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
 PNR_COMMON := flow/config.tcl
 # routed over synthesized standard-cell area, as flow/config.tcl sets it for the outline
 PNR_CELL_GROWTH := $(shell sed -n 's/^set cell_growth //p' flow/config.tcl)
+# The floorplan checks before placement judge the synthesized cells' area times the growth from the synthesized
+# netlist to the routed layout against the specification's 52 to 54% after routing. The outline is fixed, so
+# config.tcl's cell_growth sizes nothing; the checks take the growth measured on release 1.3, routed standard-cell
+# area over synthesized standard-cell area: 3,139,513 um2 over 2,619,634 um2 (runs/release_1_3.rst).
+PNR_CHECK_GROWTH := 1.198
+PNR_CHECK_UTILIZATION := 52.0 54.0
 
 # one OpenROAD session per stage, its log beside its database
 define PNR_STAGE
@@ -59,11 +65,12 @@ $(PNR_DIR)/pin_trial.odb: $(PNR_DIR)/pin_trial.inputs
 	  --report $(PNR_DIR)/reports/pin_access.txt
 $(eval $(call content_stamp,$(PNR_DIR)/pin_trial.inputs,flow/pin_trial.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb,))
 
-# Floorplan checks on the grid (53%) and placed databases, seen to fail on a moved pin, the region table, the
+# Floorplan checks on the grid (utilization with the measured growth) and placed databases, seen to fail on a moved pin, the region table, the
 # placed drop, then signoff's early checks of the constraints. Every step runs; the target fails if any failed.
 place-check: $(PNR_DIR)/place.odb
 	failed=""; \
-	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --growth $(PNR_CELL_GROWTH) --utilization 52.5 53.5 \
+	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/grid.odb --growth $(PNR_CHECK_GROWTH) \
+	  --utilization $(PNR_CHECK_UTILIZATION) \
 	  || failed="$$failed floorplan"; \
 	$(PNR_OPENROAD) -python -exit scripts/check_floorplan.py $(PNR_DIR)/place.odb || failed="$$failed placed"; \
 	PNR_MOVE_IN=$(PNR_DIR)/place.odb PNR_MOVE_OUT=$(PNR_DIR)/moved_pin.odb \

@@ -9,8 +9,8 @@ KEEPOUT = (0.0, 0.525, 0.2, 0.775)
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # The outline is sized so that the routed cells fill 53%. At the floorplan the synthesized cells
-# times the flow's cell growth (flow/config.tcl) are checked with --growth and --utilization
-# 52.5 53.5; a placed database lies between the floorplan's share and the routed plan, where the
+# times the measured cell growth (PNR_CHECK_GROWTH, flow/pnr.mk) are checked with --growth and
+# --utilization 52 54; a placed database lies between the floorplan's share and the routed plan, where the
 # per-region table holds the density limit.
 UTILIZATION = (40.0, 53.5)
 TAPS = {"north": (1 / 6, 1 / 2, 5 / 6), "south": (1 / 6, 5 / 6)}
