@@ -446,3 +446,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers
      - 2,930,570 (50.33%)
      - ``runs/release_1_2.rst``
+   * - release 1.3: rows written since reset or BIST, line numbers from sure numbers, every stage from synthesis with release 1.2's flow
+     - 101,724 synthesized; 142,848 placed after routing
+     - synthesis to views, make signoff with signoff run --record
+     - -0.140 (slow, func and bist, register bus to slice 1, listed); -6.143 (slow, shift, scan_en to the register port, listed)
+     - -0.492 (func, bist, 8 endpoints); -279.3 (shift, 72 endpoints)
+     - +0.044 (fast)
+     - 268 after the tree (layer table; 242 in the congestion report); detailed route 0
+     - 0 markers
+     - 3,139,513 (53.91%)
+     - ``runs/release_1_3.rst``
