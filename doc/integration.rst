@@ -12,11 +12,12 @@ pass, ``runs/closure_pass.rst``, through its first ECO, then the closing ECO of 
 layout from a clean checkout: its own checks give the same figures for the outline, the clocks, the SRAM advance,
 the drop and the current density, and sign-off's setup slack is +0.066 ns instead of +0.017 ns. ``signoff run
 --release`` on it ends SIGNOFF PASS. Release 1.1 (commit 9136e2c, ``runs/release_1_1.rst``) keeps release 1.0's
-outline, pins, grid, placement and LEF and rebuilds the clock network: the Liberty models and resolved SDC in
-``views/`` are release 1.1's, and the clock, power and latency figures below that name release 1.1 are its own.
-Release 1.2 (``runs/release_1_2.rst``) lays out the repaired RTL from synthesis with the same outline, pins, grid
-settings, flow and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are release 1.2's, and so are the
-figures below that name it. Its placement differs from release 1.1's; the pin, tap and keep-out tables do not.
+outline, pins, grid, placement and LEF and rebuilds the clock network; the clock, power and latency figures below
+that name release 1.1 are its own.
+Releases 1.2 (``runs/release_1_2.rst``) and 1.3 (``runs/release_1_3.rst``) lay out their repaired RTL from synthesis
+with the same outline, pins, grid settings, flow and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are
+release 1.3's, and so are the figures below that name it. Its placement differs from release 1.1's; the pin, tap and
+keep-out tables do not.
 
 Outline
 -------
@@ -91,7 +92,7 @@ advance (1.0 ns before the earliest register that drives the macro's inputs, at 
 macros' long input hold is met (specification, clock tree section). The advance is internal. The top level sees
 only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.2 (``runs/release_1_2.rst``)
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.3 (``runs/release_1_3.rst``)
    :header-rows: 1
 
    * - quantity
@@ -100,27 +101,28 @@ only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.246
-     - 2.085
-     - 1.421
+     - 3.340
+     - 2.134
+     - 1.452
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.014 to 3.478
-     - 1.938 to 2.238
-     - 1.320 to 1.533
+     - 3.210 to 3.717
+     - 2.038 to 2.430
+     - 1.375 to 1.681
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - 0.530 (0.488 to 0.581)
-     - 0.335 (0.305 to 0.368)
-     - 0.226 (0.206 to 0.248)
+     - 0.548 (0.508 to 0.579)
+     - 0.344 (0.319 to 0.368)
+     - 0.231 (0.214 to 0.248)
      - same, line ``reg_clk``
    * - SRAM clock advance against each macro's earliest input register, least / mean / most (ns)
-     - 0.979 / 1.093 / 1.242
-     - 0.618 / 0.682 / 0.793
-     - 0.407 / 0.451 / 0.540
+     - 1.023 / 1.139 / 1.235
+     - 0.639 / 0.710 / 0.758
+     - 0.420 / 0.468 / 0.506
      - same, line ``sram_advance_earliest_input_ns``
 
-Release 1.1's ``clk`` insertion delay was 3.250 / 2.080 / 1.419 ns at slow / typical / fast, with arrivals from
+Release 1.2's ``clk`` insertion delay was 3.246 / 2.085 / 1.421 ns at slow / typical / fast, with arrivals from
+3.014 to 3.478 ns at slow (``runs/release_1_2.rst``). Release 1.1's ``clk`` insertion delay was 3.250 / 2.080 / 1.419 ns at slow / typical / fast, with arrivals from
 3.003 to 3.472 ns at slow (``runs/release_1_1.rst``).
 Release 1.0's ``clk`` insertion delay was 3.614 / 2.307 / 1.564 ns at slow / typical / fast, with arrivals from
 3.155 to 4.827 ns at slow (``runs/release_1_0.rst``); a top level balanced against release 1.0 moves by the
@@ -313,7 +315,7 @@ low, so shift makes no SRAM access. ``constraints/shift.sdc`` does not hold ``sc
 input with its 4.2 ns budget at the 25 MHz shift clock, to the scan enables of the flops, the test enables of the
 clock gates and the logic before the SRAM enables, setup at slow and hold at fast. The budget counts from ``clk``.
 To the register port's ``reg_clk`` registers it crosses the clocks under the 8.333 ns crossing bound, which release
-1.2 misses by 3.343 ns at slow (``signoff/pending``). ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
+1.3 misses by 6.143 ns at slow (``signoff/pending``). ``rst_n`` must stay high while shifting, since with ``test_mode`` high it drives
 every reset. Capture cycles (``scan_en`` low, ``test_mode`` high) have no constraint file of their own. Their data
 paths are those of functional mode, which ``constraints/func.sdc`` times at 120 MHz, and their resets come from the
 pin as in shift mode.
@@ -385,8 +387,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 243.2 mW, of which the clock network takes 64.87 mW
-     - ``signoff run --record`` of release 1.2 (``runs/release_1_2.rst``); release 1.1: 243.3 mW and 65.08 mW;
+     - 256.0 mW, of which the clock network takes 72.15 mW
+     - ``signoff run --record`` of release 1.3 (``runs/release_1_3.rst``); release 1.2: 243.2 mW and 64.87 mW;
+       release 1.1: 243.3 mW and 65.08 mW;
        release 1.0: 257.9 mW and 80.4 mW
    * - scan shift
      - not measured
@@ -443,23 +446,27 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.2 (``runs/release_1_2.rst``) is not signed off. ``signoff run --record`` on its final database ends
-SIGNOFF OPEN: 29 checks pass, and slack is open on one listed item (``signoff/pending``):
+Release 1.3 (``runs/release_1_3.rst``) is not signed off. ``signoff run --record`` on its final database ends
+SIGNOFF FAIL: 27 checks pass; slack and goals fail, and rebuilt failed on the views of release 1.2, which ``views/``
+now replaces (``signoff run --only rebuilt``: 7 of 7). Each miss is listed (``signoff/pending``):
 
+- Setup in modes func and bist: -0.140 ns at slow on 8 endpoints, the register bus from the register port's
+  ``bus_addr`` registers to the ``bus_rdata`` registers of slice 1's input 1. The top level sees no port path in it.
 - ``scan_en`` in mode shift: counted from ``clk``, its launch to the register port's ``reg_clk`` scan enables and
-  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 3.343 ns at slow (70
-  endpoints) and 0.482 ns at typical (37 endpoints). Every other endpoint of the three modes meets setup and hold.
+  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 6.143 ns at slow (72
+  endpoints) and 2.027 ns at typical (60 endpoints). Hold is met in every mode and corner (+0.044 ns at fast).
+- Clock network power: 72.15 mW against the project's goal of 68 mW.
 
 It also stays open on the project's own targets (``signoff/pending``):
 
-- Utilization after routing: 50.33% against the specification's 53% (52% to 54%); release 1.2 keeps release 1.0's
-  outline, taps, keep-out, pins and LEF, which the top level has fixed, and adds no cell for utilization.
-- Global route: 184 units of overflow after the tree in the router's layer table (255 in the congestion report),
-  over the macros and in one column across the keep-out; the detailed route ends clean and the keep-out empty.
+- Clock spread: ``clk`` arrivals from 3.210 to 3.717 ns at slow (0.507 ns against 0.5 ns).
+- Global route: 268 units of overflow after the tree in the router's layer table (242 in the congestion report),
+  over the macros; the detailed route ends clean and the keep-out empty.
 - Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
   Metal5.
-- Size: 92,485 synthesized cells against the specification's estimate of 34,000.
+- Size: 101,724 synthesized cells against the specification's estimate of 34,000.
 
+Release 1.2 is commit a1a0893 (``runs/release_1_2.rst``, SIGNOFF OPEN on its shift item).
 Release 1.1 is commit 9136e2c (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ended
 SIGNOFF PASS, on its own RTL and constraints, in which no mode timed ``scan_en``. Release 1.0 is commit c4e89a2 (``runs/release_1_0.rst``); it rebuilds from its commit.
 

@@ -8,24 +8,24 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_2_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_3_layout.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.2 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
-`runs/release_1_2.rst`.
+The routed layout of release 1.3 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_3.rst`.
 
-**Release 1.2 lays out the RTL, constraints and flow of commit b692cbf; its views, `runs/signoff.csv` and run records are those of commit a1a0893.** It
-repairs three faults of release 1.1 (State, below): the words of a stopped input's unwritten rows, the tracker's
-line-number flywheel around lock, and `scan_en`'s timing, which no mode checked. Every stage ran from synthesis in
-an empty build folder, with release 1.1's outline, pins, taps, keep-out, grid settings, clock structure and stage
-scripts, at the pinned thread counts; its LEF equals releases 1.0's and 1.1's. `make signoff SIGNOFF_FLAGS=--record`
-on its final database ran `signoff run signoff/shorebird_xpt.toml --record` with the own checks of the final
-layout: `SIGNOFF OPEN`, 29 checks pass and slack is open on its listed item (frozen, levels, faults and record not applicable), and every own check passes but `make final-check` on utilization (50.33%, listed), so make exits non-zero for that reason. Release 1.2 is not signed off: mode shift times `scan_en` now, and its launch counted from
-`clk` misses setup on the register port's `reg_clk` registers under the 8.333 ns clock-crossing bound, by 3.343 ns
-at slow (0.482 ns at typical); `signoff/pending` lists it, so `signoff run --release`, which admits nothing
-open, was not run. The views in `views/` and the figures in `runs/signoff.csv` are release 1.2's.
+**Release 1.3 lays out the RTL of commit 6a0bffc with release 1.2's constraints and flow; its views, `runs/signoff.csv`
+and run records are those of commit ad99ed8.** Every stage ran from synthesis in an empty build folder, with release
+1.2's outline, pins, taps, keep-out, grid settings, clock structure and stage scripts, at the pinned thread counts;
+its LEF equals those of releases 1.0 to 1.2. `make signoff SIGNOFF_FLAGS=--record` on its final database ran
+`signoff run signoff/shorebird_xpt.toml --record` with the own checks of the final layout: `SIGNOFF FAIL`, 27 checks
+pass; slack fails on setup in modes func and bist (-0.140 ns at slow on 8 endpoints of the register bus) and on the
+listed shift item, goals fails on clock network power (72.153 mW against 68 mW), and rebuilt failed on release 1.2's
+views, which `views/` now replaces (`signoff run --only rebuilt`: 7 of 7). Every own check passes. Release 1.3 is not
+signed off, and `signoff run --release` was not run. `signoff/pending` lists each open item.
 
-Release 1.1 is commit 9136e2c (`runs/release_1_1.rst`): `signoff run --release` on its build ended `SIGNOFF PASS`,
-on release 1.1's RTL and constraints, in which no mode timed `scan_en`. Release 1.0 is commit c4e89a2
+Release 1.2 is commit a1a0893 (`runs/release_1_2.rst`, `SIGNOFF OPEN` on its listed shift item). Release 1.1 is
+commit 9136e2c (`runs/release_1_1.rst`): `signoff run --release` on its build ended `SIGNOFF PASS`, on release 1.1's
+RTL and constraints, in which no mode timed `scan_en`. Release 1.0 is commit c4e89a2
 (`runs/release_1_0.rst`). Each rebuilds from its commit: `git checkout`, an empty `build/`, then `make signoff`.
 The first pass of release 1.1 rebuilds the same way from commit 682791b.
 
@@ -36,85 +36,83 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.2 (`runs/release_1_2.rst`): every stage from synthesis in an empty build folder, then
+Figures come from release 1.3 (`runs/release_1_3.rst`): every stage from synthesis in an empty build folder, then
 `make signoff SIGNOFF_FLAGS=--record` on its final database (`signoff run signoff/shorebird_xpt.toml --record` with
-the own checks of the final layout). Release 1.1's figures (`runs/release_1_1.rst`, commit 9136e2c) stand beside
+the own checks of the final layout). Release 1.2's figures (`runs/release_1_2.rst`, commit a1a0893) stand beside
 them where they moved.
 
 | target | limit | measured | run and commit | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.2 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.2 | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` and `reg_clk` | signoff sdc, constrained, release 1.2 | met |
-| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.055 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 3.343 ns at slow (70 endpoints) and 0.482 ns at typical (37) | signoff slack, release 1.2 | open (listed miss) |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.2 | met |
-| utilization after routing | 53% (52 to 54%) | 50.33% (release 1.1 50.25%, release 1.0 52.61%): release 1.0's outline, taps and LEF held (review M1), no cell added for utilization | `make final-check`, release 1.2 | open (listed miss) |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.2 | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.2 | met |
-| cells | about 34,000 (estimate) | 92,485 synthesized at RAB_DEPTH 3 (25,836 flops); 129,846 standard cells and 16 macros placed after routing | `synth/stat.txt`, query of `runs/release_1_2.rst` | open |
-| region density | 60% before the clock tree | 57.9% densest (north channel 2) | `build/pnr/reports/regions.rst`, release 1.2 | met |
-| global-route overflow | none before detailed routing | after the tree 184 in the router's layer table (Metal4 18, Metal5 165), 255 in the congestion report (222 edges: 167 over the macros, 86 in one column across the keep-out); release 1.1 242 and 221; three attempts | release 1.2, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.2, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow, derated | 3.014 to 3.478 ns (0.464 ns) after routing, with the finish's early-leaf delay on three leaf cells (release 1.1 0.469 ns) | `make clock-final`, release 1.2 | met |
-| clock insertion | at most 3.5 ns at slow, derated | mean 3.246 ns (release 1.1 3.250 ns) | `make clock-final`, release 1.2 | met |
-| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.979 / 0.618 / 0.407 ns least at slow / typical / fast (release 1.1 1.023 / 0.641 / 0.427 ns); no delay cell drives a macro pin | `make clock-final`, query of `runs/release_1_2.rst` | met |
-| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.488 to 0.581 ns at slow (0.093 ns; release 1.1 0.508 to 0.595 ns) | `make clock-final`, release 1.2 | met |
-| clock network power | at most 68 mW (own goal), typical, workload | 64.87 mW (release 1.1 65.08 mW) | signoff power and goals, release 1.2 | met |
-| port register skew | 0.5 ns with macros | 0.221 ns (release 1.1 0.231 ns) | signoff clocks, release 1.2 | met |
-| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.137 ns at typical against 0.150 ns; 8,328 clock nets, none over 8 loads | `make clock-final`, signoff electrical, release 1.2 | met |
-| timing, routed | setup and hold met in every mode and corner | func and bist: setup +0.025 ns (slow), hold +0.055 ns (fast); shift: hold +0.055 ns, setup as the test-control row (release 1.1 +0.042 / +0.053 ns, with `scan_en` untimed) | signoff slack, release 1.2 | open (listed miss in shift) |
-| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.2 | met |
-| antennas | none | none | signoff antenna, release 1.2 | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations; LVS compared 397,809 instances, 130,024 nets) | signoff routing, drc, lvs, release 1.2 | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.337% (4.04 mV) VDD, 0.386% (4.64 mV) VSS at the workload's 243.2 mW | signoff ir, `make ir-maps`, release 1.2 | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 1,956,681 strap and via segments within 70% of the limit; worst 54.8% (VSS Metal5 strap under the north tap at x 2,925 um); segments on instance pins only are not judged (worst 72.4%) | `make em-check`, release 1.2 | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 22 of 22), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.2 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit b692cbf | met |
-| coverage | 90% of lines and branches | 99.40% lines, 98.61% branches | signoff coverage, release 1.2 | met |
-| power | measured on the peak workload | 243.2 mW at typical (release 1.1 243.3 mW) | signoff power, release 1.2 | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.1's | LEF equal to releases 1.0's and 1.1's; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes (LEF 6 of 6, SDC 3 of 3, Liberty 60 figures a corner, none off by more than 1 ps; its moved arc fails as it must); `[[rebuilt]]` 7 of 7 | `make views`, `make views-check`, signoff rebuilt, release 1.2 | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN` under `--record`: 29 checks pass, slack open on the listed item; `--release` not run, since it admits nothing open | `runs/release_1_2_signoff_summary.txt`, release 1.2 | open |
-| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 243.16 mW, setup -3.343 ns from the shift item, hold +0.055 ns) | `runs/release_1_2_signoff_summary.txt`, `runs/signoff.csv` | met |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.3 | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.3 | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` | signoff sdc, constrained, release 1.3 | met |
+| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.044 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 6.143 ns at slow (72 endpoints) and 2.027 ns at typical (60) (release 1.2 3.343 ns) | signoff slack, release 1.3 | open (listed miss) |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.3 | met |
+| utilization after routing | 53% (52 to 54%) | 53.91% (release 1.2 50.33%) | `make final-check`, release 1.3 | met |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.3 | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.3 | met |
+| cells | about 34,000 (estimate) | 101,724 synthesized at RAB_DEPTH 3 (27,372 flops; release 1.2 92,485); 142,848 standard cells and 16 macros placed after routing | `synth/stat.txt`, signoff size, release 1.3 | open |
+| region density | 60% before the clock tree | 58.8% densest (north channel 2) | `build/pnr/reports/regions.rst`, release 1.3 | met |
+| global-route overflow | none before detailed routing | after the tree 268 in the router's layer table (Metal4 23, Metal5 243), 242 in the congestion report (182 edges, 238 over the macros); release 1.2 184 and 255; three attempts | release 1.3, `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.3, signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow, derated | 3.210 to 3.717 ns (0.507 ns) after routing, with the finish's delay on 1,334 early leaf cells (release 1.2 0.464 ns) | `make clock-final`, release 1.3 | open |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.340 ns (release 1.2 3.246 ns) | `make clock-final`, release 1.3 | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 1.023 / 0.639 / 0.420 ns least at slow / typical / fast (release 1.2 0.979 / 0.618 / 0.407 ns) | `make clock-final`, release 1.3 | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.508 to 0.579 ns at slow (0.071 ns) | `make clock-final`, release 1.3 | met |
+| clock network power | at most 68 mW (own goal), typical, workload | 72.15 mW (release 1.2 64.87 mW) | signoff power and goals, release 1.3 | open |
+| port register skew | 0.5 ns with macros | 0.257 ns (`clk`, func, slow; release 1.2 0.221 ns) | signoff clocks, release 1.3 | met |
+| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.136 ns at typical against 0.150 ns; no clock net over the limits in sign-off's count | `make clock-final`, signoff clocks and electrical, release 1.3 | met |
+| timing, routed | setup and hold met in every mode and corner | func and bist: setup -0.140 ns at slow on 8 endpoints (register bus to slice 1's read side), hold +0.044 ns at fast; shift: hold +0.044 ns, setup as the test-control row (release 1.2 +0.025 / +0.055 ns in func) | signoff slack, release 1.3 | open |
+| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.3 | met |
+| antennas | none | none | signoff antenna, release 1.3 | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations; LVS compared 403,699 instances, 142,763 nets) | signoff routing, drc, lvs, release 1.3 | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.341% (4.09 mV) VDD, 0.348% (4.18 mV) VSS at the workload's 256.0 mW | signoff ir, `make ir-maps`, release 1.3 | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,050,964 strap and via segments within 70% of the limit; worst 56.7%; segments on instance pins only are not judged (worst 74.9%) | `make em-check`, release 1.3 | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 24 of 24), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.3 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants, release 1.3 | met |
+| coverage | 90% of lines and branches | 99.42% lines, 98.62% branches | signoff coverage, release 1.3 | met |
+| power | measured on the peak workload | 256.0 mW at typical (release 1.2 243.2 mW) | signoff power, release 1.3 | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.2's | LEF equal to those of releases 1.0 to 1.2; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes and its moved arc fails; `[[rebuilt]]` 7 of 7 after `make views-commit` | `make views`, `make views-check`, signoff rebuilt, release 1.3 | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` under `--record`: 27 checks pass; slack (func and bist setup, listed shift item), goals (clock power) and rebuilt (before the views were committed) fail; `--release` not run | `runs/release_1_3_signoff_summary.txt`, release 1.3 | open |
+| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 255.98 mW, setup -6.143 ns from the shift item, hold +0.044 ns) | `runs/release_1_3_signoff_summary.txt`, `runs/signoff.csv` | met |
 
 ## Closed and open
 
-Closed in release 1.2 (`runs/release_1_2.rst`), each with a test that fails on release 1.1's RTL and passes on
-release 1.2's:
+Closed in release 1.3 (`runs/release_1_3.rst`), each with tests that fail on release 1.2's RTL and pass on release
+1.3's:
 
-- An input that stops in mid-line: the rest of the line leaves as `BLACK_WORD` from the first row that the input did
-  not complete, STATUS_A bit 29 is set, and no assertion fires; a row of another lap from an input that keeps
-  sending still fails `no_stale_row`.
-- The line-number flywheel around lock: one errored LN word reading 1, or a missing EAV on the first line 1, before
-  the last line is learned costs only that line; a format change keeps every line once the input is in range in the
-  new format. The specification lists what one fault can still cost before the last line is learned.
-- `scan_en` is timed: mode shift holds `test_mode` alone.
+- An input that stops in mid-line after a BIST run, or within its first ring lap after reset: the rest of the line
+  leaves as `BLACK_WORD` from the first row that the input did not complete. The read side takes a row as written
+  in this lap only when the packer has written it since reset or since the BIST run and it carries the expected lap.
+- One errored or missing code loses no line but its own, and a fault before lock no line in lock. The tracker learns
+  the last line only from numbers on which two sources agree; the unit bench's sweep of single faults (41,502 runs)
+  checks the rule.
+- Utilization after routing: 53.91%, within the specification's 52% to 54%.
 
-Open, each in `signoff/pending`. Release 1.2 is not signed off:
+Open, each in `signoff/pending`. Release 1.3 is not signed off:
 
+- Setup in modes func and bist: -0.140 ns at slow on 8 endpoints, the register bus from `u_reg.bus_addr` on the east
+  side to the `bus_rdata` registers of slice 1's input 1 on the west side. The closing ECO's three rounds ended at
+  -0.135 ns on its own extraction, and no later stage repairs setup.
+- Clock network power 72.15 mW against the own goal of 68 mW, and clock spread 0.507 ns against 0.5 ns at slow: the
+  registers of slice 0's input 1 and their neighbours come late, and the finish delayed 1,334 early leaf cells by one
+  buffer each (release 1.2: 3).
 - `scan_en`'s setup in mode shift on the register port's `reg_clk` registers and clock gates: counted from `clk`, the
-  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 3.343 ns at slow (70 endpoints) and
-  0.482 ns at typical (37 endpoints); every other endpoint of mode shift meets setup. Three constraint changes
-  failed the locked limits or moved the miss to 27,562 `clk` endpoints (`runs/release_1_2.rst`). A repair needs a
-  path from the pin to those scan enables of under 0.475 ns at slow.
-- Utilization after routing: 50.33% against the specification's 53% (52% to 54%). Release 1.2 keeps release 1.0's
-  outline, taps, keep-out, pins and LEF, which the top level has fixed, and adds no cell for utilization (review
-  M1); release 1.0 meets it at 52.61%. `make final-check` fails on this one item.
-- Global-route overflow after the tree: 184 in the router's layer table (Metal4 18, Metal5 165), 255 in the
-  congestion report (222 edges: 167 over the macros, 86 in one column across the keep-out, where no cell stands);
-  three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`, `runs/closure_grt_capacity.rst`); the
-  detailed route ends clean and the keep-out empty.
-- Size: 92,485 synthesized cells against the estimate of 34,000 (specification, Size).
+  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 6.143 ns at slow (72 endpoints) and
+  2.027 ns at typical (60 endpoints). The bound holds for every crossing in every mode, and the limits cannot give
+  it per mode (`runs/release_1_2.rst`).
+- Global-route overflow after the tree: 268 in the router's layer table (Metal4 23, Metal5 243), 242 in the congestion
+  report, 238 of them over the macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
+  `runs/closure_grt_capacity.rst`); the detailed route ends clean and the keep-out empty. The global route on the
+  placement overflows 1,077.
+- Size: 101,724 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
-  them (30 gaps), and sign-off's drc finds no marker. Release 1.2 ran the grid stage unchanged.
+  them (30 gaps), and sign-off's drc finds no marker.
 
-Closed in release 1.1 (`runs/release_1_1.rst`, `runs/release_1_1_first_pass.rst`, `runs/clock_leaf_structure.rst`,
-`runs/release_1_0_clock_power.rst`): release 1.0's clock network power split cell by cell (`make clock-power`); the
-leaf-cell clock structure, with every register on a clock gate copy or a leaf buffer and at most 7 loads on each net
-that feeds leaf cells; `reg_clk` balanced; the closing ECO counting antenna diodes as capacitance; the finish judging
-one corner a session and delaying an early leaf cell. Release 1.2 runs the same flow. Closed in release 1.0
-(`runs/release_1_0.rst`): the whole flow from a clean checkout and `make signoff` with `SIGNOFF PASS` under
-`--release`. Closed in the closing ECO (`runs/closure_eco2.rst`) and the closure pass (`runs/closure_pass.rst`): as
-those records say.
+Earlier releases closed what their records say: release 1.2 (`runs/release_1_2.rst`) the stopped input's rows of
+another lap, the line-number flywheel around lock and the timing of `scan_en`; release 1.1 (`runs/release_1_1.rst`)
+the leaf-cell clock structure and the clock network power; release 1.0 (`runs/release_1_0.rst`) the whole flow from
+a clean checkout with `SIGNOFF PASS` under `--release`.
 
 ## Building
 
@@ -165,20 +163,11 @@ the reference's pop tick in each bank slice and out lane (32 flops), because the
 switch point are unchanged; the unit benches and the sign-off bench pass on it. Any later RTL change needs a reason
 from a report, a review or a failing test.
 
-After release 1.1 the RTL changed for three faults, each with a test that fails before the change and passes after
-it:
-
-- A row of another lap (a row that a stopped input never wrote) leaves the read side as `BLACK_WORD` and sets
-  STATUS_A bit 29; its assertion fires only for an input that keeps sending (`rtl/read_side.sv`; read-side unit
-  tests with a stop and with a lost write; bench `test=stop`).
-- The tracker learns the last line only from a confirmed 1 or from a 2 that follows a received 1, continues the
-  count after an unconfirmed 1, adopts a valid number after a line without one before the last line is learned, and
-  forgets the last line when it leaves lock (`rtl/sdi_tracker.sv`; tracker unit cases of an LN error and a missing
-  EAV in the first frame and of a format change; bench `test=ln_lock`).
-- `constraints/shift.sdc` holds `test_mode` alone, so mode shift times `scan_en` with its 4.2 ns budget; the flow's
-  constraints keep `scan_en`'s hold paths for repair.
-
-The sign-off bench runs 11 cases, the 9 locked ones and `stop` and `ln_lock`.
+The tracker adopts line numbers and learns the frame's last line only from numbers on which two sources agree
+(specification, Tracker), and the read side takes a ring row as written in this lap only when the packer has written
+it since reset or the last BIST run and it carries the expected lap (specification, Read side). `constraints/shift.sdc`
+holds `test_mode` alone, so mode shift times `scan_en` with its 4.2 ns budget. The sign-off bench runs 12 cases,
+signoff's maximum: the 9 locked ones and `stop`, `ln_lock` and `bist_stop`.
 
 The RTL, the specification, the model and the bench are complete at full size: 32 trackers and packers, 16
 schedulers and SRAM banks, 32 read sides at RAB_DEPTH 3, 4 crossbar groups, 16 out lanes, the BIST and the register
@@ -192,19 +181,19 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
-- Mutant 23 of the sign-off draw (`sdi_tracker.sv` line 354, `match_previous` stuck at 1 in the unconfirmed-1
-  term) survives: it changes only the line on which the last line is learned, after a received 1 that follows a
-  valid number which differed from its prediction without continuing the number before it; no case with one fault
-  shows it.
-- Before the last line is learned, one fault can still cost lines after its own; the specification's line-number
-  paragraph lists the kinds, from a sweep of single faults whose bench is not committed (`runs/release_1_2.rst`).
+- Mutants 22 and 109 of the sign-off draw (`sdi_tracker.sv` lines 371 and 405: `match_previous` stuck at 1 in the
+  unconfirmed-1 term, and `previous_counted` inverted) survive the sign-off bench: each changes only the line on
+  which the last line is learned, which no output with one fault shows. The tracker unit bench kills 109 (`LN case
+  8`, `tests/unit/input/mutants.tsv`). Three terms of the tracker change no output under one fault (the tracker unit
+  bench's sweep): `previous_counted` in the sure-number term, a received 2 in the rule after a differing line, and
+  `two_valid`; they act only under two faults.
 - The read side's stale-row assertion tells a stopped input from a running one by the input's word strobe, over a
   window of 16,384 cycles after a pause with a record; a read-before-write fault within that window after a pause
   sets STATUS_A bit 29 without failing the assertion.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.2: 167 units
-  in the congestion report, release 1.1 218). In release 1.2 the router also reports 86 units in one column across
-  the keep-out, where no cell stands and the detailed route leaves no wire; the cause is not found.
+  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.3: 238 units
+  in the congestion report, release 1.2 167). Release 1.2's router also reported 86 units in one column across the
+  keep-out, where no cell stands; release 1.3's reports none there, and the cause was not found.
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
   overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
   violations.
@@ -216,8 +205,10 @@ Weaknesses found and not fixed:
 - The clock tree stage balances on placement parasitics. After routing, one leaf buffer of branch `south_0` came
   0.30 ns before the mean at slow in release 1.1's second pass (clk spread 0.522 ns); the finish now delays such a
   leaf cell, one buffer ahead of its clock input, where its registers' setup and hold allow (`runs/release_1_1.rst`).
-- The clock report counts antenna diodes as loads: two trunk nets show 10 loads there, of which 5 and 6 are cells
-  (`runs/release_1_1.rst`); sign-off counts diodes as capacitance.
+- The clock report counts antenna diodes as loads: `clock_trunk_east_2_net` shows 11 loads there in release 1.3
+  (`runs/release_1_3.rst`); sign-off counts diodes as capacitance and finds no net over its fanout limit.
+- The finish answers a late tail of `clk` registers by delaying every leaf cell more than 0.47 ns before the latest
+  register; in release 1.3 that took 1,334 buffers and raised the clock power (`runs/release_1_3.rst`).
 - The second balance of the branches after the SRAM taps raises its target with each pass (3.358 to 3.485 ns at the
   clock tree stage of release 1.1's second pass), since each pass aims at the latest branch.
 - KLayout writes the date into the GDS, so a rebuilt GDS differs from the recorded one in its date stamps only.
@@ -226,4 +217,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit a1a0893 (779 s), which holds release 1.2's records; the commits after it change only this file.
+A clean-clone run of `.ci/run` passed on commit 28b1e38 (1,171 s), whose tests and checks are those of release 1.3; the commits after it add records and documents.
