@@ -220,6 +220,11 @@ check passes.
   ``make em-check``: EM PASS, 2,050,964 strap and via segments within 70% of the limit at 1.25 times the workload's
   power, worst 56.7% (segments on instance pins only not judged, worst 74.9%).
 
+With the new rows of ``signoff/pending`` (commit ad99ed8), ``signoff run --only slack,goals`` and ``signoff run
+--only bench,size,placement,power,goals`` on the same database report slack and goals as OPEN on their listed items
+(``setup/func`` and ``setup/bist`` at slow, the shift items, ``clock_power_mw``). The whole run was not repeated with
+those rows.
+
 Open after this run
 -------------------
 

@@ -217,4 +217,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 28b1e38 (1,171 s), whose tests and checks are those of release 1.3; the commits after it add records and documents.
+A clean-clone run of `.ci/run` passed on commit 0b77f3b (1,062 s), which holds release 1.3's records; the commit after it changes only this line and the run record.
