@@ -858,22 +858,35 @@ def bist_stop_checked(model):
             raise ValueError(f"bist_stop: STATUS_A of input {source} does not read stale 0, then 1, then 1: {stale}")
 
 
-# ONE LINE NUMBER FAULT AROUND LOCK
+# LINE NUMBER FAULTS AROUND LOCK
 # Input line j carries reference line j's number, and reference line 3 is line 1 of the first frame, so input line
-# 0 is line 6 and line 1 is line 7. The inputs of scenario k are the inputs s with s % 5 = k. A scenario is the input
-# line of its first EAV, the input line of its LN0 error and the inverted bit of the Y half (argument of the error).
-# Lines before the first EAV carry no EAV.
+# 0 is line 6 and line 1 is line 7. The inputs of scenario k are the inputs s with s % 5 = k, except input 5, which
+# carries scenario 5. A scenario is the input line of its first EAV and its LN0 errors, each the input line and the
+# inverted bit of the Y half (argument of the error). Lines before the first EAV carry no EAV.
 LN_LOCK_FRAME = 8
 LN_LOCK_PRE = 3
+LN_LOCK_SECOND = LN_LOCK_PRE + LN_LOCK_FRAME
 LN_LOCK_SCENARIOS = [
-    (3, LN_LOCK_PRE + LN_LOCK_FRAME, 4),          # first EAV line 1's, lock at line 3; the next line 1 reads 5
-    (3, LN_LOCK_PRE + LN_LOCK_FRAME + 1, 5),      # first EAV line 1's, lock at line 3; the next line 2 reads 10
-    (1, 1, 4),                                    # first EAV line 7's, which reads 3; lock at line 1
-    (2, 2, 4),                                    # first EAV line 8's, which reads 12; lock at line 2
-    (3, LN_LOCK_PRE + 4, 4),                      # first EAV line 1's, lock at line 3; line 5 reads 1
+    (3, ((LN_LOCK_SECOND, 4),)),                  # first EAV line 1's, lock at line 3; the next line 1 reads 5
+    (3, ((LN_LOCK_SECOND + 1, 5),)),              # first EAV line 1's, lock at line 3; the next line 2 reads 10
+    (1, ((1, 4),)),                               # first EAV line 7's, which reads 3; lock at line 1
+    (2, ((2, 4),)),                               # first EAV line 8's, which reads 12; lock at line 2
+    (3, ((LN_LOCK_PRE + 4, 4),)),                 # first EAV line 1's, lock at line 3; line 5 reads 1
+    # first EAV line 1's, lock at line 3; the next line 2 reads 10 and line 4 reads 2
+    (3, ((LN_LOCK_SECOND + 1, 5), (LN_LOCK_SECOND + 3, 4), (LN_LOCK_SECOND + 3, 3))),
 ]
-# Reference lines in which STATUS_A of inputs 16 to 31 is read, by scenario.
-LN_LOCK_READS = [(11, 12), (12, 13), (7,), (11,), (7, 8)]
+LN_LOCK_TWO_FAULTS = 5
+LN_LOCK_THIRD = LN_LOCK_SECOND + LN_LOCK_FRAME
+# Reference lines in which STATUS_A of inputs 16 to 31 and of input 5 is read, by scenario.
+LN_LOCK_READS = [(11, 12), (12, 13), (7,), (11,), (7, 8), (LN_LOCK_THIRD, LN_LOCK_THIRD + 1)]
+
+
+def ln_lock_scenario(source):
+    return 5 if source == LN_LOCK_TWO_FAULTS else source % 5
+
+
+def ln_lock_read(source):
+    return source >= OUTPUTS or source == LN_LOCK_TWO_FAULTS
 
 
 def ln_lock():
@@ -884,24 +897,28 @@ def ln_lock():
         "is black. Inputs 5k + 1 start the same way, and the next line 2 reads 10 (bit 15, L3): only that line is",
         "black. Inputs 5k + 2 start in mid-line 6, their first EAV (line 7's) reads 3 (bit 14), and they lock at",
         "line 1. The first EAV of inputs 5k + 3 is line 8's and reads 12 (bit 14), and they lock at line 2. Inputs",
-        "5k + 4 start with line 1 and lock at line 3, and line 5 reads 1 (bit 14): only that line is black. The",
-        "lock line and the line after it are whole or black, and every later line is in range but the one named.",
-        "Outputs keep their reset sources, inputs 0 to 15. STATUS_A of inputs 16 to 31 is read in the lines",
-        "around their faults."],
+        "5k + 4 start with line 1 and lock at line 3, and line 5 reads 1 (bit 14): only that line is black. Input 5",
+        "has two faults in place of its scenario's one. It starts with line 1 and locks at line 3. In the next frame",
+        "line 2 reads 10 (bit 15), the count from before the unconfirmed line 1, and line 4 reads 2 (bits 14 and",
+        "13). Only those two lines are black, and the third frame's line 1 is in range with number 1. The lock line",
+        "and the line after it are whole or black, and every later line is in range but the ones named. Outputs keep",
+        "their reset sources, inputs 0 to 15. STATUS_A of inputs 16 to 31 is read in the lines around their faults,",
+        "and that of input 5 in the third frame's lines 1 and 2."],
         ref_length=300, ref_pre=LN_LOCK_PRE, ref_frame=LN_LOCK_FRAME,
         ref_lines=LN_LOCK_PRE + 3 * LN_LOCK_FRAME + 2)
     for s in range(INPUTS):
         lead = round(s * 260 / 15) if s < OUTPUTS else (130 + (s - OUTPUTS) * 67) % 261
         case.inputs.append(aligned(case, lead, (s * 53) % CYCLES))
-        first, error, bit = LN_LOCK_SCENARIOS[s % 5]
+        first, errors = LN_LOCK_SCENARIOS[ln_lock_scenario(s)]
         case_input = case.inputs[s]
         for j in range(first):
             case_input.lines[j].errors.append((ERR_EAV_MISSING, 0))
-        case_input.lines[error].errors.append((ERR_LN0_FLIP, bit))
+        for line, bit in errors:
+            case_input.lines[line].errors.append((ERR_LN0_FLIP, bit))
     host = Host(case)
     for line in sorted({line for reads in LN_LOCK_READS for line in reads}):
-        for s in range(OUTPUTS, INPUTS):
-            if line in LN_LOCK_READS[s % 5]:
+        for s in range(INPUTS):
+            if ln_lock_read(s) and line in LN_LOCK_READS[ln_lock_scenario(s)]:
                 host.read(line, 25, PKG["ADDR_STATUS_A"] + s)
     final_sweep(case, host)
     return case
@@ -910,10 +927,10 @@ def ln_lock():
 def ln_lock_checked(model):
     case = model.case
     for s in range(INPUTS):
-        first, error, _ = LN_LOCK_SCENARIOS[s % 5]
+        first, errors = LN_LOCK_SCENARIOS[ln_lock_scenario(s)]
         lock = first + 2
         for line in range(case.ref_lines):
-            if line < lock or line == error:
+            if line < lock or line in [error for error, _ in errors]:
                 expect(model, s, line, (OUT,))
             elif line < lock + 2:
                 expect(model, s, line, (IN, EITHER))
@@ -922,10 +939,12 @@ def ln_lock_checked(model):
     # every read around the faults checks the in-range bit
     for op in case.regs:
         s = op.address - PKG["ADDR_STATUS_A"]
-        if not op.write and OUTPUTS <= s < INPUTS and op.line in LN_LOCK_READS[s % 5]:
+        if not op.write and 0 <= s < INPUTS and ln_lock_read(s) and op.line in LN_LOCK_READS[ln_lock_scenario(s)]:
             mask, _ = model.status_read(op)
             if not mask & STATUS_IN_RANGE:
                 raise ValueError(f"ln_lock: the read of input {s} in line {op.line} does not check the in-range bit")
+            if s == LN_LOCK_TWO_FAULTS and (mask & STATUS_LINE_MASK) != STATUS_LINE_MASK:
+                raise ValueError(f"ln_lock: the read of input {s} in line {op.line} does not check the line number")
 
 
 CASES = {"workload": workload, "leads": leads, "errors": errors, "lines": lines, "switch": switch,

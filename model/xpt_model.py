@@ -300,6 +300,8 @@ class LineNumbers:
         match_predicted = received == self.predicted
         match_previous = received == self.previous_next or (one and self.previous_last)
         match_two = self.two_valid and received == self.two_next
+        # the count from before an unconfirmed 1 is never sure, whichever term takes it
+        counted_next = self.previous_counted and received == self.previous_next
         follows_missing = not self.previous_valid and not self.last_known
         one_unconfirmed = (valid and one and not self.last_known and not match_predicted and
                            not (self.previous_differs and match_previous))
@@ -307,7 +309,7 @@ class LineNumbers:
                                     (self.previous_differs and (match_previous or match_two or two)) or
                                     follows_missing or ((one or two) and not self.last_known))
         adopt_sure = ((match_predicted and self.numbered) or
-                      (self.previous_differs and ((match_previous and not self.previous_counted) or match_two or two)))
+                      (self.previous_differs and not counted_next and (match_previous or match_two or two)))
         number_sure = adopt_sure if adopt_received else (self.previous_sure and self.last_known)
         learn = locked and adopt_received and adopt_sure and two and self.two_sure
         adopted = received if adopt_received else self.predicted

@@ -349,6 +349,7 @@ module sdi_tracker #(
   logic        match_predicted;
   logic        match_previous;
   logic        match_two;
+  logic        counted_next;
   logic        follows_missing;
   logic        one_unconfirmed;
   logic        adopt_received;
@@ -363,6 +364,8 @@ module sdi_tracker #(
   // continues the previous line's received number, or the received number of the line before that one.
   assign match_previous = (received == previous_next) | (received_one & previous_last);
   assign match_two = two_valid & (received == two_next);
+  // The count from before an unconfirmed 1 is never sure, whichever term takes it.
+  assign counted_next = previous_counted & (received == previous_next);
   // Before the last line is learned, the prediction of a line without a valid number may be
   // wrong; with one error, a valid number after such a line is genuine.
   assign follows_missing = ~previous_valid & ~last_known;
@@ -379,7 +382,7 @@ module sdi_tracker #(
   // not know, also after a line 1 whose errored number reads the prediction; a 1 or a 2 taken for that
   // reason alone is not sure.
   assign adopt_sure = (match_predicted & numbered)
-                    | (previous_differs & ((match_previous & ~previous_counted) | match_two | received_two));
+                    | (previous_differs & ~counted_next & (match_previous | match_two | received_two));
   // A prediction taken with the last line known continues a sure number.
   assign number_sure = adopt_received ? adopt_sure : (previous_sure & last_known);
 

@@ -545,6 +545,28 @@ module tb_tracker;
     check(lost_cycle.size() == 0, "LN case 9", $sformatf("%s lock lost", scenario));
   endtask
 
+  // Two faults in frames of 8, lock at line 3, last line not learned. The next line 1 is clean and
+  // unconfirmed. Line 2 reads 10 (L3 inverted), the count from before the 1, which is not sure. Line 4
+  // reads 2 (L2 and L1 inverted) and teaches no last line, so the third line 1 adopts 1 and the line 2
+  // after it teaches 8.
+  task automatic ln_case_10();
+    int expect_numbers[$];
+    start("LN case 10", 0, 79);
+    for (int i = 0; i < 24; i++) begin
+      int n;
+      logic [19:0] flip;
+      n = i % 8 + 1;
+      flip = (i == 9) ? 20'h08000 : (i == 11) ? 20'h06000 : 20'h00000;
+      source.add_line(n, 300, 0, -1, flip);
+      expect_numbers.push_back((i == 9 || i == 11) ? -1 : n);
+    end
+    play(30);
+    check_confirms("LN case 10", 2, 23, expect_numbers);
+    check(lost_cycle.size() == 0, "LN case 10", $sformatf("%s lock lost", scenario));
+    check(dut.last_known && dut.last_line == 11'd8, "LN case 10",
+          $sformatf("%s last line %0d known %0d, expected 8", scenario, dut.last_line, dut.last_known));
+  endtask
+
   // The slowest and fastest spacing of LN1 after the first EAV word.
   task automatic confirm_latency(input int mode, input int low, input int high);
     int line;
@@ -586,6 +608,7 @@ module tb_tracker;
     ln_case_7();
     ln_case_8();
     ln_case_9();
+    ln_case_10();
     confirm_latency(1, 11, 12);
     confirm_latency(2, 14, 14);
     $display("tb_tracker: %0d checks, %0d failed", checks, errors);

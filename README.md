@@ -181,12 +181,13 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
-- Mutants 22 and 109 of the sign-off draw (`sdi_tracker.sv` lines 371 and 405: `match_previous` stuck at 1 in the
-  unconfirmed-1 term, and `previous_counted` inverted) survive the sign-off bench: each changes only the line on
-  which the last line is learned, which no output with one fault shows. The tracker unit bench kills 109 (`LN case
-  8`, `tests/unit/input/mutants.tsv`). Three terms of the tracker change no output under one fault (the tracker unit
-  bench's sweep): `previous_counted` in the sure-number term, a received 2 in the rule after a differing line, and
-  `two_valid`; they act only under two faults.
+- Mutant 22 of release 1.3's sign-off draw (`sdi_tracker.sv`: `match_previous` stuck at 1 in the unconfirmed-1
+  term) survives the sign-off bench and the tracker unit bench, and the unit bench's sweep of single faults loses no
+  line with it. Mutant 109 (`previous_counted` inverted) is killed by the sign-off bench's `ln_lock` (input 5, two LN
+  faults) and by the tracker unit bench (`LN case 8`). Two terms of the tracker change no output in any case of the
+  tracker unit bench or the sign-off bench, and the sweep loses no line without either: a received 2 in the rule
+  after a differing line, and `two_valid`. The exclusion of the count from before an unconfirmed 1 from the sure
+  numbers (`counted_next`) changes no output under one fault; `LN case 10` and `ln_lock`'s input 5 fail without it.
 - The read side's stale-row assertion tells a stopped input from a running one by the input's word strobe, over a
   window of 16,384 cycles after a pause with a record; a read-before-write fault within that window after a pause
   sets STATUS_A bit 29 without failing the assertion.
