@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(BACK_DIR)/route.inputs,flow/route.tcl $(BACK_COMMO
 
 $(BACK_DIR)/eco.odb: $(BACK_DIR)/eco.inputs
 	$(call BACK_STAGE,eco,,eco)
-$(eval $(call content_stamp,$(BACK_DIR)/eco.inputs,flow/eco.tcl $(BACK_COMMON) $(BACK_DIR)/route.odb,))
+$(eval $(call content_stamp,$(BACK_DIR)/eco.inputs,flow/eco.tcl flow/clock_structure.tcl $(BACK_COMMON) $(BACK_DIR)/route.odb,))
 
 # The closing ECO: the last violations, on the extraction of the first ECO's routes.
 $(BACK_DIR)/eco2.odb: $(BACK_DIR)/eco2.inputs

@@ -22,6 +22,13 @@ puts -nonewline $stream $text
 puts $stream "set_false_path -from \[get_ports test_mode\]"
 puts $stream "set_false_path -setup -from \[get_ports scan_en\]"
 puts $stream "set_max_transition [setting BACK_MAX_TRANSITION 1.0] \[current_design\]"
+# The register bus runs from the register port's bus registers to every unit across the die, and
+# its fanout trees are long wires that extraction reads slower than the flow's estimates: release
+# 1.3 missed setup there by 0.140 ns at sign-off after the closing ECO had met its 0.05 ns margin.
+# The flow times these paths against the period less BACK_BUS_MARGIN, so that every repair leaves
+# them that much more slack; sign-off times them against the period.
+set bus_period [expr {8.333 - [setting BACK_BUS_MARGIN 0.4]}]
+puts $stream "set_max_delay $bus_period -from \[get_cells {u_reg.bus_addr* u_reg.bus_wdata* u_reg.bus_re_reg u_reg.bus_we_reg}\] -to \[get_clocks clk\]"
 close $stream
 
 # Before the tree the port budgets count from the clock edge.

@@ -110,6 +110,117 @@ set time_fit [expr {[clock seconds] - $start}]
 set incremental_args [expr {[setting BACK_GRT_ALLOW_CONGESTION 1] ? "-allow_congestion" : ""}]
 global_route -start_incremental {*}$incremental_args
 
+# BRANCH BALANCE ON THE EXTRACTED PARASITICS
+# The clock tree stage balances the branches' mean register arrival on placement parasitics.
+# Routed and extracted, some branches then come later than the rest: in release 1.3 branch corner
+# by about 0.3 ns and north_2 and north_3 by about 0.2 ns at slow (route.odb with its extraction),
+# and the finish delayed 1,334 early leaf cells to meet the spread. Here each branch's chain of
+# delay buffers ahead of its driver changes by whole buffers, so that its mean comes within half
+# a buffer of the target: the least mean that every branch reaches with its own chain shortened.
+# A buffer leaves only from the driver's end of the chain, and only while it drives the driver
+# alone (an SRAM clock tap may hang on it); the chain's first buffer stays, so that no trunk net
+# changes. A buffer added goes ahead of the driver, as the clock tree stage adds them.
+source [file join [file dirname [info script]] clock_structure.tcl]
+proc delay_chain {driver} {
+  set name [string range [$driver getName] [string length clock_branch_] end]
+  set chain {}
+  set input [$driver findITerm A]
+  while {1} {
+    set feed [$input getNet]
+    set upstream ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] }
+    }
+    if {$upstream eq "" || ![string match "clock_delay_${name}_*" [$upstream getName]]} break
+    lappend chain [list $upstream [llength [$feed getITerms]]]
+    set input [$upstream findITerm A]
+  }
+  return $chain
+}
+# Returns the nets whose pins changed; the report goes to report_file.
+proc balance_routed_branches {report_file} {
+  global block dbu
+  set branch_report [open $report_file w]
+  puts $branch_report "branch\tregisters\tmean_ns\tdelay_buffers\tremovable\ttarget_ns\tchange"
+  set branch_list {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_branch_* [$inst getName]]} { lappend branch_list $inst }
+  }
+  if {[llength $branch_list] == 0} { error "eco: no clock_branch_* driver" }
+  set rises {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_delay_* [$inst getName]]} continue
+    set name [$inst getName]
+    lappend rises [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+  if {[llength $rises] == 0} { error "eco: no clock_delay_* buffer" }
+  # the median: a chain's first buffer also drives the wire from the trunk
+  set per_buffer [lindex [lsort -real $rises] [expr {[llength $rises] / 2}]]
+  set target 0.0
+  foreach driver $branch_list {
+    set name [$driver getName]
+    set pins($name) [branch_register_pins [[$driver findITerm X] getNet]]
+    set mean($name) [mean_arrival $pins($name)]
+    set chain($name) [delay_chain $driver]
+    # removable: from the driver's end, while the buffer's output net holds only it and the next cell
+    set removable($name) 0
+    set k 0
+    foreach item $chain($name) {
+      if {$k == [llength $chain($name)] - 1} break
+      lassign $item buffer pins_on_output
+      if {$pins_on_output != 2} break
+      incr removable($name)
+      incr k
+    }
+    set target [expr {max($target, $mean($name) - $removable($name) * $per_buffer)}]
+  }
+  set rebalanced_nets {}
+  foreach driver $branch_list {
+    set name [$driver getName]
+    set change [expr {int(floor(($target - $mean($name)) / $per_buffer + 0.5))}]
+    if {$change < -$removable($name)} { set change [expr {-$removable($name)}] }
+    puts $branch_report [format "%s\t%d\t%.3f\t%d\t%d\t%.3f\t%+d" [string range $name 13 end] [llength $pins($name)] \
+      $mean($name) [llength $chain($name)] $removable($name) $target $change]
+    # The resizer's own commands keep its parasitics in step with the edits.
+    set input [$driver findITerm A]
+    for {set i 0} {$i < -$change} {incr i} {
+      set buffer_name [[lindex $chain($name) $i 0] getName]
+      remove_buffers $buffer_name
+      if {[$block findInst $buffer_name] ne "NULL"} { error "eco: $buffer_name was not removed" }
+      lappend rebalanced_nets [[$input getNet] getName]
+    }
+    set short [string range $name 13 end]
+    for {set i 0} {$i < $change} {incr i} {
+      set index 0
+      while {[$block findInst clock_delay_${short}_$index] ne "NULL"} { incr index }
+      set box [$driver getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[$input getNet] getName]] \
+        -load_pins [get_pins [$driver getName]/A] -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+        -buffer_name clock_delay_${short}_$index -net_name clock_delay_${short}_${index}_net
+      # insert_buffer may add a suffix to the name given: the new buffer is the driver's feed.
+      set delay ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }
+      }
+      if {$delay eq "" || [[$delay getMaster] getName] ne "sg13g2_buf_2"} {
+        error "eco: no delay buffer inserted ahead of $name"
+      }
+      if {[$delay getName] ne "clock_delay_${short}_$index" && ![$delay rename clock_delay_${short}_$index]} {
+        error "eco: [$delay getName] cannot take the name clock_delay_${short}_$index"
+      }
+      puts "eco: [$delay getName] ahead of $name"
+      lappend rebalanced_nets [[[$delay findITerm A] getNet] getName] [[$input getNet] getName]
+    }
+  }
+  puts $branch_report "per_buffer_ns\t[format %.3f $per_buffer]"
+  close $branch_report
+  return $rebalanced_nets
+}
+set rebalanced_nets [balance_routed_branches $back_dir/reports/eco_branches.tsv]
+set stream [open $back_dir/reports/eco_branches.tsv]
+puts [read $stream]
+close $stream
+
 # Slew and capacitance first, to sign-off's limits: Liberty's 300 fF, and a transition under
 # Liberty's 2.5 ns at the slow corner. The flow's 1.0 ns limit, which the earlier stages repair
 # to, would rebuffer every net that extraction reads slower than its estimate.
@@ -161,6 +272,11 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   if {![info exists pins($name)] || $pins($name) != [llength [$net getITerms]]} { dict set touched $name $net }
+}
+# The nets of the branch balance keep their pin count.
+foreach name $rebalanced_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -501,6 +501,131 @@ buffer_ports
 set_aside_big_nets
 repair_design -verbose
 join_big_nets
+# SCAN ENABLE OF THE REGISTER PORT
+# In mode shift scan_en counts from clk with its 4.2 ns budget (constraints/common.sdc) and
+# reaches the register port's reg_clk registers and clock gates under the 8.333 ns crossing bound,
+# so the delay from the pin to their scan enables sets that crossing's slack. In the repair's tree
+# of scan_en they sat 12 buffers (6.5 ns at slow) from the pin (release 1.3). They get a tree of
+# their own: its root beside the pin on the port's own net, its loads cut by location into groups
+# of at most 7 within 200 um, each group driven by a buffer at its centre, and those buffers cut
+# the same way until the root drives at most 7. The clock domain of a load is the clock port found
+# back from its cell's CLK pin through buffers, inverters and clock gates.
+proc clock_port_behind {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set cell [sta::find_liberty_cell [$master getName]]
+    if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Loads as {x y iterm}, halved along the longer side of their box until each part has at most
+# limit loads within reach (width plus height).
+proc cut_groups {loads reach_dbu limit} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $reach_dbu} { return [list $loads] }
+  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [cut_groups [lrange $loads 0 [expr {$half - 1}]] $reach_dbu $limit] \
+    [cut_groups [lrange $loads $half end] $reach_dbu $limit]]
+}
+proc scan_enable_branch {port clock} {
+  global block db dbu
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "place: no port $port" }
+  set port_net [$bterm getNet]
+  # The loads: scan enables behind the port's buffers whose cell is clocked from the clock port.
+  set loads {}
+  set nets [list $port_net]
+  set seen 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "" && [$cell is_buffer]} {
+        lappend nets [[$inst findITerm X] getNet]
+        continue
+      }
+      incr seen
+      set clock_iterm [$inst findITerm CLK]
+      if {$clock_iterm eq "NULL" || [clock_port_behind $clock_iterm] ne $clock} continue
+      lappend loads [list {*}[inst_xy $inst] $iterm]
+    }
+  }
+  if {[llength $loads] == 0} { error "place: no $port load clocked by $clock among $seen" }
+  set reach_dbu [expr {int([setting PNR_SCAN_ENABLE_REACH 200] * $dbu)}]
+  set level 0
+  set count 0
+  while {1} {
+    set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set groups [cut_groups $loads $reach_dbu 7]
+    set next {}
+    foreach group $groups {
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      set name ${port}_${clock}_buffer_$count
+      incr count
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm X] connect $group_net
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set loads $next
+    incr level
+    if {[llength $loads] <= 7} break
+    # Above the first level the groups span the whole tree.
+    set reach_dbu [expr {1 << 30}]
+  }
+  # The root, beside the pin, drives the top groups.
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] ${port}_${clock}_root]
+  set root_net [odb::dbNet_create $block ${port}_${clock}_root_net]
+  $root setLocation [expr {[$pin_box xMin] - 20 * $dbu}] [$pin_box yMin]
+  $root setPlacementStatus PLACED
+  foreach load $loads {
+    [lindex $load 2] connect $root_net
+  }
+  [$root findITerm X] connect $root_net
+  [$root findITerm A] connect $port_net
+  return [list $seen [expr {$count + 1}] $level]
+}
+lassign [scan_enable_branch scan_en reg_clk] seen added levels
+puts "place: scan_en: $added buffers in $levels levels below its root for its reg_clk loads (of $seen loads)"
+
 # Second pass: the set-aside nets, with nothing else left to resize, get their buffer trees;
 # the clock's is left to the tree stage. Repair skips a net held constant by case analysis,
 # so the test controls are free for this pass.
