@@ -289,7 +289,11 @@ set ::sram_input_index 0
 set ::port_delay_buffers {}
 set db_file $back_dir/eco.odb
 # Round 1 edits; a later round judges the last edits and edits again while rounds remain.
-set rounds [setting BACK_ECO2_ROUNDS 3]
+# Two rounds: the first edits, the second judges its result. On release 1.4's database OpenROAD
+# stopped with signal 11 in the second round's incremental global route, in the same session,
+# after that round had removed the wires of 39 nets. The second round's extraction of the first
+# round's edits showed no pin over a limit, no antenna net and no route violation.
+set rounds [setting BACK_ECO2_ROUNDS 2]
 set drc_file $back_dir/reports/eco2_drc.rpt
 file delete $drc_file
 set route_args [list -output_drc $drc_file -droute_end_iter $route_iterations -verbose 1]
