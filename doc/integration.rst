@@ -14,9 +14,9 @@ the drop and the current density, and sign-off's setup slack is +0.066 ns instea
 --release`` on it ends SIGNOFF PASS. Release 1.1 (commit 9136e2c, ``runs/release_1_1.rst``) keeps release 1.0's
 outline, pins, grid, placement and LEF and rebuilds the clock network; the clock, power and latency figures below
 that name release 1.1 are its own.
-Releases 1.2 (``runs/release_1_2.rst``) and 1.3 (``runs/release_1_3.rst``) lay out their repaired RTL from synthesis
-with the same outline, pins, grid settings, flow and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are
-release 1.3's, and so are the figures below that name it. Its placement differs from release 1.1's; the pin, tap and
+Releases 1.2 to 1.4 (``runs/release_1_2.rst`` to ``runs/release_1_4.rst``) lay out their RTL from synthesis with the
+same outline, pins, grid settings and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are release 1.4's,
+and so are the figures below that name it. Its placement differs from release 1.1's; the pin, tap and
 keep-out tables do not.
 
 Outline
@@ -92,7 +92,7 @@ advance (1.0 ns before the earliest register that drives the macro's inputs, at 
 macros' long input hold is met (specification, clock tree section). The advance is internal. The top level sees
 only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.3 (``runs/release_1_3.rst``)
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.4 (``runs/release_1_4.rst``)
    :header-rows: 1
 
    * - quantity
@@ -101,24 +101,24 @@ only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.340
-     - 2.134
-     - 1.452
+     - 3.320
+     - 2.130
+     - 1.454
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.210 to 3.717
-     - 2.038 to 2.430
-     - 1.375 to 1.681
+     - 3.134 to 3.541
+     - 1.993 to 2.299
+     - 1.355 to 1.581
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - 0.548 (0.508 to 0.579)
-     - 0.344 (0.319 to 0.368)
-     - 0.231 (0.214 to 0.248)
+     - 0.538 (0.507 to 0.580)
+     - 0.339 (0.320 to 0.364)
+     - 0.229 (0.215 to 0.246)
      - same, line ``reg_clk``
    * - SRAM clock advance against each macro's earliest input register, least / mean / most (ns)
-     - 1.023 / 1.139 / 1.235
-     - 0.639 / 0.710 / 0.758
-     - 0.420 / 0.468 / 0.506
+     - 0.797 / 1.001 / 1.138
+     - 0.518 / 0.632 / 0.718
+     - 0.351 / 0.421 / 0.482
      - same, line ``sram_advance_earliest_input_ns``
 
 Release 1.2's ``clk`` insertion delay was 3.246 / 2.085 / 1.421 ns at slow / typical / fast, with arrivals from
@@ -387,8 +387,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 256.0 mW, of which the clock network takes 72.15 mW
-     - ``signoff run --record`` of release 1.3 (``runs/release_1_3.rst``); release 1.2: 243.2 mW and 64.87 mW;
+     - 251.7 mW, of which the clock network takes 68.01 mW
+     - ``signoff run --record`` of release 1.4 (``runs/release_1_4.rst``); release 1.3: 256.0 mW and 72.15 mW;
+       release 1.2: 243.2 mW and 64.87 mW;
        release 1.1: 243.3 mW and 65.08 mW;
        release 1.0: 257.9 mW and 80.4 mW
    * - scan shift
@@ -446,26 +447,26 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.3 (``runs/release_1_3.rst``) is not signed off. ``signoff run --record`` on its final database ends
-SIGNOFF FAIL: 27 checks pass; slack and goals fail, and rebuilt failed on the views of release 1.2, which ``views/``
-now replaces (``signoff run --only rebuilt``: 7 of 7). Each miss is listed (``signoff/pending``):
+Release 1.4 (``runs/release_1_4.rst``) is not signed off. ``signoff run --record`` on its final database ends
+SIGNOFF FAIL: 27 checks pass; slack fails on the listed shift item and on two pending rows that no longer match a
+miss (since removed), goals is open on clock power, and rebuilt failed on the views of release 1.3, which ``views/``
+now replaces (``signoff run --only rebuilt``: 7 of 7). Setup in modes func and bist is met (+0.0005 ns at slow) and
+hold in every mode and corner (+0.053 ns at fast). Each miss is listed (``signoff/pending``):
 
-- Setup in modes func and bist: -0.140 ns at slow on 8 endpoints, the register bus from the register port's
-  ``bus_addr`` registers to the ``bus_rdata`` registers of slice 1's input 1. The top level sees no port path in it.
 - ``scan_en`` in mode shift: counted from ``clk``, its launch to the register port's ``reg_clk`` scan enables and
-  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 6.143 ns at slow (72
-  endpoints) and 2.027 ns at typical (60 endpoints). Hold is met in every mode and corner (+0.044 ns at fast).
-- Clock network power: 72.15 mW against the project's goal of 68 mW.
+  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 2.721 ns at slow (72
+  endpoints) and 0.090 ns at typical (3 endpoints).
+- Clock network power: 68.009 mW against the project's goal of 68 mW.
 
 It also stays open on the project's own targets (``signoff/pending``):
 
-- Clock spread: ``clk`` arrivals from 3.210 to 3.717 ns at slow (0.507 ns against 0.5 ns).
-- Global route: 268 units of overflow after the tree in the router's layer table (242 in the congestion report),
+- Global route: 334 units of overflow after the tree in the router's layer table (284 in the congestion report),
   over the macros; the detailed route ends clean and the keep-out empty.
 - Grid: rail via landings stand 0.005 to 0.205 um from the macro straps of the same net; the finish joins them on
   Metal5.
-- Size: 101,724 synthesized cells against the specification's estimate of 34,000.
+- Size: 101,440 synthesized cells against the specification's estimate of 34,000.
 
+Release 1.3 is commit ad99ed8 (``runs/release_1_3.rst``, SIGNOFF FAIL).
 Release 1.2 is commit a1a0893 (``runs/release_1_2.rst``, SIGNOFF OPEN on its shift item).
 Release 1.1 is commit 9136e2c (``runs/release_1_1.rst``): ``signoff run --release`` on its final database ended
 SIGNOFF PASS, on its own RTL and constraints, in which no mode timed ``scan_en``. Release 1.0 is commit c4e89a2 (``runs/release_1_0.rst``); it rebuilds from its commit.

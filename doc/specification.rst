@@ -656,7 +656,11 @@ views take ``constraints/func.sdc``. The back end's repair sessions read a copy 
 ``scan_en`` and ``test_mode`` free (``build/back/sdc/flow.sdc``, written by ``flow/cts.tcl``), so that their
 trees get buffered. That copy is the flow's own and is not a mode. It removes every path from ``test_mode``, which
 each mode holds, and the setup check of every path from ``scan_en``: the flow repairs the hold of ``scan_en``'s
-paths, and mode shift times their setup at its 40 ns period.
+paths, and mode shift times their setup at its 40 ns period. It also times the paths from the register bus registers
+(``u_reg.bus_addr``, ``bus_wdata``, ``bus_re``, ``bus_we``) to ``clk`` registers against the period less 0.4 ns
+(``BACK_BUS_MARGIN``). The register bus reaches every unit across the die through long buffered wires, which
+extraction reads slower than the repairs' estimates, so every repair leaves those paths that margin. Sign-off times
+them against the period.
 
 Exceptions. The files hold 12 timing exceptions, each with its reason in the comment beside it: six case
 analyses in the mode files, and three maximum delays and three hold false paths in ``common.sdc``. None is a
@@ -668,7 +672,12 @@ multicycle path or a disabled timing arc, and no false path removes a setup chec
 - ``scan_en`` reaches registers of both clocks, and its budget counts from ``clk``. To the register port's
   ``reg_clk`` registers and clock gates it crosses the clocks, where the crossing bound of 8.333 ns (clock latency
   not counted) holds it. The budget starts at the mean ``clk`` arrival, so the buffer tree from the port has
-  0.475 ns at slow; release 1.2's takes 3.818 ns and misses (``signoff/pending``).
+  0.475 ns at slow. The placement stage gives those scan enables a tree of their own (``flow/place.tcl``): an
+  ``sg13g2_buf_16`` beside the pin on the port's net, ``sg13g2_buf_8`` above and ``sg13g2_buf_4`` at the loads,
+  groups of at most 7 within 200 um. The root hangs on the port's net, which ``buffer_ports`` leaves unbuffered
+  under case analysis, so the placement's second repair puts it behind five buffers of the tree over all 28,000
+  loads: in release 1.4 the pin reaches these scan enables in 3.07 ns at slow, 2.03 ns of it ahead of the root, and
+  mode shift misses by 2.721 ns at slow (72 endpoints) and 0.090 ns at typical (3) (``signoff/pending``).
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop
@@ -1035,13 +1044,22 @@ slowest clock pin 0.217 ns at slow and 0.136 ns at typical; the largest clock-ne
 which 5 and 6 are cells and the rest antenna diodes. Before the finish delayed one early leaf buffer of branch
 ``south_0`` (below), ``clk`` spread 0.522 ns at slow (2.950 to 3.472 ns, ``runs/release_1_1.rst``).
 
+Branch balance after routing. The clock tree stage balances the branches on placement parasitics, and routing
+changes each branch's delay by a different amount. The first ECO (``flow/eco.tcl``) therefore balances the branches
+again on the extracted parasitics at slow, before its repairs. Its target is the least mean that every branch can
+reach by removing delay buffers ahead of its driver. A branch whose mean lies more than half a delay buffer from the
+target loses or gains that many ``sg13g2_buf_2`` there (``remove_buffers``, ``insert_buffer``). A buffer is removed
+only from the driver's end of the chain, only while it drives the next cell alone, and never the chain's first one,
+so that no SRAM tap and no trunk net changes. In release 1.4 the target is 3.284 ns at slow, set by branch
+``north_1``, and 12 of the 13 branches lose one or two buffers, 14 in all (``build/back/reports/eco_branches.tsv``).
+
 Early leaf cells after routing. The clock tree stage balances on placement parasitics. After routing, the finish
 (``flow/finish.tcl``) judges the closing ECO's database at slow on its own extraction: a leaf cell whose registers
 arrive more than 0.47 ns (``BACK_FINISH_CLOCK_SPREAD``) before the latest ``clk`` register gets an ``sg13g2_buf_2``
 (``finish_late_<n>``) ahead of its clock input, on the same net, where the paths that its registers launch keep
 0.15 ns of setup slack at slow and the paths that they capture keep 0.08 ns of hold slack at fast. In release 1.1
 it delays one leaf buffer (``clock_leaf_south_0_85``, 8 registers at 2.950 ns; setup 3.299 ns, hold 0.198 ns at
-fast).
+fast). In release 1.4, after the branch balance of the first ECO, it delays none.
 
 Port registers. Sign-off allows port registers 0.5 ns from the mean arrival with macros. Port budgets count from the
 mean arrival. The closing ECO (``flow/eco2.tcl``) puts one ``sg13g2_buf_2`` at the clock pin of each port flop that

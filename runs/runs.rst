@@ -456,3 +456,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers
      - 3,139,513 (53.91%)
      - ``runs/release_1_3.rst``
+   * - release 1.4: sure numbers without the count from before an unconfirmed 1; scan_en tree for the register port, register-bus margin, branch balance after routing, closing ECO of one editing round
+     - 101,440 synthesized; 140,797 placed after routing
+     - synthesis to views, make signoff with signoff run --record
+     - +0.0005 (slow, func and bist); -2.721 (slow, shift, scan_en to the register port, listed)
+     - -155.6 (shift, 72 endpoints)
+     - +0.053 (fast)
+     - 334 after the tree (layer table; 284 in the congestion report); detailed route 0
+     - 0 markers
+     - 3,123,778 (53.64%)
+     - ``runs/release_1_4.rst``

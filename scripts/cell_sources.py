@@ -59,6 +59,7 @@ NAMED = [
     ("hold", re.compile(r"hold\d+$|finish_hold_\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
     ("port", re.compile(r"input\d+$|output\d+$|scan_in_buffer_\d+$|scan_out_buffer_\d+$")),
+    ("scan_enable", re.compile(r"scan_en_reg_clk_root$|scan_en_reg_clk_buffer_\d+$")),
     ("tie", re.compile(r"tie_iehi_\d+$|tie_ielo_\d+$")),
     ("electrical", re.compile(r"fanout\d+$|wire\d+$|load_slew\d+$|max_cap\d+$|max_length\d+$|eco2_sram_in_\d+$")),
 ]
@@ -73,8 +74,10 @@ SOURCES = [
      "SRAM inputs over their slew limit"),
     ("reset", "as electrical repair, on a net from ``u_rst_core`` or ``u_rst_reg``",
      "``repair_design`` at placement (the reset nets' own pass) and after it"),
-    ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port",
-     "``repair_design`` at placement (the scan enable's own pass) and after it"),
+    ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port; ``scan_en_reg_clk_root``, "
+     "``scan_en_reg_clk_buffer_N``",
+     "``repair_design`` at placement (the scan enable's own pass) and after it; placement (the tree of the register "
+     "port's scan enables)"),
     ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
      "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``reg_clock_leaf_*``, ``clock_late_N``, ``finish_late_N``, "
      "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``; ``eco2_port_clk_N``",

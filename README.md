@@ -8,26 +8,24 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_3_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_4_layout.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.3 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
-`runs/release_1_3.rst`.
+The routed layout of release 1.4 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_4.rst`.
 
-**Release 1.3 lays out the RTL of commit 6a0bffc with release 1.2's constraints and flow; its views, `runs/signoff.csv`
-and run records are those of commit ad99ed8.** Every stage ran from synthesis in an empty build folder, with release
-1.2's outline, pins, taps, keep-out, grid settings, clock structure and stage scripts, at the pinned thread counts;
-its LEF equals those of releases 1.0 to 1.2. `make signoff SIGNOFF_FLAGS=--record` on its final database ran
-`signoff run signoff/shorebird_xpt.toml --record` with the own checks of the final layout: `SIGNOFF FAIL`, 27 checks
-pass; slack fails on setup in modes func and bist (-0.140 ns at slow on 8 endpoints of the register bus) and on the
-listed shift item, goals fails on clock network power (72.153 mW against 68 mW), and rebuilt failed on release 1.2's
-views, which `views/` now replaces (`signoff run --only rebuilt`: 7 of 7). Every own check passes. Release 1.3 is not
-signed off, and `signoff run --release` was not run. `signoff/pending` lists each open item.
+**Release 1.4 lays out the RTL of commit 66beeb2 with the flow of commit 888a20d; its views, `runs/signoff.csv` and
+run records are those of the commit that adds `runs/release_1_4.rst`.** Every stage ran from synthesis in an empty build folder, with the
+outline, pins, taps, keep-out and grid settings of releases 1.0 to 1.3, at the pinned thread counts; its LEF equals
+theirs. `make signoff SIGNOFF_FLAGS=--record` on its final database ran `signoff run signoff/shorebird_xpt.toml
+--record` with the own checks of the final layout: `SIGNOFF FAIL`, 27 checks pass; setup in modes func and bist is met
+(+0.0005 ns at slow); slack fails on the listed `scan_en` item in mode shift (-2.721 ns at slow) and on two pending
+rows that no longer matched a miss (since removed), goals is open on clock network power (68.009 mW against 68 mW),
+and rebuilt failed on release 1.3's views, which `views/` now replaces (`signoff run --only rebuilt`: 7 of 7). Every
+own check passes. Release 1.4 is not signed off, and `signoff run --release` was not run. `signoff/pending` lists each open item.
 
-Release 1.2 is commit a1a0893 (`runs/release_1_2.rst`, `SIGNOFF OPEN` on its listed shift item). Release 1.1 is
-commit 9136e2c (`runs/release_1_1.rst`): `signoff run --release` on its build ended `SIGNOFF PASS`, on release 1.1's
-RTL and constraints, in which no mode timed `scan_en`. Release 1.0 is commit c4e89a2
+Earlier releases and their records: 1.3 is commit ad99ed8 (`runs/release_1_3.rst`), 1.2 is commit a1a0893
+(`runs/release_1_2.rst`), 1.1 is commit 9136e2c (`runs/release_1_1.rst`) and 1.0 is commit c4e89a2
 (`runs/release_1_0.rst`). Each rebuilds from its commit: `git checkout`, an empty `build/`, then `make signoff`.
-The first pass of release 1.1 rebuilds the same way from commit 682791b.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings with their tests are in
@@ -36,83 +34,62 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.3 (`runs/release_1_3.rst`): every stage from synthesis in an empty build folder, then
+Figures come from release 1.4 (`runs/release_1_4.rst`): every stage from synthesis in an empty build folder, then
 `make signoff SIGNOFF_FLAGS=--record` on its final database (`signoff run signoff/shorebird_xpt.toml --record` with
-the own checks of the final layout). Release 1.2's figures (`runs/release_1_2.rst`, commit a1a0893) stand beside
-them where they moved.
+the own checks of the final layout).
 
-| target | limit | measured | run and commit | state |
+| target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench, release 1.3 | met |
-| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc, release 1.3 | met |
-| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` | signoff sdc, constrained, release 1.3 | met |
-| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.044 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 6.143 ns at slow (72 endpoints) and 2.027 ns at typical (60) (release 1.2 3.343 ns) | signoff slack, release 1.3 | open (listed miss) |
-| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals, release 1.3 | met |
-| utilization after routing | 53% (52 to 54%) | 53.91% (release 1.2 50.33%) | `make final-check`, release 1.3 | met |
-| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check`, release 1.3 | met |
-| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check`, release 1.3 | met |
-| cells | about 34,000 (estimate) | 101,724 synthesized at RAB_DEPTH 3 (27,372 flops; release 1.2 92,485); 142,848 standard cells and 16 macros placed after routing | `synth/stat.txt`, signoff size, release 1.3 | open |
-| region density | 60% before the clock tree | 58.8% densest (north channel 2) | `build/pnr/reports/regions.rst`, release 1.3 | met |
-| global-route overflow | none before detailed routing | after the tree 268 in the router's layer table (Metal4 23, Metal5 243), 242 in the congestion report (182 edges, 238 over the macros); release 1.2 184 and 255; three attempts | release 1.3, `runs/closure_grt_capacity.rst` | open |
-| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | release 1.3, signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow, derated | 3.210 to 3.717 ns (0.507 ns) after routing, with the finish's delay on 1,334 early leaf cells (release 1.2 0.464 ns) | `make clock-final`, release 1.3 | open |
-| clock insertion | at most 3.5 ns at slow, derated | mean 3.340 ns (release 1.2 3.246 ns) | `make clock-final`, release 1.3 | met |
-| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 1.023 / 0.639 / 0.420 ns least at slow / typical / fast (release 1.2 0.979 / 0.618 / 0.407 ns) | `make clock-final`, release 1.3 | met |
-| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.508 to 0.579 ns at slow (0.071 ns) | `make clock-final`, release 1.3 | met |
-| clock network power | at most 68 mW (own goal), typical, workload | 72.15 mW (release 1.2 64.87 mW) | signoff power and goals, release 1.3 | open |
-| port register skew | 0.5 ns with macros | 0.257 ns (`clk`, func, slow; release 1.2 0.221 ns) | signoff clocks, release 1.3 | met |
-| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.136 ns at typical against 0.150 ns; no clock net over the limits in sign-off's count | `make clock-final`, signoff clocks and electrical, release 1.3 | met |
-| timing, routed | setup and hold met in every mode and corner | func and bist: setup -0.140 ns at slow on 8 endpoints (register bus to slice 1's read side), hold +0.044 ns at fast; shift: hold +0.044 ns, setup as the test-control row (release 1.2 +0.025 / +0.055 ns in func) | signoff slack, release 1.3 | open |
-| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical, release 1.3 | met |
-| antennas | none | none | signoff antenna, release 1.3 | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations; LVS compared 403,699 instances, 142,763 nets) | signoff routing, drc, lvs, release 1.3 | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.341% (4.09 mV) VDD, 0.348% (4.18 mV) VSS at the workload's 256.0 mW | signoff ir, `make ir-maps`, release 1.3 | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,050,964 strap and via segments within 70% of the limit; worst 56.7%; segments on instance pins only are not judged (worst 74.9%) | `make em-check`, release 1.3 | met |
-| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 24 of 24), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit`, release 1.3 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff mutants, release 1.3 | met |
-| coverage | 90% of lines and branches | 99.42% lines, 98.62% branches | signoff coverage, release 1.3 | met |
-| power | measured on the peak workload | 256.0 mW at typical (release 1.2 243.2 mW) | signoff power, release 1.3 | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to release 1.2's | LEF equal to those of releases 1.0 to 1.2; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes and its moved arc fails; `[[rebuilt]]` 7 of 7 after `make views-commit` | `make views`, `make views-check`, signoff rebuilt, release 1.3 | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` under `--record`: 27 checks pass; slack (func and bist setup, listed shift item), goals (clock power) and rebuilt (before the views were committed) fail; `--release` not run | `runs/release_1_3_signoff_summary.txt`, release 1.3 | open |
-| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 255.98 mW, setup -6.143 ns from the shift item, hold +0.044 ns) | `runs/release_1_3_signoff_summary.txt`, `runs/signoff.csv` | met |
+| throughput | at most 1.62 cycles per word | 1.6162 | signoff bench | met |
+| setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc | met |
+| port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` | signoff sdc, constrained | met |
+| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.053 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 2.721 ns at slow (72 endpoints) and 0.090 ns at typical (3) | signoff slack | open (listed miss) |
+| outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals | met |
+| utilization after routing | 53% (52 to 54%) | 53.64% | `make final-check` | met |
+| keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check` | met |
+| supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check` | met |
+| cells | about 34,000 (estimate) | 101,440 synthesized at RAB_DEPTH 3 (27,372 flops); 140,797 standard cells and 16 macros placed after routing | signoff size, placement | open |
+| region density | 60% before the clock tree | 59.4% densest | `build/pnr/reports/regions.rst` | met |
+| global-route overflow | none before detailed routing | after the tree 334 in the router's layer table (Metal5 270, Metal4 62), 284 in the congestion report (204 edges, 278 over the macros); three attempts | `runs/closure_grt_capacity.rst` | open |
+| detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | signoff routing | met |
+| clock arrival spread | at most 0.5 ns at slow, derated | 3.134 to 3.541 ns (0.407 ns) after routing | `make clock-final` | met |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.320 ns | `make clock-final` | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.797 / 0.518 / 0.351 ns least at slow / typical / fast | `make clock-final` | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.507 to 0.580 ns at slow (0.073 ns) | `make clock-final` | met |
+| clock network power | at most 68 mW (own goal), typical, workload | 68.009 mW | signoff power and goals | open |
+| port register skew | 0.5 ns with macros | 0.137 ns (`clk`, func, slow) | signoff clocks | met |
+| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.133 ns at typical against 0.150 ns; no clock net over the limits in sign-off's count | `make clock-final`, signoff clocks and electrical | met |
+| timing, routed | setup and hold met in every mode and corner | func and bist: setup +0.0005 ns at slow, hold +0.053 ns at fast; shift: hold +0.053 ns, setup as the test-control row | signoff slack | met in func and bist; shift as listed |
+| electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical | met |
+| antennas | none | none | signoff antenna | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations) | signoff routing, drc, lvs | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.335% (4.02 mV) VDD, 0.356% (4.27 mV) VSS at the workload's 251.7 mW | signoff ir | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,039,863 strap and via segments within 70% of the limit; worst 56.0%; segments on instance pins only are not judged (worst 74.0%) | `make em-check` | met |
+| BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 24 of 24), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit` | met |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff mutants | met |
+| coverage | 90% of lines and branches | 99.42% lines, 98.62% branches | signoff coverage | met |
+| power | measured on the peak workload | 251.7 mW at typical | signoff power | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to the earlier releases' | LEF equal to those of releases 1.0 to 1.3; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes and its moved arc fails; `[[rebuilt]]` 7 of 7 after `make views-commit` | `make views`, `make views-check`, signoff rebuilt | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` under `--record`: 27 checks pass; slack (listed shift item), goals (clock power) and rebuilt (before the views were committed) fail or stay open; `--release` not run | `runs/release_1_4_signoff_summary.txt` | open |
+| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 251.67 mW, setup -2.721 ns from the shift item, hold +0.053 ns) | `runs/release_1_4_signoff_summary.txt`, `runs/signoff.csv` | met |
 
-## Closed and open
+## Open
 
-Closed in release 1.3 (`runs/release_1_3.rst`), each with tests that fail on release 1.2's RTL and pass on release
-1.3's:
+Each item is in `signoff/pending`. Release 1.4 is not signed off:
 
-- An input that stops in mid-line after a BIST run, or within its first ring lap after reset: the rest of the line
-  leaves as `BLACK_WORD` from the first row that the input did not complete. The read side takes a row as written
-  in this lap only when the packer has written it since reset or since the BIST run and it carries the expected lap.
-- One errored or missing code loses no line but its own, and a fault before lock no line in lock. The tracker learns
-  the last line only from numbers on which two sources agree; the unit bench's sweep of single faults (41,502 runs)
-  checks the rule.
-- Utilization after routing: 53.91%, within the specification's 52% to 54%.
-
-Open, each in `signoff/pending`. Release 1.3 is not signed off:
-
-- Setup in modes func and bist: -0.140 ns at slow on 8 endpoints, the register bus from `u_reg.bus_addr` on the east
-  side to the `bus_rdata` registers of slice 1's input 1 on the west side. The closing ECO's three rounds ended at
-  -0.135 ns on its own extraction, and no later stage repairs setup.
-- Clock network power 72.15 mW against the own goal of 68 mW, and clock spread 0.507 ns against 0.5 ns at slow: the
-  registers of slice 0's input 1 and their neighbours come late, and the finish delayed 1,334 early leaf cells by one
-  buffer each (release 1.2: 3).
 - `scan_en`'s setup in mode shift on the register port's `reg_clk` registers and clock gates: counted from `clk`, the
-  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 6.143 ns at slow (72 endpoints) and
-  2.027 ns at typical (60 endpoints). The bound holds for every crossing in every mode, and the limits cannot give
-  it per mode (`runs/release_1_2.rst`).
-- Global-route overflow after the tree: 268 in the router's layer table (Metal4 23, Metal5 243), 242 in the congestion
-  report, 238 of them over the macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
+  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 2.721 ns at slow (72 endpoints) and
+  0.090 ns at typical (3). Their own tree's root hangs on the port's net, which the placement's second repair
+  buffers with the other 28,000 loads: 2.03 ns of the 3.07 ns from the pin lie ahead of the root.
+- Clock network power 68.009 mW against the own goal of 68 mW. The clock network follows the register count
+  (27,372 flops, 5,417 clock gate copies, 1,855 leaf buffers).
+- Global-route overflow after the tree: 334 in the router's layer table, 284 in the congestion report, 278 of them
+  over the macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
   `runs/closure_grt_capacity.rst`); the detailed route ends clean and the keep-out empty. The global route on the
-  placement overflows 1,077.
-- Size: 101,724 synthesized cells against the estimate of 34,000 (specification, Size).
+  placement overflows 1,033.
+- Size: 101,440 synthesized cells against the estimate of 34,000 (specification, Size).
 - The grid stage puts rail via landings 0.005 to 0.205 um from the macro straps of the same net; the finish joins
   them (30 gaps), and sign-off's drc finds no marker.
-
-Earlier releases closed what their records say: release 1.2 (`runs/release_1_2.rst`) the stopped input's rows of
-another lap, the line-number flywheel around lock and the timing of `scan_en`; release 1.1 (`runs/release_1_1.rst`)
-the leaf-cell clock structure and the clock network power; release 1.0 (`runs/release_1_0.rst`) the whole flow from
-a clean checkout with `SIGNOFF PASS` under `--release`.
 
 ## Building
 
@@ -181,19 +158,24 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
-- Mutant 22 of release 1.3's sign-off draw (`sdi_tracker.sv`: `match_previous` stuck at 1 in the unconfirmed-1
-  term) survives the sign-off bench and the tracker unit bench, and the unit bench's sweep of single faults loses no
-  line with it. Mutant 109 (`previous_counted` inverted) is killed by the sign-off bench's `ln_lock` (input 5, two LN
-  faults) and by the tracker unit bench (`LN case 8`). Two terms of the tracker change no output in any case of the
-  tracker unit bench or the sign-off bench, and the sweep loses no line without either: a received 2 in the rule
-  after a differing line, and `two_valid`. The exclusion of the count from before an unconfirmed 1 from the sure
-  numbers (`counted_next`) changes no output under one fault; `LN case 10` and `ln_lock`'s input 5 fail without it.
+- Mutants 22 and 27 of release 1.4's sign-off draw survive the sign-off bench (`sdi_tracker.sv`: `match_previous`
+  stuck at 1 in the unconfirmed-1 term; `previous_next[7]` stuck at 0 in the compare of `counted_next`). Mutant 22
+  also survives the tracker unit bench, and its sweep of single faults loses no line with it. Mutant 27 acts only
+  where the count from before an unconfirmed 1 reaches 128 or more, which no case of either bench holds. Mutant 9
+  of `bank_sched.sv` survives as in earlier releases (see above). `previous_counted` inverted is killed by the
+  sign-off bench's `ln_lock` (input 5, two LN faults) and by the tracker unit bench (`LN case 8`). Two terms of the
+  tracker change no output in any case of the tracker unit bench or the sign-off bench, and the sweep loses no line
+  without either: a received 2 in the rule after a differing line, and `two_valid`. The exclusion of the count from
+  before an unconfirmed 1 from the sure numbers (`counted_next`) changes no output under one fault; `LN case 10` and
+  `ln_lock`'s input 5 fail without it.
+- The sign-off bench's 12 runs took 42 s in all in release 1.4's sign-off run, over the 40 s after which signoff
+  notes that gatesim and mutants are slow.
 - The read side's stale-row assertion tells a stopped input from a running one by the input's word strobe, over a
   window of 16,384 cycles after a pause with a record; a read-before-write fault within that window after a pause
   sets STATUS_A bit 29 without failing the assertion.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.3: 238 units
-  in the congestion report, release 1.2 167). Release 1.2's router also reported 86 units in one column across the
+  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.4: 278 units
+  in the congestion report). Release 1.2's router also reported 86 units in one column across the
   keep-out, where no cell stands; release 1.3's reports none there, and the cause was not found.
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
   overflows; the closing ECO's rounds reroute only the nets that they touch, and its detailed routes ended with 0
@@ -203,13 +185,17 @@ Weaknesses found and not fixed:
 - The closing ECO judges slow and fast in one session on the flow's constraints, and missed what sign-off then found
   on the first release 1.1 layout (a clock net over the transition limit at typical, an output hold at fast); the
   finish stage now judges one corner a session as sign-off does.
-- The clock tree stage balances on placement parasitics. After routing, one leaf buffer of branch `south_0` came
-  0.30 ns before the mean at slow in release 1.1's second pass (clk spread 0.522 ns); the finish now delays such a
-  leaf cell, one buffer ahead of its clock input, where its registers' setup and hold allow (`runs/release_1_1.rst`).
-- The clock report counts antenna diodes as loads: `clock_trunk_east_2_net` shows 11 loads there in release 1.3
-  (`runs/release_1_3.rst`); sign-off counts diodes as capacitance and finds no net over its fanout limit.
-- The finish answers a late tail of `clk` registers by delaying every leaf cell more than 0.47 ns before the latest
-  register; in release 1.3 that took 1,334 buffers and raised the clock power (`runs/release_1_3.rst`).
+- The clock tree stage balances on placement parasitics, and routing changes each branch's delay by a different
+  amount. The first ECO balances the branches again on the extracted parasitics (release 1.4: 14 delay buffers
+  removed), and the finish delays a leaf cell that still comes more than 0.47 ns before the latest register (none
+  in release 1.4).
+- The clock report counts antenna diodes as loads: `clock_trunk_east_1_net` and `clock_trunk_east_2_net` show 9 and 10 loads
+  there in release 1.4 (`runs/release_1_4.rst`); sign-off counts diodes as capacitance and finds no net over its fanout limit.
+- OpenROAD stopped with signal 11 in the closing ECO's second editing round (its incremental global route, in the
+  session of the first round) on release 1.4's first pass; the closing ECO now runs one editing round and one
+  judging round (`BACK_ECO2_ROUNDS` 2). A trial of the first ECO on release 1.3's database ended once with
+  `STA-0564` ("rtl_macro_placer positional arguments not supported") after its last report, while its script was
+  being edited; the release run did not show it, and the cause was not found.
 - The second balance of the branches after the SRAM taps raises its target with each pass (3.358 to 3.485 ns at the
   clock tree stage of release 1.1's second pass), since each pass aims at the latest branch.
 - KLayout writes the date into the GDS, so a rebuilt GDS differs from the recorded one in its date stamps only.
@@ -218,4 +204,4 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 0b77f3b (1,062 s), which holds release 1.3's records; the commit after it changes only this line and the run record.
+A clean-clone run of `.ci/run` passed on commit f84b4fe (999 s), which holds release 1.4's RTL, tests and flow up to the closing ECO's round count.
