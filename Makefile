@@ -48,16 +48,18 @@ check-coverage:
 # Every stage to the GDS and the views, then signoff's run beside the own checks of the final layout:
 # floorplan targets and region table, clock latency and skew, scan flush (and its broken copy, which must
 # fail), the drop analysis's feed points, the memory BIST of the final netlist with the kit's SRAM model
-# (and its stuck-at cell, which must fail) and the hand-off views (LEF keep-out, resolved SDC, Liberty
-# against flat timing, and a moved arc, which must fail). The current-density check and the drop maps
-# read signoff's drop analysis, so they run after signoff's run ends. Every check runs even when one
+# (and its stuck-at cell, which must fail), the hand-off views (LEF keep-out, resolved SDC, Liberty
+# against flat timing, and a moved arc, which must fail), and two of the kit's rules that sign-off's run
+# did not report on release 1.4: wide-line spacing on Metal2 to Metal5 and antenna ratios with the macros' own metal and
+# gates (flow/layout_checks.mk). The current-density check and the drop maps read signoff's drop
+# analysis, so they run after signoff's run ends. Every check runs even when one
 # before it fails. By default signoff's run applies the release bars; signoff refuses --record together
 # with --release, so the figures of runs/signoff.csv come from a plain run with --record of their own
 # (signoff-record). Its log is $(OUT)/signoff.log.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 10
 SIGNOFF_OWN_CHECKS := final-check clock-final scan-flush scan-flush-broken \
-  power-sources-check bist-kit bist-kit-fault views-check
+  power-sources-check bist-kit bist-kit-fault views-check metal-wide-space antenna-gds
 SIGNOFF_DROP_CHECKS := em-check ir-maps
 signoff: $(BACK_FINAL).gds $(BACK_VIEWS_DIR)/$(BACK_TOP).lef
 	@mkdir -p $(OUT)
