@@ -9,7 +9,7 @@ BACK_VIEWS_DIR ?= build/views
 BACK_THREADS ?= 4
 BACK_OPENROAD ?= openroad
 BACK_TOP := shorebird_xpt
-BACK_COMMON := flow/config.tcl flow/back_common.tcl flow/extract.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+BACK_COMMON := flow/config.tcl flow/back_common.tcl flow/sram_diodes.tcl flow/extract.tcl flow/back.mk constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 BACK_EXPORT := BACK_DIR=$(BACK_DIR) BACK_PLACED=$(BACK_PLACED) BACK_FINAL_DIR=$(BACK_FINAL_DIR) \
 	BACK_VIEWS_DIR=$(BACK_VIEWS_DIR) BACK_THREADS=$(BACK_THREADS)
 BACK_FINAL := $(BACK_FINAL_DIR)/$(BACK_TOP)
@@ -58,7 +58,7 @@ $(eval $(call content_stamp,$(BACK_DIR)/eco2.inputs,flow/eco2.tcl $(BACK_COMMON)
 
 $(BACK_FINAL).gds: $(BACK_DIR)/finish.inputs
 	$(call BACK_STAGE,finish,,finish)
-$(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco2.odb,))
+$(eval $(call content_stamp,$(BACK_DIR)/finish.inputs,flow/finish.tcl flow/supply_notches.tcl scripts/stream_gds.py $(BACK_COMMON) $(BACK_DIR)/eco2.odb,))
 
 # Block views in one session; each corner's timing model and parasitics in a session of its own.
 $(BACK_VIEWS_DIR)/$(BACK_TOP).lef: $(BACK_DIR)/views.inputs

@@ -16,6 +16,7 @@ set setup_margin [setting BACK_SETUP_MARGIN 0.1]
 # 0.03 ns left nothing at sign-off on this kit.
 set hold_margin [setting BACK_HOLD_MARGIN 0.06]
 set antenna_cell sg13g2_antennanp
+source [file join [file dirname [info script]] sram_diodes.tcl]
 # The clock gates belong to their wrappers, and sighold is a bus keeper.
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

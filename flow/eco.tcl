@@ -241,6 +241,9 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set time_hold [expr {[clock seconds] - $start}]
 timing_summary $timing_file repair_hold
 report_cell_counts $cells_file repair_hold
+# a diode beside each SRAM input whose net the repair changed (flow/sram_diodes.tcl)
+protect_sram_inputs eco $back_dir/reports/eco_sram_diodes.txt
+global_connect
 
 # Cells that repair left alone are locked for the legalization and get their own status back
 # after it: the macros stay FIRM.

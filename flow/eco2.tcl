@@ -349,6 +349,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_cell_counts $cells_file round${round}_repair_setup
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   report_cell_counts $cells_file round${round}_repair_hold
+  # a diode beside each SRAM input whose net the edits changed (flow/sram_diodes.tcl)
+  summary round${round}_sram_diodes [protect_sram_inputs eco2_r$round $back_dir/reports/eco2_r${round}_sram_diodes.txt]
+  global_connect
   timing_summary $timing_file round${round}_repaired_estimate
   summary round${round}_time_repair_s [expr {[clock seconds] - $start}]
   set start [clock seconds]

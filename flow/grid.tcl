@@ -333,6 +333,10 @@ foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
 
+# SUPPLY NOTCHES ON METAL5, before any signal is routed
+source [file join [file dirname [info script]] supply_notches.tcl]
+puts "grid: [fill_supply_notches Metal5 $build_dir/reports/grid_notches.txt] supply notches filled on Metal5"
+
 write_db $build_dir/grid.odb
 
 # DROP ESTIMATE

@@ -41,7 +41,7 @@ $(eval $(call content_stamp,$(PNR_DIR)/floorplan.inputs,flow/floorplan.tcl $(PNR
 
 $(PNR_DIR)/grid.odb: $(PNR_DIR)/grid.inputs
 	$(call PNR_STAGE,grid)
-$(eval $(call content_stamp,$(PNR_DIR)/grid.inputs,flow/grid.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb,))
+$(eval $(call content_stamp,$(PNR_DIR)/grid.inputs,flow/grid.tcl flow/supply_notches.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb,))
 
 $(PNR_DIR)/place.odb: $(PNR_DIR)/place.inputs
 	$(call PNR_STAGE,place)

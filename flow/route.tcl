@@ -42,6 +42,9 @@ if {$stage eq "global"} {
   report_cell_counts $cells_file repair_hold
   timing_summary $timing_file repair_hold
   global_route -start_incremental
+  # a diode beside each SRAM input that a logic cell drives (flow/sram_diodes.tcl)
+  protect_sram_inputs grt $back_dir/reports/grt_sram_diodes.txt
+  global_connect
   detailed_placement -max_displacement $legal_reach
   global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $back_dir/reports/congestion_repair_timing.rpt
