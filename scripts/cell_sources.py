@@ -51,7 +51,7 @@ for _round in (1, 2, 3):
 # The names that each stage gives to the instances that it adds. Buffers of electrical repair
 # are sorted further by the net that their tree starts from.
 NAMED = [
-    ("antenna", re.compile(r"ANTENNA_\d+$")),
+    ("antenna", re.compile(r"ANTENNA_\d+$|sram_diode_\w+_\d+$")),
     ("clock_copy", re.compile(r".*\.u_cell_copy_\d+$")),
     ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
                          r"|.*\.u_macro_clock_feed|clock_leaf_\w+|reg_clock_leaf_\w+|clock_late_\d+|finish_late_\d+"
@@ -89,7 +89,9 @@ SOURCES = [
      "``repair_timing -setup`` at placement, clock tree, global route, ECO and closing ECO"),
     ("hold", "``holdN``; ``finish_hold_N``", "``repair_timing -hold`` at clock tree, global route, ECO and closing ECO; "
      "the finish's delay cells at output ports that miss hold against sign-off's reference register"),
-    ("antenna", "``ANTENNA_N``", "``repair_antennas`` at global route and in the antenna rounds of both ECO stages"),
+    ("antenna", "``ANTENNA_N``; ``sram_diode_STAGE_N``", "``repair_antennas`` at global route and in the antenna "
+     "rounds of both ECO stages; a diode beside each SRAM input that a logic cell drives, at global route and after "
+     "each ECO's repair"),
 ]
 RESET_ROOTS = re.compile(r"(u_rst_core|u_rst_reg)\.")
 SCAN_ENABLE_PORT = "scan_en"

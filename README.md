@@ -104,7 +104,9 @@ their dates: each database has a stamp of its inputs' checksums beside it (`*.in
 | `make views` | the hand-off views in `build/views`: LEF abstract with the keep-out free, netlist, SPEF and Liberty of slow, typical and fast (one session a corner), resolved SDC of func, shift and bist |
 | `make views-commit` | copies the LEF, the three Liberty models and the three resolved SDC files into `views/`, which `[[rebuilt]]` holds equal to the built ones |
 | `make views-check` | the LEF keep-out check, the SDC check and each corner's Liberty model against flat timing (1 ps), with a moved arc that must fail |
-| `make signoff` | every stage above, then `signoff run signoff/shorebird_xpt.toml --release` (`SIGNOFF_FLAGS=` for a plain run) beside the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, and the views' checks; after signoff's run, the current density (`em-check`) and the drop maps, which read its drop analysis |
+| `make signoff` | every stage above, then `signoff run signoff/shorebird_xpt.toml --release` (`SIGNOFF_FLAGS=` for a plain run) beside the own checks of the final layout: floorplan targets and region table, clock latency and skew (`clock-final`), scan flush and its broken copy, the drop analysis's feed points, the BIST of the final netlist with the kit's SRAM model and its stuck cell, the views' checks, `metal-wide-space` and `antenna-gds`; after signoff's run, the current density (`em-check`) and the drop maps, which read its drop analysis |
+| `make antenna-gds` | antenna ratios of the final GDS with the metal and gates inside the macros, a diode or driver counted only on the layers whose metal joins it: a copy of the kit's `antenna.drc` made at run time in `build/layout_checks/antenna` (`scripts/antenna_strict.sh`) |
+| `make metal-wide-space` | the kit's wide-line spacing rules Mn.e and Mn.f on Metal2 to Metal5 of the final GDS, in deep mode (`scripts/metal_wide_space.sh`) |
 | `make signoff-record` | `signoff run signoff/shorebird_xpt.toml --record` on the final layout, which writes its figures to `runs/signoff.csv` (signoff refuses `--record` together with `--release`) |
 | `make clock-power` | the clock network's power at typical by cell, role and level, and the clock gates' table (`scripts/clock_power.tcl`): on a routed database with its SPEF and sign-off's workload activity, or on any database with the clock-only activity of `runs/release_1_0_clock_gates.tsv` |
 | `make doc-tables` | the generated tables of the documents (pins, scan chains, exceptions by mode, cell sources) from the build |
@@ -119,7 +121,8 @@ stage repeats exactly at the same count.
 
 CI runs it on a clean clone. It runs the sign-off checks that need no layout (lock, design, bench, coverage,
 mutants), the project's own tests (`tests/run_own.sh`: unit benches, the scheduling proof, the proof of the read
-side's lost flag, other read-ahead depths, the four-state check and the own scripts' cases), synthesis with
+side's lost flag, other read-ahead depths, the four-state check and the own scripts' cases, among them the two
+layout checks on small GDS cases written at test time), synthesis with
 `signoff run --early` on the netlist, and the flow through global placement with the floorplan checks and
 `signoff run --early` on the placed database. Its last line is `N passed, N failed`.
 
