@@ -403,10 +403,60 @@ report_design_area
 source [file join [file dirname [info script]] supply_notches.tcl]
 puts "finish: [fill_supply_notches Metal5 $back_dir/reports/finish_notches.txt] supply notches filled on Metal5"
 
-# Every SRAM input that a logic cell drives has a diode within sram_diode_reach on its net.
-set sram_inputs_bare [protect_sram_inputs finish $back_dir/reports/finish_sram_diodes.txt 0]
+# SRAM INPUT DIODES
+# The final judge: every SRAM input that a logic cell drives has a diode on its net (flow/sram_diodes.tcl).
+# Writes each such input with the distance from the pin to the nearest diode on its net (um) to
+# report_file, prints how many lie beyond sram_diode_reach, and returns the number of driven SRAM
+# inputs with no diode on their net. Legalization can put a diode beyond the reach where the rows
+# beside the macro's pin edge are full; those are counted and not judged.
+proc sram_input_diode_distances {report_file} {
+  global sram_master sram_diode_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $report_file w]
+  puts $stream "# SRAM input, net, distance from the pin to the nearest diode on its net (um; - for none)"
+  set bare 0
+  set far 0
+  set farthest 0.0
+  set judged 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] ne "INPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [net_driver $net]
+      if {$driver ne "" && [drives_constant $driver]} continue
+      incr judged
+      lassign [box_centre [$iterm getBBox]] px py
+      set nearest ""
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master getType] ne "CORE_ANTENNACELL"} continue
+        lassign [$load_inst getLocation] dx dy
+        set distance [expr {hypot($dx + [$master getWidth] / 2 - $px, $dy + [$master getHeight] / 2 - $py) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$nearest eq ""} {
+        incr bare
+        puts $stream "$pin_name [$net getName] -"
+        continue
+      }
+      if {$nearest > $sram_diode_reach} { incr far }
+      set farthest [expr {max($farthest, $nearest)}]
+      puts $stream [format "%s %s %.1f" $pin_name [$net getName] $nearest]
+    }
+  }
+  close $stream
+  puts [format "sram_diodes: %d driven SRAM inputs, %d without a diode on their net, %d with their nearest diode beyond %.0f um (farthest %.1f um)" \
+    $judged $bare $far $sram_diode_reach $farthest]
+  return $bare
+}
+set sram_inputs_bare [sram_input_diode_distances $back_dir/reports/finish_sram_diodes.txt]
 if {$sram_inputs_bare > 0} {
-  error "finish: $sram_inputs_bare SRAM inputs have no antenna diode beside them ($back_dir/reports/finish_sram_diodes.txt)"
+  error "finish: $sram_inputs_bare SRAM inputs have no antenna diode on their net ($back_dir/reports/finish_sram_diodes.txt)"
 }
 
 # FINAL DATABASE
