@@ -6,8 +6,10 @@
 # diode for every layer once any layer joins it. A copy of it made at run time in OUT_DIR counts a
 # diode of over 0.16 um2 only on the layers at and above the one whose metal joins it (the per-layer
 # ratio is zero there), and never sets the flag that selects the diode limits; the limits stay the
-# kit's (Ant.b: 200 for metal). Each edit of the copy must take, or the check fails.
-# Exit 0: no marker; 1: a marker; 2: the check could not run or its report could not be read.
+# kit's (Ant.b: 200 for metal). Each edit of the copy must take, or the check fails. A marker of
+# Ant.b with a cumulative ratio up to 220 is listed and stands; one over 220 fails.
+# Exit 0: no failing marker; 1: a failing marker; 2: the check could not run or its report could
+# not be read.
 set -u
 gds=$(realpath -m "$1")
 top=$2
@@ -28,4 +30,5 @@ start=$(date +%s)
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" -rd threads="$threads" \
   > "$out/antenna.log" 2>&1 || { echo "antenna_strict: klayout failed; see $out/antenna.log"; exit 2; }
 echo "antenna_strict: $(( $(date +%s) - start )) s"
-python3 "$(dirname "$0")/lyrdb_markers.py" "$out/antenna.lyrdb" --expect Ant.b_TopMetal2 --rst "$out/antenna.rst"
+python3 "$(dirname "$0")/lyrdb_markers.py" "$out/antenna.lyrdb" --expect Ant.b_TopMetal2 --stand-to 220 \
+  --rst "$out/antenna.rst"

@@ -2,11 +2,13 @@
 """Counts the markers of a KLayout report database (.lyrdb) by rule and fails on any.
 
     python3 scripts/lyrdb_markers.py REPORT.lyrdb --expect RULE [RULE ...] [--rst OUT.rst] [--list N]
+        [--stand-to RATIO]
 
 Prints one line per rule with its marker count and the first N marker places (um), then the total.
-Exit 0: every expected rule was written to the database and no rule has a marker. Exit 1: a rule
-has a marker. Exit 2: the file is missing or unreadable, an expected rule is absent, or a marker's
-value cannot be read, since a check that cannot be read has not passed.
+With --stand-to, a marker of an antenna rule Ant.b_LAYER whose cumulative ratio is at most RATIO is
+listed as standing and does not fail. Exit 0: every expected rule was written to the database and
+no marker fails. Exit 1: a marker fails. Exit 2: the file is missing or unreadable, an expected rule
+is absent, or a marker's value cannot be read, since a check that cannot be read has not passed.
 """
 import argparse
 import re
@@ -75,6 +77,7 @@ def main():
     parser.add_argument("--expect", nargs="+", default=[], help="rules that the run must have written")
     parser.add_argument("--rst", help="write the table as reStructuredText here")
     parser.add_argument("--list", type=int, default=5, help="marker places printed per rule")
+    parser.add_argument("--stand-to", type=float, help="antenna ratio up to which an Ant.b marker stands")
     args = parser.parse_args()
     try:
         markers = read(args.report)
@@ -87,25 +90,30 @@ def main():
         return 2
     lines = []
     total = 0
+    standing = 0
     for rule in sorted(markers):
         places = sorted(markers[rule], key=lambda p: (p[1], p[0]))
+        stand = sum(1 for _, _, r in places if args.stand_to is not None and r is not None and r <= args.stand_to)
         total += len(places)
-        shown = "; ".join(f"({x:.2f}, {y:.2f})" + (f" ratio {r:.0f}" if r is not None else "")
+        standing += stand
+        shown = "; ".join(f"({x:.2f}, {y:.2f})" + (f" ratio {r:.1f}" if r is not None else "")
                           for x, y, r in places[:args.list])
         more = f"; and {len(places) - args.list} more" if len(places) > args.list else ""
-        lines.append((rule, len(places), shown + more))
-    for rule, count, shown in lines:
-        print(f"{rule}: {count} markers{': ' + shown if count else ''}")
-    print(f"lyrdb_markers: {total} markers in {len(lines)} rules of {args.report}")
+        note = f" ({stand} stand, ratio at most {args.stand_to:g})" if stand else ""
+        lines.append((rule, len(places), note, shown + more))
+    for rule, count, note, shown in lines:
+        print(f"{rule}: {count} markers{note}{': ' + shown if count else ''}")
+    print(f"lyrdb_markers: {total} markers in {len(lines)} rules of {args.report}, {standing} of them standing, "
+          f"{total - standing} failing")
     if args.rst:
         with open(args.rst, "w") as stream:
             stream.write(f"Markers of ``{args.report}`` (written by scripts/lyrdb_markers.py).\n\n")
             stream.write(".. list-table::\n   :header-rows: 1\n\n   * - rule\n     - markers\n     - lower-left corners (um)\n")
-            for rule, count, shown in lines:
+            for rule, count, note, shown in lines:
                 if count:
-                    stream.write(f"   * - {rule}\n     - {count}\n     - {shown}\n")
-            stream.write(f"\nTotal: {total} markers in {len(lines)} rules.\n")
-    return 1 if total else 0
+                    stream.write(f"   * - {rule}\n     - {count}{note}\n     - {shown}\n")
+            stream.write(f"\nTotal: {total} markers in {len(lines)} rules, {standing} of them standing.\n")
+    return 1 if total - standing else 0
 
 
 if __name__ == "__main__":

@@ -127,8 +127,8 @@ run liberty_model_merge bash tests/own/liberty_model/run.sh
 
 # Own layout checks on small GDS cases written at test time: the wide-line spacing deck marks a
 # 0.22 um gap beside a 0.6 um Metal5 line and passes 0.25 um; the antenna copy marks a bare gate
-# under a 40 um2 Metal4 plate and the same gate whose diode only Metal5 joins, and passes a 4 um2
-# plate and a diode joined on Metal1; a report cut short fails as unread.
+# under a 40 um2 Metal4 plate and the same gate whose diode only Metal5 joins, lets a ratio of 210
+# stand, and passes a 4 um2 plate and a diode joined on Metal1; a report cut short fails as unread.
 LC=build/own/layout_checks
 LC_CASES=tests/cases/layout_checks
 run layout_cases python3 $LC_CASES/make_cases.py $LC
@@ -138,6 +138,8 @@ run wide_space_good scripts/metal_wide_space.sh $LC/wide_good.gds case $LC/wide_
 run antenna_bare bash -c "scripts/antenna_strict.sh $LC/antenna_bare.gds case $LC/antenna_bare 2 > $LC/antenna_bare.txt; \
   test \$? -eq 1 && grep -q '^Ant.b_Metal4: 1 markers: (0.18, 0.00) ratio 311' $LC/antenna_bare.txt"
 run antenna_small scripts/antenna_strict.sh $LC/antenna_small.gds case $LC/antenna_small 2
+run antenna_edge bash -c "scripts/antenna_strict.sh $LC/antenna_edge.gds case $LC/antenna_edge 2 > $LC/antenna_edge.txt; \
+  test \$? -eq 0 && grep -q '^Ant.b_Metal4: 1 markers (1 stand, ratio at most 220)' $LC/antenna_edge.txt"
 run antenna_diode_m1 scripts/antenna_strict.sh $LC/antenna_diode_m1.gds case $LC/antenna_diode_m1 2
 run antenna_diode_m5 bash -c "scripts/antenna_strict.sh $LC/antenna_diode_m5.gds case $LC/antenna_diode_m5 2 > $LC/antenna_diode_m5.txt; \
   test \$? -eq 1 && grep -q '^Ant.b_Metal4: 1 markers' $LC/antenna_diode_m5.txt"

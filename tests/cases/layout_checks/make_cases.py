@@ -10,6 +10,7 @@ Metal5 67/0.
 
 antenna_bare.gds       one gate of 0.13 um2 under a 40 um2 Metal4 plate: cumulative ratio 311 on Metal4, over 200
 antenna_small.gds      the same gate under a 4 um2 Metal4 plate: cumulative ratio 38 on Metal4
+antenna_edge.gds       the same gate under a 26.87 um2 Metal4 plate: cumulative ratio 210, which stands
 antenna_diode_m1.gds   antenna_bare with a 0.25 um2 diode joined on Metal1
 antenna_diode_m5.gds   antenna_bare with the diode joined only on Metal5: the Metal4 plate is over
                        the limit on Metal4, where no metal joins the diode
@@ -73,6 +74,11 @@ def main():
     case.gate("m4")
     case.box("m4", 0.0, 1.5, 2.0, 3.5)
     case.write(os.path.join(out, "antenna_small.gds"))
+
+    case = Case()
+    case.gate("m4")
+    case.box("m4", 0.0, 1.5, 10.0, 4.187)
+    case.write(os.path.join(out, "antenna_edge.gds"))
 
     case = Case()
     case.gate("m4")
