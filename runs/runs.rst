@@ -466,3 +466,13 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers
      - 3,123,778 (53.64%)
      - ``runs/release_1_4.rst``
+   * - release 1.5: an antenna diode beside each driven SRAM input; supply notches joined by the spacing table in the grid stage
+     - 101,440 synthesized; 144,316 placed after routing
+     - synthesis to views, make signoff with signoff run --record
+     - +0.006 (slow, func and bist); -2.721 (slow, shift, scan_en to the register port, listed)
+     - -155.6 (shift, 72 endpoints)
+     - +0.060 (fast)
+     - 334 after the tree (layer table; 277 in the congestion report); detailed route 0
+     - 0 markers; 0 of Mn.e and Mn.f (make metal-wide-space)
+     - 3,143,136 (53.98%)
+     - ``runs/release_1_5.rst``
