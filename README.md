@@ -214,4 +214,5 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 58334bc (875 s), which holds release 1.4's records; the commit after it changes only this line. With the rows of `signoff/pending` of that commit, `signoff run --only slack,goals` reports slack as OPEN on the listed shift item.
+A clean-clone run of `.ci/run` passed on commit 8c77354 (1,163 s), the last commit that changes what CI runs; the
+commits after it change the records of release 1.5, `views/`, the documents and `signoff/pending`.
