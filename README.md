@@ -25,7 +25,8 @@ slack is open on the listed `scan_en` item in mode shift (-2.721 ns at slow), go
 --only rebuilt`: 7 of 7). Every own check passes. Release 1.5 is not signed off, and `signoff run --release` was not
 run. `signoff/pending` lists each open item.
 
-Earlier releases and their records: 1.4 is commit 58334bc (`runs/release_1_4.rst`), 1.3 is commit ad99ed8 (`runs/release_1_3.rst`), 1.2 is commit a1a0893
+Earlier releases and their records: 1.4 is commit 58334bc (`runs/release_1_4.rst`), 1.3 is commit ad99ed8
+(`runs/release_1_3.rst`), 1.2 is commit a1a0893
 (`runs/release_1_2.rst`), 1.1 is commit 9136e2c (`runs/release_1_1.rst`) and 1.0 is commit c4e89a2
 (`runs/release_1_0.rst`). Each rebuilds from its commit: `git checkout`, an empty `build/`, then `make signoff`.
 
@@ -161,7 +162,7 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
-- Mutants 22 and 27 of release 1.4's sign-off draw survive the sign-off bench (`sdi_tracker.sv`: `match_previous`
+- Mutants 22 and 27 of the sign-off draw (releases 1.4 and 1.5) survive the sign-off bench (`sdi_tracker.sv`: `match_previous`
   stuck at 1 in the unconfirmed-1 term; `previous_next[7]` stuck at 0 in the compare of `counted_next`). Mutant 22
   also survives the tracker unit bench, and its sweep of single faults loses no line with it. Mutant 27 acts only
   where the count from before an unconfirmed 1 reaches 128 or more, which no case of either bench holds. Mutant 9
