@@ -170,9 +170,9 @@ wrote 16 figures to ``runs/signoff.csv``.
   and ``make antenna-gds`` as above. ``make em-check`` (run on its own from 04:25, on sign-off's drop analysis):
   EM PASS, 2,040,737 strap and via segments within 70% of the limit at 1.25 times the workload's power, worst 56.0%
   (segments on instance pins only not judged, worst 74.0%). The figures of ``make antenna-gds`` above come from a run
-  of ``scripts/antenna_strict.sh`` on the same GDS from 03:03; ``make signoff``'s own run of the two layout checks
-  and of the current density was still going when these records were written, and its exit status is not recorded
-  here.
+  of ``scripts/antenna_strict.sh`` on the same GDS from 03:03; ``make signoff``'s own runs of the two layout checks
+  and of the current density, which ended at 05:21, gave the same figures (``antenna-gds``: 3,286 s, 32 markers,
+  all standing, none failing). make ended with exit 2 for sign-off's verdict alone; no own check failed.
 
 Open after this run
 -------------------
