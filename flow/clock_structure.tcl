@@ -597,18 +597,19 @@ proc leaf_wire_ff {count} {
 # figure for its pin count a um of the star from its box's centre to each pin.
 # A group is cut along the longer side of its box into two parts whose sizes fill whole clusters,
 # until each part has at most max_count loads and an estimated load of at most budget_ff.
-proc leaf_load_ff {loads} {
+proc leaf_load_ff {loads {pin_ff ""}} {
   global dbu leaf_pin_ff
+  if {$pin_ff eq ""} { set pin_ff $leaf_pin_ff }
   lassign [cluster_centre $loads] cx cy
   set star 0
   foreach load $loads { incr star [expr {abs([lindex $load 0] - $cx) + abs([lindex $load 1] - $cy)}] }
   set count [llength $loads]
-  return [expr {$count * $leaf_pin_ff + [leaf_wire_ff $count] * $star / double($dbu)}]
+  return [expr {$count * $pin_ff + [leaf_wire_ff $count] * $star / double($dbu)}]
 }
-proc leaf_cut {loads max_count budget_ff} {
+proc leaf_cut {loads max_count budget_ff {pin_ff ""}} {
   set count [llength $loads]
   if {$count < 2} { return [list $loads] }
-  if {$count <= $max_count && [leaf_load_ff $loads] <= $budget_ff} { return [list $loads] }
+  if {$count <= $max_count && [leaf_load_ff $loads $pin_ff] <= $budget_ff} { return [list $loads] }
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -616,8 +617,8 @@ proc leaf_cut {loads max_count budget_ff} {
   set parts [expr {max(2, ($count + $max_count - 1) / $max_count)}]
   set first [expr {max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts)))}]
   set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  return [concat [leaf_cut [lrange $loads 0 [expr {$first - 1}]] $max_count $budget_ff] \
-    [leaf_cut [lrange $loads $first end] $max_count $budget_ff]]
+  return [concat [leaf_cut [lrange $loads 0 [expr {$first - 1}]] $max_count $budget_ff $pin_ff] \
+    [leaf_cut [lrange $loads $first end] $max_count $budget_ff $pin_ff]]
 }
 
 proc nearest_region {x y regions} {
@@ -650,13 +651,14 @@ proc place_at {inst x y} {
 # then by leaf_cut; the gate itself drives the first cluster and a copy drives each further one
 # (same master, same GATE and SCE nets). Each sits at its cluster's centre. Returns the copy count;
 # the report lists each gate with its registers and clusters.
-proc build_gate_leaves {port_net regions max_count budget_ff report_file} {
+proc build_gate_leaves {port_net regions max_count budget_ff report_file {idle_patterns {}}} {
   global block dbu
   set gates {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[is_idle_gate $inst $idle_patterns]} continue
     lappend gates $inst
   }
   set stream [open $report_file w]
@@ -705,6 +707,101 @@ proc build_gate_leaves {port_net regions max_count budget_ff report_file} {
   }
   close $stream
   return $copies
+}
+
+# IDLE CLOCK GATES
+# A copy at every cluster clocks its input on every cycle, enabled or not: 1.78 uW a copy at
+# typical, and the tree above drives its 5.0 fF clock pin. A gate whose enable is seldom high
+# therefore stays at the root of its registers instead. Its registers hang on leaf buffers, cut as
+# the ungated registers are, and the gate drives the leaf buffers, with a copy for each further
+# cluster of them; a cluster is cut by its estimated load, as a copy's registers are, with the
+# leaf buffer's input capacitance in place of a flop's clock pin. The gate's registers then sit one
+# leaf buffer deeper than the other registers, and feed_idle_gates moves their gates up the tree.
+# Returns {gates copies leaf_buffers}; the report lists each gate with its registers, leaf
+# buffers and gate cells.
+proc is_idle_gate {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+proc build_idle_gate_leaves {port_net regions idle_patterns leaf_master leaf_count leaf_ff gate_count gate_ff report_file} {
+  global block
+  set master [[ord::get_db] findMaster $leaf_master]
+  # the read Liberty's input capacitance, pF, in fF
+  set pin_ff [expr {1000.0 * [get_property [lindex [get_lib_pins */$leaf_master/A] 0] capacitance]}]
+  set gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[is_idle_gate $inst $idle_patterns]} { lappend gates $inst }
+  }
+  set stream [open $report_file w]
+  puts $stream "gate\tregisters\tleaf_buffers\tgate_cells"
+  set copies 0
+  set buffers 0
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach region $regions { set members([lindex $region 0]) {} }
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [point_of [[$iterm getInst] getBBox]] x y
+      lappend members([nearest_region $x $y $regions]) [list $x $y $iterm]
+      incr count
+    }
+    set groups {}
+    set leaf_total 0
+    foreach region $regions {
+      set name [lindex $region 0]
+      if {[llength $members($name)] == 0} continue
+      set inputs {}
+      foreach cluster [leaf_cut $members($name) $leaf_count $leaf_ff] {
+        set buffer [odb::dbInst_create $block $master clock_idle_leaf_$buffers]
+        set leaf_net [odb::dbNet_create $block clock_idle_leaf_${buffers}_net]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm X] connect $leaf_net
+        foreach load $cluster {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        lassign [cluster_centre $cluster] x y
+        place_at $buffer $x $y
+        lappend inputs [list $x $y [$buffer findITerm A]]
+        incr buffers
+        incr leaf_total
+      }
+      lappend groups {*}[leaf_cut $inputs $gate_count $gate_ff $pin_ff]
+    }
+    puts $stream "[$inst getName]\t$count\t$leaf_total\t[llength $groups]"
+    set k 0
+    foreach group $groups {
+      if {$k == 0} {
+        set gate_net $net
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$k]
+        set gate_net [odb::dbNet_create $block [$net getName]_copy_$k]
+        $gate_net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+          set source [[$inst findITerm $pin] getNet]
+          if {$source eq "NULL"} { error "build_idle_gate_leaves: [$inst getName]/$pin is unconnected" }
+          [$gate findITerm $pin] connect $source
+        }
+        [$gate findITerm GCLK] connect $gate_net
+        incr copies
+      }
+      foreach load $group { [lindex $load 2] connect $gate_net }
+      lassign [cluster_centre $group] x y
+      place_at $gate $x $y
+      incr k
+    }
+  }
+  close $stream
+  return [list [llength $gates] $copies $buffers]
 }
 
 # Leaf buffers. The port net's register clock pins are cut by region and then by leaf_cut; each
@@ -822,4 +919,220 @@ proc delay_early_leaves {port_net threshold_ns master_name report_file} {
   }
   close $stream
   return $added
+}
+
+# IDLE GATES UP THEIR TREE
+# An idle gate's registers sit one leaf buffer below the gate (build_idle_gate_leaves), so the
+# gate's clock input moves up the tool's tree, from the net that feeds it through the buffers
+# above, to the node at which its registers' mean arrival comes closest to the mean of the other
+# registers of its branch. A move is predicted to shift them by the difference of the two nodes' arrivals;
+# each pass measures again. A node takes a gate only while its net has room under its load limit
+# and its driver lies within reach_um of the gate, and a climb stops at levels buffers or at the
+# branch driver. Returns the number of gates moved in the last pass.
+proc feed_idle_gates {port_net gates levels reach_um passes report_file} {
+  global dbu
+  set reach_dbu [expr {$reach_um * $dbu}]
+  set idle_pins {}
+  foreach gate $gates {
+    lappend idle_pins {*}[branch_register_pins [[$gate findITerm GCLK] getNet]]
+  }
+  set idle [dict create]
+  foreach pin $idle_pins { dict set idle $pin 1 }
+  # the other registers of each branch
+  set branch_nets {}
+  foreach net [clock_tree_nets $port_net] {
+    set driver [driver_of_net $net]
+    if {$driver ne "" && [string match clock_branch_* [[$driver getInst] getName]]} { lappend branch_nets $net }
+  }
+  foreach net $branch_nets {
+    set others([$net getName]) {}
+    foreach pin [branch_register_pins $net] {
+      if {![dict exists $idle $pin]} { lappend others([$net getName]) $pin }
+    }
+  }
+  set stream [open $report_file w]
+  puts $stream "pass\tgate\tregisters\ttarget_ns\tmean_before_ns\tfeed\tpredicted_ns"
+  set moved 0
+  for {set pass 0} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    foreach net $branch_nets { set target_of([$net getName]) [mean_arrival $others([$net getName])] }
+    set moved 0
+    foreach gate $gates {
+      set pins [branch_register_pins [[$gate findITerm GCLK] getNet]]
+      if {[llength $pins] == 0} continue
+      set mean [mean_arrival $pins]
+      set input [$gate findITerm CLK]
+      set current [driver_of_net [$input getNet]]
+      if {$current eq ""} continue
+      set now [clock_pin_arrival $current]
+      # the branch above the gate
+      set up $current
+      while {$up ne "" && ![string match clock_branch_* [[$up getInst] getName]]} {
+        set above [[$up getInst] findITerm A]
+        if {$above eq "NULL"} { set above [[$up getInst] findITerm CLK] }
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} { set up ""; break }
+        set up [driver_of_net [$above getNet]]
+      }
+      if {$up eq "" || ![info exists target_of([[$up getNet] getName])]} {
+        error "feed_idle_gates: [$gate getName] hangs on no branch"
+      }
+      set target $target_of([[$up getNet] getName])
+      if {$pass == $passes} {
+        puts $stream [format "final\t%s\t%d\t%.3f\t%.3f\t-\t-" [$gate getName] [llength $pins] $target $mean]
+        continue
+      }
+      lassign [point_of [$gate getBBox]] gx gy
+      # the nodes above: the current feed's driver and the buffers that feed it, up to the branch driver
+      set points {}
+      set point $current
+      for {set level 0} {$level < $levels} {incr level} {
+        if {[string match clock_branch_* [[$point getInst] getName]]} break
+        set above [[$point getInst] findITerm A]
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+        set point [driver_of_net [$above getNet]]
+        if {$point eq "" || [[[$point getInst] getMaster] findMTerm GCLK] ne "NULL"} break
+        lassign [point_of [[$point getInst] getBBox]] px py
+        if {abs($px - $gx) + abs($py - $gy) > $reach_dbu} continue
+        if {[clock_net_loads [$point getNet]] >= [load_limit [$point getNet]]} continue
+        lappend points $point
+      }
+      set best $current
+      set best_error [expr {abs($mean - $target)}]
+      foreach point $points {
+        set predicted [expr {$mean + [clock_pin_arrival $point] - $now}]
+        if {abs($predicted - $target) < $best_error} {
+          set best $point
+          set best_error [expr {abs($predicted - $target)}]
+        }
+      }
+      set predicted [expr {$mean + [clock_pin_arrival $best] - $now}]
+      if {$best ne $current} {
+        $input disconnect
+        $input connect [$best getNet]
+        incr moved
+      }
+      puts $stream [format "%d\t%s\t%d\t%.3f\t%.3f\t%s\t%.3f" $pass [$gate getName] [llength $pins] $target $mean \
+        "[[$best getInst] getName]/[[$best getMTerm] getName]" $predicted]
+    }
+    if {$pass < $passes} { set last_moved $moved }
+  }
+  close $stream
+  return $last_moved
+}
+
+# LATE IDLE GATES
+# Where the tree's nets above an idle gate are full, its registers stay late. Such gates, more than
+# late_ns after their branch's other registers, are cut by location into groups of up to 8 within
+# reach_um. Each group gets a feed buffer of master_name at its centre, and up to 8 feed buffers of
+# a branch hang on a root of root_name beside the branch driver, on its net, which comes well
+# before the tree's nets. A gate that then comes early takes delay buffers of
+# delay_name, each counted as delay_ns, between its output and its leaf buffers, where the clock
+# runs only while the gate is enabled. Returns the number of gates fed and of delay buffers.
+proc feed_late_idle_gates {port_net gates late_ns reach_um root_name master_name delay_name delay_ns report_file} {
+  global block dbu
+  set root_master [[ord::get_db] findMaster $root_name]
+  set master [[ord::get_db] findMaster $master_name]
+  set idle [dict create]
+  foreach gate $gates {
+    foreach pin [branch_register_pins [[$gate findITerm GCLK] getNet]] { dict set idle $pin 1 }
+  }
+  estimate_parasitics -placement
+  set stream [open $report_file w]
+  puts $stream "branch\tgate\tregisters\ttarget_ns\tmean_ns\tfeed"
+  set fed 0
+  foreach net [clock_tree_nets $port_net] {
+    set driver [driver_of_net $net]
+    if {$driver eq "" || ![string match clock_branch_* [[$driver getInst] getName]]} continue
+    set others {}
+    foreach pin [branch_register_pins $net] {
+      if {![dict exists $idle $pin]} { lappend others $pin }
+    }
+    set target [mean_arrival $others]
+    set late {}
+    foreach gate $gates {
+      set up [driver_of_net [[$gate findITerm CLK] getNet]]
+      while {$up ne "" && ![string match clock_branch_* [[$up getInst] getName]]} {
+        set above [[$up getInst] findITerm A]
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} { set up ""; break }
+        set up [driver_of_net [$above getNet]]
+      }
+      if {$up eq "" || [$up getNet] ne $net} continue
+      set pins [branch_register_pins [[$gate findITerm GCLK] getNet]]
+      if {[llength $pins] == 0} continue
+      set mean [mean_arrival $pins]
+      if {$mean - $target <= $late_ns} continue
+      lappend late [list {*}[point_of [$gate getBBox]] [$gate findITerm CLK]]
+      puts $stream [format "%s\t%s\t%d\t%.3f\t%.3f" [[$driver getInst] getName] [$gate getName] [llength $pins] $target $mean]
+    }
+    if {[llength $late] == 0} continue
+    # roots on the branch net, beside the branch driver, each for up to 8 of the branch's groups
+    set branch_name [string range [[$driver getInst] getName] [string length clock_branch_] end]
+    set roots 0
+    set root_net ""
+    foreach group [cut_loads $late [expr {int($reach_um * $dbu)}] 8] {
+      if {$root_net eq "" || [clock_net_loads $root_net] >= 8} {
+        if {[clock_net_loads $net] >= 8} {
+          puts $stream "[[$driver getInst] getName]\t-\t[llength $group]\t-\t-\tno room on the branch net"
+          continue
+        }
+        set root [odb::dbInst_create $block $root_master clock_idle_feed_${branch_name}_$roots]
+        set root_net [odb::dbNet_create $block clock_idle_feed_${branch_name}_${roots}_net]
+        $root_net setSigType CLOCK
+        [$root findITerm A] connect $net
+        [$root findITerm X] connect $root_net
+        lassign [point_of [[$driver getInst] getBBox]] x y
+        place_at $root $x $y
+        set root_label [$root getName]
+        incr roots
+      }
+      set name ${root_label}_[clock_net_loads $root_net]
+      set buffer [odb::dbInst_create $block $master $name]
+      set feed_net [odb::dbNet_create $block ${name}_net]
+      $feed_net setSigType CLOCK
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm X] connect $feed_net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $feed_net
+        lappend fed_gates [list [$iterm getInst] $target]
+        incr fed
+      }
+      lassign [cluster_centre $group] x y
+      place_at $buffer $x $y
+      puts $stream "[[$driver getInst] getName]\t-\t[llength $group]\t-\t-\t$name"
+    }
+  }
+  # delay below each fed gate that now comes early, measured again after each pass
+  set delay_master [[ord::get_db] findMaster $delay_name]
+  set delays 0
+  for {set pass 0} {$pass < 2 && [info exists fed_gates]} {incr pass} {
+    detailed_placement -max_displacement $::legal_reach
+    estimate_parasitics -placement
+    foreach entry $fed_gates {
+      lassign $entry gate target
+      set gated [[$gate findITerm GCLK] getNet]
+      set mean [mean_arrival [branch_register_pins $gated]]
+      set count [expr {int(floor(($target - $mean) / $delay_ns + 0.5))}]
+      puts $stream [format "pad %d\t%s\t-\t%.3f\t%.3f\t%d delay buffers" $pass [$gate getName] $target $mean [expr {max($count, 0)}]]
+      lassign [point_of [$gate getBBox]] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set name clock_idle_delay_$delays
+        set delay [odb::dbInst_create $block $delay_master $name]
+        set delay_net [odb::dbNet_create $block ${name}_net]
+        $delay_net setSigType CLOCK
+        foreach iterm [$gated getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          $iterm disconnect
+          $iterm connect $delay_net
+        }
+        [$delay findITerm A] connect $gated
+        [$delay findITerm X] connect $delay_net
+        place_at $delay $x $y
+        incr delays
+      }
+    }
+  }
+  close $stream
+  return [list $fed $delays]
 }

@@ -135,8 +135,26 @@ if {$clock_structure eq "trunk"} {
   # branch driver, with the leaf cells for its sinks. The copies' gated nets are leaf nets and get
   # no tree of their own.
   set clock_region_list [clock_regions]
+  # Idle gates stay at the root of their registers (build_idle_gate_leaves). On the sign-off
+  # workload of release 1.5 the gated clocks of these gates toggle on under 1% of the clk cycles
+  # (line and frame events, BIST commands, output switches), while their 1,555 copies took
+  # 2.75 mW of the 68.03 mW clock network (runs/release_1_6.rst).
+  set idle_patterns [setting BACK_IDLE_GATES {
+    *.u_tracker.u_number_gate.u_cell* *.u_tracker.u_length_gate.u_cell* *.u_tracker.u_predict_gate.u_cell*
+    *.u_packer.u_record_gate.u_cell* *.u_packer.u_start_gate.u_cell* *.u_packer.u_pending_gate.u_cell*
+    *.u_bist_cmp.u_command_gate.u_cell* *.u_out.u_switch_gate.u_cell* *.u_out.u_active_gate.u_cell*
+    *.u_out.u_shadow_gate.u_cell*}]
   set copies [build_gate_leaves $clk_port_net $clock_region_list [setting BACK_GATE_LEAF_LOADS 6] \
-    [setting BACK_GATE_LEAF_FF 30] $back_dir/reports/cts_gate_leaves.tsv]
+    [setting BACK_GATE_LEAF_FF 30] $back_dir/reports/cts_gate_leaves.tsv $idle_patterns]
+  lassign [build_idle_gate_leaves $clk_port_net $clock_region_list $idle_patterns \
+    [setting BACK_LEAF_MASTER sg13g2_buf_4] [setting BACK_LEAF_LOADS 8] [setting BACK_LEAF_FF 60] \
+    [setting BACK_GATE_LEAF_LOADS 6] [setting BACK_GATE_LEAF_FF 30] $back_dir/reports/cts_idle_gates.tsv] \
+    idle_gates idle_copies idle_leaves
+  puts "cts: $idle_gates idle clock gates, $idle_copies copies of them, $idle_leaves leaf buffers below them"
+  set idle_gate_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [is_idle_gate $inst $idle_patterns]} { lappend idle_gate_cells $inst }
+  }
   set leaves [build_register_leaves $clk_port_net $clock_region_list [setting BACK_LEAF_MASTER sg13g2_buf_4] \
     [setting BACK_LEAF_LOADS 8] [setting BACK_LEAF_FF 60]]
   puts "cts: $copies clock gate copies, $leaves leaf buffers"
@@ -338,6 +356,20 @@ puts "cts: $split_nets clock nets cut, $split_count buffers added"
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 report_cell_counts $back_dir/reports/cts_cells.txt split
+
+# IDLE GATES
+if {$clock_structure eq "leaf" && [llength $idle_gate_cells] > 0} {
+  set moved [feed_idle_gates $clk_port_net $idle_gate_cells [setting BACK_IDLE_CLIMB 3] [setting BACK_IDLE_REACH 400] 3 \
+    $back_dir/reports/cts_idle_feeds.tsv]
+  puts "cts: [llength $idle_gate_cells] idle gate cells fed up their tree, $moved moved in the last pass"
+  lassign [feed_late_idle_gates $clk_port_net $idle_gate_cells [setting BACK_IDLE_LATE 0.10] \
+    [setting BACK_IDLE_FEED_REACH 400] sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2 0.15 $back_dir/reports/cts_idle_late.tsv] fed delays
+  puts "cts: $fed late idle gate cells fed from their branch driver, $delays delay buffers below them"
+  # a tree buffer whose loads were all idle gates that moved
+  puts "cts: [remove_dead_clock_buffers $clk_port_net] buffers without loads removed from clk"
+  detailed_placement -max_displacement $legal_reach
+  report_cell_counts $back_dir/reports/cts_cells.txt idle_gates
+}
 
 # BALANCE
 # With gate roots the branches are balanced on their ungated registers, and each gate root then

@@ -55,7 +55,7 @@ NAMED = [
     ("clock_copy", re.compile(r".*\.u_cell_copy_\d+$")),
     ("clock", re.compile(r"(clkbuf_.*|clkload\d+|delaybuf_\d+_\w*|clock_split_\d+|.*\.u_macro_clock_tap"
                          r"|.*\.u_macro_clock_feed|clock_leaf_\w+|reg_clock_leaf_\w+|clock_late_\d+|finish_late_\d+"
-                         r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+|eco2_port_clk_\d+)$")),
+                         r"|clock_branch_\w+|clock_trunk_\w+|clock_delay_\w+|clock_idle_(?:leaf_\d+|feed_\w+|delay_\d+)|eco2_port_clk_\d+)$")),
     ("hold", re.compile(r"hold\d+$|finish_hold_\d+$")),
     ("setup", re.compile(r"rebuffer\d+$|split\d+$")),
     ("port", re.compile(r"input\d+$|output\d+$|scan_in_buffer_\d+$|scan_out_buffer_\d+$")),
@@ -80,9 +80,10 @@ SOURCES = [
      "port's scan enables)"),
     ("clock", "``clkbuf_*``, ``clkloadN``, ``delaybuf_N_*``, ``clock_split_N``, ``*.u_macro_clock_tap``, "
      "``*.u_macro_clock_feed``, ``clock_leaf_*``, ``reg_clock_leaf_*``, ``clock_late_N``, ``finish_late_N``, "
-     "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``; ``eco2_port_clk_N``",
+     "``clock_branch_*``, ``clock_trunk_*``, ``clock_delay_*``, ``clock_idle_leaf_N``, ``clock_idle_feed_*``, "
+     "``clock_idle_delay_N``; ``eco2_port_clk_N``",
      "clock tree stage (leaf buffers, early-leaf buffers, branch drivers, trunk, branch delay buffers, tool's tree, "
-     "net cuts, SRAM clock taps and their feeds); closing ECO (delay at the clock pins of early port registers); finish (delay ahead of an early leaf cell)"),
+     "net cuts, SRAM clock taps and their feeds, the idle gates' leaf buffers, feeds and delay buffers); closing ECO (delay at the clock pins of early port registers); finish (delay ahead of an early leaf cell)"),
     ("clock_copy", "``*.u_cell_copy_N``", "clock tree stage (a copy of a clock gate for each further cluster of "
      "its registers)"),
     ("setup", "``rebufferN``, ``splitN``",

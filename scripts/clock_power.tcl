@@ -139,6 +139,9 @@ set flow_roles {
   clock_gates_* {gate root}
   clock_split_* {net cut}
   clock_leaf_* {leaf buffer}
+  clock_idle_leaf_* {idle gate leaf buffer}
+  clock_idle_feed_* {idle gate feed}
+  clock_idle_delay_* {idle gate delay}
   reg_clock_leaf_* {leaf buffer}
   clock_late_* {early-leaf delay}
   *u_macro_clock_feed {SRAM tap feed}
