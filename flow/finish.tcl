@@ -64,6 +64,20 @@ if {[setting FINISH_JUDGE ""] ne ""} {
   read_sdc $root_dir/constraints/func.sdc
   set_propagated_clock [all_clocks]
   set stream [open $::env(FINISH_FOUND) w]
+  # Pins over their Liberty slew or capacitance limit at this corner.
+  set limits_file [file rootname $::env(FINISH_FOUND)]_limits.txt
+  report_check_types -max_slew -max_capacitance -violators > $limits_file
+  set limits_in [open $limits_file]
+  set section ""
+  foreach line [split [read $limits_in] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} { set section $kind }
+    if {![regexp {\(VIOLATED\)} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> name limit value slack] || $section eq ""} {
+      error "finish: $limits_file: line not parsed: $line"
+    }
+    puts $stream [format "limit_%s %s %.4f" $section $name $value]
+  }
+  close $limits_in
   if {$corner eq "typ"} {
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"] {
       set slew [get_property $pin slew_max]
@@ -143,7 +157,7 @@ foreach corner {slow typ fast} spef [extract_in_own_session $back_dir/eco2.odb $
       set leaf_hold($leaf) $hold
       continue
     }
-    if {![regexp {^(clock_pin|output) (\S+) (-?[\d.]+)$} $line -> kind name value]} {
+    if {![regexp {^(clock_pin|output|limit_slew|limit_capacitance) (\S+) (-?[\d.]+)$} $line -> kind name value]} {
       error "finish: $found: line not parsed: $line"
     }
     lappend judged [list $kind $name $value]
@@ -277,6 +291,17 @@ if {[llength $judged] > 0} {
       lappend items [list clock_net $net $name]
     } elseif {$kind eq "early_leaf"} {
       lappend items [list early_leaf $name $value]
+    } elseif {$kind in {limit_slew limit_capacitance}} {
+      # an SRAM input over its slew limit, or a driver over its capacitance limit, each once
+      if {[lsearch -index 1 -exact $items $name] >= 0} continue
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$kind eq "limit_slew" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        lappend items [list sram_input $name $value]
+      } elseif {$kind eq "limit_capacitance" && [$iterm isOutputSignal]} {
+        lappend items [list stronger $name $value]
+      } else {
+        error "finish: $name over its [string range $kind 6 end] limit, which this stage does not repair"
+      }
     } else {
       lappend items [list output $name $value]
     }
@@ -352,6 +377,35 @@ if {[llength $judged] > 0} {
       $delay setPlacementStatus PLACED
       lappend added [$delay getName]
       puts "finish: early leaf [$leaf getName]: [$delay getName] ahead of its clock input"
+    } elseif {$kind eq "sram_input"} {
+      # As the closing ECO: a buffer at the driver drives the wire to the SRAM input alone.
+      set iterm [sta::sta_to_db_pin [get_pins $net]]
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+      if {$driver eq ""} { error "finish: no driver on the net of $net" }
+      set box [$driver getBBox]
+      set index 0
+      while {[$block findInst finish_sram_in_$index] ne "NULL"} { incr index }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $net]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name finish_sram_in_$index -net_name finish_sram_in_${index}_net
+      lappend added finish_sram_in_$index
+      puts "finish: $net at $name ns: finish_sram_in_$index beside [$driver getName]"
+    } elseif {$kind eq "stronger"} {
+      # the next drive strength of the same cell
+      set inst [[sta::sta_to_db_pin [get_pins $net]] getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master_name -> stem strength]} { error "finish: $master_name has no drive strength" }
+      set stronger ""
+      foreach candidate {1 2 4 8 16} {
+        if {$candidate > $strength && $stronger eq "" && [[ord::get_db] findMaster ${stem}_$candidate] ne "NULL"} {
+          set stronger [[ord::get_db] findMaster ${stem}_$candidate]
+        }
+      }
+      if {$stronger eq ""} { error "finish: no stronger cell than $master_name for $net" }
+      $inst swapMaster $stronger
+      lappend added [$inst getName]
+      puts "finish: $net at $name pF: [$inst getName] from $master_name to [$stronger getName]"
     } else {
       # A delay cell ahead of the port's output buffer lengthens only the path to the port.
       set name $net
@@ -375,6 +429,11 @@ if {[llength $judged] > 0} {
       lappend added [$delay getName]
       puts "finish: output $name: [$delay getName] ahead of [$buffer getName]"
     }
+  }
+  # a diode beside each SRAM input whose net an edit changed, and beside any other without one within
+  # reach (flow/sram_diodes.tcl)
+  if {[lsearch -index 0 -exact $items sram_input] >= 0} {
+    puts "finish: [protect_sram_inputs finish $back_dir/reports/finish_sram_diodes_added.txt] SRAM input diodes added"
   }
   global_connect
   legalize_edits

@@ -61,7 +61,7 @@ NAMED = [
     ("port", re.compile(r"input\d+$|output\d+$|scan_in_buffer_\d+$|scan_out_buffer_\d+$")),
     ("scan_enable", re.compile(r"scan_en_reg_clk_root$|scan_en_reg_clk_buffer_\d+$")),
     ("tie", re.compile(r"tie_iehi_\d+$|tie_ielo_\d+$")),
-    ("electrical", re.compile(r"fanout\d+$|wire\d+$|load_slew\d+$|max_cap\d+$|max_length\d+$|eco2_sram_in_\d+$")),
+    ("electrical", re.compile(r"fanout\d+$|wire\d+$|load_slew\d+$|max_cap\d+$|max_length\d+$|eco2_sram_in_\d+$|finish_sram_in_\d+$")),
 ]
 SOURCES = [
     ("synthesis", "names of the synthesized netlist", "synthesis"),
@@ -69,9 +69,9 @@ SOURCES = [
     ("port", "``inputN``, ``outputN``; ``scan_in_buffer_N``, ``scan_out_buffer_N``",
      "placement (``buffer_ports``); scan stitching"),
     ("electrical", "``fanoutN``, ``wireN``, ``load_slewN``, ``max_capN``, ``max_lengthN`` not on the trees below; "
-     "``eco2_sram_in_N``",
-     "``repair_design`` at placement, clock tree, global route, ECO and closing ECO; the closing ECO's buffers at "
-     "SRAM inputs over their slew limit"),
+     "``eco2_sram_in_N``, ``finish_sram_in_N``",
+     "``repair_design`` at placement, clock tree, global route, ECO and closing ECO; the closing ECO's and the "
+     "finish's buffers at SRAM inputs over their slew limit"),
     ("reset", "as electrical repair, on a net from ``u_rst_core`` or ``u_rst_reg``",
      "``repair_design`` at placement (the reset nets' own pass) and after it"),
     ("scan_enable", "as electrical repair, on a net from the ``scan_en`` port; ``scan_en_reg_clk_root``, "
@@ -91,8 +91,8 @@ SOURCES = [
     ("hold", "``holdN``; ``finish_hold_N``", "``repair_timing -hold`` at clock tree, global route, ECO and closing ECO; "
      "the finish's delay cells at output ports that miss hold against sign-off's reference register"),
     ("antenna", "``ANTENNA_N``; ``sram_diode_STAGE_N``", "``repair_antennas`` at global route and in the antenna "
-     "rounds of both ECO stages; a diode beside each SRAM input that a logic cell drives, at global route and after "
-     "each ECO's repair"),
+     "rounds of both ECO stages; a diode beside each SRAM input that a logic cell drives, at global route, after "
+     "each ECO's repair and after the finish's SRAM input buffers"),
 ]
 RESET_ROOTS = re.compile(r"(u_rst_core|u_rst_reg)\.")
 SCAN_ENABLE_PORT = "scan_en"
@@ -375,13 +375,17 @@ def main():
     cells = sum(counts.values())
     masters = {key: [instances[name] for name in names] for key, names in sources.items()}
     # The finish writes no count of its own: the cells that it adds by name (finish_late_N ahead of an early
-    # leaf cell, finish_hold_N ahead of an output buffer) come after the closing ECO's last report.
-    finish_added = sum(bool(re.match(r"finish_(late|hold)_\d+$", name)) for names in sources.values() for name in names)
+    # leaf cell, finish_hold_N ahead of an output buffer, finish_sram_in_N at an SRAM input over its slew
+    # limit, sram_diode_finish_N at an SRAM input) come after the closing ECO's last report.
+    finish_added = sum(bool(re.match(r"finish_(late|hold|sram_in)_\d+$|sram_diode_finish_\d+$", name))
+                       for names in sources.values() for name in names)
+    finish_diodes = sum(bool(re.match(r"sram_diode_finish_\d+$", name)) for name in sources["antenna"])
     finish_delay = sum(bool(re.match(r"finish_hold_\d+$", name)) for names in sources.values() for name in names)
     check(cells - finish_added + len(macros) == last["all"],
           f"{cells} cells ({finish_added} added by the finish) and {len(macros)} macros, report {last['all']}")
     check(len(macros) == last["macros"], f"{len(macros)} macros, report {last['macros']}")
-    check(counts["antenna"] == last["antennas"], f"{counts['antenna']} antenna cells, report {last['antennas']}")
+    check(counts["antenna"] - finish_diodes == last["antennas"],
+          f"{counts['antenna']} antenna cells ({finish_diodes} added by the finish), report {last['antennas']}")
     check(counts["tie"] == last["ties"], f"{counts['tie']} tie cells, report {last['ties']}")
     delay = sum(master.startswith("sg13g2_dlygate") for names in masters.values() for master in names)
     hold_delay = sum(master.startswith("sg13g2_dlygate") for master in masters["hold"])
