@@ -27,6 +27,13 @@ set output_hold_guard [setting BACK_FINISH_OUTPUT_HOLD 0.02]
 set leaf_spread_guard [setting BACK_FINISH_CLOCK_SPREAD 0.47]
 set leaf_setup_guard [setting BACK_FINISH_LEAF_SETUP 0.15]
 set leaf_hold_guard [setting BACK_FINISH_LEAF_HOLD 0.08]
+# LIMITS
+# Sign-off takes the slow corner's wire capacitance 1.12 times the kit's nominal extraction, which
+# this stage reads: on release 1.6's first finish sign-off found slice 10's A_BIST_DIN[9] at
+# 0.6285 ns against the macro's 0.5952 ns, which the judge at slow had read under the limit, and
+# fanout28560/X on the scan enable's tree at 304.7 fF against 300 fF in mode shift, which the
+# functional constraints hold constant. A pin within this fraction of its limit is repaired.
+set limit_margin [setting BACK_FINISH_LIMIT_MARGIN 0.12]
 # The clk registers, each with the database name of the leaf cell that drives its clock pin.
 proc clk_register_leaves {} {
   set result {}
@@ -64,17 +71,25 @@ if {[setting FINISH_JUDGE ""] ne ""} {
   read_sdc $root_dir/constraints/func.sdc
   set_propagated_clock [all_clocks]
   set stream [open $::env(FINISH_FOUND) w]
-  # Pins over their Liberty slew or capacitance limit at this corner.
+  # Pins within limit_margin of their Liberty slew or capacitance limit at this corner, as the
+  # functional constraints hold the test controls and again with scan_en free and test_mode high,
+  # as mode shift holds them: a constant net is not judged.
   set limits_file [file rootname $::env(FINISH_FOUND)]_limits.txt
-  report_check_types -max_slew -max_capacitance -violators > $limits_file
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $limits_file
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 >> $limits_file
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   set limits_in [open $limits_file]
   set section ""
   foreach line [split [read $limits_in] "\n"] {
     if {[regexp {^max (slew|capacitance)} $line -> kind]} { set section $kind }
-    if {![regexp {\(VIOLATED\)} $line]} continue
-    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> name limit value slack] || $section eq ""} {
-      error "finish: $limits_file: line not parsed: $line"
-    }
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> name limit value slack]} continue
+    if {$section eq ""} { error "finish: $limits_file: a pin before any section: $line" }
+    if {$value <= $limit * (1.0 - $limit_margin)} continue
     puts $stream [format "limit_%s %s %.4f" $section $name $value]
   }
   close $limits_in
@@ -174,9 +189,29 @@ foreach leaf [lsort [array names leaf_early]] {
     $leaf $time $latest $setup $leaf_hold($leaf) $verdict]
   if {$verdict eq "delayed"} { lappend judged [list early_leaf $leaf $time] }
 }
-puts "finish: [llength $judged] pins to fix: $judged"
 
 read_flow_views $back_dir/eco2.odb 1
+# SCAN ENABLE OF THE REGISTER PORT
+# Mode shift times scan_en to the register port's scan enables under the clk-to-reg_clk bound, a
+# listed miss. The path runs from the port through the placement repair's buffers to the root of
+# their own tree (scan_en_reg_clk_root, flow/place.tcl). On release 1.6's first finish three
+# sg13g2_buf_1 on it drove 63 to 90 fF at 0.40 to 0.57 ns of transition at slow, and the miss grew
+# from 2.721 ns to 2.759 ns. Each buffer on the path weaker than sg13g2_buf_4 becomes one.
+set scan_root [$block findInst scan_en_reg_clk_root]
+if {$scan_root eq "NULL"} { error "finish: no scan_en_reg_clk_root" }
+set upstream $scan_root
+while {1} {
+  set feed [[$upstream findITerm A] getNet]
+  set upstream ""
+  foreach iterm [$feed getITerms] { if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] } }
+  if {$upstream eq ""} break
+  set cell [sta::find_liberty_cell [[$upstream getMaster] getName]]
+  if {$cell eq "" || ![$cell is_buffer]} { error "finish: [$upstream getName] on scan_en's path is not a buffer" }
+  if {[[$upstream getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    lappend judged [list scan_buffer [$upstream getName] 0]
+  }
+}
+puts "finish: [llength $judged] pins to fix: $judged"
 proc snapshot {} {
   global before pins block
   array unset before
@@ -291,6 +326,8 @@ if {[llength $judged] > 0} {
       lappend items [list clock_net $net $name]
     } elseif {$kind eq "early_leaf"} {
       lappend items [list early_leaf $name $value]
+    } elseif {$kind eq "scan_buffer"} {
+      lappend items [list scan_buffer $name $value]
     } elseif {$kind in {limit_slew limit_capacitance}} {
       # an SRAM input over its slew limit, or a driver over its capacitance limit, each once
       if {[lsearch -index 1 -exact $items $name] >= 0} continue
@@ -300,7 +337,7 @@ if {[llength $judged] > 0} {
       } elseif {$kind eq "limit_capacitance" && [$iterm isOutputSignal]} {
         lappend items [list stronger $name $value]
       } else {
-        error "finish: $name over its [string range $kind 6 end] limit, which this stage does not repair"
+        puts "finish: $name near its [string range $kind 6 end] limit at $value, left: this stage does not repair it"
       }
     } else {
       lappend items [list output $name $value]
@@ -391,6 +428,12 @@ if {[llength $judged] > 0} {
         -buffer_name finish_sram_in_$index -net_name finish_sram_in_${index}_net
       lappend added finish_sram_in_$index
       puts "finish: $net at $name ns: finish_sram_in_$index beside [$driver getName]"
+    } elseif {$kind eq "scan_buffer"} {
+      set inst [$block findInst $net]
+      set from [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      lappend added [$inst getName]
+      puts "finish: [$inst getName] on scan_en's path from $from to sg13g2_buf_4"
     } elseif {$kind eq "stronger"} {
       # the next drive strength of the same cell
       set inst [[sta::sta_to_db_pin [get_pins $net]] getInst]
@@ -402,7 +445,10 @@ if {[llength $judged] > 0} {
           set stronger [[ord::get_db] findMaster ${stem}_$candidate]
         }
       }
-      if {$stronger eq ""} { error "finish: no stronger cell than $master_name for $net" }
+      if {$stronger eq ""} {
+        puts "finish: $net at $name pF, left: no stronger cell than $master_name"
+        continue
+      }
       $inst swapMaster $stronger
       lappend added [$inst getName]
       puts "finish: $net at $name pF: [$inst getName] from $master_name to [$stronger getName]"
