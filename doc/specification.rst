@@ -894,6 +894,17 @@ of the clock tree stage of release 1.1's second pass (``runs/release_1_1.rst``, 
   copy has the gate's master and its CLK, GATE and SCE nets. Every copy therefore opens in shift, and the scan
   chains and their order do not change. ``build/back/reports/cts_gate_leaves.tsv`` lists each gate with its
   registers and clusters.
+* Idle clock gates stay at the root of their registers. A copy clocks its latch on every cycle, whether its enable
+  is high or not: 1.78 uW a copy at typical on release 1.5's sign-off workload, and the tree above drives its 5.0 fF
+  clock pin. On that workload the gated clocks of 256 gates toggle on under 1% of the ``clk`` cycles: the trackers'
+  number, length and predict gates, the packers' record, start and pending gates, the BIST comparators' command
+  gates and the output lanes' switch, active and shadow gates (``BACK_IDLE_GATES``, patterns of instance names).
+  Their 1,555 copies took 2.75 mW of release 1.5's 68.03 mW clock network (``runs/release_1_6.rst``). The registers
+  of such a gate are cut as the ungated registers are (8 registers and 60 fF, below), and each cluster gets an
+  ``sg13g2_buf_4`` leaf buffer (``clock_idle_leaf_<n>``). The leaf buffers are then cut as a copy's registers are,
+  with the buffer's input capacitance in place of a flop's clock pin, and the gate and its copies drive them.
+  Release 1.6 has 256 idle gates and 240 copies of them over 903 leaf buffers for 5,136 registers
+  (``build/back/reports/cts_idle_gates.tsv``).
 * The ungated registers' clusters hold at most 8 registers and 60 fF (``BACK_LEAF_LOADS``, ``BACK_LEAF_FF``). Each
   is driven by an ``sg13g2_buf_4`` leaf buffer (``BACK_LEAF_MASTER``, ``clock_leaf_<region>_<k>``) at its centre.
   With budgets of 30 fF for a copy and 40 fF for a leaf buffer (run leaf 2), the clock-pin transition at typical was
@@ -927,6 +938,18 @@ of the clock tree stage of release 1.1's second pass (``runs/release_1_1.rst``, 
   port net whose output reaches no load is removed with its output net. Release 1.1 removes 9. Release
   1.0 kept 9 such ``sg13g2_buf_16``, which took 0.37 mW (``runs/release_1_0_clock_power.rst``).
 * It cuts the clock nets that break the fanout or transition limits, as described below.
+* An idle gate's registers sit one leaf buffer below the gate, about 0.2 ns later at slow than a copy's registers.
+  Each idle gate cell's clock input moves up its tree, by up to 3 buffers and within 400 um (``BACK_IDLE_CLIMB``,
+  ``BACK_IDLE_REACH``), to the node at which its registers' mean arrival comes closest to that of the branch's other
+  registers, where the node's net has room under its load limit. Three passes measure again. The tree's upper nets
+  mostly drive 8 loads already, so a gate cell still more than 0.10 ns late (``BACK_IDLE_LATE``) is fed from its
+  branch driver's net. The late gate cells of a branch are cut into groups of up to 8 within 400 um
+  (``BACK_IDLE_FEED_REACH``), each group gets an ``sg13g2_buf_8`` feed at its centre, and up to 8 feeds hang on an
+  ``sg13g2_buf_16`` root beside the branch driver (``clock_idle_feed_<branch>_<k>``). A fed gate cell that then comes
+  early gets ``sg13g2_buf_2`` delay buffers between its output and its leaf buffers (``clock_idle_delay_<n>``,
+  counted at 0.15 ns each), where the clock runs only while the gate is enabled. A tree buffer whose loads all moved
+  is removed. Release 1.6 feeds 151 gate cells through 55 feeds on 13 roots and puts 261 delay buffers below them,
+  and removes 3 tree buffers (``build/back/reports/cts_idle_feeds.tsv`` and ``cts_idle_late.tsv``).
 * Delay buffers (``sg13g2_buf_2``) ahead of each branch driver balance the branches' mean register arrival to
   within 0.04 ns (``BACK_BRANCH_TOLERANCE``): one buffer on each early branch, then as many as its deficit over the
   measured delay of one buffer, then a third pass.
@@ -1060,6 +1083,18 @@ arrive more than 0.47 ns (``BACK_FINISH_CLOCK_SPREAD``) before the latest ``clk`
 0.15 ns of setup slack at slow and the paths that they capture keep 0.08 ns of hold slack at fast. In release 1.1
 it delays one leaf buffer (``clock_leaf_south_0_85``, 8 registers at 2.950 ns; setup 3.299 ns, hold 0.198 ns at
 fast). In release 1.4, after the branch balance of the first ECO, it delays none.
+
+Limits after the closing ECO. Each of the finish's judges (slow, typical and fast, each on its own extraction) also
+lists the pins within 12% of their Liberty slew or capacitance limit (``BACK_FINISH_LIMIT_MARGIN``), with the
+functional constraints and again with ``scan_en`` free and ``test_mode`` at 1, as mode shift holds them. The margin
+is sign-off's: at slow it takes the wire capacitance 1.12 times the nominal extraction that the judges read. An SRAM
+input near its slew limit gets an ``sg13g2_buf_4`` at its driver that drives the wire to the macro alone
+(``finish_sram_in_<n>``), as the closing ECO's buffers do. A driver near its capacitance limit takes the next drive
+strength of its cell. A pin that the stage cannot repair is reported and left. The nets that the edits changed then
+get their SRAM input diodes. In release 1.6 the closing ECO ended with its two rounds spent, and sign-off on the
+layout of a finish that judged only the pins over their limits, with the functional constraints, found slice 10's
+A_BIST_DIN[9] at 0.6285 ns against the macro's 0.5952 ns and ``fanout28560/X`` of the ``scan_en`` tree at 304.7 fF
+against 300 fF in mode shift (``runs/release_1_6.rst``).
 
 Port registers. Sign-off allows port registers 0.5 ns from the mean arrival with macros. Port budgets count from the
 mean arrival. The closing ECO (``flow/eco2.tcl``) puts one ``sg13g2_buf_2`` at the clock pin of each port flop that
