@@ -676,8 +676,9 @@ multicycle path or a disabled timing arc, and no false path removes a setup chec
   ``sg13g2_buf_16`` beside the pin on the port's net, ``sg13g2_buf_8`` above and ``sg13g2_buf_4`` at the loads,
   groups of at most 7 within 200 um. The root hangs on the port's net, which ``buffer_ports`` leaves unbuffered
   under case analysis, so the placement's second repair puts it behind five buffers of the tree over all 28,000
-  loads: in release 1.4 the pin reaches these scan enables in 3.07 ns at slow, 2.03 ns of it ahead of the root, and
-  mode shift misses by 2.721 ns at slow (72 endpoints) and 0.090 ns at typical (3) (``signoff/pending``).
+  loads. The finish makes each of them that is weaker than ``sg13g2_buf_4`` an ``sg13g2_buf_4``: in release 1.6 the
+  pin reaches these scan enables in 2.41 ns at slow, 1.62 ns of it ahead of the root, and mode shift misses by
+  1.907 ns at slow (72 endpoints) and is met at typical (``signoff/pending``).
   In bist the flop that drives each macro's A_BIST_EN is held at 1, so that the macros' BIST ports are timed as in
   a March run.
 - ``clk`` and ``reg_clk`` are asynchronous. The register port's request and acknowledge cross through two-flop

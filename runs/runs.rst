@@ -476,3 +476,23 @@ One row a run that decided something. Times are of this machine. "n/m" is not me
      - 0 markers; 0 of Mn.e and Mn.f (make metal-wide-space)
      - 3,143,136 (53.98%)
      - ``runs/release_1_5.rst``
+   * - release 1.6, second finish: idle clock gates at the root of their registers; finish repairs pins over their limits
+     - 101,440 synthesized
+     - clock tree to views, make signoff with signoff run --record, stopped after 26 checks
+     - -2.759 (slow, shift, scan_en to the register port, listed); electrical fail: 4 SRAM inputs at 0.6285 ns, one driver at 304.7 fF
+     - n/m
+     - n/m
+     - 310 after the tree (layer table; 271 in the congestion report); detailed route 0
+     - n/m
+     - 3,123,132 (53.63%)
+     - ``runs/release_1_6.rst``
+   * - release 1.6: as the second finish; the finish repairs pins within 12% of their limits and strengthens scan_en's path
+     - 101,440 synthesized; 143,900 placed after routing
+     - clock tree to views, make signoff with signoff run --record
+     - +0.064 (slow, func and bist); -1.907 (slow, shift, scan_en to the register port, listed)
+     - -98.8 (shift, 72 endpoints)
+     - +0.064 (fast)
+     - 310 after the tree (layer table; 271 in the congestion report); detailed route 0
+     - 0 markers; 0 of Mn.e and Mn.f (make metal-wide-space)
+     - 3,123,455 (53.64%)
+     - ``runs/release_1_6.rst``
