@@ -14,9 +14,9 @@ the drop and the current density, and sign-off's setup slack is +0.066 ns instea
 --release`` on it ends SIGNOFF PASS. Release 1.1 (commit 9136e2c, ``runs/release_1_1.rst``) keeps release 1.0's
 outline, pins, grid, placement and LEF and rebuilds the clock network; the clock, power and latency figures below
 that name release 1.1 are its own.
-Releases 1.2 to 1.5 (``runs/release_1_2.rst`` to ``runs/release_1_5.rst``) lay out their RTL from synthesis with the
-same outline, pins, grid settings and LEF: the LEF, Liberty models and resolved SDC in ``views/`` are release 1.5's,
-and so are the figures below that name it. Its placement differs from release 1.1's; the pin, tap and
+Releases 1.2 to 1.6 (``runs/release_1_2.rst`` to ``runs/release_1_6.rst``) lay out their RTL with the same outline,
+pins, grid settings and LEF; release 1.6 rebuilds release 1.5's clock tree stage and every stage after it. The LEF,
+Liberty models and resolved SDC in ``views/`` are release 1.6's, and so are the figures below that name it. Its placement differs from release 1.1's; the pin, tap and
 keep-out tables do not.
 
 Outline
@@ -92,7 +92,7 @@ advance (1.0 ns before the earliest register that drives the macro's inputs, at 
 macros' long input hold is met (specification, clock tree section). The advance is internal. The top level sees
 only the registers' insertion delay.
 
-.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.5 (``runs/release_1_5.rst``)
+.. list-table:: Insertion delay and SRAM clock advance, ``make clock-final`` on the layout of release 1.6 (``runs/release_1_6.rst``)
    :header-rows: 1
 
    * - quantity
@@ -101,27 +101,28 @@ only the registers' insertion delay.
      - fast, 1.32 V, -40 C
      - source
    * - ``clk`` insertion delay at the registers, mean (ns)
-     - 3.319
-     - 2.128
-     - 1.451
+     - 3.180
+     - 2.036
+     - 1.391
      - ``build/back/reports/clock_final_CORNER.txt``, line ``clk``
    * - ``clk`` arrival at the registers, least and most (ns)
-     - 3.153 to 3.554
-     - 2.006 to 2.304
-     - 1.363 to 1.585
+     - 2.914 to 3.479
+     - 1.863 to 2.216
+     - 1.267 to 1.528
      - same
    * - ``reg_clk`` insertion delay at the registers, mean (ns)
-     - 0.538 (0.507 to 0.580)
-     - 0.339 (0.320 to 0.364)
-     - 0.229 (0.215 to 0.246)
+     - 0.539 (0.510 to 0.581)
+     - 0.340 (0.322 to 0.364)
+     - 0.229 (0.216 to 0.245)
      - same, line ``reg_clk``
    * - SRAM clock advance against each macro's earliest input register, least / mean / most (ns)
-     - 0.754 / 0.997 / 1.147
-     - 0.488 / 0.630 / 0.730
-     - 0.330 / 0.420 / 0.493
+     - 0.813 / 0.979 / 1.054
+     - 0.512 / 0.617 / 0.671
+     - 0.339 / 0.409 / 0.450
      - same, line ``sram_advance_earliest_input_ns``
 
-Release 1.4's ``clk`` insertion delay was 3.320 / 2.130 / 1.454 ns at slow / typical / fast, with arrivals from
+Release 1.5's ``clk`` insertion delay was 3.319 / 2.128 / 1.451 ns at slow / typical / fast, with arrivals from
+3.153 to 3.554 ns at slow (``runs/release_1_5.rst``). Release 1.4's ``clk`` insertion delay was 3.320 / 2.130 / 1.454 ns at slow / typical / fast, with arrivals from
 3.134 to 3.541 ns at slow (``runs/release_1_4.rst``). Release 1.2's ``clk`` insertion delay was 3.246 / 2.085 / 1.421 ns at slow / typical / fast, with arrivals from
 3.014 to 3.478 ns at slow (``runs/release_1_2.rst``). Release 1.1's ``clk`` insertion delay was 3.250 / 2.080 / 1.419 ns at slow / typical / fast, with arrivals from
 3.003 to 3.472 ns at slow (``runs/release_1_1.rst``).
@@ -388,8 +389,9 @@ extracted parasitics and the activity of the bench's peak workload run on the fi
      - power
      - source
    * - functional
-     - 251.7 mW, of which the clock network takes 68.03 mW
-     - ``signoff run --record`` of release 1.5 (``runs/release_1_5.rst``); release 1.4: 251.7 mW and 68.01 mW;
+     - 248.2 mW, of which the clock network takes 64.46 mW
+     - ``signoff run --record`` of release 1.6 (``runs/release_1_6.rst``); release 1.5: 251.7 mW and 68.03 mW;
+       release 1.4: 251.7 mW and 68.01 mW;
        release 1.3: 256.0 mW and 72.15 mW;
        release 1.2: 243.2 mW and 64.87 mW;
        release 1.1: 243.3 mW and 65.08 mW;
@@ -449,26 +451,30 @@ changes the base layers and every metal: it is an all-layer ECO.
 Not signed off
 --------------
 
-Release 1.5 (``runs/release_1_5.rst``) is not signed off. ``signoff run --record`` on its final database ends
-SIGNOFF FAIL: 27 checks pass; slack is open on the listed shift item, goals is open on clock power, and rebuilt
-failed on the views of release 1.4, which ``views/`` now replaces (``signoff run --only rebuilt``: 7 of 7). Setup in
-modes func and bist is met (+0.006 ns at slow) and hold in every mode and corner (+0.060 ns at fast). Antennas:
-sign-off's check passes; on the GDS with the macros' own metal and gates, a diode or driver counted only on the layers
-that join it (``make antenna-gds``), no SRAM input is over the limit, and eight gate shapes of four standard cells are
-at 200.1 to 200.8 on Metal4, which that check lets stand (up to 220). Each SRAM input that logic drives has an antenna
-diode on its net inside the block; the top level adds none. Each miss is listed (``signoff/pending``):
+Release 1.6 (``runs/release_1_6.rst``) is not signed off. ``signoff run --record`` on its final database ends
+SIGNOFF FAIL: 27 checks pass; slack is open on the listed shift item; rebuilt failed on the views of release 1.5,
+which ``views/`` now replaces, and goals failed only on the pending row of the clock power, which the run found met
+and which is removed (``signoff run --only rebuilt,bench,size,placement,power,goals``: rebuilt 7 of 7, goals 3 of 3;
+clock network power 64.461 mW against the goal of 68 mW). Setup in modes func and bist is met (+0.064 ns at slow) and hold in every mode and corner
+(+0.064 ns at fast). Antennas: sign-off's check passes; on the GDS with the macros' own metal and gates, a diode or
+driver counted only on the layers that join it (``make antenna-gds``), no SRAM input is over the limit, and eight gate shapes of four standard cells are at
+200.3 to 201.1, which that check lets stand (up to 220). Each SRAM input that logic drives has
+an antenna diode on its net inside the block; the top level adds none. The open item of sign-off is listed
+(``signoff/pending``):
 
 - ``scan_en`` in mode shift: counted from ``clk``, its launch to the register port's ``reg_clk`` scan enables and
-  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 2.721 ns at slow (72
-  endpoints) and 0.088 ns at typical (3 endpoints).
-- Clock network power: 68.033 mW against the project's goal of 68 mW.
+  clock gates crosses the clocks under the 8.333 ns crossing bound and misses setup by 1.907 ns at slow (72
+  endpoints); it is met at typical.
 
 It also stays open on the project's own targets (``signoff/pending``):
 
-- Global route: 334 units of overflow after the tree in the router's layer table (277 in the congestion report),
+- ``clk`` arrival spread: 0.566 ns at slow against 0.5 ns (2.914 to 3.479 ns, the table above); 37 registers of
+  three idle clock gate cells come early.
+- Global route: 310 units of overflow after the tree in the router's layer table (271 in the congestion report),
   over the macros; the detailed route ends clean and the keep-out empty.
 - Size: 101,440 synthesized cells against the specification's estimate of 34,000.
 
+Release 1.5 is commit 77d774b (``runs/release_1_5.rst``, SIGNOFF FAIL).
 Release 1.4 is commit 58334bc (``runs/release_1_4.rst``, SIGNOFF FAIL).
 Release 1.3 is commit ad99ed8 (``runs/release_1_3.rst``, SIGNOFF FAIL).
 Release 1.2 is commit a1a0893 (``runs/release_1_2.rst``, SIGNOFF OPEN on its shift item).

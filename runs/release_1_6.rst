@@ -236,3 +236,69 @@ Layout
 
 The picture is the final GDS (``final/shorebird_xpt.gds``) drawn by ``scripts/layout_picture.py`` with the
 platform's layer properties, Metal1 to Metal5 and the macros shown, the top metals hidden.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=11`` from 11:25 ran ``signoff run signoff/shorebird_xpt.toml
+--record -j 11`` on ``final/shorebird_xpt.odb`` and ``.gds`` (``out/signoff/report.json``,
+``runs/release_1_6_signoff_summary.txt``, ``runs/release_1_6_worst_paths.txt``) beside the own checks, then the
+current density and the drop maps. Verdict **SIGNOFF FAIL**: 27 checks pass; slack is open on its listed item;
+rebuilt failed on release 1.5's views, and goals failed on one item only, ``signoff/pending``'s row for clock power,
+which the run found met ("nothing fails under the pending row shorebird_xpt:goals:clock_power_mw: remove the row");
+frozen, levels, faults and record are not applicable, and the record wrote 16 figures to ``runs/signoff.csv``. The
+row is removed, ``make views-commit`` copied the built views, and ``signoff run --only
+rebuilt,bench,size,placement,power,goals`` then passed rebuilt 7 of 7 and goals 3 of 3 (clock network power
+64.4608 mW in that run as well).
+
+* goals: clock network power 64.461 mW at typical on the workload against the goal of at most 68 mW (release 1.5
+  68.033 mW, release 1.4 68.009 mW, release 1.2 64.874 mW); the other three goals pass.
+* slack: setup in func and bist +0.064 ns at slow (``g_slice[5].u_slice.g_input[0].u_packer.wr_req_reg`` to the
+  ``GATE`` of input 1's head gate copy 1); hold +0.064 ns at fast. The listed shift item: ``scan_en`` to the register
+  port's scan enables, -1.907 ns at slow (72 endpoints; release 1.5 -2.721 ns); met at typical (+0.383 ns; release
+  1.5 -0.088 ns on 3 endpoints). The pin reaches ``u_reg.wdata_pin[2]_reg/SCE`` in 2.41 ns at slow, 1.62 ns of it
+  ahead of ``scan_en_reg_clk_root``; the reference register arrives at 3.180 ns.
+* clocks: port skew 0.150 ns (``clk``, func, slow; release 1.5 0.110 ns); clock skew 0.539 ns (release 1.5
+  0.383 ns); electrical: no miss at any corner or mode, antenna diodes counted as capacitance.
+* power 248.21 mW at typical on the workload (release 1.5 251.72 mW); IR drop 0.367% (4.41 mV) VDD and 0.358%
+  (4.30 mV) VSS.
+* routing, antenna, drc and lvs pass (0 router violations, 0 drc markers); gatesim 24 of 24; coverage 99.42% of
+  lines, 98.62% of branches; mutants 27 of 30 and 20 of 20, the survivors 9, 22 and 27 as in release 1.5. The bench
+  notes that its runs took 44 s in all, over the 40 s after which gatesim and mutants are slow.
+* 143,900 placed standard cells (sign-off's ``placed_cells``; release 1.5 144,316), 16 macros; ``make doc-tables``
+  counts 4,502 clock-tree cells, 3,709 clock gate copies, 500 hold cells and 4,672 antenna diodes (3,217 SRAM input
+  diodes: 2,480 at global route, 347, 308 and 82 after the two ECO stages' edits and the finish's; 1,455 from
+  ``repair_antennas``; ``doc/cell_sources.rst``).
+* ``make clock-final`` (``back/reports/clock_final_*.txt``; excerpt at slow in
+  ``runs/release_1_6_clock_final_slow.txt``): ``clk`` 2.914 / 3.180 / 3.479 ns at slow (min / mean / max, spread
+  0.566 ns against 0.5 ns), 1.863 / 2.036 / 2.216 ns at typical, 1.267 / 1.391 / 1.528 ns at fast; ``reg_clk``
+  0.510 to 0.581 ns at slow; SRAM advance on each macro's earliest input register at least 0.813 / 0.512 /
+  0.339 ns at slow / typical / fast; slowest clock pin 0.134 ns at typical (limit 0.150 ns); one clock net over 8
+  loads in the report's count, which holds antenna diodes (``clock_trunk_east_1_net`` 9).
+* The spread: 37 registers lie more than 0.5 ns before the latest (3.479 ns, slice 13 input 0's packer registers
+  behind head gate copies 2 and 6): 19 behind slice 4 input 0's number gate copy 3 (2.914 to 2.937 ns), 14 behind
+  slice 9 input 0's number gate (2.963 to 2.971 ns) and 4 behind slice 4 input 1's start gate (2.970 ns), all idle
+  gate cells fed from the branch drivers of ``north_0`` and ``north_2`` and delayed by one ``sg13g2_buf_2`` ahead of
+  their leaf buffers in the finish (``scripts/clock_groups.tcl`` at slow on the final database with the views' slow
+  SPEF). Without the idle gates' registers the arrivals span 3.022 to 3.479 ns (0.457 ns).
+* Own checks: ``make final-check`` passes (utilization 53.64%); scan flush of all 16 chains passes and its broken copy
+  fails; BIST with the kit's SRAM model passes on all 16 banks and its stuck cell in bank 5 fails as it must; the supply sources match the ten taps;
+  ``make views-check`` passes (each corner's model within 0.22 ps of flat timing, 60 figures compared twice, 0 failed) and its moved arc fails; ``make metal-wide-space``: 0 markers of M2.e to M5.e and M2.f to M5.f;
+  ``make antenna-gds``: 36 markers of Ant.b in 6 rules, all standing (ratio at most 220), none
+  failing (``layout_checks/antenna/antenna.rst``; the run took about 55 minutes): 8 gate shapes at 200.3 to 201.1,
+  from Metal2 or Metal4 up, inside four standard cells (``g_slice[13].u_slice.u_sched.addr[5]_reg``,
+  ``g_slice[0].u_slice.u_sched.din[26]_reg``, ``g_slice[11].u_slice.u_bank.dout_q[46]_reg`` and ``fanout28215``, a repair
+  buffer on slice 1's ``dout_q[1]``); no SRAM input over the limit. ``make em-check``: EM PASS, 2,036,236 strap and via segments within 70% of the limit at 1.25 times the
+  workload's power, worst 55.1% (VSS Metal5 strap at 2,925.51, 2,480.57 um; segments on instance pins only not
+  judged, worst 72.8%). ``make signoff`` ended with exit 2 for sign-off's verdict alone; no own check failed.
+
+Open after this run
+-------------------
+
+* ``clk`` arrival spread 0.566 ns at slow against 0.5 ns (listed as ``clock_spread``): the finish delays an early
+  leaf cell by one buffer only. Delay below a fed idle gate by as many buffers as its routed deficit asks, where the
+  clock runs only while the gate is enabled, is the next step; it was not run.
+* ``scan_en``'s setup in mode shift (listed, -1.907 ns at slow).
+* Global-route overflow and the cells estimate, as listed in ``signoff/pending``.
+* 51 driven SRAM inputs have their nearest diode 30 to 68.1 um from the pin (release 1.5: 63).
+* Mutant 27 survives the sign-off bench, as in releases 1.4 and 1.5.

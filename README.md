@@ -8,25 +8,28 @@ from its shadow map to its active map at the switch point of its own switch line
 banks through their BIST ports, and a request/acknowledge register port on its own 40 MHz clock writes the maps and
 reads the status.
 
-<img src="runs/release_1_5_layout.png" alt="Routed layout" width="480">
+<img src="runs/release_1_6_layout.png" alt="Routed layout" width="480">
 
-The routed layout of release 1.5 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
-`runs/release_1_5.rst`.
+The routed layout of release 1.6 (Metal1 to Metal5; the SRAM macros in yellow, the keep-out on the west edge), from
+`runs/release_1_6.rst`.
 
-**Release 1.5 lays out the RTL of commit 66beeb2 with the flow of commit 24df9d7; its views, `runs/signoff.csv` and
-run records are those of the commit that adds `runs/release_1_5.rst`.** Every stage ran from synthesis in an empty
-build folder, with the outline, pins, taps, keep-out and grid settings of releases 1.0 to 1.4, at the pinned thread
-counts; its LEF equals theirs. Release 1.5 puts an antenna diode beside each SRAM input that logic drives, and joins
-the supply notches on Metal5 by the spacing table in the grid stage, before routing. `make signoff
-SIGNOFF_FLAGS=--record` on its final database ran `signoff run signoff/shorebird_xpt.toml --record` with the own
-checks of the final layout: `SIGNOFF FAIL`, 27 checks pass; setup in modes func and bist is met (+0.006 ns at slow);
-slack is open on the listed `scan_en` item in mode shift (-2.721 ns at slow), goals is open on clock network power
-(68.033 mW against 68 mW), and rebuilt failed on release 1.4's views, which `views/` now replaces (`signoff run
---only rebuilt`: 7 of 7). Every own check passes. Release 1.5 is not signed off, and `signoff run --release` was not
-run. `signoff/pending` lists each open item.
+**Release 1.6 lays out the RTL of commit 66beeb2 with the flow of commit 3a2063f; its views, `runs/signoff.csv` and
+run records are those of the commit that adds its sign-off to `runs/release_1_6.rst`.** Synthesis, floorplan, grid,
+placement and scan are release 1.5's (their inputs did not change); the clock tree stage and every stage after it
+ran anew, with the outline, pins, taps, keep-out and grid settings of releases 1.0 to 1.5, at the pinned thread
+counts; its LEF equals theirs. Release 1.6 keeps the 256 clock gates whose gated clock toggles on under 1% of the
+cycles of the sign-off workload at the root of their registers, with leaf buffers below them, instead of a copy at
+every cluster, and its finish repairs the pins near their slew or capacitance limit and strengthens `scan_en`'s path
+to the register port. `make signoff SIGNOFF_FLAGS=--record` on its final database ran `signoff run
+signoff/shorebird_xpt.toml --record` with the own checks of the final layout: `SIGNOFF FAIL`, 27 checks pass; rebuilt failed on release 1.5's views, which `views/` now replaces, and goals failed only on `signoff/pending`'s row for clock power, which that run found met and which is now removed (`signoff run --only rebuilt,bench,size,placement,power,goals` then: rebuilt 7 of 7, goals 3 of 3). Clock network power is
+64.461 mW against the goal of 68 mW (release 1.5: 68.033 mW); setup in modes func and bist is met (+0.064 ns at slow);
+slack is open on the listed `scan_en` item in mode shift only (-1.907 ns at slow; release 1.5: -2.721 ns). The clock
+arrival spread is 0.566 ns at slow against the own target of 0.5 ns (release 1.5: 0.402 ns), a listed miss: 37
+registers of three idle gate cells come early after routing. Release 1.6 is not signed off, and `signoff run
+--release` was not run. `signoff/pending` lists each open item.
 
-Earlier releases and their records: 1.4 is commit 58334bc (`runs/release_1_4.rst`), 1.3 is commit ad99ed8
-(`runs/release_1_3.rst`), 1.2 is commit a1a0893
+Earlier releases and their records: 1.5 is commit 77d774b (`runs/release_1_5.rst`), 1.4 is commit 58334bc
+(`runs/release_1_4.rst`), 1.3 is commit ad99ed8 (`runs/release_1_3.rst`), 1.2 is commit a1a0893
 (`runs/release_1_2.rst`), 1.1 is commit 9136e2c (`runs/release_1_1.rst`) and 1.0 is commit c4e89a2
 (`runs/release_1_0.rst`). Each rebuilds from its commit: `git checkout`, an empty `build/`, then `make signoff`.
 
@@ -37,56 +40,58 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets
 
-Figures come from release 1.5 (`runs/release_1_5.rst`): every stage from synthesis in an empty build folder, then
-`make signoff SIGNOFF_FLAGS=--record` on its final database (`signoff run signoff/shorebird_xpt.toml --record` with
-the own checks of the final layout).
+Figures come from release 1.6 (`runs/release_1_6.rst`): the clock tree stage and every stage after it on release
+1.5's scan database, then `make signoff SIGNOFF_FLAGS=--record` on its final database (`signoff run
+signoff/shorebird_xpt.toml --record` with the own checks of the final layout).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput | at most 1.62 cycles per word | 1.6162 | signoff bench | met |
 | setup and hold uncertainty | 250 ps clk, 750 ps reg_clk, 50 ps hold | as the limits | signoff sdc | met |
 | port budgets | rx 3.75 ns, tx 3.3 ns, ref and test 4.2 ns, register port 12.5 ns | as the limits; `scan_en` timed in mode shift against `clk` | signoff sdc, constrained | met |
-| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.060 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 2.721 ns at slow (72 endpoints) and 0.088 ns at typical (3) | signoff slack | open (listed miss) |
+| test-control timing | `scan_en` timed with its budget, setup at slow and hold at fast | mode shift times it: hold met at fast (+0.064 ns); setup met on every endpoint but the register port's `reg_clk` scan enables, which miss the 8.333 ns clock-crossing bound by 1.907 ns at slow (72 endpoints; release 1.5: 2.721 ns); met at typical | signoff slack | open (listed miss) |
 | outline | fixed, at most 8,840,000 um2 (goal), 1.4:1, long edges north and south | 3,506.40 by 2,506.14 um, 8,787,529 um2, 1.3991 | `make final-check`, signoff goals | met |
-| utilization after routing | 53% (52 to 54%) | 53.98% | `make final-check` | met |
+| utilization after routing | 53% (52 to 54%) | 53.64% | `make final-check` | met |
 | keep-out | W/5 deep, H/4 tall, y 0.525 H to 0.775 H, free on every layer | x 0 to 701.28 um, y 1,315.44 to 1,942.92 um; blocked and empty after routing; free in the LEF on Metal1 to TopMetal2 | `make final-check`, `make views-check` | met |
 | supply taps | five TopMetal2 taps per rail | 3 north, 2 south per rail | `make final-check` | met |
-| cells | about 34,000 (estimate) | 101,440 synthesized at RAB_DEPTH 3 (27,372 flops); 144,316 standard cells (4,804 of them antenna diodes) and 16 macros placed after routing | signoff size, placement | open |
+| cells | about 34,000 (estimate) | 101,440 synthesized at RAB_DEPTH 3 (27,372 flops); 143,900 standard cells (4,672 of them antenna diodes) and 16 macros placed after routing | signoff size, placement | open |
 | region density | 60% before the clock tree | 59.4% densest | `build/pnr/reports/regions.rst` | met |
-| global-route overflow | none before detailed routing | after the tree 334 in the router's layer table (Metal5 270, Metal4 62), 277 in the congestion report (211 edges, 272 over the macros); three attempts | `runs/closure_grt_capacity.rst` | open |
+| global-route overflow | none before detailed routing | after the tree 310 in the router's layer table (Metal5 274, Metal4 31), 271 in the congestion report (214 edges, 265 over the macros); three attempts | `runs/closure_grt_capacity.rst` | open |
 | detailed route | no violation | 0 after the closing ECO's and the finish's routes; sign-off's routing check passes | signoff routing | met |
-| clock arrival spread | at most 0.5 ns at slow, derated | 3.153 to 3.554 ns (0.402 ns) after routing | `make clock-final` | met |
-| clock insertion | at most 3.5 ns at slow, derated | mean 3.319 ns | `make clock-final` | met |
-| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.754 / 0.488 / 0.330 ns least at slow / typical / fast | `make clock-final` | met |
-| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.507 to 0.580 ns at slow (0.073 ns) | `make clock-final` | met |
-| clock network power | at most 68 mW (own goal), typical, workload | 68.033 mW | signoff power and goals | open |
-| port register skew | 0.5 ns with macros | 0.110 ns (`clk`, func, slow) | signoff clocks | met |
-| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.135 ns at typical against 0.150 ns; no clock net over the limits in sign-off's count | `make clock-final`, signoff clocks and electrical | met |
-| timing, routed | setup and hold met in every mode and corner | func and bist: setup +0.006 ns at slow, hold +0.060 ns at fast; shift: hold +0.060 ns, setup as the test-control row | signoff slack | met in func and bist; shift as listed |
+| clock arrival spread | at most 0.5 ns at slow, derated | 2.914 to 3.479 ns (0.566 ns) after routing; 37 registers of three idle gate cells below the window | `make clock-final` | open (listed) |
+| clock insertion | at most 3.5 ns at slow, derated | mean 3.180 ns | `make clock-final` | met |
+| SRAM clock advance | the macro's input hold (0.70 / 0.42 / 0.28 ns) on each macro's earliest input register, no delay cell on an SRAM net | 0.813 / 0.512 / 0.339 ns least at slow / typical / fast | `make clock-final` | met |
+| `reg_clk` balance | gated and ungated registers at one delay, no delay cell on `reg_ack` | 0.510 to 0.581 ns at slow (0.071 ns) | `make clock-final` | met |
+| clock network power | at most 68 mW (own goal), typical, workload | 64.461 mW (release 1.5: 68.033 mW) | signoff power and goals | met |
+| port register skew | 0.5 ns with macros | 0.150 ns (`clk`, func, slow) | signoff clocks | met |
+| clock nets | no clock net over the slew or capacitance limit, fanout as sign-off counts it | slowest clock pin 0.134 ns at typical against 0.150 ns; no clock net over the limits in sign-off's count | `make clock-final`, signoff clocks and electrical | met |
+| timing, routed | setup and hold met in every mode and corner | func and bist: setup +0.064 ns at slow, hold +0.064 ns at fast; shift: hold +0.064 ns, setup as the test-control row | signoff slack | met in func and bist; shift as listed |
 | electrical | no slew, capacitance or fanout miss | none at any corner; antenna diodes counted as capacitance | signoff electrical | met |
-| antennas | none | none in sign-off's check; on the GDS with the macros' own metal and gates, a diode or driver counted only on the layers that join it: no SRAM input over the limit, 8 gate shapes of four standard cells at 200.1 to 200.8 on Metal4, which the check lets stand (up to 220); every driven SRAM input (2,480) has a diode on its net, 63 of them 30 to 72.1 um from the pin | signoff antenna, `make antenna-gds`, the finish's diode judge | met |
-| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations); wide-line spacing Mn.e and Mn.f on Metal2 to Metal5: 0 markers; the grid stage joins 33 supply notches on Metal5 before routing and the finish none | signoff routing, drc, lvs, `make metal-wide-space` | met |
-| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.336% (4.03 mV) VDD, 0.356% (4.27 mV) VSS at the workload's 251.7 mW | signoff ir | met |
-| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,040,737 strap and via segments within 70% of the limit; worst 56.0%; segments on instance pins only are not judged (worst 74.0%) | `make em-check` | met |
+| antennas | none | none in sign-off's check; on the GDS with the macros' own metal and gates, a diode or driver counted only on the layers that join it: no SRAM input over the limit, 8 gate shapes of four standard cells at 200.3 to 201.1 on Metal2 to Metal4, which the check lets stand (up to 220); every driven SRAM input (2,480) has a diode on its net, 51 of them 30 to 68.1 um from the pin | signoff antenna, `make antenna-gds`, the finish's diode judge | met |
+| routing, DRC, LVS | no marker, LVS clean | routing, drc and lvs pass (0 router violations, 0 drc markers); wide-line spacing Mn.e and Mn.f on Metal2 to Metal5: 0 markers; the grid stage joins 33 supply notches on Metal5 before routing and the finish none | signoff routing, drc, lvs, `make metal-wide-space` | met |
+| static IR drop | 2% per rail at 1.25 times peak power (1.6% at the workload) | 0.367% (4.41 mV) VDD, 0.358% (4.30 mV) VSS at the workload's 248.2 mW | signoff ir | met |
+| supply EM | 70% of the DC limit at 1.25 times peak power | EM PASS: 2,036,236 strap and via segments within 70% of the limit; worst 55.1%; segments on instance pins only are not judged (worst 72.8%) | `make em-check` | met |
 | BIST | passes on every macro | passes at RTL, in gate simulation of the final netlist (signoff gatesim, 24 of 24), and on the final netlist with the kit's SRAM model (`make bist-kit`, all 16 banks; its stuck cell in bank 5 fails as it must) | signoff bench, gatesim, `make bist-kit` | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff mutants | met |
 | coverage | 90% of lines and branches | 99.42% lines, 98.62% branches | signoff coverage | met |
-| power | measured on the peak workload | 251.7 mW at typical | signoff power | measured |
-| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to the earlier releases' | LEF equal to those of releases 1.0 to 1.4; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes and its moved arc fails; `[[rebuilt]]` 7 of 7 after `make views-commit` | `make views`, `make views-check`, signoff rebuilt | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` under `--record`: 27 checks pass; slack (listed shift item), goals (clock power) and rebuilt (before the views were committed) fail or stay open; `--release` not run | `runs/release_1_5_signoff_summary.txt` | open |
-| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 251.72 mW, setup -2.721 ns from the shift item, hold +0.060 ns) | `runs/release_1_5_signoff_summary.txt`, `runs/signoff.csv` | met |
+| power | measured on the peak workload | 248.2 mW at typical | signoff power | measured |
+| hand-off views | LEF, Liberty, SPEF, netlist, SDC of each mode; LEF equal to the earlier releases' | LEF equal to those of releases 1.0 to 1.5; Liberty models and resolved SDC renewed and committed in `views/`; `make views-check` passes and its moved arc fails; `[[rebuilt]]` 7 of 7 after `make views-commit` | `make views`, `make views-check`, signoff rebuilt | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` under `--record`: 27 checks pass; slack (listed shift item) open; rebuilt (before the views were committed) and goals (the removed pending row of the met clock power) failed; `--release` not run | `runs/release_1_6_signoff_summary.txt` | open |
+| record | `signoff run --record` on the final database | 16 figures written to `runs/signoff.csv` (power 248.21 mW, clock power 64.461 mW, setup -1.907 ns from the shift item, hold +0.064 ns) | `runs/release_1_6_signoff_summary.txt`, `runs/signoff.csv` | met |
 
 ## Open
 
-Each item is in `signoff/pending`. Release 1.5 is not signed off:
+Each item is in `signoff/pending`. Release 1.6 is not signed off:
 
 - `scan_en`'s setup in mode shift on the register port's `reg_clk` registers and clock gates: counted from `clk`, the
-  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 2.721 ns at slow (72 endpoints) and
-  0.088 ns at typical (3). Their own tree's root hangs on the port's net, which the placement's second repair
-  buffers with the other 28,000 loads: 2.03 ns of the 3.07 ns from the pin lie ahead of the root.
-- Clock network power 68.033 mW against the own goal of 68 mW. The clock network follows the register count
-  (27,372 flops, 5,417 clock gate copies, 1,855 leaf buffers).
-- Global-route overflow after the tree: 334 in the router's layer table, 277 in the congestion report, 272 of them
+  launch crosses to `reg_clk` under the 8.333 ns crossing bound and misses by 1.907 ns at slow (72 endpoints); it is
+  met at typical. Their own tree's root hangs on the port's net, which the placement's second repair buffers with
+  the other 28,000 loads: 1.62 ns of the 2.41 ns from the pin lie ahead of the root, after the finish made the
+  three `sg13g2_buf_1` there `sg13g2_buf_4`.
+- `clk` arrival spread 0.566 ns at slow against 0.5 ns (2.914 to 3.479 ns): 37 registers of three idle gate cells
+  fed from the branch drivers of `north_0` and `north_2` come up to 0.065 ns before the window after routing, where
+  the finish delays an early leaf cell by one `sg13g2_buf_2` only. Release 1.5 met it (0.402 ns).
+- Global-route overflow after the tree: 310 in the router's layer table, 271 in the congestion report, 265 of them
   over the macros; three attempts (`runs/grt_default_vias.rst`, `runs/trial_channel100.rst`,
   `runs/closure_grt_capacity.rst`); the detailed route ends clean and the keep-out empty. The global route on the
   placement overflows 1,033.
@@ -162,7 +167,7 @@ Weaknesses found and not fixed:
   cannot see the macro pins. The mutant of `read_side.sv` line 407 (110 in the closure pass, 109 before) is
   equivalent: `tests/proof/read_lost.sh` proves by k-induction that the `lost` flag never rises in mode func from
   reset (specification, Alignment). The logic stays as a guard.
-- Mutants 22 and 27 of the sign-off draw (releases 1.4 and 1.5) survive the sign-off bench (`sdi_tracker.sv`: `match_previous`
+- Mutants 22 and 27 of the sign-off draw (releases 1.4 to 1.6) survive the sign-off bench (`sdi_tracker.sv`: `match_previous`
   stuck at 1 in the unconfirmed-1 term; `previous_next[7]` stuck at 0 in the compare of `counted_next`). Mutant 22
   also survives the tracker unit bench, and its sweep of single faults loses no line with it. Mutant 27 acts only
   where the count from before an unconfirmed 1 reaches 128 or more, which no case of either bench holds. Mutant 9
@@ -172,13 +177,13 @@ Weaknesses found and not fixed:
   without either: a received 2 in the rule after a differing line, and `two_valid`. The exclusion of the count from
   before an unconfirmed 1 from the sure numbers (`counted_next`) changes no output under one fault; `LN case 10` and
   `ln_lock`'s input 5 fail without it.
-- The sign-off bench's 12 runs took 45 s in all in release 1.5's sign-off run (42 s in release 1.4's), over the 40 s after which signoff
+- The sign-off bench's 12 runs took 44 s in all in release 1.6's sign-off run (45 s in release 1.5's), over the 40 s after which signoff
   notes that gatesim and mutants are slow.
 - The read side's stale-row assertion tells a stopped input from a running one by the input's word strobe, over a
   window of 16,384 cycles after a pause with a record; a read-before-write fault within that window after a pause
   sets STATUS_A bit 29 without failing the assertion.
 - The global router counts the turned macros' Metal4 obstruction against Metal5 (`runs/closure_grt_capacity.rst`);
-  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.5: 272 units
+  the flow works round it with Metal5's adjustment at 0, and overflow remains over the macros (release 1.6: 265 units
   in the congestion report). Release 1.2's router also reported 86 units in one column across the
   keep-out, where no cell stands; release 1.3's reports none there, and the cause was not found.
 - The first ECO's antenna round repeats the router's first passes and left shorts where the global route
@@ -190,30 +195,36 @@ Weaknesses found and not fixed:
   on the first release 1.1 layout (a clock net over the transition limit at typical, an output hold at fast); the
   finish stage now judges one corner a session as sign-off does.
 - The clock tree stage balances on placement parasitics, and routing changes each branch's delay by a different
-  amount. The first ECO balances the branches again on the extracted parasitics (release 1.5: 14 delay buffers
-  removed), and the finish delays a leaf cell that still comes more than 0.47 ns before the latest register (none
-  in release 1.5).
-- The clock report counts antenna diodes as loads: `clock_trunk_east_1_net` and `clock_trunk_east_2_net` show 9 and 10 loads
-  there in release 1.5 (`runs/release_1_5.rst`); sign-off counts diodes as capacitance and finds no net over its fanout limit.
+  amount. The first ECO balances the branches again on the extracted parasitics (release 1.6: 11 delay buffers
+  removed), and the finish delays a leaf cell that still comes more than 0.47 ns before the latest register by one
+  `sg13g2_buf_2` (26 in release 1.6, 24 of them leaf buffers of idle gates), which left 37 registers below the
+  0.5 ns window.
+- The clock report counts antenna diodes as loads: `clock_trunk_east_1_net` shows 9 loads there in release 1.6
+  (`runs/release_1_6.rst`); sign-off counts diodes as capacitance and finds no net over its fanout limit.
 - OpenROAD stopped with signal 11 in the closing ECO's second editing round (its incremental global route, in the
   session of the first round) on release 1.4's first pass; the closing ECO now runs one editing round and one
-  judging round (`BACK_ECO2_ROUNDS` 2). A trial of the first ECO on release 1.3's database ended once with
+  judging round (`BACK_ECO2_ROUNDS` 2). In release 1.6 the judging round still found three pins over a limit, which
+  the finish repairs; the finish's judges take sign-off's 12% on the slow corner's wire capacitance as their margin. A trial of the first ECO on release 1.3's database ended once with
   `STA-0564` ("rtl_macro_placer positional arguments not supported") after its last report, while its script was
   being edited; the release run did not show it, and the cause was not found.
 - The second balance of the branches after the SRAM taps raises its target with each pass (3.358 to 3.485 ns at the
   clock tree stage of release 1.1's second pass), since each pass aims at the latest branch.
-- Legalization puts an SRAM input's diode where a row has room: in release 1.5, 63 of the 2,480 driven SRAM inputs
-  have their nearest diode 30 to 72.1 um from the pin (`build/back/reports/finish_sram_diodes.txt`), since the rows
-  beside the macros' pin edges were full when the ECO stages added them. The GDS antenna check finds none of these
-  inputs over the limit. Each ECO stage adds a diode where a pin has none within 30 um, so the stages added 354 and
-  322 diodes beyond the 2,480 of the global route.
-- The GDS antenna check (`make antenna-gds`) finds 8 gate shapes of four standard cells at ratios 200.1 to 200.8 on
-  Metal4 in release 1.5, which sign-off's antenna check passes; the GDS check lets a ratio up to 220 stand.
+- Legalization puts an SRAM input's diode where a row has room: in release 1.6, 51 of the 2,480 driven SRAM inputs
+  have their nearest diode 30 to 68.1 um from the pin (`build/back/reports/finish_sram_diodes.txt`), since the rows
+  beside the macros' pin edges were full when the ECO stages and the finish added them. The GDS antenna check finds none of these inputs over the limit. Each ECO stage and
+  the finish add a diode where a pin has none within 30 um, so they added 347, 308 and 82 diodes beyond the 2,480 of the
+  global route.
+- The GDS antenna check (`make antenna-gds`) finds 8 gate shapes of four standard cells at ratios 200.3 to 201.1 in
+  release 1.6 (two flops of the schedulers of slices 0 and 13, a bank output flop of slice 11, a repair buffer
+  on slice 1's bank output), which sign-off's antenna check passes; the GDS check lets a ratio up to 220 stand.
+- A trial clock tree of release 1.6 (feeds hung directly on the branch driver's net) stopped with `STA-0341`
+  ("incomplete command at end of file") after the SRAM taps had collected their tree nodes; the cause was not found,
+  and no later run showed it (`runs/release_1_6.rst`).
 - KLayout writes the date into the GDS, so a rebuilt GDS differs from the recorded one in its date stamps only.
 - Two signoff runs side by side on this machine (47 GB of memory, no swap) ran out of memory: the kernel stopped a
   13 GB process in each (`runs/release_1_0.rst`). `make signoff` and `make signoff-record` run one after the other.
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 8c77354 (1,163 s), the last commit that changes what CI runs; the
-commits after it change the records of release 1.5, `views/`, the documents and `signoff/pending`.
+A clean-clone run of `.ci/run` passed on commit 5c1ada8 (989 s); the commits after it change only the README, the
+integration notes and the record of release 1.6.
