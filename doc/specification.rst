@@ -900,7 +900,8 @@ of the clock tree stage of release 1.1's second pass (``runs/release_1_1.rst``, 
   clock pin. On that workload the gated clocks of 256 gates toggle on under 1% of the ``clk`` cycles: the trackers'
   number, length and predict gates, the packers' record, start and pending gates, the BIST comparators' command
   gates and the output lanes' switch, active and shadow gates (``BACK_IDLE_GATES``, patterns of instance names).
-  Their 1,555 copies took 2.75 mW of release 1.5's 68.03 mW clock network (``runs/release_1_6.rst``). The registers
+  These 256 gates and their 1,273 copies took 2.72 mW of release 1.5's 68.03 mW clock network
+  (``runs/release_1_6.rst``). The registers
   of such a gate are cut as the ungated registers are (8 registers and 60 fF, below), and each cluster gets an
   ``sg13g2_buf_4`` leaf buffer (``clock_idle_leaf_<n>``). The leaf buffers are then cut as a copy's registers are,
   with the buffer's input capacitance in place of a flop's clock pin, and the gate and its copies drive them.

@@ -137,8 +137,8 @@ if {$clock_structure eq "trunk"} {
   set clock_region_list [clock_regions]
   # Idle gates stay at the root of their registers (build_idle_gate_leaves). On the sign-off
   # workload of release 1.5 the gated clocks of these gates toggle on under 1% of the clk cycles
-  # (line and frame events, BIST commands, output switches), while their 1,555 copies took
-  # 2.75 mW of the 68.03 mW clock network (runs/release_1_6.rst).
+  # (line and frame events, BIST commands, output switches), while these 256 gates and their
+  # 1,273 copies took 2.72 mW of the 68.03 mW clock network (runs/release_1_6.rst).
   set idle_patterns [setting BACK_IDLE_GATES {
     *.u_tracker.u_number_gate.u_cell* *.u_tracker.u_length_gate.u_cell* *.u_tracker.u_predict_gate.u_cell*
     *.u_packer.u_record_gate.u_cell* *.u_packer.u_start_gate.u_cell* *.u_packer.u_pending_gate.u_cell*

@@ -1,7 +1,7 @@
 Release 1.6: idle clock gates at the root of their registers
 ============================================================
 
-Release 1.6 lays out the RTL of commit 66beeb2 (as releases 1.4 and 1.5) with the flow of commit d71fd56. The
+Release 1.6 lays out the RTL of commit 66beeb2 (as releases 1.4 and 1.5) with the flow of commit 3a2063f. The
 outline, pins, taps, keep-out, grid settings and LEF are those of releases 1.0 to 1.5. Synthesis, the floorplan, the
 grid, the placement and the scan stage are release 1.5's: their inputs are unchanged, so the content stamps kept
 their databases (``back/scan.odb`` 0f194aca7c1c5a72, built from synthesis in an empty folder for release 1.5,
@@ -16,7 +16,7 @@ Release 1.5's clock network took 68.033 mW at typical on the sign-off workload a
 5,417 clock gate cells (675 gates and their copies) took 23.29 mW of it, and every copy clocks its latch on every
 cycle, whether its enable is high or not: a disabled copy takes 1.78 uW at typical (``out/signoff/power/
 instances.tsv`` of release 1.5). Sign-off's activity (``out/signoff/activity/activity.tcl``) shows that the gated
-clocks of 256 gates toggle on under 1% of the ``clk`` cycles:
+clocks of 259 gates toggle on under 1% of the cycles of their clock:
 
 .. list-table:: Clock gates by the activity of their gated clock, release 1.5, typical, sign-off workload
    :header-rows: 1
@@ -52,8 +52,8 @@ clocks of 256 gates toggle on under 1% of the ``clk`` cycles:
 
 The gates under 1% are the trackers' number, length and predict gates, the packers' record, start and pending
 gates, the BIST comparators' command gates and the output lanes' switch, active and shadow gates (the register
-port's three gates, on ``reg_clk``, are left as they are). Their 1,555 copies took 2.75 mW, and the tree above them
-drove each copy's 5.0 fF clock pin on every cycle.
+port's three gates, on ``reg_clk``, are left as they are). These 256 gates and their 1,273 copies took 2.72 mW, and
+the tree above them drove each copy's 5.0 fF clock pin on every cycle.
 
 The change
 ----------
