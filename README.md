@@ -227,4 +227,4 @@ Weaknesses found and not fixed:
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
 A clean-clone run of `.ci/run` passed on commit 5c1ada8 (989 s) and on d31e7cf (1,082 s); the commit after it
-corrects a comment of `flow/cts.tcl` (no stage result changes), the specification and the record of release 1.6.
+corrects a comment of `flow/cts.tcl` (a comment only; the stages were not run again), the specification and the record of release 1.6.
