@@ -226,5 +226,5 @@ Weaknesses found and not fixed:
 - OpenROAD writes a copy of the closing ECO's global-route congestion report into the working folder under a
   one-character name (seen in the closing ECO of `runs/closure_eco2.rst` and again in that of release 1.0); it is not committed.
 
-A clean-clone run of `.ci/run` passed on commit 5c1ada8 (989 s) and on d31e7cf (1,082 s); the commit after it
-corrects a comment of `flow/cts.tcl` (a comment only; the stages were not run again), the specification and the record of release 1.6.
+A clean-clone run of `.ci/run` passed on commit 5c1ada8 (989 s) and on d31e7cf (1,082 s); the commits after it
+correct a comment of `flow/cts.tcl` (a comment only; the stages were not run again), the specification and the record of release 1.6.
